@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed once, before design work, from the requirements and the
+plan alone. Each finding below came with a worked failing case. The plan was
+fixed before any RTL was written, and the last column names the test or run
+that now shows the fix. Test names are the testbench's runs (``+test=NAME``)
+and the flow's stages; a row marked *open* has no covering result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 30 38
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A context reused after a sleep reads its old pointer row {valid, 22},
+       although block 22 was freed and credited to another port, so the new
+       session writes into another port's message. Stale bitmap bits drop a
+       new session's first segment as an overlap.
+     - high
+     - One row-valid flop per bitmap row and per pointer row (2 x 4 x
+       CONTEXTS). The port's session reset clears them all and allocating a
+       context clears its eight; a clear row reads as zero and every write
+       sets it. No clearing sweep, so the restart bound is kept.
+     - bench ``reuse`` (reuse after completion, timeout and restart),
+       ``restart``; gate-level runs of every bench run from random SRAM and
+       flop contents (signoff gatesim, *open* until the final netlist exists)
+   * - R2
+     - ``pN_sleep`` rises 1.5 ns before a ``clk_pN`` edge. Half the record
+       path is already reset, so a DATA record goes out with block 0, or a
+       credit is taken without its ALLOC, or only some pointer bits move.
+     - high
+     - The port request reaches the session logic through two plain
+       ``clk_port`` flops after its synchronizer, so the session reset
+       asserts and releases on a port edge. Only ``rst_n`` asserts the port
+       domain asynchronously, together with every other domain. Restart:
+       reset after edge 2, released after edge 4, first word at edge 5.
+     - bench ``offsets`` (sleep and link loss at every cycle offset of DATA,
+       ALLOC and DESC writes); record-protocol model; ``FIGURE
+       restart_cycles`` in ``restart``
+   * - R3
+     - Port 0 holds sessions A (blocks 20 and 21) and B (block 22) and
+       sleeps. The core sees three FILLING blocks but no record names a
+       session, so it cannot count two flushed sessions.
+     - high
+     - ALLOC carries the context and a new-session flag; DESC and RELEASE
+       carry the context. The core keeps an open-context vector per port and
+       the flush adds its population count to counter 10.
+     - bench ``restart``, flushed-session counters against the reference
+       model
+   * - R4
+     - ``pN_sleep`` rises just after the edge that writes ALLOC for block 17.
+       The core sees the port down before the Gray pointer moves, flushes,
+       and then takes the ALLOC: block 17 stays FILLING for a dead session.
+       A DESC can also be split by the flush.
+     - medium
+     - Flush only after four core cycles of port-down with every visible
+       record consumed; from that flush until RESTART drop the port's
+       records, except that an ALLOC frees its block.
+     - record-protocol model (pointer and level reordered); bench
+       ``offsets`` (sleep in the cycle of an ALLOC and of each DESC record)
+   * - R5
+     - Two ``PORT_CFG`` writes while port 2 sleeps flip the settings toggle
+       back to its old value, so nothing loads on wake and the port keeps its
+       old or reset settings.
+     - medium
+     - The settings crossing's port-side flops are on ``rst_n`` only, the
+       port's settings register follows the held bus while its session reset
+       is asserted, and the core passes a port at most one new value every
+       six core cycles.
+     - bench ``config`` (one and two writes while a port is stopped, then
+       restart)
+   * - R6
+     - Four ports burst 1,440-byte segments together: 180 records each at
+       62.5 M/s against 30 M/s of drain leaves about 104 records with the
+       grant loop, over a 64-record FIFO, so running ports lose messages.
+     - high
+     - Whole-frame bursts are taken as the MAC's behaviour and the write
+       FIFO holds 128 records of 67 bits. A dual-clock SRAM was rejected
+       because the macro count is fixed.
+     - bench ``workload`` (four and three aligned maximum-size bursts,
+       ``FIGURE port_mbps`` and ``FIGURE lost_messages``), ``overrate``
+       (overflow dropped and counted)
+   * - R7
+     - 620,000 um2 of cells at 53% plus 193,160 um2 of SRAM and 59,570 um2
+       of pin channels need 1.42 mm2, against a 1,200 x 1,200 um partition,
+       before the larger FIFO.
+     - high
+     - The partition and the strip are sized from the first synthesis (see
+       the specification, "Floorplan").
+     - utilization check at floorplan (``make check-floorplan``); placement
+       run records
+   * - R8
+     - With the banks between the north pins and the logic, 562 wires must
+       cross a 512 x 64 bank on 630 free TopMetal1 tracks (89%).
+     - medium
+     - Banks in the southern part of the top region and logic in the
+       northern part by the pins; each bank group's pin channel does its 4:1
+       read select; a vertical channel between the bank columns.
+     - the top's congestion map after placement (runs record of the top's
+       placement)
+   * - R9
+     - Counting the band and channels, the top's cells fill about 28% of
+       1.62 mm2, so 52% cannot be reached.
+     - medium
+     - Top utilization is taken over the top region less banks, halos and
+       pin channels; the band and channels carry placement blockages except
+       for repeaters and pipeline flops.
+     - utilization check at floorplan (``make check-floorplan``)
+   * - R10
+     - Four credit FIFOs of 8 park 32 of the 128 blocks, so three sleeping
+       ports keep 24 from the running one.
+     - medium
+     - 4-entry credit FIFO; the refill loop is about 12 port cycles and a
+       port pops at most one credit per 17.
+     - bench ``exhaust`` (pool exhaustion with three ports stopped); refill
+       latency in ``workload``
