@@ -1,0 +1,152 @@
+# Morlaix-TPR build: partition tpr_port, then the top tpr_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := port
+
+THREADS ?= 8
+CPUS ?= 0-7
+PYTHON ?= python3
+
+PORT := build/tpr_port
+PORT_SDC := constraints/tpr_port.sdc
+PORT_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+PORT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PORT_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/port/settings.tcl
+STAMPS := $(PORT)/stamps
+
+# A stage's stamp is rewritten only when the checksums of its inputs or its
+# settings change, so stages follow content rather than dates.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PORT_OPENROAD = THREADS=$(THREADS) SDC=$(PORT_SDC) REPORTS=$(PORT)/reports \
+  taskset -c $(CPUS) openroad -no_init -exit -threads $(THREADS)
+
+# Run one stage into its log, and show the log's end if it fails.
+define port_stage
+	@mkdir -p $(PORT)/logs $(PORT)/reports
+	@echo "tpr_port $(1)"
+	@$(2) > $(PORT)/logs/$(1).log 2>&1 || { tail -n 40 $(PORT)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
+  port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+
+all: port top-place
+
+port: port-place port-views port-check
+port-synth: $(PORT)/synth.v
+port-floorplan: $(PORT)/floorplan.odb
+port-scan: $(PORT)/scan.odb
+port-pdn: $(PORT)/pdn.odb
+port-global-place: $(PORT)/global_place.odb
+port-place: $(PORT)/placed.odb
+port-views: $(PORT)/views/tpr_port.lef
+port-picture: $(PORT)/tpr_port.png
+port-check: $(PORT)/reports/targets.txt
+
+# synthesis
+$(STAMPS)/synth.md5: FORCE
+	$(call stamp,$(PORT_RTL) flow/common/synth.tcl flow/common/platform.tcl flow/common/cell_count.py,)
+
+$(PORT)/synth.v: $(STAMPS)/synth.md5
+	$(call port_stage,synth,SYNTH_TOP=tpr_port SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(PORT)/reports/synth \
+	  SYNTH_MACROS="$(PORT_MACROS)" SYNTH_PARAMETERS="" SYNTH_FILES="$(PORT_RTL)" \
+	  SYNTH_PERIOD_PS=7999 TMPDIR=/tmp taskset -c $(CPUS) yosys -c flow/common/synth.tcl)
+	$(PYTHON) flow/common/cell_count.py $(PORT)/reports/synth/stat.txt \
+	  "tpr_port at the RTL's CONTEXTS" | tee $(PORT)/cells.txt
+
+# floorplan
+$(STAMPS)/floorplan.md5: $(PORT)/synth.v FORCE
+	$(call stamp,$< flow/port/floorplan.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call port_stage,floorplan,NETLIST=$(PORT)/synth.v OUTPUT=$@ $(PORT_OPENROAD) flow/port/floorplan.tcl)
+
+# scan flops
+$(STAMPS)/scan.md5: $(PORT)/floorplan.odb FORCE
+	$(call stamp,$< flow/port/scan.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/scan.odb: $(STAMPS)/scan.md5
+	$(call port_stage,scan,INPUT=$(PORT)/floorplan.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/scan.tcl)
+
+# power grid
+$(STAMPS)/pdn.md5: $(PORT)/scan.odb FORCE
+	$(call stamp,$< flow/port/pdn.tcl $(PORT_COMMON))
+
+$(PORT)/pdn.odb: $(STAMPS)/pdn.md5
+	$(call port_stage,pdn,INPUT=$(PORT)/scan.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/pdn.tcl)
+
+# global placement and scan stitching
+$(STAMPS)/global_place.md5: $(PORT)/pdn.odb FORCE
+	$(call stamp,$< flow/port/global_place.tcl flow/common/scan_chains.tcl flow/common/ties.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/global_place.odb: $(STAMPS)/global_place.md5
+	$(call port_stage,global_place,INPUT=$(PORT)/pdn.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/global_place.tcl)
+
+# repair and detailed placement
+$(STAMPS)/detail_place.md5: $(PORT)/global_place.odb FORCE
+	$(call stamp,$< flow/port/detail_place.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/placed.odb: $(STAMPS)/detail_place.md5
+	$(call port_stage,detail_place,INPUT=$(PORT)/global_place.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_place.tcl)
+
+# Views for the top: the abstract and one Liberty view for each corner, each
+# written in a session of its own.
+$(STAMPS)/views.md5: $(PORT)/placed.odb FORCE
+	$(call stamp,$< flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
+	$(call port_stage,views_slow,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_typ,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_fast,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
+
+$(PORT)/views/tpr_port_slow.lib $(PORT)/views/tpr_port_typ.lib $(PORT)/views/tpr_port_fast.lib: $(PORT)/views/tpr_port.lef
+
+# layout picture
+$(STAMPS)/picture.md5: $(PORT)/placed.odb FORCE
+	$(call stamp,$< flow/port/picture.tcl flow/port/picture.py $(PORT_COMMON))
+
+$(PORT)/tpr_port.png: $(STAMPS)/picture.md5
+	$(call port_stage,picture_def,INPUT=$(PORT)/placed.odb DEF=$(PORT)/placed.def $(PORT_OPENROAD) flow/port/picture.tcl)
+	$(call port_stage,picture,taskset -c $(CPUS) klayout -zz -r flow/port/picture.py \
+	  -rd def_file=$(PORT)/placed.def -rd image=$@)
+
+# floorplan and scan targets
+$(PORT)/reports/targets.txt: $(PORT)/placed.odb $(PORT)/scan.odb flow/check/targets.tcl $(PORT_COMMON)
+	$(call port_stage,targets,PLACED=$(PORT)/placed.odb FLOORPLAN=$(PORT)/scan.odb OUTPUT=$@.new \
+	  $(PORT_OPENROAD) flow/check/targets.tcl)
+	mv $@.new $@
+
+# Constraints and taps before routing. A run empties its folder, so it has
+# its own.
+early: $(PORT)/placed.odb
+	signoff run signoff/tpr_port.toml --early $(PORT)/placed.odb --out $(PORT)/early
+
+# CI: the partition through global placement, held to its constraints,
+# macros and supplies, then signoff's early checks on that database.
+ci-flow: $(PORT)/global_place.odb
+	$(call port_stage,ci_flow,INPUT=$(PORT)/global_place.odb $(PORT_OPENROAD) flow/check/ci_flow.tcl)
+
+ci-early: $(PORT)/global_place.odb
+	signoff run signoff/tpr_port.toml --early $(PORT)/global_place.odb --out $(PORT)/early_ci
+
+# outside the flow
+model:
+	$(MAKE) -C proto
+
+bench:
+	signoff run signoff/tpr_top.toml --only lock,design,bench --out build/signoff_bench
+
+clean-port:
+	rm -rf $(PORT)
+
+FORCE:
+
+include flow/top.mk

@@ -1,0 +1,26 @@
+# tpr_port views for the top: abstract LEF and one corner's timing model
+# Only one corner is loaded per session, since with several the fast view
+# takes the slow clock-to-output.
+source [file dirname [info script]]/../common/session.tcl
+source [file dirname [info script]]/settings.tcl
+
+set corner $::env(CORNER)
+read_views $macros $corner
+read_db $::env(INPUT)
+
+# write_timing_model counts an input's driving cell into every arc, so the
+# SDC is read without drivers. The top derates the view's arcs itself, so the
+# derates are taken out again here.
+set ::env(SDC_NO_DRIVER) 1
+read_constraints $::env(SDC) func
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_wire_parasitics
+estimate_parasitics -placement
+
+set views $::env(VIEWS)
+file mkdir $views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -1,0 +1,142 @@
+include = "signoff/tpr_port.limits.toml"
+design = "designs/tpr_port.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the top's bank, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[files]
+synth = "build/tpr_port/synth.v"
+odb = "build/tpr_port/final.odb"
+gds = "build/tpr_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpr_port.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpr_port.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Port budgets, from the top's: the MAC inputs get the top's 3.2 ns and the
+# short wire down to the partition; each end of the north buses keeps half of
+# the core cycle less about 1.5 ns of repeated wire across the strip. Shift
+# keeps the functional budgets, and scan data gets the test controller's
+# 10 ns there.
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "blk_*"
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "pst_down"
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.macro_pin]]
+name = ["u_session.u_context_bank.u_macro/A_DOUT*", "u_session.u_bitmap.u_bank.u_macro/A_DOUT*", "u_session.u_pointer_bank.u_macro/A_DOUT*"]
+reason = "The flow platform's Liberty for these SRAMs gives A_DOUT a limit of 6.4e-14 pF, a unit slip for the 0.064 pF of the PDK's own copy; the SDC holds the pins to 0.064 pF."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Chip reset, asserted asynchronously and released through each domain's two-flop reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["link_up", "sleep"]
+to = ["u_reset.u_request_sync*"]
+modes = ["func"]
+reason = "A port request clears the first two flops of the port reset chain asynchronously; two plain flops follow."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_up", "sleep"]
+to = ["u_down_sync*"]
+reason = "Port-down level for the core, synchronized on clk_core."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pcfg_toggle"]
+reason = "Settings toggle from the core, synchronized on clk_port."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.write_gray", "u_record_fifo.read_gray", "u_credit.write_gray", "u_credit.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per update."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_fifo.g_row*.stored"]
+reason = "Write FIFO rows, read on clk_core only once the synchronized write pointer shows them written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit.entry"]
+reason = "Credit FIFO entries, read on clk_port only once the synchronized write pointer shows them written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["pcfg_data"]
+reason = "Held settings bus, loaded on clk_port after the synchronized toggle."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_up", "sleep"]
+modes = ["shift"]
+reason = "In shift the test mode takes every reset and the port request chain to rst_n, which is held inactive."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low."
