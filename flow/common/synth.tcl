@@ -29,6 +29,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
+# A black box's instances keep no parameters, which OpenSTA's reader refuses
+# (STA-0171) on a module that has none in its Liberty view.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    setparam -unset CONTEXTS t:$module
+  }
+}
+
 # generic synthesis
 synth -flatten -top $top
 opt_clean -purge

@@ -9,10 +9,10 @@ set macros {
 }
 
 # floorplan
-# The outline is 162 times 9.12 um wide (19 sites, 4 TopMetal1 pitches) and
-# 391 rows high, so a mirrored copy keeps its rows and signal pins on the grid.
-set die_width 1477.44
-set die_height 1477.98
+# The outline is 153 times 9.12 um wide (19 sites, 4 TopMetal1 pitches) and
+# 369 rows high, so a mirrored copy keeps its rows and signal pins on the grid.
+set die_width 1395.36
+set die_height 1394.82
 set core_margin_x 4.8
 set core_margin_y 3.78
 set target_utilization 0.53

@@ -1,0 +1,241 @@
+Morlaix-TPR specification
+=========================
+
+Morlaix-TPR reassembles SOME/IP-TP messages from the four 1000BASE-T1 receive
+ports of a zonal switch and checks every finished message with AUTOSAR E2E
+Profile 4 before it goes to the switch core. It is built in IHP SG13G2 as two
+hardened levels. ``tpr_port`` is the port partition and is placed four times;
+``tpr_top`` holds the shared buffer pool, the readout with the E2E checker and
+the configuration logic. The ports and registers are given in the interface
+document (*Morlaix-TPR interface*); this document is the plan behind them.
+
+Data flow
+---------
+
+A frame enters its partition on the port clock as 32-bit words, one word per
+cycle in bursts, with no backpressure. The header walker parses Ethernet II,
+an optional 802.1Q tag, IPv4, UDP, the SOME/IP header and the TP header, and
+hands the session key and the TP fields to the session lookup. Payload words
+are realigned (the payload always starts at byte 2 of a word) and held in a
+fixed delay line while the lookup, the offset check and the pointer read are
+done. The payload then goes to the buffer pool as 64-bit DATA records through
+the partition's write FIFO. When the last 16-byte unit of a message is in, the
+partition sends a completion item (DESC); the top queues the message and reads
+it out in completion order, 64 bits per core cycle, through the E2E checker
+to the message stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Storage
+   * - header walker, realigner, delay line
+     - ``tpr_port``
+     - ``clk_port``
+     - flops
+   * - session lookup (tag CAM) and context bank
+     - ``tpr_port``
+     - ``clk_port``
+     - CONTEXTS x 32-bit CAM, 64 x 64 SRAM
+   * - offset checker and bitmap read-merge-write
+     - ``tpr_port``
+     - ``clk_port``
+     - 256 x 64 SRAM, row-valid flops
+   * - pointer bank and block allocator
+     - ``tpr_port``
+     - ``clk_port``
+     - 256 x 32 SRAM, row-valid flops, 4-entry credit FIFO
+   * - timeout scanner
+     - ``tpr_port``
+     - ``clk_port``
+     - context bank
+   * - write FIFO and its core-side reader
+     - ``tpr_port``
+     - ``clk_port`` / ``clk_core``
+     - 128 x 67 flops behind row clock gates
+   * - block table and credit feeder
+     - ``tpr_top``
+     - ``clk_core``
+     - 128 entries of state and next pointer
+   * - bank arbiter and buffer pool
+     - ``tpr_top``
+     - ``clk_core``
+     - 8 x 512 x 64 SRAM
+   * - message queue and readout
+     - ``tpr_top``
+     - ``clk_core``
+     - 32-entry queue
+   * - E2E Profile 4 checker
+     - ``tpr_top``
+     - ``clk_core``
+     - 32 Data ID entries with alive counters
+   * - configuration parser, registers and counters
+     - ``tpr_top``
+     - ``clk_core``
+     - flops
+
+Each partition has three SRAMs and the top eight, 20 in all.
+
+Throughput and write FIFO depth
+-------------------------------
+
+A port bursts at one word per port cycle (4 Gb/s at 125 MHz) and averages
+1 Gb/s. We take the MAC to release a whole stored frame as one burst, since
+nothing bounds it tighter. The largest segment carries 1,440 bytes (a
+1,500-byte IP packet less the 48 bytes of IPv4, UDP, SOME/IP and TP headers,
+rounded down to 16 bytes). That is 180 DATA records over 360 port cycles
+(2.88 us), or 62.5 M records/s.
+
+With all four ports bursting together, the round-robin grant drains each at
+120 M/4 = 30 M records/s, so the backlog of one port grows to
+180 x (1 - 30 / 62.5) = 94 records. The grant loop, the SEEK records at each
+256-byte block and the ALLOC records add about 10, so 104 records must fit.
+The write FIFO holds 128 records, which leaves 24 records (about 0.4 us of a
+burst) of margin. At 1 Gb/s each port bursts a quarter of the time, so three
+or four ports overlap often; the sustained workload run shows it. Only a port
+that exceeds the stated rate can overflow, and then its segment is dropped,
+its session released and the event counted.
+
+The pool takes one write per core cycle, 120 M records/s, against the 62.5 M
+records/s that four ports at 1 Gb/s need on average. Readout takes one read
+per cycle when no write uses its bank, which leaves about 105 M reads/s after
+conflicts, against 62.5 M/s of payload.
+
+.. include:: spec_port.rst
+
+.. include:: spec_top.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source and edge
+     - Period in ``func``
+     - Domain
+   * - ``clk_core``
+     - switch clock generator, north edge, mid-strip
+     - 8.333 ns (120 MHz)
+     - top logic, eight banks, each partition's FIFO reader and credit writer
+   * - ``clk_p0`` to ``clk_p3`` (``clk_port`` in the partition)
+     - PHY receive clock, south edge below its partition
+     - 7.999 ns (125 MHz + 100 ppm)
+     - the partition's session logic and FIFO write side
+
+The port clocks are asynchronous to the core and to each other and stop in
+sleep or on link loss. In ``shift`` every clock port runs at 40 ns (the
+25 MHz scan clock from the chip's test controller), ``scan_en`` and
+``test_mode`` are 1 and every reset is held inactive.
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
+7.5 ns with ``set_false_path -hold``. There are no clock groups. The crossings
+are: the write FIFO's storage and Gray write pointer (port to core), its Gray
+read pointer (core to port), the credit FIFO (core to port storage and write
+pointer, port to core read pointer), the settings bus and its toggle (core to
+port), and the port-down level (port inputs to core). Each is read either
+through a two-flop synchronizer or as held data qualified by one.
+
+Targets at the slow corner (1.08 V, 125 C, 5% OCV): setup uncertainty 250 ps,
+hold uncertainty 50 ps (also at the fast corner), clock skew at most 0.6 ns
+and insertion delay at most 4.6 ns in each domain, measured across the
+hierarchy for ``clk_core``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released
+     - Clears
+   * - chip reset ``rst_n``
+     - the pin, asynchronously, in every domain at once
+     - by a 2-flop synchronizer per domain; the core's lives in the top and
+       reaches each partition as ``core_rst_n``
+     - everything, FIFO pointers and the settings crossing included
+   * - port session reset
+     - ``link_up`` low or ``sleep`` high into two asynchronously set flops,
+       then two plain ``clk_port`` flops; ``rst_n`` sets all four
+     - after edge 4 of the returning clock
+     - the partition's session logic, CAM valid bits, row-valid flops, delay
+       line and credit read side; not the crossing FIFOs' pointers and
+       contents, nor the settings crossing
+
+Only ``rst_n`` asserts the port domain asynchronously, and then every domain is
+reset together. A port request reaches the session logic through two plain
+flops after its synchronizer, so the session logic enters and leaves reset
+just after a port edge, and its paths into the FIFO write pointer and the
+credit read pointer are timed like data. A stopping clock leaves no
+half-written record visible, because a record and its write pointer update on
+the same edge and a multi-record item counts only when it is complete.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` clears every flop asynchronously, so its length is set by what must
+settle while it is held, not by a clock. The clear must cross the reset trees
+(at most 4.6 ns, the insertion-delay target, at the slow corner) and meet the
+flops' minimum pulse width, and the core-domain synchronizer's output, which
+drives ``core_rst_n`` into the partitions, must have fallen before the pin is
+released. That is under 10 ns. A stopped port clock needs no edge, because
+its flops are cleared asynchronously and released later by their own
+synchronizer. We specify 100 ns, which also covers two periods of the 40 ns
+scan clock, so that a test controller that resets in ``shift`` sees its reset
+on every chain.
+
+A port request is taken asynchronously into the first two flops, so a request
+of any length is kept while the clock is stopped. With the clock running, a
+request must last until the flops that follow it have seen it: edge 1 sets the
+third flop from the second and edge 2 the fourth, the session reset. After
+the request ends the first flop clears at the next edge and the fourth two
+edges later, so a request of two port cycles gives a session reset of at
+least two port cycles. That is enough to clear every session register, which
+all have an asynchronous clear, and long enough (16 ns with the synchronizer
+into the core domain) for the core to see the port down. The core flushes the
+port either after four core cycles of port-down with its records consumed, or
+when it reads RESTART, so a short request still flushes exactly once.
+
+First access after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` the configuration stream is served in the first core cycle
+after ``core_rst_n`` releases (two core edges after the pin). A receive word
+is accepted at the fifth port edge after ``rst_n`` rises, as after a port
+request: edges 1 and 2 release the synchronizer, edges 3 and 4 the two plain
+flops, and edge 5 takes the word. Restart after a clock stop counts the same
+edges on the returning clock, so the first word is accepted at edge 5, within
+the bound of six.
+
+.. include:: spec_models.rst
+
+Floorplan
+---------
+
+Set from the first synthesis; see "Floorplan sizes" below, which the flow's
+floorplan scripts follow.
+
+Power grid
+----------
+
+The partitions carry Metal1 rails, Metal5 straps and TopMetal1 straps, and the
+TopMetal1 straps are the partition's supply pins. Metal5 straps also cross each
+SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top routes
+up to TopMetal1 and adds TopMetal2 straps over the whole strip, joined to the
+partitions' TopMetal1 pins. The 3% static IR-drop limit is shared between the
+levels, since their drops add: 1.5% for a partition and 1.5% for the top.
+
+Scan
+----
+
+Scan chains never mix clock domains, so no lockup latches are needed. Each
+chain has at most 2,000 flops and none ends on a synchronizer's first stage.
+A partition has eight chains (0 to 6 on ``clk_port``, 7 on ``clk_core``) and
+the top four of its own on ``clk_core``, 36 at the top's pins. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``; they
+gate FIFO rows, CAM entries, the Data ID table and register banks.

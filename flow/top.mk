@@ -1,0 +1,100 @@
+# tpr_top stages through placement, against the partition's abstract.
+# Included by the project Makefile, whose stamp macro it uses.
+
+TOP := build/tpr_top
+TOP_SDC := constraints/tpr_top.sdc
+TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# Every wrapper in rtl/lib names its macro, so synthesis reads all four.
+TOP_SYNTH_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist $(PORT_MACROS)
+TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_STAMPS := $(TOP)/stamps
+TOP_THREADS ?= 4
+TOP_CPUS ?= 8-11
+
+# The partition's abstract and timing views come from its own flow. They
+# are read, never remade from here: the floorplan stamp fails if one is
+# missing, so a top run cannot start the partition's stages.
+PORT_VIEWS ?= $(PORT)/views
+TOP_PORT_VIEWS := $(PORT_VIEWS)/tpr_port.lef $(PORT_VIEWS)/tpr_port_slow.lib
+
+TOP_OPENROAD = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports PORT_VIEWS=$(PORT_VIEWS) \
+  taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS)
+
+define top_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "tpr_top $(1)"
+	@$(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-picture top-early clean-top
+
+top: top-scan top-picture
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-global-place: $(TOP)/global_place.odb
+top-place: $(TOP)/placed.odb
+top-scan: $(TOP)/scan.odb
+top-picture: $(TOP)/tpr_top.png
+
+# synthesis
+# The partition is a black box here: its RTL gives only its ports.
+$(TOP_STAMPS)/synth.md5: FORCE
+	$(call stamp,$(TOP_RTL) $(wildcard rtl/port/*.sv) flow/common/synth.tcl flow/common/platform.tcl flow/common/cell_count.py)
+
+$(TOP)/synth.v: $(TOP_STAMPS)/synth.md5
+	$(call top_stage,synth,SYNTH_TOP=tpr_top SYNTH_OUTPUT=$@ SYNTH_REPORTS=$(TOP)/reports/synth \
+	  SYNTH_MACROS="$(TOP_SYNTH_MACROS)" SYNTH_BLACKBOXES=tpr_port SYNTH_PARAMETERS= \
+	  SYNTH_FILES="$(TOP_RTL) $(sort $(wildcard rtl/port/*.sv))" \
+	  SYNTH_PERIOD_PS=8333 TMPDIR=/tmp taskset -c $(TOP_CPUS) yosys -c flow/common/synth.tcl)
+	$(PYTHON) flow/common/cell_count.py $(TOP)/reports/synth/stat.txt tpr_top | tee $(TOP)/cells.txt
+
+# floorplan, with scan flops in place
+$(TOP_STAMPS)/floorplan.md5: $(TOP)/synth.v FORCE
+	$(call stamp,$< $(TOP_PORT_VIEWS) flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan.md5
+	$(call top_stage,floorplan,NETLIST=$(TOP)/synth.v OUTPUT=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl)
+
+# power grid
+$(TOP_STAMPS)/pdn.md5: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$< flow/top/pdn.tcl $(TOP_COMMON))
+
+$(TOP)/pdn.odb: $(TOP_STAMPS)/pdn.md5
+	$(call top_stage,pdn,INPUT=$(TOP)/floorplan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/pdn.tcl)
+
+# global placement and the top's scan chains
+$(TOP_STAMPS)/global_place.md5: $(TOP)/pdn.odb FORCE
+	$(call stamp,$< flow/top/global_place.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/global_place.odb: $(TOP_STAMPS)/global_place.md5
+	$(call top_stage,global_place,INPUT=$(TOP)/pdn.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
+
+# repair and detailed placement
+$(TOP_STAMPS)/detail_place.md5: $(TOP)/global_place.odb FORCE
+	$(call stamp,$< flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/placed.odb: $(TOP_STAMPS)/detail_place.md5
+	$(call top_stage,detail_place,INPUT=$(TOP)/global_place.odb OUTPUT=$@ DEF=$(TOP)/placed.def \
+	  $(TOP_OPENROAD) flow/top/detail_place.tcl)
+
+# The top's scan chains, stitched by location once the cells are legal.
+# Stitching adds no cells, so the database stays legal.
+$(TOP_STAMPS)/scan.md5: $(TOP)/placed.odb FORCE
+	$(call stamp,$< flow/top/scan.tcl flow/common/scan_chains.tcl $(TOP_COMMON))
+
+$(TOP)/scan.odb: $(TOP_STAMPS)/scan.md5
+	$(call top_stage,scan,INPUT=$(TOP)/placed.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/scan.tcl)
+
+# layout picture
+$(TOP)/tpr_top.png: $(TOP)/placed.odb flow/top/picture.py
+	$(call top_stage,picture,taskset -c $(TOP_CPUS) klayout -zz -r flow/top/picture.py \
+	  -rd def_file=$(TOP)/placed.def -rd port_lef=$(PORT_VIEWS)/tpr_port.lef -rd image=$@)
+
+# Constraints before layout, on the synthesized netlist. A run empties its
+# folder, so it has its own.
+top-early: $(TOP)/synth.v
+	signoff run signoff/tpr_top.toml --early $(TOP)/synth.v --out $(TOP)/early
+
+clean-top:
+	rm -rf $(TOP)

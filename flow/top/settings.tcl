@@ -1,0 +1,68 @@
+# tpr_top flow settings, by stage
+
+# synthesis
+set design tpr_top
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set port_master tpr_port
+set macros [list $bank_master]
+
+# floorplan
+# Partitions sit on a 9.12 um grid in x (sites and TopMetal1 pitch), so a
+# mirrored copy keeps its straps on the top's tracks.
+set partition_grid 9.12
+set core_margin_x 4.8
+set core_margin_y 3.78
+set partition_channel 40.0
+set port_buffer_rows 5
+set band_height 120.0
+set target_utilization 0.52
+
+# Banks of one group face a shared pin channel, and the two bank columns
+# leave a vertical channel between them.
+set bank_pin_channel 50.0
+set bank_group_gap 8.0
+set vertical_channel_min 60.0
+set macro_halo 4.0
+set bank_name_index {\[([0-9]+)}
+
+# pins
+# North pins as fractions of the top region's width, west to east.
+set north_pin_groups {
+  {west_scan 0.02 0.12}
+  {cfg_t*    0.14 0.34}
+  {sts_t*    0.34 0.48}
+  {controls  0.50 0.54}
+  {msg_t*    0.56 0.86}
+  {east_scan 0.88 0.98}
+}
+set core_clock_position 0.49
+set south_pin_margin 20.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# scan
+# Chains 32 to 35 hold the top's own registers; the others pass through to
+# the partitions.
+set scan_chains_top {32 33 34 35}
+set scan_max_length 2000
+set scan_band 50.0
+set synchronizer_first_stage {*.stage1*}
+
+# power grid
+set rail_width 0.44
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set topmetal2_width 4.5
+set topmetal2_spacing 2.0
+set topmetal2_pitch 50.0
+set topmetal2_offset 0.0
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+
+# placement
+set place_density 0.62

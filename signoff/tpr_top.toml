@@ -1,0 +1,100 @@
+include = "signoff/tpr_top.limits.toml"
+design = "designs/tpr_top.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpr_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpr_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[files]
+synth = "build/tpr_top/synth.v"
+odb = "build/tpr_top/final.odb"
+gds = "build/tpr_top/final.gds"
+
+# Shift holds the reset and the port levels by case analysis.
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "p*_link_up", "p*_sleep"]
+modes = ["shift"]
+reason = "held inactive by case analysis while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset pin; the top releases it through the core's two-flop reset synchronizer, and each partition through its own"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_link_up", "p*_sleep"]
+modes = ["func"]
+reason = "port levels go straight to partition N, whose own two-flop synchronizer takes them inside the hardened block"
+
+[[crossing]]
+scheme = "other"
+from = ["pcfg_data", "pcfg_toggle"]
+reason = "settings bus held by core registers and its toggle, taken by partition N on its port clock; the toggle's two-flop synchronizer and the qualification of the bus lie inside the hardened partition"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+stage = "layout"
+reason = "the flow replaces the top's registers with scan flops at floorplan and stitches chains 32 to 35 after placement"
+
+[[macro]]
+name = "tpr_port"
+lef = "build/tpr_port/views/tpr_port.lef"
+lib = { slow = "build/tpr_port/views/tpr_port_slow.lib", typical = "build/tpr_port/views/tpr_port_typ.lib", fast = "build/tpr_port/views/tpr_port_fast.lib" }
+
+# Budgets in the mode where the specification gives none: scan ports in
+# func, where the chain ends toggle as functional flops, and the streams in
+# shift, where their registers shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "p*_rx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "msg_tready"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "msg_t*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "cfg_t*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "sts_t*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
