@@ -35,7 +35,7 @@ define port_stage
 	@$(2) > $(PORT)/logs/$(1).log 2>&1 || { tail -n 40 $(PORT)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
+.PHONY: ci all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
   port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
@@ -136,6 +136,16 @@ ci-flow: $(PORT)/global_place.odb
 
 ci-early: $(PORT)/global_place.odb
 	signoff run signoff/tpr_port.toml --early $(PORT)/global_place.odb --out $(PORT)/early_ci
+
+# Continuous integration: the bench with its mutants at both levels, the
+# partition through placement held to its gates and targets, and signoff's
+# early checks on every level.
+ci:
+	signoff run signoff/tpr_top.toml --only lock,design,bench,mutants --out build/ci/tpr_top
+	signoff run signoff/tpr_port.toml --only lock,design,bench --out build/ci/tpr_port
+	$(MAKE) ci-flow port-check
+	$(MAKE) ci-early
+	$(MAKE) top-early
 
 # outside the flow
 model:

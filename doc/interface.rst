@@ -148,17 +148,17 @@ The south ports repeat for each port partition N = 0 to 3.
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 36
+     - 38
      - per chain
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 36
+     - 38
      - per chain
      - scan chain outputs
 
 Scan chain 8N+k is chain k of partition N (chains 0 to 6 on ``clk_pN``,
-chain 7 on ``clk_core``); chains 32 to 35 belong to the top's own core flops.
+chain 7 on ``clk_core``); chains 32 to 37 belong to the top's own core flops.
 
 All AXI4-Stream ports follow the usual rules: a beat moves in a cycle where
 TVALID and TREADY are both 1, and TVALID, once raised, stays with its data
@@ -176,7 +176,10 @@ payload. The partition takes it as a TP segment when all of these hold:
 * UDP destination port equal to the port's ``udp_port`` setting;
 * SOME/IP message type with the TP flag (0x20) set.
 
-Any other frame is ignored and counted in the port's ``IGNORED`` counter. A
+Any other frame, and a frame that ends before its SOME/IP message type, is
+ignored and counted in the port's counter 12. The MAC strips the FCS before
+the stream, and at most one 802.1Q tag is recognized. A start of frame inside
+an open frame ends that frame as errored. A
 TP segment is then checked, and dropped with one event code if a check fails:
 
 .. list-table::
@@ -192,7 +195,9 @@ TP segment is then checked, and dropped with one event code if a check fails:
    * - 2
      - ``OFFSET``
      - a segment with More Segments set whose payload is not a multiple of
-       16 bytes, or offset x 16 plus payload over 4,096 bytes
+       16 bytes, offset x 16 plus payload over 4,096 bytes, a last segment
+       that ends at byte 0 or below a unit already received, or a segment
+       that reaches past a known end
    * - 3
      - ``OVERLAP``
      - a 16-byte unit of the segment was already received for the session,
@@ -215,6 +220,10 @@ TP segment is then checked, and dropped with one event code if a check fails:
    * - 9
      - ``OVERFLOW``
      - the write FIFO had no room for a record of the segment
+
+When several checks fail, the first in frame order gives the code, and
+``RXERROR`` comes before ``LENGTH``. A lookup-tag match whose check tag
+differs is taken as a new session and can give ``NOCONTEXT``.
 
 A segment belongs to a session when the source IPv4 address, the UDP source
 port, the Message ID and the Request ID all match. A dropped segment leaves
@@ -288,10 +297,14 @@ address, bits 31:0 the data, other bits 0. An address outside the map reads
 0 and ignores writes. Commands are taken in order; ``cfg_tready`` is low while
 a response waits for ``sts_tready``, so at most one response is pending.
 
-A read returns the register's value in the cycle it is taken. A counter that
-increments in that cycle returns the old value and counts the event after.
-A write takes effect in the cycle after it is taken, so a read of the same
-address right behind it returns the new value.
+A command is registered in the cycle it is taken and executed in the next
+cycle, because ``cfg_tdata`` arrives late in the cycle. A read returns the
+register's value in its execution cycle and its response appears two cycles
+after the command was taken. A counter that increments in that cycle returns
+the old value and counts the event after. A write takes effect in its
+execution cycle, so a read of the same address right behind it returns the
+new value. ``cfg_tready`` is low while the core is in reset and rises in the
+first cycle after ``core_rst_n`` releases.
 
 Register map
 ------------
@@ -309,8 +322,8 @@ Register map
      - rw
      - 0x771A_1C81
      - bit 0 ``enable``; bits 8:1 ``timeout`` (ticks, 0 = never); bits 12:9
-       ``tick_shift`` (one tick is 2^(tick_shift + 6) port cycles); bits 31:16
-       ``udp_port``
+       ``tick_shift`` (one tick is 2^(tick_shift + 6) port cycles); bits 15:13
+       read 0; bits 31:16 ``udp_port``
    * - 0x0100 + 2i
      - ``DID_VALUE[i]``
      - rw
@@ -363,9 +376,13 @@ Counters of port N (``c``):
    * - 10
      - open sessions flushed when the port stopped or restarted
    * - 11
-     - records dropped by the core because they named a block the port does not own
+     - records dropped by the core because they named a block the port does not
+       own, and DESC or RELEASE items that named such a block or a bad length
+       (once per item); records dropped between a port-down flush and RESTART
+       are not counted
    * - 12
-     - frames ignored (not a TP segment, or the port disabled)
+     - frames ignored (not a TP segment, or the port disabled), sent by the port
+       as an EVENT record with code 12
    * - 13
      - port restarts (RESTART records)
 
@@ -495,7 +512,8 @@ from registers, and the core registers ``rec_grant``. A grant that the port
 samples at edge t is answered at edge t+1: ``rec_valid`` rises with one record,
 or stays low when the port has none left, which the core takes as an empty
 grant. The core grants one port per cycle, round robin over the ports that
-request, and may grant one port in successive cycles.
+request, and grants one port at most once every four cycles (30 M records/s),
+so that the port's request can follow its FIFO.
 
 The port's core-side reader keeps the pool address: a SEEK record loads it
 and each DATA record is sent with it in ``rec_addr`` and then advances the
@@ -526,7 +544,7 @@ Record kinds (``rec_kind``) and their bodies:
      - bits 5:0 context
    * - 5
      - ``EVENT``
-     - bits 3:0 event code
+     - bits 3:0 event code (1 to 9 as in the drop table, 12 for an ignored frame)
    * - 6
      - ``RESTART``
      - none
@@ -574,7 +592,8 @@ Meeting requests
      - dropped and counted, never written
    * - Credit and ALLOC for the same block after a flush
      - an ALLOC taken between a port-down flush and RESTART returns its
-       block to the free list
+       block to the free list; one that opens a new session must also count
+       that session as flushed (counter 10)
 
 Resets
 ------
@@ -594,4 +613,20 @@ Resets
        stopped
      - a receive word on the fifth ``clk_pN`` edge after the request ends
 
-While a port's session logic is in reset, its receive words are ignored.
+While a port's session logic is in reset, its receive words are ignored,
+and counted nowhere.
+
+Open points
+-----------
+
+These follow from the designs and the protocol models and are not yet
+settled in the RTL or the testbench:
+
+* A new-session ALLOC that the core drops between a port-down flush and
+  RESTART is not yet counted in counter 10, and no testbench run places a
+  clock stop in that window.
+* The timeout is checked by a scanner that runs between frames, so a session
+  can outlive its timeout by up to one scan of the contexts, and longer on a
+  port that receives frames back to back.
+* A session whose first segment was dropped before it got a block is freed
+  without a RELEASE, so counter 10 counts only sessions that hold a block.
