@@ -45,9 +45,9 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
 # scan
-# Chains 32 to 35 hold the top's own registers; the others pass through to
+# Chains 32 to 37 hold the top's own registers; the others pass through to
 # the partitions.
-set scan_chains_top {32 33 34 35}
+set scan_chains_top {32 33 34 35 36 37}
 set scan_max_length 2000
 set scan_band 50.0
 set synchronizer_first_stage {*.stage1*}
