@@ -50,7 +50,7 @@ top = {
               "seconds": 30, "plusargs": RUNS},
     "spec": "doc/spec.rst",
     "model": "model/tpr_model.py",
-    "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"] + PORT_MACROS,
+    "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"] + PORT_MACROS + ["tpr_port"],
     "platform": "ihp-sg13g2",
     "flow": {"config": "Makefile", "sdc": ["constraints/tpr_top.sdc"]},
     "goal": None,

@@ -94,7 +94,8 @@
   "RM_IHPSG13_1P_512x64_c2_bm_bist",
   "RM_IHPSG13_1P_64x64_c2_bm_bist",
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "tpr_port"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
