@@ -217,8 +217,72 @@ the bound of six.
 Floorplan
 ---------
 
-Set from the first synthesis; see "Floorplan sizes" below, which the flow's
-floorplan scripts follow.
+Size from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the partition gave far more cells than the plan's
+estimate, because the write FIFO alone is about 17,000 cells (8,824 flops
+and its 128:1 read select) and the tag CAM about 6,700 at 64 contexts.
+CONTEXTS scales only the CAM and the row-valid flops, so we set it to 32, the
+value nearest the planned size, and keep the FIFO depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS
+     - Cells (no buffers, ties)
+     - Flops
+     - Cell area at floorplan, scan flops in
+   * - 64
+     - 33,042
+     - 12,751
+     - 1,008,309 um2
+   * - 32
+     - 28,476
+     - 11,437
+     - 892,199 um2
+
+The top synthesized to 39,947 cells with 9,380 flops (the Data ID table, the
+block table, the counters and the message queue hold most of them). The
+whole is therefore about 154,000 cells against the planned 83,000, and the
+outlines below are derived from these counts, not from the plan's.
+
+Utilization in this project is the standard-cell area at floorplan, scan
+flops included, over the placeable area. For a partition that is its core
+less the SRAMs, their halos and pin channels; for the top it is the top
+region less the banks, their halos and pin channels, with the band and the
+channels between partitions left out.
+
+Partition
+~~~~~~~~~
+
+At 53% the 32-context partition needs 892,199 / 0.53 = 1.68 mm2 of placeable
+area. The three SRAMs take 193,158 um2 and their 30 um pin channels and
+halos about 55,000 um2 more, so the core needs about 1.95 mm2. We take
+1,395.36 x 1,394.82 um, which is 153 steps of 9.12 um (19 sites and four
+TopMetal1 pitches, so a mirrored copy keeps its straps on the top's tracks)
+by 369 rows. The placeable area is then 1,665,998 um2 and the utilization
+53.6%.
+
+The SRAMs stack along the west edge from the north corner, pins facing south
+into their pin channels, with the lookup and bitmap logic below them. The
+MAC pins are on the south edge; the record, grant, credit and settings pins
+are on the north edge at the north-east corner, which faces the top region.
+
+Strip and top region
+~~~~~~~~~~~~~~~~~~~~
+
+From west to east the strip holds P0, P1, the top region, P2 and P3, with
+40 um channels between them; P2 and P3 are mirrored (MY), so every
+partition's core-side corner faces the middle. A band of 120 um runs along
+the north of the partitions and carries the outer partitions' buses with
+their repeaters and the clk_core trunk. The eight banks fill the southern part
+of the top region in two groups of four, each group two rows (R0 and MX)
+facing a shared 50 um pin channel with the read registers and the 4:1
+select. The rest of the top's logic is in the northern part by the north
+pins. The top region is sized for 52% by the same definition; the flow
+derives its width from the top's synthesized area and the partitions'
+outline (run T1: 1,969.92 x 1,617.84 um with the 64-context partition, 51.8%).
 
 Power grid
 ----------
