@@ -31,6 +31,8 @@ RUNS = [
     "+test=drops +seed=7",
     "+test=pool +seed=8",
     "+test=e2e +seed=9",
+    "+test=late_alloc +seed=10",
+    "+test=bitmap +seed=11",
 ]
 
 PORT_CLOCKS = [{"port": f"clk_p{n}", "period_ns": 7.999, "target_ns": 7.999} for n in range(4)]

@@ -84,7 +84,9 @@
    "+test=sweep +seed=6",
    "+test=drops +seed=7",
    "+test=pool +seed=8",
-   "+test=e2e +seed=9"
+   "+test=e2e +seed=9",
+   "+test=late_alloc +seed=10",
+   "+test=bitmap +seed=11"
   ],
   "instance": "dut.u_port0"
  },

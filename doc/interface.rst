@@ -620,11 +620,8 @@ Open points
 -----------
 
 These follow from the designs and the protocol models and are not yet
-settled in the RTL or the testbench:
+settled:
 
-* A new-session ALLOC that the core drops between a port-down flush and
-  RESTART is not yet counted in counter 10, and no testbench run places a
-  clock stop in that window.
 * The timeout is checked by a scanner that runs between frames, so a session
   can outlive its timeout by up to one scan of the contexts, and longer on a
   port that receives frames back to back.

@@ -77,13 +77,14 @@ the backlog. Nothing is stalled toward the MACs.
    * - G+2
      - ``rec_valid`` with the record
    * - G+3
-     - arrival register
+     - arrival register, then a table read of its block's state
    * - G+4
-     - record stage (earliest), port eligible again in this cycle
+     - record stage (earliest) with that state registered, decision, port eligible
+       again in this cycle
    * - G+5
-     - pool write registered, block table updated
+     - pool write and table write registered
    * - G+6
-     - bank written
+     - bank written, block table updated
 
 Block table
 -----------
@@ -138,7 +139,32 @@ on blocks in its own states. A sweep changes every FILLING and LISTED block of o
 (flush) or every LISTED block of one port (commit or replaced item) in the same cycle.
 Each entry has its own clock gate, enabled when any of these hits it.
 
-The record engine reads one state per cycle, for a DATA, an ALLOC or a LIST field.
+The record engine decides from a registered copy of its block's state
+(``record_state``) and writes the table one cycle after the decision. We do this
+because a 128:1 read in the decision cycle, followed by the fanout of the decision to
+every entry, does not fit in a cycle. In each cycle the engine reads two states: the
+block of the next field of the LIST in the stage, and the block named by the record
+at the head of the arrival queue (the address for DATA, the low data byte for ALLOC
+and LIST). Both reads start from registers: the LIST fields sit in a copy of the
+record that shifts down one byte per field, each arrival register also stores the
+block its record names, and the head port of the arrival queue has a register of its
+own. The table answers with each entry's state after the coming edge, with the write
+in flight and the readout already applied, and the engine forwards the decision of
+the cycle and the credit on top. The credit is kept out of the table's answer because
+the feeder picks late in the cycle, and it can come last because the feeder credits
+only FREE blocks, which no decision touches. At the edge the engine keeps the read
+that the stage will need next, or, when a LIST stalls, its own state forwarded with
+all of these in the table's priority order. So ``record_state`` always equals the
+block's state as if every write had been made at once.
+
+For example, an ALLOC of block 9 decided in cycle t is written to the table at edge
+t+2. A DATA into block 9 decided in cycle t+1 sees FILLING through the engine's
+forward, and one in cycle t+2 through the table's state after the edge.
+
+The delayed write changes nothing else that can be seen. A commit in cycle t writes
+QUEUED at edge t+2, and the readout writes that block at edge t+4 at the earliest,
+because the pushed entry is visible in cycle t+1, the readout starts at edge t+2 and
+its first read fires in cycle t+3. The free vector sees engine frees one cycle later.
 
 Credit feeder
 -------------
@@ -147,8 +173,8 @@ A registered 128-bit vector marks the FREE blocks. The lowest set bit is found i
 levels: the first free block within each group of eight, and the first of the sixteen
 groups with any free block. The block picked in a cycle is cleared from
 the vector at the same edge, since its CREDIT state is not yet visible to the vector,
-so a block is never handed out twice. A block freed in cycle t can be credited from
-t+2.
+so a block is never handed out twice. A block freed by the readout in cycle t can be
+credited from t+2, and one freed by the record engine from t+3.
 
 A port is eligible when its registered ``blk_req`` is high and it has not had a credit
 in the last three cycles. The feeder credits one eligible port per cycle, round robin,
@@ -215,8 +241,10 @@ the context's bit, and the commit of a DESC or RELEASE clears it.
 
 A flush of port p frees every FILLING(p) and LISTED(p) block, leaves CREDIT(p) blocks
 for the restarted port, drops the open item, clears the vector and adds its population
-count to counter 10. The count is registered and added one cycle later. A port is
-flushed once per epoch, at whichever comes first:
+count to counter 10. The vector is copied at the flush, the engine counts its bits in
+the next two cycles (eight byte counts, then their sum), and the counter adds the
+result two cycles later, so counter 10 changes at edge t+5 for a flush in cycle t. A
+port is flushed once per epoch, at whichever comes first:
 
 * ``pst_down`` (registered) has been high for four cycles, the port does not request,
   no grant is in flight to it, its arrival register is empty and the stage holds none
@@ -343,11 +371,15 @@ its handshake. Bits 15:13 of ``PORT_CFG`` are not stored and read 0.
 Counters
 --------
 
-Each record makes at most one counter event, registered and added in the next cycle,
-so the port counters other than counter 10 share one incrementer. Counter 10 has its
-own adder for the flush count, and the five E2E counters share a third. Every counter
-is clock-gated by its own event. A counter read in the cycle of its increment returns
-the old value.
+Each record makes at most one counter event, so the port counters other than counter
+10 share one incrementer. Counter 10 has its own adder for the flush count, and the
+five E2E counters share a third. Every group first registers the selected counter's
+value and a one-hot enable. The E2E and counter 10 adders then write their sum at the
+next edge. The shared incrementer also registers its sum, because the sum reaches
+1,664 flops, so an engine event registered at edge e changes its counter at edge
+e+3. A counter selected while its previous event is still in the pipeline takes the
+newer value from the pipeline. Every counter is clock-gated by its own enable. A
+counter read before its increment is written returns the old value.
 
 Size
 ----

@@ -222,20 +222,30 @@ class PortModel:
         first_unit = segment.offset // UNIT_BYTES
         units = set(range(first_unit, first_unit + (length + UNIT_BYTES - 1) // UNIT_BYTES))
         if not units:
-            raise Ambiguous(f"port {self.port}: segment without payload")
+            # An empty segment with More Segments set passes every check and
+            # changes nothing but the session's timeout stamp.
+            if session is None or not segment.more or len(segment.payload) or error:
+                raise Ambiguous(f"port {self.port}: segment without payload")
+            session.last_start = start_cycle
+            session.last_end = end_cycle
+            return None
         if session is not None:
             if units & session.units or (not segment.more and session.length is not None):
                 self.drop(OVERLAP)
                 return None
             if session.length is not None and max(units) * UNIT_BYTES >= session.length:
-                raise Ambiguous(f"port {self.port}: segment beyond the message end")
+                self.drop(OFFSET)
+                return None
+            if session.length is not None and segment.offset + length > session.length:
+                raise Ambiguous(f"port {self.port}: segment ends inside the last unit but past the end")
             if not segment.more and session.units and max(session.units) >= max(units) + 1:
-                raise Ambiguous(f"port {self.port}: last segment ends before received units")
+                self.drop(OFFSET)
+                return None
 
         if len(segment.payload) != length or error:
             if session is None:
                 raise Ambiguous(f"port {self.port}: first segment of a session dropped at its end")
-            self.drop(LENGTH if len(segment.payload) != length else RXERROR)
+            self.drop(RXERROR if error else LENGTH)
             return None
 
         first_block = segment.offset // BLOCK_BYTES

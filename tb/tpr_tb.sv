@@ -91,7 +91,7 @@ module tpr_tb;
   logic [63:0] sts_tdata;
   logic sts_tvalid;
   logic sts_tready = 1'b1;
-  logic [35:0] scan_out;
+  logic [37:0] scan_out;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     tpr_tb_port #(.PORT(p)) u_port (
@@ -166,7 +166,7 @@ module tpr_tb;
     .sts_tready  (sts_tready),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (36'h0),
+    .scan_in     (38'h0),
     .scan_out    (scan_out)
   );
 

@@ -282,6 +282,12 @@ class Run:
             self.expected[port].append(finished)
         return finished
 
+    def send_cut(self, port, frame, words):
+        """Plays the first words of a frame without its end, which the next start of frame makes errored."""
+        stream = self.streams[port]
+        start, end = stream.frame(frame, words=words)
+        self.ports[port].frame(frame[:4 * words], start, end, error=True)
+
     def send_segment(self, port, key, segment, **kwargs):
         offset, payload, more = segment
         return self.send(port, tp_frame(key, offset, more, payload), **kwargs)
@@ -342,6 +348,13 @@ def paced_message(run, port, data, order="forward", sizes=None, rate=1.003, **kw
         run.send(port, frame, **kwargs)
         run.streams[port].idle(rate_gap(len(frame), words_of(frame), rate))
     return key
+
+
+def paced_send(run, port, frame, *earlier):
+    """Sends a frame, then idles so that it and the earlier frames average just over the rate."""
+    run.send(port, frame)
+    frames = (frame,) + earlier
+    run.streams[port].idle(rate_gap(sum(len(f) for f in frames), sum(words_of(f) for f in frames)))
 
 
 def setup_data_ids(run, entries, max_delta=0xFFFF):
@@ -911,17 +924,63 @@ def build_drops():
     paced_message(run, 1, run.message(data_ids[1], 300), sizes=[128])
     run.sync()
     run.check_counters(skip=((0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)))
+
+    # Frames cut by a new start of frame, runts, tails inside the TP header
+    # word, empty segments, and segments past a known end
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        data = run.message(data_ids[port], 66)
+        key = run.key(port)
+        run.send(port, tp_frame(key, 0, 1, data[:16]))
+        stream.idle(30)
+        second = tp_frame(key, 16, 1, data[16:64], vlan=port == 1)
+        run.send_cut(port, second, run.rng.randrange(17, words_of(second)))
+        stream.idle(run.rng.randrange(4))
+        other = tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40))
+        run.send_cut(port, other, run.rng.randrange(2, 14))
+        run.send(port, tp_frame(key, 0, 1, b""))
+        stream.idle(30)
+        run.send(port, other[:run.rng.randrange(20, 56)])
+        stream.idle(30)
+        run.send(port, second)
+        stream.idle(30)
+        run.send(port, tp_frame(key, 64, 0, data[64:]))
+        stream.idle(30)
+
+        data = run.message(data_ids[port], 24)
+        key = run.key(port)
+        run.send(port, tp_frame(key, 16, 0, data[16:]))
+        stream.idle(30)
+        run.send(port, tp_frame(key, 32, 1, bytes(16)))
+        stream.idle(30)
+        run.send(port, tp_frame(key, 0, 1, data[:16]))
+        stream.idle(30)
+
+        data = run.message(data_ids[port], 170)
+        key = run.key(port)
+        run.send(port, tp_frame(key, 64, 1, data[64:160]))
+        stream.idle(30)
+        run.send(port, tp_frame(key, 0, 0, data[:16]))
+        stream.idle(30)
+        run.send(port, tp_frame(key, 0, 1, data[:64]))
+        stream.idle(30)
+        run.send(port, tp_frame(key, 160, 0, data[160:]))
+        stream.idle(30)
+
+    # A frame longer than the walker's word count, which writes no record
+    run.send(3, tp_frame(run.key(3), 0, 0, bytes(8200), ethertype=0x88B5))
+    run.streams[3].idle(30)
+    run.sync()
+    run.check_counters(skip=((0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)))
     run.check_e2e()
     return run
 
 
-def build_pool():
-    run = Run("pool", 18)
-    data_ids = [0x61000080 + port for port in range(model.PORTS)]
-    setup_data_ids(run, data_ids)
-    run.restart_base()
-    running = 2
-    stopped = [0, 1, 3]
+def fill_pool(run, data_ids, running=2):
+    """Stops the other ports, which keep their credits, and lets one port take the rest of the pool."""
+    stopped = [p for p in range(model.PORTS) if p != running]
+    stopped_mask = sum(1 << p for p in stopped)
 
     # Three ports asleep with their clocks stopped keep their credits
     run.phase()
@@ -932,7 +991,7 @@ def build_pool():
         stream.stop()
         run.down(port)
         stream.mark(run.go)
-    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1011)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=stopped_mask)
     run.command(CMD_WAIT, value=20)
 
     # The running port fills the rest of the pool: 116 blocks
@@ -962,6 +1021,14 @@ def build_pool():
         run.restart(port)
         stream.idle(5)
         paced_message(run, port, run.message(data_ids[port], 500), sizes=[256])
+
+
+def build_pool():
+    run = Run("pool", 18)
+    data_ids = [0x61000080 + port for port in range(model.PORTS)]
+    setup_data_ids(run, data_ids)
+    run.restart_base()
+    fill_pool(run, data_ids)
     run.sync()
     run.check_counters()
 
@@ -998,6 +1065,77 @@ def build_pool():
     for port in range(model.PORTS):
         paced_message(run, port, run.message(data_ids[port], 400), sizes=[128])
     run.sync()
+    return run
+
+
+# Edge of a new session's ALLOC, counted from the first word of its segment,
+# for a frame without an 802.1Q tag, which adds one edge (Port partition,
+# section Cycle budget per segment). The old session state still runs on the
+# first two edges after a stopped clock returns.
+NEW_SESSION_ALLOC_EDGE = 20
+OLD_STATE_EDGES = 2
+
+
+def build_late_alloc():
+    run = Run("late_alloc", 20)
+    data_ids = [0x62000090 + port for port in range(model.PORTS)]
+    setup_data_ids(run, data_ids)
+    run.restart_base()
+
+    # Clock stopped with a port request after the edge of word s of a new
+    # session's first segment. The ALLOC is written before the stop from
+    # s = 20, on the edges after the restart for s = 18 and 19, which is after
+    # the core's port-down flush, and not at all below. Port 3 sends tagged
+    # frames, one edge later. Each session that got its ALLOC counts as
+    # flushed.
+    stops = list(range(14, 31))
+    for trial in range(len(stops)):
+        for port in range(model.PORTS):
+            run.command(CMD_READ_BASE, counter_address(port, model.COUNT_FLUSHED), slot=8 + port)
+        run.phase()
+        opened = [0] * model.PORTS
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            vlan = port == 3
+            stop = stops[(trial + 5 * port) % len(stops)]
+            data = run.message(data_ids[port], 100)
+            frame = tp_frame(run.key(port), 0, 1, data[:64], vlan=vlan)
+            stream.idle(port)
+            stream.frame(frame, words=stop + 1)
+            sleep = run.rng.randrange(2)
+            stream.levels(sleep=sleep, link_up=sleep)
+            stream.stop()
+            stream.delay(run.rng.randrange(300000, 1000000))
+            stream.levels()
+            stream.delay(run.rng.randrange(1000, 10000))
+            stream.resume()
+            run.restart(port)
+            opened[port] = int(stop + OLD_STATE_EDGES >= NEW_SESSION_ALLOC_EDGE + int(vlan))
+            run.ports[port].counters[model.COUNT_FLUSHED] += opened[port]
+            stream.idle(4)
+        run.sync(quiet=100, settle=40)
+        for port in range(model.PORTS):
+            run.command(CMD_READ_DELTA, counter_address(port, model.COUNT_FLUSHED), opened[port], slot=8 + port)
+
+    # Every port takes a whole message afterwards
+    run.phase()
+    for port in range(model.PORTS):
+        paced_message(run, port, run.message(data_ids[port], 600), sizes=[256], order="reverse")
+    run.sync()
+    flushed = [(port, model.COUNT_FLUSHED) for port in range(model.PORTS)]
+    run.check_counters(skip=flushed)
+
+    # No block was lost: all 128 can be taken again
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, model.COUNT_FLUSHED), slot=8 + port)
+    before = [port.counters[model.COUNT_FLUSHED] for port in run.ports]
+    fill_pool(run, data_ids, running=1)
+    run.sync()
+    run.check_counters(skip=flushed)
+    for port in range(model.PORTS):
+        run.command(CMD_READ_DELTA, counter_address(port, model.COUNT_FLUSHED),
+                    run.ports[port].counters[model.COUNT_FLUSHED] - before[port], slot=8 + port)
+    run.check_e2e()
     return run
 
 
@@ -1124,12 +1262,127 @@ def build_e2e():
     run.write(1, port_cfg())
     run.check_counters()
     run.check_e2e()
+
+    # More messages than the queue holds wait behind msg_tready, so the
+    # engine stalls on a DESC. They then leave back to back, the short ones
+    # in one to three beats.
+    data_ids = [0x7E000000 + port for port in range(model.PORTS)]
+    for port in (2, 3):
+        run.write(port, port_cfg())
+    for port, data_id in enumerate(data_ids):
+        run.write(0x100 + 2 * (10 + port), data_id)
+        run.write(0x101 + 2 * (10 + port), 0x1FFFF)
+    run.command(CMD_TREADY, value=0)
+    run.phase()
+    for port in range(model.PORTS):
+        for _ in range(12):
+            size = run.rng.choice([8, 12, 13, 16, 20, 24, 60])
+            if size < 12:
+                data = bytes(run.rng.randrange(256) for _ in range(size))
+            else:
+                data = run.message(data_ids[port], size, corrupt=run.rng.randrange(4) == 0)
+            paced_message(run, port, data)
+        run.streams[port].mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1111)
+    run.command(CMD_WAIT, value=100)
+    run.command(CMD_TREADY, value=1)
+    run.sync()
+    run.check_counters()
+    run.check_e2e()
+    return run
+
+
+def build_bitmap():
+    run = Run("bitmap", 21)
+    data_ids = [0x630000A0 + port for port in range(model.PORTS)]
+    setup_data_ids(run, data_ids)
+    run.restart_base()
+
+    # Back-to-back segments of one session, the idle gap before the second
+    # swept one word at a time, so that its bitmap check comes at every
+    # distance from the first segment's commit. Ports 0 and 1 commit one row
+    # and complete the message. Ports 2 and 3 commit two rows (units 62 to
+    # 65), and a later segment that repeats unit 65 must find it set. On
+    # ports 1 and 3 the second segment repeats a committed unit and must be
+    # dropped, and its other unit is then taken from a clean copy.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        repeat = port in (1, 3)
+        start = 0 if port < 2 else 992
+        for gap in range(17):
+            data = run.message(data_ids[port], start + 64 + 24)
+            key = run.key(port)
+            first = tp_frame(key, start, 1, data[start:start + 64])
+            run.send(port, first)
+            stream.idle(gap)
+            if repeat:
+                paced_send(run, port, tp_frame(key, start + 48, 1, data[start + 48:start + 80], vlan=True), first)
+            if start:
+                paced_send(run, port, tp_frame(key, start + 64, 1, data[start + 64:start + 80]), first)
+                paced_send(run, port, tp_frame(key, start + 48, 1, data[start + 48:start + 64]))
+                if gap % 8 == 7 or gap == 16:
+                    port_request(run, port, hold=2)
+                    stream.idle(4)
+            else:
+                paced_send(run, port, tp_frame(key, start + 64, 0, data[start + 64:]), first)
+    run.sync()
+    run.check_counters()
+
+    # A context allocated again after its session timed out, which leaves
+    # the session's bitmap rows in the bank. Ticks are 128 port cycles. Port 0
+    # instead opens all 32 contexts at once, so that the timeout scanner
+    # visits the last one, and its contexts are taken again by the next step.
+    run.write(0, port_cfg(timeout=8, tick_shift=1))
+    for port in range(1, model.PORTS):
+        run.write(port, port_cfg(timeout=2, tick_shift=1))
+    run.command(CMD_WAIT, value=40)
+    run.phase()
+    for _ in range(model.CONTEXTS_MIN):
+        run.send(0, tp_frame(run.key(0), 0, 1, bytes(run.rng.randrange(256) for _ in range(16))))
+        run.streams[0].idle(4)
+    run.streams[0].idle(1800)
+    for port in range(1, model.PORTS):
+        stream = run.streams[port]
+        for _ in range(2):
+            key = run.key(port)
+            for offset in (1024, 2048, 3072):
+                paced_send(run, port, tp_frame(key, offset, 1, bytes(run.rng.randrange(256) for _ in range(16))))
+            stream.idle(1000)
+    run.sync()
+    run.check_counters()
+    for port in range(model.PORTS):
+        run.write(port, port_cfg())
+    run.command(CMD_WAIT, value=40)
+
+    # A new session's first segment dropped at its end sets no unit, so the
+    # same units are taken when they come again
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        for length_fault in (False, True):
+            data = run.message(data_ids[port], 300)
+            key = run.key(port)
+            if length_fault:
+                frame = tp_frame(key, 0, 1, data[:128], length=12 + 144)
+                run.ports[port].counters[model.LENGTH] += 1
+            else:
+                frame = tp_frame(key, 0, 1, data[:128])
+                run.ports[port].counters[model.RXERROR] += 1
+            stream.frame(frame, error=not length_fault)
+            stream.idle(rate_gap(len(frame), words_of(frame)))
+            for offset, payload, more in split(data, [128]):
+                paced_send(run, port, tp_frame(key, offset, more, payload))
+    run.sync()
+    run.check_counters()
+    run.check_e2e()
     return run
 
 
 def build_all():
     return [build_workload(), build_overrate(), build_restart(), build_resets(), build_minreset(),
-            build_sweep(), build_drops(), build_pool(), build_e2e()]
+            build_sweep(), build_drops(), build_pool(), build_e2e(), build_late_alloc(),
+            build_bitmap()]
 
 
 def main():

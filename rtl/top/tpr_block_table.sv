@@ -8,8 +8,12 @@ module tpr_block_table (
   input  logic       rst_n,
   input  logic       scan_en,
 
+  input  logic [6:0] stay_block,
+  output logic [3:0] stay_state,
+  input  logic [6:0] move_block,
+  output logic [3:0] move_state,
+
   input  logic [6:0] record_block,
-  output logic [3:0] record_state,
   input  logic       record_update,
   input  logic [3:0] record_new_state,
 
@@ -42,6 +46,7 @@ module tpr_block_table (
   localparam logic [3:0] STATE_READING = 4'b0011;
 
   logic [3:0]   state [128];
+  logic [3:0]   state_after [128];
   logic [6:0]   next [128];
   logic [127:0] free_now;
   logic [127:0] free_q;
@@ -51,7 +56,11 @@ module tpr_block_table (
   logic [127:0] link_hit;
 
   // Read ports
-  assign record_state = state[record_block];
+  // The record engine's reads return the state after this edge without the credit,
+  // so that it has to forward only its own decision and the credit behind the 128:1
+  // select. The credit is left out because the feeder's pick is late in the cycle.
+  assign stay_state = state_after[stay_block];
+  assign move_state = state_after[move_block];
   assign next_of = next[next_block];
 
   // Lowest free block, in groups of eight
@@ -120,6 +129,9 @@ module tpr_block_table (
     logic entry_clk;
     logic next_clk;
     logic [3:0] entry_state;
+    logic [3:0] entry_new;
+    logic [3:0] entry_written;
+    logic       written;
     logic [6:0] entry_next;
 
     localparam logic [6:0] INDEX = 7'(i);
@@ -138,19 +150,40 @@ module tpr_block_table (
       .gated_clk (entry_clk)
     );
 
+    always_comb begin
+      if (feed_hit) begin
+        entry_new = {KIND_CREDIT, credit_port};
+      end else if (record_hit[i]) begin
+        entry_new = record_new_state;
+      end else if (read_hit[i]) begin
+        entry_new = read_free ? STATE_FREE : STATE_READING;
+      end else begin
+        entry_new = sweep_queue ? STATE_QUEUED : STATE_FREE;
+      end
+    end
+
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_state <= STATE_FREE;
-      end else if (feed_hit) begin
-        entry_state <= {KIND_CREDIT, credit_port};
-      end else if (record_hit[i]) begin
-        entry_state <= record_new_state;
-      end else if (read_hit[i]) begin
-        entry_state <= read_free ? STATE_FREE : STATE_READING;
       end else begin
-        entry_state <= sweep_queue ? STATE_QUEUED : STATE_FREE;
+        entry_state <= entry_new;
       end
     end
+
+    // state after the edge, credit aside
+    assign written = record_hit[i] || read_hit[i] || sweep_hit;
+
+    always_comb begin
+      if (record_hit[i]) begin
+        entry_written = record_new_state;
+      end else if (read_hit[i]) begin
+        entry_written = read_free ? STATE_FREE : STATE_READING;
+      end else begin
+        entry_written = sweep_queue ? STATE_QUEUED : STATE_FREE;
+      end
+    end
+
+    assign state_after[i] = written ? entry_written : entry_state;
 
     tpr_clock_gate u_next_gate (
       .clk       (clk),

@@ -1,9 +1,10 @@
 // Record engine: acts on the record in the record stage.
-// DATA and ALLOC are checked against the block table in one cycle. A LIST record stays
-// in the stage for one cycle per field, turning a DESC's blocks LISTED and linking them
-// in block-index order, or freeing a RELEASE's blocks. The second LIST of a DESC
-// commits the message to the queue, or frees its blocks if a field was missing or
-// foreign.
+// The block state that the stage needs is read from the table one cycle ahead, from
+// registered indices, and forwarded with every table change of that cycle, so DATA and
+// ALLOC are decided from a register. A LIST record stays in the stage for one cycle per
+// field, turning a DESC's blocks LISTED and linking them in block-index order, or
+// freeing a RELEASE's blocks. The second LIST of a DESC commits the message to the
+// queue, or frees its blocks if a field was missing or foreign.
 module tpr_record_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,8 +20,20 @@ module tpr_record_engine (
   input  logic [3:0]  port_pending,
   input  logic [3:0]  pst_down,
 
+  input  logic [63:0] head_data,
+  input  logic [6:0]  head_block,
+  output logic [6:0]  stay_block,
+  input  logic [3:0]  stay_state,
+  output logic [6:0]  move_block,
+  input  logic [3:0]  move_state,
+  input  logic        credit_take,
+  input  logic [1:0]  credit_port,
+  input  logic [6:0]  credit_block,
+  input  logic        read_update,
+  input  logic        read_free,
+  input  logic [6:0]  read_block,
+
   output logic [6:0]  record_block,
-  input  logic [3:0]  record_state,
   output logic        record_update,
   output logic [3:0]  record_new_state,
 
@@ -62,6 +75,7 @@ module tpr_record_engine (
   localparam logic [1:0] KIND_LISTED = 2'd3;
   localparam logic [3:0] STATE_FREE = 4'b0000;
   localparam logic [3:0] STATE_QUEUED = 4'b0010;
+  localparam logic [3:0] STATE_READING = 4'b0011;
 
   localparam logic [3:0] COUNT_MESSAGES = 4'd0;
   localparam logic [3:0] COUNT_FOREIGN = 4'd11;
@@ -81,6 +95,16 @@ module tpr_record_engine (
 
   logic [1:0]  port;
   logic        dropped;
+  logic [6:0]  field_block;
+  logic        block_update;
+  logic [3:0]  block_new_state;
+  logic        sweeping;
+  logic [1:0]  sweeping_port;
+  logic        sweeping_filling;
+  logic        sweeping_queue;
+  logic        linking;
+  logic [6:0]  linking_from;
+  logic [6:0]  linking_to;
   logic        is_data;
   logic        is_alloc;
   logic        is_event;
@@ -98,25 +122,27 @@ module tpr_record_engine (
   assign starts_item = stage_kind == REC_DESC || stage_kind == REC_RELEASE;
 
   // LIST fields
-  logic [2:0] field;
-  logic [7:0] field_entry;
-  logic [3:0] field_index;
-  logic [7:0] field_valid;
-  logic       more_valid;
-  logic       in_list;
-  logic       list_desc;
-  logic       list_completes;
-  logic       in_range;
-  logic       field_last;
+  // The fields are kept in a copy of the record that shifts down one byte per field,
+  // so the current and the next field are at fixed places.
+  logic [2:0]  field;
+  logic [63:0] fields;
+  logic [7:0]  field_entry;
+  logic [3:0]  field_index;
+  logic        more_valid;
+  logic        in_list;
+  logic        list_desc;
+  logic        list_completes;
+  logic        in_range;
+  logic        field_last;
 
   always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      field_valid[f] = stage_data[8 * f + 7];
+    more_valid = 1'b0;
+    for (int f = 1; f < 8; f++) begin
+      more_valid = more_valid || fields[8 * f + 7];
     end
-    more_valid = (field_valid >> field) > 8'd1;
   end
 
-  assign field_entry = stage_data[8 * field +: 8];
+  assign field_entry = fields[7:0];
   assign field_index = {item_stage[port] == 2'd2, field};
   assign in_list = is_list && !dropped && item_stage[port] != 2'd0;
   assign list_desc = in_list && item_desc[port];
@@ -124,6 +150,7 @@ module tpr_record_engine (
   assign in_range = {1'b0, field_index} < item_need[port];
 
   // Block table lookup
+  logic [3:0] record_state;
   logic owns_filling;
   logic owns_credit;
   logic field_good;
@@ -133,7 +160,7 @@ module tpr_record_engine (
   logic [4:0] count_after;
   logic commit_good;
 
-  assign record_block = is_data ? stage_addr[11:5] : is_alloc ? stage_data[6:0] : field_entry[6:0];
+  assign field_block = is_data ? stage_addr[11:5] : field_entry[6:0];
   assign owns_filling = record_state == {KIND_FILLING, port};
   assign owns_credit = record_state == {KIND_CREDIT, port};
 
@@ -176,30 +203,140 @@ module tpr_record_engine (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!stage_valid || stage_done) begin
+      fields <= head_data;
+    end else if (accept && in_list) begin
+      fields <= {8'd0, fields[63:8]};
+    end
+  end
+
   // Block updates
   logic release_free;
 
   assign release_free = accept && in_list && !item_desc[port] && field_entry[7] && owns_filling;
 
   always_comb begin
-    record_update = 1'b0;
-    record_new_state = STATE_FREE;
+    block_update = 1'b0;
+    block_new_state = STATE_FREE;
     if (stage_done && is_alloc && owns_credit) begin
-      record_update = 1'b1;
-      record_new_state = dropped ? STATE_FREE : {KIND_FILLING, port};
+      block_update = 1'b1;
+      block_new_state = dropped ? STATE_FREE : {KIND_FILLING, port};
     end
     if (accept && field_good) begin
-      record_update = 1'b1;
-      record_new_state = commit && commit_good ? STATE_QUEUED : {KIND_LISTED, port};
+      block_update = 1'b1;
+      block_new_state = commit && commit_good ? STATE_QUEUED : {KIND_LISTED, port};
     end
     if (release_free) begin
-      record_update = 1'b1;
+      block_update = 1'b1;
     end
   end
 
-  assign link_valid = accept && field_good && field_index != 4'd0;
-  assign link_from = item_prev[port];
-  assign link_to = field_entry[6:0];
+  // Table writes, one cycle after the decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_update <= 1'b0;
+      sweep_valid <= 1'b0;
+      link_valid <= 1'b0;
+    end else begin
+      record_update <= block_update;
+      sweep_valid <= sweeping;
+      link_valid <= linking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_block <= field_block;
+    record_new_state <= block_new_state;
+    sweep_port <= sweeping_port;
+    sweep_filling <= sweeping_filling;
+    sweep_queue <= sweeping_queue;
+    link_from <= linking_from;
+    link_to <= linking_to;
+  end
+
+  // Next cycle's block state
+  // Both candidates are read, the next field of the LIST in the stage and the first
+  // block of the record at the head of the arrival queue, and the stage decision only
+  // picks one at the end. The table returns them with the write in flight and the
+  // readout applied, and this cycle's decision and the credit are forwarded here. A stalled
+  // LIST forwards its own state with all of them, in the table's priority order. So
+  // record_state holds the state of the stage's block as if every write had been made
+  // at once.
+  logic [3:0] stay_next;
+  logic [3:0] move_next;
+  logic [3:0] hold_next;
+
+  assign stay_block = fields[14:8];
+  assign move_block = head_block;
+
+  logic [6:0] candidate_block [3];
+  logic [3:0] candidate_state [3];
+  logic [3:0] candidate_next [3];
+
+  assign candidate_block[0] = stay_block;
+  assign candidate_block[1] = move_block;
+  assign candidate_block[2] = field_block;
+  assign candidate_state[0] = stay_state;
+  assign candidate_state[1] = move_state;
+  assign candidate_state[2] = record_state;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [3:0] result;
+      result = candidate_state[c];
+
+      // write in flight, credit and readout, for a stalled LIST
+      if (c == 2 && sweep_valid && result[1:0] == sweep_port && (result[3:2] == KIND_LISTED || (sweep_filling && result[3:2] == KIND_FILLING))) begin
+        result = sweep_queue ? STATE_QUEUED : STATE_FREE;
+      end
+      if (c == 2 && read_update && read_block == candidate_block[c]) begin
+        result = read_free ? STATE_FREE : STATE_READING;
+      end
+      if (c == 2 && record_update && record_block == candidate_block[c]) begin
+        result = record_new_state;
+      end
+      if (c == 2 && credit_take && credit_block == candidate_block[c]) begin
+        result = {KIND_CREDIT, credit_port};
+      end
+
+      // this cycle's decision
+      if (sweeping && result[1:0] == sweeping_port && (result[3:2] == KIND_LISTED || (sweeping_filling && result[3:2] == KIND_FILLING))) begin
+        result = sweeping_queue ? STATE_QUEUED : STATE_FREE;
+      end
+      if (block_update && field_block == candidate_block[c]) begin
+        result = block_new_state;
+      end
+
+      // The feeder credits only blocks that are FREE, which the decision never
+      // touches, so the credit can come last for stay and move.
+      if (c != 2 && credit_take && credit_block == candidate_block[c]) begin
+        result = {KIND_CREDIT, credit_port};
+      end
+
+      candidate_next[c] = result;
+    end
+  end
+
+  assign stay_next = candidate_next[0];
+  assign move_next = candidate_next[1];
+  assign hold_next = candidate_next[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_state <= STATE_FREE;
+    end else if (!stage_valid || stage_done) begin
+      record_state <= move_next;
+    end else if (stall) begin
+      record_state <= hold_next;
+    end else begin
+      record_state <= stay_next;
+    end
+  end
+
+  assign linking = accept && field_good && field_index != 4'd0;
+  assign linking_from = item_prev[port];
+  assign linking_to = field_entry[6:0];
 
   assign queue_push = commit && list_desc && commit_good;
   assign queue_entry = {port, item_head[port], item_length[port]};
@@ -255,10 +392,10 @@ module tpr_record_engine (
   assign flush_valid = restart_flush || down_flush;
   assign flush_port = restart_flush ? port : down_port;
 
-  assign sweep_valid = record_sweep || down_flush;
-  assign sweep_port = record_sweep ? port : down_port;
-  assign sweep_filling = flush_valid;
-  assign sweep_queue = commit && list_desc && commit_good;
+  assign sweeping = record_sweep || down_flush;
+  assign sweeping_port = record_sweep ? port : down_port;
+  assign sweeping_filling = flush_valid;
+  assign sweeping_queue = commit && list_desc && commit_good;
 
   // Drop flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,34 +477,101 @@ module tpr_record_engine (
   end
 
   // Flushed-session count
-  logic [6:0] level [7][64];
+  // The count runs over two cycles from a copy of the vector taken at the flush, so
+  // flushed_valid follows the flush by three cycles.
+  logic        flush_q;
+  logic [1:0]  flush_port_q;
+  logic [63:0] flush_vector;
+  logic        group_valid;
+  logic [1:0]  group_port;
+  logic [3:0]  group_count [8];
+
+  function automatic logic [3:0] ones_of_byte(input logic [7:0] bits);
+    logic [3:0] total;
+    total = 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      total = total + {3'd0, bits[b]};
+    end
+    return total;
+  endfunction
+
+  // Late new-session ALLOC
+  // A new-session ALLOC that reaches the core after the port-down flush opened a
+  // session that the flush could not see. It counts as one more flushed session,
+  // sent through the same count in a cycle with no flush.
+  logic [1:0] late_count [4];
+  logic       late_issue;
+  logic [1:0] late_port;
+  logic       late_alloc;
+
+  assign late_alloc = stage_done && is_alloc && dropped && stage_data[16];
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      level[0][i] = {6'd0, open_context[flush_port][i]};
-    end
-    for (int k = 1; k < 7; k++) begin
-      for (int i = 0; i < 64; i++) begin
-        level[k][i] = 7'd0;
+    late_port = 2'd0;
+    for (int p = 3; p >= 0; p--) begin
+      if (late_count[p] != 2'd0) begin
+        late_port = 2'(p);
       end
-      for (int i = 0; i < (64 >> k); i++) begin
-        level[k][i] = level[k - 1][2 * i] + level[k - 1][2 * i + 1];
+    end
+  end
+
+  assign late_issue = !flush_valid && late_count[late_port] != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        late_count[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (late_alloc && port == 2'(p)) begin
+          if (late_issue && late_port == 2'(p)) begin
+            late_count[p] <= 2'd1;
+          end else if (late_count[p] != 2'd3) begin
+            late_count[p] <= late_count[p] + 2'd1;
+          end
+        end else if (late_issue && late_port == 2'(p)) begin
+          late_count[p] <= 2'd0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flush_q <= 1'b0;
+      group_valid <= 1'b0;
       flushed_valid <= 1'b0;
     end else begin
-      flushed_valid <= flush_valid;
+      flush_q <= flush_valid || late_issue;
+      group_valid <= flush_q;
+      flushed_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush_valid) begin
-      flushed_port <= flush_port;
-      flushed_count <= level[6][0];
+      flush_port_q <= flush_port;
+      flush_vector <= open_context[flush_port];
+    end else if (late_issue) begin
+      flush_port_q <= late_port;
+      flush_vector <= {61'd0, late_count[late_port] == 2'd3, late_count[late_port] != 2'd1, 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_q) begin
+      group_port <= flush_port_q;
+      for (int g = 0; g < 8; g++) begin
+        group_count[g] <= ones_of_byte(flush_vector[8 * g +: 8]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      flushed_port <= group_port;
+      flushed_count <= 7'(group_count[0]) + 7'(group_count[1]) + 7'(group_count[2]) + 7'(group_count[3]) + 7'(group_count[4]) + 7'(group_count[5]) + 7'(group_count[6]) + 7'(group_count[7]);
     end
   end
 

@@ -21,6 +21,8 @@ module tpr_record_intake (
   output logic [11:0] stage_addr,
   output logic [63:0] stage_data,
   input  logic        stage_done,
+  output logic [63:0] head_data,
+  output logic [6:0]  head_block,
 
   output logic [3:0]  port_requesting,
   output logic [3:0]  port_pending
@@ -33,6 +35,7 @@ module tpr_record_intake (
   logic [2:0]  slot_kind [4];
   logic [11:0] slot_addr [4];
   logic [63:0] slot_data [4];
+  logic [6:0]  slot_block [4];
   logic [3:0]  arrive;
 
   // Arrival registers
@@ -59,16 +62,20 @@ module tpr_record_intake (
     logic [2:0]  kind;
     logic [11:0] addr;
     logic [63:0] data;
+    logic [6:0]  block;
 
+    // DATA names its block in the address, ALLOC and LIST in the low data byte
     always_ff @(posedge slot_clk) begin
       kind <= rec_kind[3*p +: 3];
       addr <= rec_addr[12*p +: 12];
       data <= rec_data[64*p +: 64];
+      block <= rec_kind[3*p +: 3] == 3'd1 ? rec_addr[12*p+5 +: 7] : rec_data[64*p +: 7];
     end
 
     assign slot_kind[p] = kind;
     assign slot_addr[p] = addr;
     assign slot_data[p] = data;
+    assign slot_block[p] = block;
   end
 
   // Arrival order
@@ -89,12 +96,32 @@ module tpr_record_intake (
     end
   end
 
-  assign head_port = order[order_head];
+  assign head_data = slot_data[head_port];
+  assign head_block = slot_block[head_port];
   assign move = (order_count != 3'd0) && (!stage_valid || stage_done);
 
   always_ff @(posedge clk) begin
     if (arrive != 4'd0) begin
       order[order_tail] <= arrive_port;
+    end
+  end
+
+  // The head port is kept in a register of its own, because the engine's table lookup
+  // starts from it. An arrival into a queue that is empty after this cycle's move
+  // becomes the head at once.
+  logic [1:0] head_stay;
+  logic [1:0] head_next;
+
+  assign head_stay = order_count == 3'd0 ? arrive_port : order[order_head];
+  assign head_next = order_count == 3'd1 ? arrive_port : order[order_head + 2'd1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_port <= 2'd0;
+    end else if (move) begin
+      head_port <= head_next;
+    end else begin
+      head_port <= head_stay;
     end
   end
 
@@ -144,7 +171,7 @@ module tpr_record_intake (
       stage_port <= head_port;
       stage_kind <= slot_kind[head_port];
       stage_addr <= slot_addr[head_port];
-      stage_data <= slot_data[head_port];
+      stage_data <= head_data;
     end
   end
 

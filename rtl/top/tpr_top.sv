@@ -59,8 +59,8 @@ module tpr_top (
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out
+  input  logic [37:0] scan_in,
+  output logic [37:0] scan_out
 );
 
   logic core_rst_n;
@@ -210,7 +210,7 @@ module tpr_top (
   );
 
   // The flow stitches the top's own chains
-  assign scan_out[35:32] = '0;
+  assign scan_out[37:32] = '0;
 
   // Record intake
   logic        stage_valid;
@@ -221,6 +221,8 @@ module tpr_top (
   logic        stage_done;
   logic [3:0]  port_requesting;
   logic [3:0]  port_pending;
+  logic [63:0] head_data;
+  logic [6:0]  head_block;
 
   tpr_record_intake u_intake (
     .clk             (clk_core),
@@ -238,13 +240,27 @@ module tpr_top (
     .stage_addr      (stage_addr),
     .stage_data      (stage_data),
     .stage_done      (stage_done),
+    .head_data       (head_data),
+    .head_block      (head_block),
     .port_requesting (port_requesting),
     .port_pending    (port_pending)
   );
 
   // Record engine
+  logic        read_table_update;
+  logic        read_table_free;
+  logic [6:0]  read_table_block;
+  logic [6:0]  next_block;
+  logic [6:0]  next_of;
+  logic        credit_take;
+  logic [1:0]  credit_port;
+  logic        credit_ready;
+  logic [6:0]  credit_block;
+  logic [6:0]  stay_block;
+  logic [3:0]  stay_state;
+  logic [6:0]  move_block;
+  logic [3:0]  move_state;
   logic [6:0]  record_block;
-  logic [3:0]  record_state;
   logic        record_update;
   logic [3:0]  record_new_state;
   logic        sweep_valid;
@@ -279,8 +295,19 @@ module tpr_top (
     .port_requesting  (port_requesting),
     .port_pending     (port_pending),
     .pst_down         (pst_down),
+    .head_data        (head_data),
+    .head_block       (head_block),
+    .stay_block       (stay_block),
+    .stay_state       (stay_state),
+    .move_block       (move_block),
+    .move_state       (move_state),
+    .credit_take      (credit_take),
+    .credit_port      (credit_port),
+    .credit_block     (credit_block),
+    .read_update      (read_table_update),
+    .read_free        (read_table_free),
+    .read_block       (read_table_block),
     .record_block     (record_block),
-    .record_state     (record_state),
     .record_update    (record_update),
     .record_new_state (record_new_state),
     .sweep_valid      (sweep_valid),
@@ -305,22 +332,15 @@ module tpr_top (
   );
 
   // Block table and credits
-  logic       read_table_update;
-  logic       read_table_free;
-  logic [6:0] read_table_block;
-  logic [6:0] next_block;
-  logic [6:0] next_of;
-  logic       credit_take;
-  logic [1:0] credit_port;
-  logic       credit_ready;
-  logic [6:0] credit_block;
-
   tpr_block_table u_table (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .stay_block       (stay_block),
+    .stay_state       (stay_state),
+    .move_block       (move_block),
+    .move_state       (move_state),
     .record_block     (record_block),
-    .record_state     (record_state),
     .record_update    (record_update),
     .record_new_state (record_new_state),
     .sweep_valid      (sweep_valid),
