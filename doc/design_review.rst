@@ -26,9 +26,11 @@ and the flow's stages; a row marked *open* has no covering result yet.
        CONTEXTS). The port's session reset clears them all and allocating a
        context clears its eight; a clear row reads as zero and every write
        sets it. No clearing sweep, so the restart bound is kept.
-     - bench ``reuse`` (reuse after completion, timeout and restart),
-       ``restart``; gate-level runs of every bench run from random SRAM and
-       flop contents (signoff gatesim, *open* until the final netlist exists)
+     - bench ``drops`` (reuse after completion and timeout), ``bitmap``
+       (reuse after a timeout with the old rows left in the bank),
+       ``restart`` (reuse after restart); gate-level runs from random SRAM
+       and flop contents (signoff gatesim, *open* until the final netlist
+       exists)
    * - R2
      - ``pN_sleep`` rises 1.5 ns before a ``clk_pN`` edge. Half the record
        path is already reset, so a DATA record goes out with block 0, or a
@@ -39,9 +41,9 @@ and the flow's stages; a row marked *open* has no covering result yet.
        asserts and releases on a port edge. Only ``rst_n`` asserts the port
        domain asynchronously, together with every other domain. Restart:
        reset after edge 2, released after edge 4, first word at edge 5.
-     - bench ``offsets`` (sleep and link loss at every cycle offset of DATA,
-       ALLOC and DESC writes); record-protocol model; ``FIGURE
-       restart_cycles`` in ``restart``
+     - bench ``sweep`` (sleep and link loss at every cycle offset of DATA,
+       ALLOC and DESC writes), ``minreset``; record-protocol model; ``FIGURE
+       restart_cycles`` in ``restart`` (5)
    * - R3
      - Port 0 holds sessions A (blocks 20 and 21) and B (block 22) and
        sleeps. The core sees three FILLING blocks but no record names a
@@ -61,8 +63,10 @@ and the flow's stages; a row marked *open* has no covering result yet.
      - Flush only after four core cycles of port-down with every visible
        record consumed; from that flush until RESTART drop the port's
        records, except that an ALLOC frees its block.
-     - record-protocol model (pointer and level reordered); bench
-       ``offsets`` (sleep in the cycle of an ALLOC and of each DESC record)
+     - record-protocol model (pointer and level reordered), which also
+       found that a new-session ALLOC dropped after the flush must count as
+       flushed; bench ``sweep`` (sleep in the cycle of an ALLOC and of each
+       DESC record) and ``late_alloc``
    * - R5
      - Two ``PORT_CFG`` writes while port 2 sleeps flip the settings toggle
        back to its old value, so nothing loads on wake and the port keeps its
@@ -72,8 +76,8 @@ and the flow's stages; a row marked *open* has no covering result yet.
        port's settings register follows the held bus while its session reset
        is asserted, and the core passes a port at most one new value every
        six core cycles.
-     - bench ``config`` (one and two writes while a port is stopped, then
-       restart)
+     - bench ``e2e`` (one and two ``PORT_CFG`` writes while a port is
+       stopped, then restart)
    * - R6
      - Four ports burst 1,440-byte segments together: 180 records each at
        62.5 M/s against 30 M/s of drain leaves about 104 records with the
@@ -92,8 +96,8 @@ and the flow's stages; a row marked *open* has no covering result yet.
      - high
      - The partition and the strip are sized from the first synthesis (see
        the specification, "Floorplan").
-     - utilization check at floorplan (``make check-floorplan``); placement
-       run records
+     - target check ``make port-check`` (53.6%, run P2); placement run
+       records P1 and P2
    * - R8
      - With the banks between the north pins and the logic, 562 wires must
        cross a 512 x 64 bank on 630 free TopMetal1 tracks (89%).
@@ -101,8 +105,8 @@ and the flow's stages; a row marked *open* has no covering result yet.
      - Banks in the southern part of the top region and logic in the
        northern part by the pins; each bank group's pin channel does its 4:1
        read select; a vertical channel between the bank columns.
-     - the top's congestion map after placement (runs record of the top's
-       placement)
+     - global route of the placed top with no overflow (Metal2 39.6%,
+       Metal3 45.3%, TopMetal1 1.0%; run T1)
    * - R9
      - Counting the band and channels, the top's cells fill about 28% of
        1.62 mm2, so 52% cannot be reached.
@@ -110,12 +114,13 @@ and the flow's stages; a row marked *open* has no covering result yet.
      - Top utilization is taken over the top region less banks, halos and
        pin channels; the band and channels carry placement blockages except
        for repeaters and pipeline flops.
-     - utilization check at floorplan (``make check-floorplan``)
+     - the top's floorplan report (51.8%, run T1)
    * - R10
      - Four credit FIFOs of 8 park 32 of the 128 blocks, so three sleeping
        ports keep 24 from the running one.
      - medium
      - 4-entry credit FIFO; the refill loop is about 12 port cycles and a
        port pops at most one credit per 17.
-     - bench ``exhaust`` (pool exhaustion with three ports stopped); refill
-       latency in ``workload``
+     - bench ``pool`` and ``late_alloc`` (pool exhaustion with three ports
+       stopped, then all 128 blocks taken again); refill latency in
+       ``workload``
