@@ -54,3 +54,14 @@ at floorplan with scan flops, macros aside.
      -
      - 892,199 (53.6%)
      - :doc:`p1_port_contexts`
+   * - T2
+     - ``tpr_top`` on P2's views
+     - beeadfb
+     - detailed placement, scan stitching, global route
+     - clk_core +0.075, clk_pN +2.61
+     - 0
+     -
+     - 0
+     -
+     - 990,109 (51.9%)
+     - :doc:`t2_top_pipelined`

@@ -9,10 +9,12 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Placed tpr_port, run P2](doc/images/tpr_port_placed.png)
+![Placed strip, run T2](doc/images/tpr_top_placed.png)
 
-The picture is the placed partition of run P2 (flops blue, clock gates red,
-other logic grey, SRAMs yellow with their pin channels to the south).
+The placed strip of run T2: partitions P0 to P3 (grey, P2 and P3 mirrored),
+the eight banks in two groups with their read registers in the shared pin
+channels, and the top's logic by the north pins. The placed partition of run
+P2 is in `doc/images/tpr_port_placed.png`.
 
 ## Status
 
@@ -22,16 +24,18 @@ GDS and the full `signoff run` are not done yet.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 527c334 |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, 527c334 |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all bench runs, 527c334 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, beeadfb |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, beeadfb |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all eleven bench runs, beeadfb |
 | Partition placed WNS, clk_port | about -0.40 ns or better | -0.008 ns | P2, 027a516 |
 | Partition placed WNS, clk_core | about -0.42 ns or better | +0.388 ns | P2, 027a516 |
-| Top placed WNS, clk_core | about -0.42 ns or better | -11.19 ns | T1, 527c334 |
+| Top placed WNS, clk_core | about -0.42 ns or better | +0.075 ns | T2, beeadfb |
 | Partition utilization at floorplan | 53% | 53.6% | P2, 027a516 |
-| Top utilization at floorplan | 52% | 51.8% | T1, 527c334 |
+| Top utilization at floorplan | 52% | 51.9% | T2, beeadfb |
 | Partition cells | 17,000 (requirements' estimate) | 28,476 | P2, 027a516 |
-| Top cells | 15,000 (requirements' estimate) | 39,947 | T1, 527c334 |
+| Top cells | 15,000 (requirements' estimate) | 43,876 | T2, beeadfb |
+| Mutants caught, all modules | 26 of 30 | 22 of 30 | signoff mutants, beeadfb |
+| Line and branch coverage of the RTL | 90% | 97.8%, 96.2% (nine runs) | signoff coverage, 527c334 working tree |
 | Skew, insertion delay, hold, recovery/removal, IR drop | see the specification | not measured | no clock tree or routing yet |
 
 Placed figures come from ideal clocks before the clock tree and rest on the
@@ -41,14 +45,17 @@ the records behind each figure are in `runs/`.
 ### Closed
 
 - Both levels synthesize at full size with all 20 SRAMs and place on the
-  planned floorplan; the partition meets its placement timing goal.
-- The nine testbench runs pass, with the three locked bench goals met.
+  planned floorplan, and both meet their placement timing goals.
+- The eleven testbench runs pass, with the three locked bench goals met.
+  Two of them come from the protocol models' counterexamples.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 
 ### Open
 
-- The top misses clk_core by 11.19 ns at placement, in the record engine and
-  the counters; the RTL is being pipelined (`runs/t1_top_first_place.rst`).
+- Mutants: 22 of 30 caught over all modules against 26 (`tb/pending`); the
+  control draw passes (15 of 20). Survivors include the bitmap forwarding
+  path, which the present schedule never takes.
+- Clock trees, routing, GDS and the full `signoff run` in both modes.
 - The cell counts are far above the requirements' estimates (the write FIFO
   and the register map set most of it); CONTEXTS is at its minimum of 32.
 - Items in `signoff/pending` and `tb/pending`, and the open points at the end
