@@ -1260,6 +1260,19 @@ def build_e2e():
     stream.idle(20)
     run.sync()
     run.write(1, port_cfg())
+
+    # Settings changed on running ports 0 and 2: a new UDP port, then off, then back
+    for setting in (port_cfg(udp_port=44000), port_cfg(enable=0, udp_port=44000), port_cfg()):
+        for port in (0, 2):
+            run.write(port, setting)
+        run.command(CMD_WAIT, value=40)
+        run.phase([0, 2])
+        for port in (0, 2):
+            for udp_port in (30490, 44000):
+                data = run.message(0xA5A5A5A5, 60)
+                run.send(port, tp_frame(run.key(port), 0, 0, data, udp_port=udp_port))
+                run.streams[port].idle(40)
+        run.sync([0, 2], quiet=200, settle=40)
     run.check_counters()
     run.check_e2e()
 
