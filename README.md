@@ -34,7 +34,8 @@ GDS and the full `signoff run` are not done yet.
 | Top utilization at floorplan | 52% | 51.9% | T2, beeadfb |
 | Partition cells | 17,000 (requirements' estimate) | 28,476 | P2, 027a516 |
 | Top cells | 15,000 (requirements' estimate) | 43,876 | T2, beeadfb |
-| Mutants caught, all modules | 26 of 30 | 22 of 30 | signoff mutants, beeadfb |
+| Mutants caught, all modules | 26 of 30 | 22 of 30 | signoff mutants in CI, 0fbc930 |
+| Mutants caught, control logic | 14 of 20 | 15 of 20 | signoff mutants in CI, 0fbc930 |
 | Line and branch coverage of the RTL | 90% | 97.8%, 96.2% (nine runs) | signoff coverage, 527c334 working tree |
 | Skew, insertion delay, hold, recovery/removal, IR drop | see the specification | not measured | no clock tree or routing yet |
 
@@ -54,7 +55,12 @@ the records behind each figure are in `runs/`.
 
 - Mutants: 22 of 30 caught over all modules against 26 (`tb/pending`); the
   control draw passes (15 of 20). Survivors include the bitmap forwarding
-  path, which the present schedule never takes.
+  path, which the present schedule never takes, and the settings-crossing
+  mutants, which the settings changes on running ports added to the `e2e`
+  run did not catch.
+- The top's early check in CI runs without the partition's Liberty view
+  (CI does not build the views), so paths into the partitions are not
+  judged there.
 - Clock trees, routing, GDS and the full `signoff run` in both modes.
 - The cell counts are far above the requirements' estimates (the write FIFO
   and the register map set most of it); CONTEXTS is at its minimum of 32.
@@ -75,7 +81,8 @@ kit with the flow platform's files, read in place.
     make top-place   # tpr_top through placement, against the partition's views
     make model       # the Murphi models (outside CI, about five minutes)
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. `make ci` took 19 min 19 s from a clean clone
+at 0fbc930.
 
 ## Layout of the repository
 
