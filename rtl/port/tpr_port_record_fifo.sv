@@ -37,6 +37,8 @@ module tpr_port_record_fifo (
   logic [127:0] row_clock;
 
   // port side
+  logic       write_staged;
+  logic [66:0] record_staged;
   logic [7:0] write_pointer;
   logic [7:0] write_gray;
   logic [7:0] read_gray_sync;
@@ -47,22 +49,45 @@ module tpr_port_record_fifo (
   logic [7:0] write_gray_core;
   logic [7:0] write_pointer_core;
   logic [7:0] fetch;
+  logic [7:0] fetch_ahead;
   logic [7:0] fetch_next;
+  logic       fetch_move;
   logic [7:0] read_gray;
   logic grant;
   logic consume;
   logic [66:0] level1 [32];
   logic [66:0] level2 [8];
   logic [66:0] level3 [2];
+  (* keep *) logic [1:0] select1 [8];
+  (* keep *) logic [1:0] select2 [2];
+  logic [1:0] select3;
+  logic select4;
   logic [66:0] head;
   logic head_valid;
   logic [11:0] address;
+
+  // write stage
+  // A record is registered for one port cycle before it is written, so the row gates'
+  // enables come from registers and not from the session logic across the partition. The
+  // staging flops are on the chip reset only, so a record that is staged when the session
+  // reset asserts is still written, as a whole.
+  always_ff @(posedge clk_port or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      write_staged <= 1'b0;
+    end else begin
+      write_staged <= write;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    record_staged <= record;
+  end
 
   // rows
   for (genvar i = 0; i < 128; i++) begin : g_row
     tpr_clock_gate u_gate (
       .clk       (clk_port),
-      .enable    (write && write_pointer[6:0] == 7'(i)),
+      .enable    (write_staged && write_pointer[6:0] == 7'(i)),
       .scan_en   (scan_en),
       .gated_clk (row_clock[i])
     );
@@ -70,13 +95,15 @@ module tpr_port_record_fifo (
     logic [66:0] stored;
 
     always_ff @(posedge row_clock[i]) begin
-      stored <= record;
+      stored <= record_staged;
     end
 
     assign row[i] = stored;
   end
 
-  // write pointer and fill level, the level from both pointers as registered
+  // write pointer and fill level
+  // The level counts the staged record and the one being staged at this edge, so admission
+  // sees every record that has been accepted.
   assign write_pointer_next = write_pointer + 8'd1;
 
   always_ff @(posedge clk_port or negedge port_rst_n) begin
@@ -86,8 +113,8 @@ module tpr_port_record_fifo (
       read_pointer_port <= '0;
       used <= '0;
     end else begin
-      used <= write ? write_pointer_next - read_pointer_port : write_pointer - read_pointer_port;
-      if (write) begin
+      used <= write_pointer + 8'(write_staged) + 8'(write) - read_pointer_port;
+      if (write_staged) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
       end
@@ -116,13 +143,17 @@ module tpr_port_record_fifo (
 
   // The head register always holds the row at fetch. A grant moves fetch on at the edge that
   // samples it, so the head is reloaded with the next record at the edge that sends this one.
+  // rec_grant arrives late in the cycle, so everything it selects between is formed from
+  // registers beforehand, fetch + 1 included.
   assign consume = grant && head_valid;
-  assign fetch_next = rec_grant && fetch != write_pointer_core ? fetch + 8'd1 : fetch;
+  assign fetch_move = rec_grant && fetch != write_pointer_core;
+  assign fetch_next = fetch_move ? fetch_ahead : fetch;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer_core <= '0;
       fetch <= '0;
+      fetch_ahead <= 8'd1;
       read_gray <= '0;
       grant <= 1'b0;
       head_valid <= 1'b0;
@@ -132,16 +163,41 @@ module tpr_port_record_fifo (
       grant <= rec_grant;
       head_valid <= fetch != write_pointer_core;
       fetch <= fetch_next;
+      fetch_ahead <= fetch_next + 8'd1;
       read_gray <= fetch_next ^ (fetch_next >> 1);
-      rec_req <= fetch_next != write_pointer_core;
+      rec_req <= fetch_move ? fetch_ahead != write_pointer_core : fetch != write_pointer_core;
     end
   end
 
-  // The 128:1 select runs in one core cycle from the fetch register into the head register,
-  // as three levels of 4:1 and one of 2:1.
+  // The 128:1 select runs in one core cycle from select registers into the head register,
+  // as three levels of 4:1 and one of 2:1. The selects are copies of the next fetch value
+  // taken a cycle ahead, one for each eighth of the rows at the first level and each half at
+  // the second, so that no net with thousands of loads lies on the path.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        select1[c] <= '0;
+      end
+      for (int c = 0; c < 2; c++) begin
+        select2[c] <= '0;
+      end
+      select3 <= '0;
+      select4 <= 1'b0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        select1[c] <= fetch_move ? fetch_ahead[1:0] : fetch[1:0];
+      end
+      for (int c = 0; c < 2; c++) begin
+        select2[c] <= fetch_move ? fetch_ahead[3:2] : fetch[3:2];
+      end
+      select3 <= fetch_move ? fetch_ahead[5:4] : fetch[5:4];
+      select4 <= fetch_move ? fetch_ahead[6] : fetch[6];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      case (fetch[1:0])
+      case (select1[i / 4])
         2'd0: level1[i] = row[4 * i];
         2'd1: level1[i] = row[4 * i + 1];
         2'd2: level1[i] = row[4 * i + 2];
@@ -149,7 +205,7 @@ module tpr_port_record_fifo (
       endcase
     end
     for (int i = 0; i < 8; i++) begin
-      case (fetch[3:2])
+      case (select2[i / 4])
         2'd0: level2[i] = level1[4 * i];
         2'd1: level2[i] = level1[4 * i + 1];
         2'd2: level2[i] = level1[4 * i + 2];
@@ -157,7 +213,7 @@ module tpr_port_record_fifo (
       endcase
     end
     for (int i = 0; i < 2; i++) begin
-      case (fetch[5:4])
+      case (select3)
         2'd0: level3[i] = level2[4 * i];
         2'd1: level3[i] = level2[4 * i + 1];
         2'd2: level3[i] = level2[4 * i + 2];
@@ -167,7 +223,7 @@ module tpr_port_record_fifo (
   end
 
   always_ff @(posedge clk_core) begin
-    head <= fetch[6] ? level3[1] : level3[0];
+    head <= select4 ? level3[1] : level3[0];
   end
 
   // record outputs and pool address

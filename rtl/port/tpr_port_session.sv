@@ -104,6 +104,7 @@ module tpr_port_session #(
   logic [3:0] end_status;
   logic ignore_pending;
   logic restart_pending;
+  logic write_allowed;
 
   // context bank
   logic [63:0] context_word;
@@ -828,7 +829,13 @@ module tpr_port_session #(
 
   assign control_room = total_load + 8'(control_extra) < 8'd128;
   assign control_grant = control_request && !exit_record && item_step == 2'd0 && control_room;
-  assign credit_pop = state == BLOCK_SET && control_grant;
+
+  // Every write, credit pop and item start is qualified by session_active as data. The
+  // session flops clear through their reset pins in the cycle after the chain's last flop
+  // falls, and static timing does not follow a path through a reset pin, so without this
+  // term a late clear could write half a record or pop a credit without its ALLOC.
+  assign write_allowed = session_active;
+  assign credit_pop = write_allowed && state == BLOCK_SET && control_grant;
 
   // DESC and RELEASE items
   //
@@ -843,7 +850,7 @@ module tpr_port_session #(
       if (state == DRAIN && pointer_fresh) begin
         list_word <= {pointer_row, list_word[127:32]};
       end
-      if (state == DRAIN && control_grant) begin
+      if (write_allowed && state == DRAIN && control_grant) begin
         item_step <= 2'd1;
       end else if (item_step == 2'd1) begin
         item_step <= 2'd2;
@@ -854,7 +861,7 @@ module tpr_port_session #(
   end
 
   // write port
-  assign fifo_write = item_step != 2'd0 || exit_record || control_grant;
+  assign fifo_write = item_step != 2'd0 || (write_allowed && (exit_record || control_grant));
 
   always_comb begin
     if (item_step == 2'd1) begin

@@ -10,7 +10,7 @@ module tpr_readout #(
   input  logic        rst_n,
 
   input  logic [21:0] queue_head,
-  input  logic [5:0]  queue_count,
+  input  logic [7:0]  queue_count,
   output logic        queue_pop,
 
   output logic [6:0]  next_block,
@@ -49,7 +49,7 @@ module tpr_readout #(
   logic        issue_last;
 
   // Message start
-  assign start = !active && queue_count != 6'd0 && messages != 3'(MESSAGES);
+  assign start = !active && queue_count != 8'd0 && messages != 3'(MESSAGES);
   assign queue_pop = start;
 
   // Beat issue

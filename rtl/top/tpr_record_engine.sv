@@ -173,7 +173,7 @@ module tpr_record_engine (
 
   always_comb begin
     if (list_desc) begin
-      field_last = field == 3'd7 || !({1'b0, field_index} + 5'd1 < item_need[port]);
+      field_last = field == 3'd7 || (!({1'b0, field_index} + 5'd1 < item_need[port]) && !more_valid);
     end else begin
       field_last = field == 3'd7 || !more_valid;
     end
@@ -212,9 +212,14 @@ module tpr_record_engine (
   end
 
   // Block updates
+  // A DESC also frees the port's FILLING blocks that it names past the message's end. An
+  // errored frame can leave such blocks behind, and nothing else would free them while the
+  // port stays up.
   logic release_free;
+  logic excess_free;
 
   assign release_free = accept && in_list && !item_desc[port] && field_entry[7] && owns_filling;
+  assign excess_free = accept && list_desc && !in_range && field_entry[7] && owns_filling;
 
   always_comb begin
     block_update = 1'b0;
@@ -227,7 +232,7 @@ module tpr_record_engine (
       block_update = 1'b1;
       block_new_state = commit && commit_good ? STATE_QUEUED : {KIND_LISTED, port};
     end
-    if (release_free) begin
+    if (release_free || excess_free) begin
       block_update = 1'b1;
     end
   end

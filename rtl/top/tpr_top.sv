@@ -272,7 +272,7 @@ module tpr_top (
   logic [6:0]  link_to;
   logic        queue_push;
   logic [21:0] queue_entry;
-  logic [5:0]  queue_count;
+  logic [7:0]  queue_count;
   logic        write_valid;
   logic [11:0] write_addr;
   logic [63:0] write_data;
@@ -317,7 +317,7 @@ module tpr_top (
     .link_valid       (link_valid),
     .link_from        (link_from),
     .link_to          (link_to),
-    .queue_full       (queue_count[5]),
+    .queue_full       (queue_count[7]),
     .queue_push       (queue_push),
     .queue_entry      (queue_entry),
     .write_valid      (write_valid),
@@ -377,9 +377,11 @@ module tpr_top (
   logic [21:0] queue_head;
   logic        queue_pop;
 
+  // One entry per pool block, because every queued message holds at least one block, so
+  // the queue can never be the reason a finished message waits.
   tpr_row_fifo #(
     .WIDTH (22),
-    .DEPTH (32)
+    .DEPTH (128)
   ) u_message_queue (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
