@@ -15,6 +15,8 @@ PORT_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/port/*.sv))
 PORT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PORT_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/port/settings.tcl
 STAMPS := $(PORT)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # A stage's stamp is rewritten only when the checksums of its inputs or its
 # settings change, so stages follow content rather than dates.
@@ -35,19 +37,26 @@ define port_stage
 	@$(2) > $(PORT)/logs/$(1).log 2>&1 || { tail -n 40 $(PORT)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: ci all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
-  port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+.PHONY: ci signoff all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
+  port-cts port-repair port-route port-finish port-gds port-final port-views-placed port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
 
-port: port-place port-views port-check
+port: port-place port-check port-final
+port-final: port-gds port-views port-picture
 port-synth: $(PORT)/synth.v
 port-floorplan: $(PORT)/floorplan.odb
 port-scan: $(PORT)/scan.odb
 port-pdn: $(PORT)/pdn.odb
 port-global-place: $(PORT)/global_place.odb
 port-place: $(PORT)/placed.odb
+port-cts: $(PORT)/cts.odb
+port-repair: $(PORT)/repaired.odb
+port-route: $(PORT)/routed.odb
+port-finish: $(PORT)/final.odb
+port-gds: $(PORT)/final.gds
 port-views: $(PORT)/views/tpr_port.lef
+port-views-placed: $(PORT)/views_placed/tpr_port.lef
 port-picture: $(PORT)/tpr_port.png
 port-check: $(PORT)/reports/targets.txt
 
@@ -97,17 +106,66 @@ $(STAMPS)/detail_place.md5: $(PORT)/global_place.odb FORCE
 $(PORT)/placed.odb: $(STAMPS)/detail_place.md5
 	$(call port_stage,detail_place,INPUT=$(PORT)/global_place.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_place.tcl)
 
+# clock trees
+$(STAMPS)/cts.md5: $(PORT)/placed.odb FORCE
+	$(call stamp,$< flow/port/cts.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/cts.odb: $(STAMPS)/cts.md5
+	$(call port_stage,cts,INPUT=$(PORT)/placed.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/cts.tcl)
+
+# timing repair on the trees, both corners
+$(STAMPS)/repair.md5: $(PORT)/cts.odb FORCE
+	$(call stamp,$< flow/port/repair.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/repaired.odb: $(STAMPS)/repair.md5
+	$(call port_stage,repair,INPUT=$(PORT)/cts.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/repair.tcl)
+
+# routing, antennas and fill
+$(STAMPS)/route.md5: $(PORT)/repaired.odb FORCE
+	$(call stamp,$< flow/port/route.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/routed.odb: $(STAMPS)/route.md5
+	$(call port_stage,route,INPUT=$(PORT)/repaired.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/route.tcl)
+
+# final database, netlist, DEF and parasitics
+$(STAMPS)/finish.md5: $(PORT)/routed.odb FORCE
+	$(call stamp,$< flow/port/finish.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/final.odb: $(STAMPS)/finish.md5
+	$(call port_stage,finish,INPUT=$(PORT)/routed.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
+
+$(PORT)/final.v $(PORT)/final.def $(PORT)/final.spef: $(PORT)/final.odb
+
+# GDS, with the kit's cell and SRAM layouts read in place
+PORT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(PORT_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+PORT_GDS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(PORT_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+
+$(PORT)/final.gds: $(PORT)/final.def flow/common/gds.py
+	$(call port_stage,gds,taskset -c $(CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< \
+	  -rd lef_files="$(PORT_LEFS)" -rd gds_files="$(PORT_GDS)" -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd top=tpr_port -rd output=$@)
+
 # Views for the top: the abstract and one Liberty view for each corner, each
-# written in a session of its own.
-$(STAMPS)/views.md5: $(PORT)/placed.odb FORCE
-	$(call stamp,$< flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+# written in a session of its own. The hand-off views come from the routed
+# database; the placed ones let the top start before the partition is routed.
+$(STAMPS)/views.md5: $(PORT)/final.odb $(PORT)/final.spef FORCE
+	$(call stamp,$^ flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
-	$(call port_stage,views_slow,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
-	$(call port_stage,views_typ,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
-	$(call port_stage,views_fast,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_slow,INPUT=$(PORT)/final.odb SPEF=$(PORT)/final.spef VIEWS=$(PORT)/views CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_typ,INPUT=$(PORT)/final.odb SPEF=$(PORT)/final.spef VIEWS=$(PORT)/views CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_fast,INPUT=$(PORT)/final.odb SPEF=$(PORT)/final.spef VIEWS=$(PORT)/views CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
 
 $(PORT)/views/tpr_port_slow.lib $(PORT)/views/tpr_port_typ.lib $(PORT)/views/tpr_port_fast.lib: $(PORT)/views/tpr_port.lef
+
+$(STAMPS)/views_placed.md5: $(PORT)/placed.odb FORCE
+	$(call stamp,$< flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/views_placed/tpr_port.lef: $(STAMPS)/views_placed.md5
+	$(call port_stage,views_placed_slow,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_placed_typ,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_placed_fast,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
 
 # layout picture
 $(STAMPS)/picture.md5: $(PORT)/placed.odb FORCE
@@ -141,11 +199,24 @@ ci-early: $(PORT)/global_place.odb
 # partition through placement held to its gates and targets, and signoff's
 # early checks on every level.
 ci:
-	signoff run signoff/tpr_top.toml --only lock,design,bench,mutants --out build/ci/tpr_top
+	signoff run signoff/tpr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/tpr_top
 	signoff run signoff/tpr_port.toml --only lock,design,bench --out build/ci/tpr_port
 	$(MAKE) ci-flow port-check
 	$(MAKE) ci-early
 	$(MAKE) top-early
+
+# Sign-off: every level from its RTL to GDS, the command on each, then the
+# project's own checks across the hierarchy. Hours, so outside CI.
+# A failing check does not stop the ones after it; the target fails at the
+# end if any did.
+signoff:
+	$(MAKE) port
+	$(MAKE) top
+	status=0; \
+	signoff run signoff/tpr_port.toml --out build/signoff/tpr_port || status=1; \
+	signoff run signoff/tpr_top.toml --out build/signoff/tpr_top || status=1; \
+	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim || status=1; \
+	exit $$status
 
 # outside the flow
 model:

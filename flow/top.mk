@@ -26,15 +26,21 @@ define top_stage
 	@$(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-picture top-early clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
+  top-route top-finish top-gds top-picture top-early clean-top
 
-top: top-scan top-picture
+top: top-gds top-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/placed.odb
 top-scan: $(TOP)/scan.odb
+top-cts: $(TOP)/cts.odb
+top-repair: $(TOP)/repaired.odb
+top-route: $(TOP)/routed.odb
+top-finish: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/tpr_top.png
 
 # synthesis
@@ -85,6 +91,46 @@ $(TOP_STAMPS)/scan.md5: $(TOP)/placed.odb FORCE
 
 $(TOP)/scan.odb: $(TOP_STAMPS)/scan.md5
 	$(call top_stage,scan,INPUT=$(TOP)/placed.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/scan.tcl)
+
+# clock trees
+$(TOP_STAMPS)/cts.md5: $(TOP)/scan.odb FORCE
+	$(call stamp,$< flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/cts.odb: $(TOP_STAMPS)/cts.md5
+	$(call top_stage,cts,INPUT=$(TOP)/scan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
+
+# timing repair on the trees, both corners
+$(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(PORT_VIEWS)/tpr_port_fast.lib FORCE
+	$(call stamp,$^ flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/repaired.odb: $(TOP_STAMPS)/repair.md5
+	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/repair.tcl)
+
+# routing, antennas and fill
+$(TOP_STAMPS)/route.md5: $(TOP)/repaired.odb FORCE
+	$(call stamp,$< flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/routed.odb: $(TOP_STAMPS)/route.md5
+	$(call top_stage,route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
+
+# final database, netlist, DEF and parasitics
+$(TOP_STAMPS)/finish.md5: $(TOP)/routed.odb FORCE
+	$(call stamp,$< flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
+	$(call top_stage,finish,INPUT=$(TOP)/routed.odb OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
+
+$(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
+
+# GDS, with the partition's own GDS in place of its abstract
+TOP_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PORT_VIEWS)/tpr_port.lef
+TOP_GDS = $(PORT)/final.gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds flow/common/gds.py
+	$(call top_stage,gds,taskset -c $(TOP_CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< \
+	  -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd top=tpr_top -rd output=$@)
 
 # layout picture
 $(TOP)/tpr_top.png: $(TOP)/placed.odb flow/top/picture.py

@@ -1,5 +1,6 @@
 include = "signoff/tpr_port.limits.toml"
 design = "designs/tpr_port.json"
+patience = 3
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -1,5 +1,8 @@
 include = "signoff/tpr_top.limits.toml"
 design = "designs/tpr_top.json"
+# The strip holds about 190,000 cells with its partitions, and its layout
+# checks take several times a small block's time.
+patience = 6
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -61,6 +64,7 @@ reason = "the flow replaces the top's registers with scan flops at floorplan and
 [[macro]]
 name = "tpr_port"
 lef = "build/tpr_port/views/tpr_port.lef"
+gds = "build/tpr_port/final.gds"
 lib = { slow = "build/tpr_port/views/tpr_port_slow.lib", typical = "build/tpr_port/views/tpr_port_typ.lib", fast = "build/tpr_port/views/tpr_port_fast.lib" }
 
 # Budgets in the mode where the specification gives none: scan ports in

@@ -78,10 +78,12 @@ if {abs([um [$die dx]] - $die_width) > 0.001 || abs([um [$die dy]] - $die_height
   fail "outline [um [$die dx]] x [um [$die dy]] um, settings $die_width x $die_height"
 }
 
-# SRAM stack: orientation, west edge, order from the north, pin channels
-set stack_top [$core yMax]
+# SRAMs: orientation, place, pin channels
+set north_x [$core xMin]
 set channels {}
-foreach master_name $macro_stack {
+set channel_height [expr {round($pin_channel * $dbu)}]
+foreach place $macro_places {
+  lassign $place master_name side
   set inst ""
   foreach candidate [$block getInsts] {
     if {[[$candidate getMaster] getName] eq $master_name} { set inst $candidate }
@@ -92,30 +94,39 @@ foreach master_name $macro_stack {
   }
   set box [$inst getBBox]
   set name [$inst getName]
-  if {[$inst getOrient] ne "R0"} {
-    fail "$name is [$inst getOrient], so its pins do not face south"
+  if {$side eq "north"} {
+    set orient R0
+    set x $north_x
+    set edge_ok [expr {[$box yMax] == [$core yMax]}]
+    set expected [list [$box xMin] [expr {[$box yMin] - $channel_height}] [$box xMax] [$box yMin]]
+    set north_x [expr {[$box xMax] + round($macro_gap * $dbu)}]
+  } else {
+    set orient MX
+    set x [$core xMin]
+    set edge_ok [expr {[$box yMin] == [$core yMin]}]
+    set expected [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $channel_height}]]
   }
-  if {[$box xMin] != [$core xMin]} {
-    fail "$name is not flush with the core's west edge"
+  if {[$inst getOrient] ne $orient} {
+    fail "$name is [$inst getOrient], so its pins do not face the logic"
   }
-  if {[$box yMax] != $stack_top} {
-    fail "$name top at [um [$box yMax]] um, expected [um $stack_top] um"
+  if {[$box xMin] != $x} {
+    fail "$name west edge at [um [$box xMin]] um, expected [um $x] um"
   }
-  set channel_bottom [expr {[$box yMin] - round($pin_channel * $dbu)}]
+  if {!$edge_ok} {
+    fail "$name is not against the core's $side edge"
+  }
   set found 0
   foreach blockage [$block getBlockages] {
     set channel [$blockage getBBox]
-    if {[$channel xMin] == [$box xMin] && [$channel xMax] == [$box xMax] &&
-        [$channel yMax] == [$box yMin] && [$channel yMin] == $channel_bottom} {
+    if {[list [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]] eq $expected} {
       set found 1
-      lappend channels [list [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
+      lappend channels $expected
     }
   }
   if {!$found} {
-    fail "$name has no $pin_channel um pin channel below it"
+    fail "$name has no $pin_channel um pin channel on its pin side"
   }
   note "$name ($master_name) [$inst getOrient] at ([um [$box xMin]], [um [$box yMin]])"
-  set stack_top $channel_bottom
 }
 
 # keep-outs: no cell on an SRAM, its halo or its pin channel
@@ -168,21 +179,30 @@ proc check_side {patterns side x_min x_max} {
       fail "port $name has no pin"
       continue
     }
-    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-    set on_edge [expr {$side eq "bottom" ? [$shape yMin] == [$die yMin] : [$shape yMax] == [$die yMax]}]
-    if {!$on_edge || $x < round($x_min * $dbu) || $x > round($x_max * $dbu)} {
+    switch $side {
+      bottom { set on_edge [expr {[$shape yMin] == [$die yMin]}] }
+      top { set on_edge [expr {[$shape yMax] == [$die yMax]}] }
+      right { set on_edge [expr {[$shape xMax] == [$die xMax]}] }
+    }
+    if {$side eq "right"} {
+      set along [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    } else {
+      set along [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    }
+    if {!$on_edge || $along < round($x_min * $dbu) || $along > round($x_max * $dbu)} {
       fail "port $name is not on the $side edge between $x_min and $x_max um"
     }
   }
   if {!$count} { fail "no port matches $patterns" }
   return $count
 }
-set middle [expr {$die_width / 2.0}]
+set south_middle [expr {$die_width * $south_center}]
 set core_span_left [expr {$die_width - $core_margin_x - $north_core_span}]
-set south [check_side $south_pins bottom [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}]]
+set test_top [expr {$die_height - $core_margin_y - $north_core_span}]
+set south [check_side $south_pins bottom [expr {$south_middle - $south_span / 2}] [expr {$south_middle + $south_span / 2}]]
 set north [check_side $north_core_pins top $core_span_left $die_width]
-set test [check_side $north_test_pins top [expr {$core_span_left - $north_test_span}] $core_span_left]
-note "pins: $south south, $north north at the core-side corner, $test test pins north"
+set test [check_side $east_test_pins right [expr {$test_top - $east_test_span}] $test_top]
+note "pins: $south south, $north north at the core-side corner, $test test pins east"
 
 # routing layers
 set tech [ord::get_db_tech]

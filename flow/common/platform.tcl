@@ -5,6 +5,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 
 # corner role, standard-cell suffix, SRAM suffix
 # The SRAM fast view is characterized at -55 C, the cells at -40 C.
@@ -25,8 +26,8 @@ proc cell_liberty {corner} {
 # the PDK's otherwise equal copy gives 0.064 pF.
 proc macro_view {macro kind {corner slow}} {
   global platform_dir sram_dir corners
-  if {$kind eq "lef"} {
-    set name $macro.lef
+  if {$kind in {lef gds}} {
+    set name $macro.$kind
   } else {
     set name ${macro}_[lindex [dict get $corners $corner] 1].lib
   }

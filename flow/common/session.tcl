@@ -18,6 +18,24 @@ proc read_views {macros {corner slow}} {
   }
 }
 
+# Both sign-off corners in one session, for hold repair at the fast corner
+# while setup is repaired at the slow one.
+proc read_views_corners {macros} {
+  global tech_lef cell_lef
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach macro $macros {
+    read_lef [macro_view $macro lef]
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner [cell_liberty $corner]
+    foreach macro $macros {
+      read_liberty -corner $corner [macro_view $macro lib $corner]
+    }
+  }
+}
+
 # Wire parasitics for placement-stage estimates, from the platform's
 # correlation with its routed designs.
 proc set_wire_parasitics {} {

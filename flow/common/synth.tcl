@@ -29,6 +29,11 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
+# Registers declared (* keep *) are copies that placement spreads over their
+# loads. Their cells get the attribute too, or opt_merge folds them into one.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+[Q]}
+
 # A black box's instances keep no parameters, which OpenSTA's reader refuses
 # (STA-0171) on a module that has none in its Liberty view.
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {

@@ -20,8 +20,11 @@ repair_design
 set_case_analysis 0 $test_inputs
 
 # Weak gates left driving long wires after global placement cost up to
-# 1.5 ns, so setup is repaired here rather than only after the tree.
-repair_timing -setup -skip_last_gasp
+# 1.5 ns, so setup is repaired here rather than only after the tree. Its
+# buffering move strung 30 single buffers on the rec_grant path (-1.47 ns),
+# so repair sizes, swaps and clones only; repair_design has buffered the
+# long wires already.
+repair_timing -setup -skip_last_gasp -skip_buffering
 detailed_placement
 
 # Legalization lengthens a few SRAM output nets past their 64 fF, so the

@@ -28,15 +28,18 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # nets need. The tie nets are split by location after global placement.
 remove_buffers
 
-# SRAM stack
-# Each SRAM is found by its master and placed flush with the west edge, the
-# first against the north edge, each below the last one's pin channel.
+# SRAMs
+# Each SRAM is found by its master. The north row runs from the west corner
+# against the north edge, pins south with the channel below; the south one
+# lies in the south-west corner, mirrored, with the channel above.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stack_left [expr {round($core_margin_x * $dbu)}]
-set stack_top [[$block getCoreArea] yMax]
+set core [$block getCoreArea]
+set north_x [$core xMin]
+set gap [expr {round($macro_gap * $dbu)}]
 set channel_height [expr {round($pin_channel * $dbu)}]
-foreach master_name $macro_stack {
+foreach place $macro_places {
+  lassign $place master_name side
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
@@ -46,15 +49,24 @@ foreach master_name $macro_stack {
   }
   set inst [lindex $found 0]
   set master [$inst getMaster]
-  set y [expr {$stack_top - [$master getHeight]}]
-  $inst setOrient R0
-  $inst setOrigin $stack_left $y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {$side eq "north"} {
+    set x $north_x
+    set y [expr {[$core yMax] - $height}]
+    $inst setOrient R0
+    $inst setLocation $x $y
+    set channel [list $x [expr {$y - $channel_height}] [expr {$x + $width}] $y]
+    set north_x [expr {$x + $width + $gap}]
+  } else {
+    set x [$core xMin]
+    set y [$core yMin]
+    $inst setOrient MX
+    $inst setLocation $x $y
+    set channel [list $x [expr {$y + $height}] [expr {$x + $width}] [expr {$y + $height + $channel_height}]]
+  }
   $inst setPlacementStatus FIRM
-
-  # The channel under the pins is kept free of cells for the pins' wires.
-  set channel_bottom [expr {$y - $channel_height}]
-  odb::dbBlockage_create $block $stack_left $channel_bottom [expr {$stack_left + [$master getWidth]}] $y
-  set stack_top $channel_bottom
+  odb::dbBlockage_create $block {*}$channel
 }
 
 # Rows under the SRAMs and a halo east of them are removed.
@@ -68,14 +80,15 @@ proc port_names {patterns} {
   }
   return $names
 }
-set middle [expr {$die_width / 2.0}]
+set south_middle [expr {$die_width * $south_center}]
 set_io_pin_constraint -pin_names [port_names $south_pins] \
-  -region bottom:[expr {$middle - $south_span / 2}]-[expr {$middle + $south_span / 2}]
+  -region bottom:[expr {$south_middle - $south_span / 2}]-[expr {$south_middle + $south_span / 2}]
 set core_span_left [expr {$die_width - $core_margin_x - $north_core_span}]
 set_io_pin_constraint -pin_names [port_names $north_core_pins] \
   -region top:$core_span_left-[expr {$die_width - $core_margin_x}]
-set_io_pin_constraint -pin_names [port_names $north_test_pins] \
-  -region top:[expr {$core_span_left - $north_test_span}]-$core_span_left
+set test_top [expr {$die_height - $core_margin_y - $north_core_span}]
+set_io_pin_constraint -pin_names [port_names $east_test_pins] \
+  -region right:[expr {$test_top - $east_test_span}]-$test_top
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 report_design_area

@@ -18,19 +18,31 @@ set core_margin_y 3.78
 set target_utilization 0.53
 set utilization_tolerance 0.02
 
-# SRAMs from north to south along the west edge, each with its pins facing
-# south into a channel that holds no logic.
-set macro_stack $macros
+# SRAMs with their pins facing the logic: the pointer and context banks side
+# by side along the north edge from the west corner, pins south, and the
+# bitmap bank in the south-west corner mirrored (MX), pins north. Stacked in
+# one column, the upper two faced the SRAM below across their channels, and
+# global routing left 86 nets crossing the bitmap bank where no vertical
+# layer is free. Each pin channel holds no logic.
+set macro_places {
+  {RM_IHPSG13_1P_256x32_c2_bm_bist north}
+  {RM_IHPSG13_1P_64x64_c2_bm_bist north}
+  {RM_IHPSG13_1P_256x64_c2_bm_bist south}
+}
+set macro_gap 20.0
 set pin_channel 30.0
 set macro_halo 10.0
 
 # pins
+# The MAC pins sit east of the bitmap bank, and the core-side pins in the
+# north-east corner east of the north SRAM row; test pins go on the east edge.
 set south_pins {clk_port rx_data* rx_be* rx_sof rx_eof rx_err rx_valid link_up sleep}
+set south_center 0.72
 set south_span 240.0
 set north_core_pins {clk_core core_rst_n rec_* blk_* pcfg_* pst_down}
-set north_core_span 400.0
-set north_test_pins {rst_n scan_en test_mode scan_in* scan_out*}
-set north_test_span 120.0
+set north_core_span 150.0
+set east_test_pins {rst_n scan_en test_mode scan_in* scan_out*}
+set east_test_span 120.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -57,3 +69,27 @@ set sram_strap_pitch 10.0
 # placement
 set place_density 0.60
 set tie_max_fanout 8
+
+# clock trees
+# The kit's Liberty limits every net to a fanout of 8, clock nets included,
+# so leaves are clustered by eight and the trunk is buffered every 100 um.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set clock_min_layer Metal3
+set hold_margin 0.05
+set setup_margin 0.05
+
+# global routing and antennas
+# Metal2 is the most crowded layer under the rails and pins, so global
+# routing keeps more of it in reserve.
+set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set antenna_iterations 5
+set antenna_diode sg13g2_antennanp
+
+# finishing
+# Fill cells only, because the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

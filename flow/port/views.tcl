@@ -11,12 +11,20 @@ read_db $::env(INPUT)
 # write_timing_model counts an input's driving cell into every arc, so the
 # SDC is read without drivers. The top derates the view's arcs itself, so the
 # derates are taken out again here.
+# From the routed database the view carries the partition's own clock trees
+# and the extracted wires; from the placed one, ideal clocks and estimates.
 set ::env(SDC_NO_DRIVER) 1
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_constraints $::env(SDC) func
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set_wire_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 set views $::env(VIEWS)
 file mkdir $views

@@ -66,3 +66,34 @@ set bank_strap_pitch 20.0
 
 # placement
 set place_density 0.62
+
+# clock trees
+# The kit's fanout limit of 8 holds on clock nets too. Over the top region
+# a buffer every 400 um gave 6 levels, where 100 um gave 16.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 400
+set clock_min_layer Metal3
+set hold_margin 0.05
+set setup_margin 0.05
+
+# global routing and antennas
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 30
+set antenna_iterations 5
+set antenna_diode sg13g2_antennanp
+
+# finishing
+# Fill cells only, because the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# clk_core trunk to the partitions
+# The partitions' clk_core pins lie up to 2.6 mm from the clock pin, so they
+# get a trunk of their own along the band: the same number of sg13g2_buf_16
+# stages to each, at most trunk_spacing apart, trunk_band_offset above the
+# partitions' north edge.
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 450.0
+set trunk_band_offset 40.0

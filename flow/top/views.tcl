@@ -2,9 +2,18 @@
 source [file dirname [info script]]/../common/session.tcl
 source [file dirname [info script]]/settings.tcl
 
-read_views $macros
-read_lef $::env(PORT_VIEWS)/tpr_port.lef
-read_liberty $::env(PORT_VIEWS)/tpr_port_slow.lib
+# Stages that repair hold load the fast corner beside the slow one.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  read_views_corners $macros
+  read_lef $::env(PORT_VIEWS)/tpr_port.lef
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(PORT_VIEWS)/tpr_port_$corner.lib
+  }
+} else {
+  read_views $macros
+  read_lef $::env(PORT_VIEWS)/tpr_port.lef
+  read_liberty $::env(PORT_VIEWS)/tpr_port_slow.lib
+}
 
 set reports $::env(REPORTS)
 file mkdir $reports

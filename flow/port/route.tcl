@@ -1,0 +1,38 @@
+# tpr_port routing: global route, antenna repair, fill, detailed route
+source [file dirname [info script]]/../common/session.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_views $macros
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set reports $::env(REPORTS)
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# antennas
+# Diodes go in while the global routes can still move round them.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Fill goes in before detailed routing, so the router sees every cell.
+filler_placement $fill_cells
+global_connect
+
+# global-route timing, for the run table
+estimate_parasitics -global_routing
+report_group_slack $reports/global_route_slack.txt
+report_worst_slack -min -digits 3 > $reports/global_route_hold.txt
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+write_db $::env(OUTPUT)

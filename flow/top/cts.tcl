@@ -1,0 +1,42 @@
+# tpr_top clock trees: clk_core over the strip, clk_p0 to clk_p3 down to their partitions
+source [file dirname [info script]]/views.tcl
+
+read_db $::env(INPUT)
+read_constraints $::env(SDC) func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# top tree
+# The tree builder would put the partitions' clock pins on one macro tree
+# with the 568 clock gates and balance every gate to the farthest partition,
+# which gave the top's registers up to 6.7 ns of insertion. It therefore
+# builds the top's own tree without them.
+source [file dirname [info script]]/trunk.tcl
+set block [ord::get_db_block]
+set partition_pins [detach_partition_clocks $block $port_master]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
+repair_clock_nets
+
+# partition trunk
+set port_top [[[lindex $partition_pins 0] getBBox] yMax]
+set band_y [expr {$port_top / double([$block getDbUnitsPerMicron]) + $trunk_band_offset}]
+set stages [build_trunk $block $partition_pins [$block findNet clk_core] $trunk_buffer $trunk_spacing $band_y]
+puts "clk_core trunk: $stages stages to each partition"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency -clock clk_core > $reports/cts_latency_core.txt
+report_clock_latency -clock clk_core -include_internal_latency > $reports/cts_latency_core_internal.txt
+
+write_db $::env(OUTPUT)
