@@ -38,7 +38,7 @@ define port_stage
 endef
 
 .PHONY: ci signoff all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
-  port-cts port-repair port-route port-finish port-gds port-final port-views-placed port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+  port-cts port-repair port-global-route port-route port-finish port-gds port-final port-views-placed port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
 
@@ -52,6 +52,7 @@ port-global-place: $(PORT)/global_place.odb
 port-place: $(PORT)/placed.odb
 port-cts: $(PORT)/cts.odb
 port-repair: $(PORT)/repaired.odb
+port-global-route: $(PORT)/global_route.odb
 port-route: $(PORT)/routed.odb
 port-finish: $(PORT)/final.odb
 port-gds: $(PORT)/final.gds
@@ -120,12 +121,19 @@ $(STAMPS)/repair.md5: $(PORT)/cts.odb FORCE
 $(PORT)/repaired.odb: $(STAMPS)/repair.md5
 	$(call port_stage,repair,INPUT=$(PORT)/cts.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/repair.tcl)
 
-# routing, antennas and fill
-$(STAMPS)/route.md5: $(PORT)/repaired.odb FORCE
-	$(call stamp,$< flow/port/route.tcl $(PORT_COMMON) $(PORT_SDC))
+# global route, antennas and fill
+$(STAMPS)/global_route.md5: $(PORT)/repaired.odb FORCE
+	$(call stamp,$< flow/port/global_route.tcl $(PORT_COMMON) $(PORT_SDC))
 
-$(PORT)/routed.odb: $(STAMPS)/route.md5
-	$(call port_stage,route,INPUT=$(PORT)/repaired.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/route.tcl)
+$(PORT)/global_route.odb: $(STAMPS)/global_route.md5
+	$(call port_stage,global_route,INPUT=$(PORT)/repaired.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/global_route.tcl)
+
+# detailed route
+$(STAMPS)/detail_route.md5: $(PORT)/global_route.odb FORCE
+	$(call stamp,$< flow/port/detail_route.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/routed.odb: $(STAMPS)/detail_route.md5
+	$(call port_stage,detail_route,INPUT=$(PORT)/global_route.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_route.tcl)
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/finish.md5: $(PORT)/routed.odb FORCE
@@ -168,13 +176,9 @@ $(PORT)/views_placed/tpr_port.lef: $(STAMPS)/views_placed.md5
 	$(call port_stage,views_placed_fast,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
 
 # layout picture
-$(STAMPS)/picture.md5: $(PORT)/placed.odb FORCE
-	$(call stamp,$< flow/port/picture.tcl flow/port/picture.py $(PORT_COMMON))
-
-$(PORT)/tpr_port.png: $(STAMPS)/picture.md5
-	$(call port_stage,picture_def,INPUT=$(PORT)/placed.odb DEF=$(PORT)/placed.def $(PORT_OPENROAD) flow/port/picture.tcl)
+$(PORT)/tpr_port.png: $(PORT)/final.def flow/port/picture.py
 	$(call port_stage,picture,taskset -c $(CPUS) klayout -zz -r flow/port/picture.py \
-	  -rd def_file=$(PORT)/placed.def -rd image=$@)
+	  -rd def_file=$(PORT)/final.def -rd image=$@)
 
 # floorplan and scan targets
 $(PORT)/reports/targets.txt: $(PORT)/placed.odb $(PORT)/scan.odb flow/check/targets.tcl $(PORT_COMMON)

@@ -66,7 +66,7 @@ to the message stream.
    * - message queue and readout
      - ``tpr_top``
      - ``clk_core``
-     - 32-entry queue
+     - 128-entry queue
    * - E2E Profile 4 checker
      - ``tpr_top``
      - ``clk_core``
@@ -170,8 +170,14 @@ Resets
 Only ``rst_n`` asserts the port domain asynchronously, and then every domain is
 reset together. A port request reaches the session logic through two plain
 flops after its synchronizer, so the session logic enters and leaves reset
-just after a port edge, and its paths into the FIFO write pointer and the
-credit read pointer are timed like data. A stopping clock leaves no
+just after a port edge. The session flops still clear through their reset
+pins, and static timing follows no path through a reset pin, so a late clear
+could reach the FIFO write enable or the credit pop untimed. Every FIFO
+write, credit pop and item start is therefore qualified by the last flop of
+the chain (``session_active``) as ordinary data. In the cycle after that flop
+falls, nothing is written and no credit is taken, however late the clears
+arrive; only the LIST records of an item that had started, whose flops are on
+``rst_n``, are still written. A stopping clock leaves no
 half-written record visible, because a record and its write pointer update on
 the same edge and a multi-record item counts only when it is complete.
 
@@ -238,14 +244,16 @@ value nearest the planned size, and keep the FIFO depth:
      - 12,751
      - 1,008,309 um2
    * - 32
-     - 28,476
-     - 11,437
-     - 892,199 um2
+     - 28,617
+     - 11,528
+     - 898,442 um2
 
-The top synthesized to 39,947 cells with 9,380 flops (the Data ID table, the
-block table, the counters and the message queue hold most of them). The
-whole is therefore about 154,000 cells against the planned 83,000, and the
-outlines below are derived from these counts, not from the plan's.
+The 32-context row is from the RTL at freeze (run P3), whose write FIFO has
+its staging register and select copies. The top synthesized to 51,195 cells
+with 11,986 flops at freeze (the Data ID table, the block table, the counters
+and the 128-entry message queue hold most of them). The whole is therefore
+about 166,000 cells against the planned 83,000, and the outlines below are
+derived from these counts, not from the plan's.
 
 Utilization in this project is the standard-cell area at floorplan, scan
 flops included, over the placeable area. For a partition that is its core
@@ -256,18 +264,24 @@ channels between partitions left out.
 Partition
 ~~~~~~~~~
 
-At 53% the 32-context partition needs 892,199 / 0.53 = 1.68 mm2 of placeable
+At 53% the 32-context partition needs 898,442 / 0.53 = 1.70 mm2 of placeable
 area. The three SRAMs take 193,158 um2 and their 30 um pin channels and
 halos about 55,000 um2 more, so the core needs about 1.95 mm2. We take
 1,395.36 x 1,394.82 um, which is 153 steps of 9.12 um (19 sites and four
 TopMetal1 pitches, so a mirrored copy keeps its straps on the top's tracks)
-by 369 rows. The placeable area is then 1,665,998 um2 and the utilization
-53.6%.
+by 369 rows. The placeable area is then 1,665,845 um2 and the utilization
+53.9% (run P3).
 
-The SRAMs stack along the west edge from the north corner, pins facing south
-into their pin channels, with the lookup and bitmap logic below them. The
-MAC pins are on the south edge; the record, grant, credit and settings pins
-are on the north edge at the north-east corner, which faces the top region.
+The pointer and context banks lie side by side along the north edge from
+the west corner, pins facing south into 30 um pin channels, and the bitmap
+bank lies in the south-west corner, mirrored (MX), with its pins facing north
+into its own channel. No SRAM's pins face another SRAM. We first stacked all
+three along the west edge as the plan has them, and global routing then left
+86 nets crossing the bitmap bank, where Metal2 and Metal4 are blocked (run P3
+in the run records). The MAC pins are on the south edge east of the bitmap
+bank; the record, grant, credit and settings pins are on the north edge in
+the 150 um at the north-east corner east of the SRAM row, which faces the top
+region; the test pins are on the east edge below them.
 
 Strip and top region
 ~~~~~~~~~~~~~~~~~~~~
@@ -287,9 +301,15 @@ outline (run T1: 1,969.92 x 1,617.84 um with the 64-context partition, 51.8%).
 Power grid
 ----------
 
-The partitions carry Metal1 rails, Metal5 straps and TopMetal1 straps, and the
-TopMetal1 straps are the partition's supply pins. Metal5 straps also cross each
-SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top routes
+The partitions carry Metal1 rails and TopMetal1 straps, and the TopMetal1
+straps are the partition's supply pins. Metal5 straps cross each SRAM's
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1
+straps. The plan also has Metal5 straps over the rows. With them, pdngen
+leaves the rails within about two rows of every Metal5 strap without a via
+to TopMetal1 and stops (``[WARNING PDN-0178] Remaining channel ... on Metal1``,
+then ``[ERROR PDN-0179] Unable to repair all channels``), at strap widths of
+0.8, 1.6 and 3.2 um and with the straps between or over the rails, so the
+rows have none. The static IR drop of the partition shows what that costs. The top routes
 up to TopMetal1 and adds TopMetal2 straps over the whole strip, joined to the
 partitions' TopMetal1 pins. The 3% static IR-drop limit is shared between the
 levels, since their drops add: 1.5% for a partition and 1.5% for the top.

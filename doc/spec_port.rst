@@ -293,8 +293,17 @@ the decision, both dropping the segment with ``OFFSET``:
 * a last segment that ends below a unit already received.
 
 Without them, a last segment arriving after units beyond its end would make
-the count reach the end with units missing. A second last segment is dropped
-with ``OVERLAP``.
+the count reach the end with units missing. For example, a 1,024-byte message
+whose units 0 to 15 and 48 to 63 are in holds 64 in its end field. A last
+segment with units 32 to 47 would bring the count to 48 against its own end
+of 48, although units 16 to 31 never arrived, so it is dropped with
+``OFFSET``. The session then stays open until it times out or the port is
+flushed, because no later last segment can end at 64 without overlapping.
+
+A second last segment is dropped with ``OVERLAP``. The two end checks come
+next, from the context word at the decision, and the bitmap check comes
+last. A segment that fails an end check and also overlaps received units is
+therefore dropped with ``OFFSET``.
 
 
 Offset check and bitmap
@@ -376,6 +385,15 @@ dropped with ``POOL``, and with no room for the ALLOC it is dropped with
 ``OVERFLOW``. The block queue holds two entries, because a segment that starts
 at word 30 opens its second block two records after its first.
 
+Blocks are taken while the payload enters, before the end of the frame is
+known. A segment dropped at its end with ``LENGTH`` or ``RXERROR`` sets no
+unit but leaves its blocks in the pointer rows, where they stay with the
+session. A later segment that covers them writes into them, and the DESC or
+RELEASE lists them, so a DESC can list blocks past the message's end, which
+the core frees. For example, an errored copy of another message's segment
+at offset 2,880 that carries this session's key takes blocks 11 to 15 of a
+session that then completes with 1,024 bytes.
+
 ALLOC sets bit 16 (new session) when none of the context's four pointer rows
 has been written since the context was allocated, that is, on the first
 block of the session. The top counts a session as open from that ALLOC, so a
@@ -452,17 +470,29 @@ Write FIFO
 ----------
 
 The FIFO holds 128 rows of 67 bits ({kind, body}) in flops, each row behind
-its own clock gate on ``clk_port``. A row and the binary and Gray write
-pointers update on the same edge, so the core never sees a pointer to a row
-that is still being written. The Gray write pointer crosses to ``clk_core``
+its own clock gate on ``clk_port``. A record that the session logic writes at
+edge *t* is held in a staging register and goes into its row at edge *t* + 1,
+so the row gates' enables come from registers, not from the session logic
+across the partition. A row and the binary and Gray write pointers update on
+the same edge, so the core never sees a pointer to a row that is still being
+written. The staging register is on ``rst_n`` only, so a record staged when
+the session reset asserts is still written, and one staged when the clock
+stops is written at the first edge after it returns, where the core's drop
+rule for late records takes it. The fill level that admission reads counts
+the staged record. The Gray write pointer crosses to ``clk_core``
 through eight two-flop synchronizers, and the Gray read pointer comes back the
 same way. Both pointers are on reset synchronizers of ``rst_n`` only
 (``core_rst_n`` on the core side).
 
 The core-side reader keeps a fetch pointer in a register and loads the head
 register from row ``fetch`` on every core edge. The 128:1 select runs in one
-core cycle, from the fetch register to the head register, written as three
-levels of 4:1 and one of 2:1. When ``rec_grant`` is sampled at edge *t* with
+core cycle as three levels of 4:1 and one of 2:1, driven by select registers
+that take the next fetch value a cycle ahead. The first level has a copy of
+its select for each eighth of the rows and the second one for each half, so
+that no single net with thousands of loads lies on the path into the head
+register. Because ``rec_grant`` arrives late in the core cycle, fetch + 1 is
+also kept in a register, and the grant only chooses between values that are
+ready. When ``rec_grant`` is sampled at edge *t* with
 a record in the head, the fetch pointer moves on at edge *t*, and at edge
 *t* + 1 the outputs take the head record while the head reloads with the next
 one. Successive grants are therefore answered on successive edges. The read
@@ -491,6 +521,16 @@ least once every 256 ticks. Because the scanner waits for gaps between
 frames, a port that receives frames back to back for that long (at least
 16,384 port cycles) can see a session outlive its timeout by up to 256 ticks.
 The stated 1 Gb/s average leaves three quarters of the time free.
+
+A segment of a session that is about to expire meets the scanner only at the
+visit after a tick. The visit starts in a cycle where the walker is idle, and
+the walker is busy from the edge that registers the first word of a frame.
+The segment is then decided before the scanner reads the context again, and
+its commit writes a new stamp. A pass that starts at context 0 visits it in
+the cycle after the tick edge, so a segment of context 0 whose first word is
+registered at that edge or earlier completes its session, and one registered
+an edge later finds the session released and opens a new one. Either way the
+session is counted once, as completed or as timed out.
 
 
 Resets
@@ -521,6 +561,17 @@ reset just after a port edge and the paths into the FIFO write pointer and
 the credit read pointer are timed as data. Receive words are dropped at the
 input register while flop 2, 3 or 4 is set. Flop 1 is never set without flop
 2, so these three cover all four.
+
+The FIFO write, the credit pop and the start of a DESC or RELEASE item are
+also gated by flop 4 itself (``write_allowed``). The session flops clear
+through their reset pins in the cycle after flop 4 falls, and static timing
+does not follow a path through a reset pin, so without the gate a late clear
+could still write a record, or part of one, or pop a credit without its
+ALLOC in that cycle. Only the two LIST records of an item that started
+before the reset are written while it is asserted. The checker
+``tb/tpr_port_reset_check.sv``, bound into every partition by
+``tests/reset_check.py`` over all testbench runs, asserts this in every port
+cycle of the session reset.
 
 The table shows a port whose clock stopped with a request that has ended
 while the clock was stopped. Flops 1 and 2 are set, and flops 3 and 4 hold
@@ -612,7 +663,11 @@ follows the choices below.
 * A lookup-tag match with a different check tag is a ``NOCONTEXT`` drop.
 * An ignored frame is reported as EVENT code 12.
 * A last segment ending at byte 0, a segment past the known end and a last
-  segment ending below a received unit are ``OFFSET`` drops.
+  segment ending below a received unit are ``OFFSET`` drops, also when the
+  segment overlaps received units. A second last segment is an ``OVERLAP``
+  drop.
+* A segment dropped at its end keeps the blocks it took in the session's
+  pointer rows until the DESC or RELEASE.
 * When several checks fail, the first in frame order gives the code, and at
   the end of the frame ``RXERROR`` comes before ``LENGTH``.
 * A new session whose first segment is dropped with codes 1 to 5 keeps its
@@ -625,7 +680,9 @@ follows the choices below.
   read by the check.
 * RESTART follows every release of the session reset.
 * A frame start inside an open frame ends it as an errored frame.
-* The scanner runs only between frames.
+* The scanner runs only between frames, so a segment whose first word
+  arrives by the tick edge completes a session that would expire at that
+  tick.
 
 
 Size

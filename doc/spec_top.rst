@@ -119,7 +119,8 @@ complete, so that a flush can still free it.
      - the last field of a good DESC, in its committing cycle
    * - FILLING(p)
      - FREE
-     - a RELEASE's LIST field, or a flush of port p
+     - a RELEASE's LIST field, a DESC's LIST field past the message's end, or a flush
+       of port p
    * - LISTED(p)
      - QUEUED
      - commit of a good DESC
@@ -213,10 +214,14 @@ needs n = ceil(L / 256) blocks. Each field k < n must be valid and FILLING(p). I
 then made LISTED(p), linked (``next`` of the previous block is set to it, or it
 becomes the head for k = 0) and counted. A missing or foreign field marks the item bad,
 and the remaining fields still take their cycles but change nothing. A length of 0 or over 4,096 marks the item bad
-when it opens. Fields with k of n or more are ignored. For a RELEASE every valid field
+when it opens. Fields with k of n or more count nothing. For a RELEASE every valid field
 that is FILLING(p) is made FREE, and a valid field that is not counts the item as bad.
 A LIST stops after field 7, or after the last field the item needs (DESC), or after
-the last valid field (RELEASE).
+the last valid field (RELEASE). A DESC also goes on past the fields it needs while the
+rest of the LIST holds valid fields, and frees each of them that is FILLING(p). An
+errored frame can leave blocks allocated past the message's end (a segment of another
+message whose Request ID was hit by a bit error, say), and nothing else would free them
+while the port stays up.
 
 The second LIST commits the item in its last cycle. A good DESC (not bad, n blocks
 counted) turns every LISTED(p) block QUEUED, the block of that cycle going straight to
@@ -296,7 +301,10 @@ beside the checker. A tag (valid, bank, beat flags, port) runs alongside.
 Message queue and readout
 -------------------------
 
-The message queue holds 32 entries of ``{port, head block, length}``. The readout
+The message queue holds 128 entries of ``{port, head block, length}``, one for each
+pool block. Every queued message holds at least one block, so the queue is never full
+while a DESC waits to be queued, and a run of short messages behind four long ones is
+never held up by it. The readout
 takes the head entry when it is idle and fewer than four messages wait for their
 status. It issues one beat per cycle, ceil(L / 8) beats in all, starting at word 0 of
 the head block and taking the next pointer after word 31. A block turns READING when

@@ -27,7 +27,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
-  top-route top-finish top-gds top-picture top-early clean-top
+  top-global-route top-route top-finish top-gds top-picture top-early clean-top
 
 top: top-gds top-picture
 top-synth: $(TOP)/synth.v
@@ -38,6 +38,7 @@ top-place: $(TOP)/placed.odb
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
 top-repair: $(TOP)/repaired.odb
+top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
@@ -106,12 +107,19 @@ $(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(PORT_VIEWS)/tpr_port_fast.lib FORCE
 $(TOP)/repaired.odb: $(TOP_STAMPS)/repair.md5
 	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/repair.tcl)
 
-# routing, antennas and fill
-$(TOP_STAMPS)/route.md5: $(TOP)/repaired.odb FORCE
-	$(call stamp,$< flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC))
+# global route, antennas and fill
+$(TOP_STAMPS)/global_route.md5: $(TOP)/repaired.odb FORCE
+	$(call stamp,$< flow/top/global_route.tcl $(TOP_COMMON) $(TOP_SDC))
 
-$(TOP)/routed.odb: $(TOP_STAMPS)/route.md5
-	$(call top_stage,route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/route.tcl)
+$(TOP)/global_route.odb: $(TOP_STAMPS)/global_route.md5
+	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_route.tcl)
+
+# detailed route
+$(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
+	$(call stamp,$< flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
+	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # final database, netlist, DEF and parasitics
 $(TOP_STAMPS)/finish.md5: $(TOP)/routed.odb FORCE
@@ -133,9 +141,9 @@ $(TOP)/final.gds: $(TOP)/final.def $(PORT)/final.gds flow/common/gds.py
 	  -rd top=tpr_top -rd output=$@)
 
 # layout picture
-$(TOP)/tpr_top.png: $(TOP)/placed.odb flow/top/picture.py
+$(TOP)/tpr_top.png: $(TOP)/final.def flow/top/picture.py
 	$(call top_stage,picture,taskset -c $(TOP_CPUS) klayout -zz -r flow/top/picture.py \
-	  -rd def_file=$(TOP)/placed.def -rd port_lef=$(PORT_VIEWS)/tpr_port.lef -rd image=$@)
+	  -rd def_file=$(TOP)/final.def -rd port_lef=$(PORT_VIEWS)/tpr_port.lef -rd image=$@)
 
 # Constraints before layout, on the synthesized netlist. A run empties its
 # folder, so it has its own.

@@ -63,6 +63,9 @@ for entry in components.split(";"):
     if len(words) < 3 or words[0] != "-" or "(" not in words:
         continue
     master = words[2]
+    # Fill cells would cover the picture, and the routed DEF holds thousands.
+    if master.startswith("sg13g2_fill"):
+        continue
     start = words.index("(")
     x, y = float(words[start + 1]) * scale, float(words[start + 2]) * scale
     width, height = sizes[master]

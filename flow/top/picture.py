@@ -58,6 +58,9 @@ for master, x, y, orientation in components:
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
+    # Fill cells would cover the picture, and the routed DEF holds thousands.
+    if master.startswith("sg13g2_fill"):
+        continue
     if master == "tpr_port":
         kind = "partition"
     elif master.startswith("RM_IHPSG13"):

@@ -1,4 +1,4 @@
-# tpr_top routing: global route, antenna repair, fill, detailed route
+# tpr_top global route, antenna repair and fill
 source [file dirname [info script]]/views.tcl
 
 read_db $::env(INPUT)
@@ -25,10 +25,5 @@ global_connect
 estimate_parasitics -global_routing
 report_group_slack $reports/global_route_slack.txt
 report_worst_slack -min -digits 3 > $reports/global_route_hold.txt
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(OUTPUT)
