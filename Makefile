@@ -37,7 +37,7 @@ define port_stage
 	@$(2) > $(PORT)/logs/$(1).log 2>&1 || { tail -n 40 $(PORT)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: ci signoff all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
+.PHONY: ci signoff reset-check all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
   port-cts port-repair port-global-route port-route port-finish port-gds port-final port-views-placed port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
@@ -205,6 +205,7 @@ ci-early: $(PORT)/global_place.odb
 ci:
 	signoff run signoff/tpr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/tpr_top
 	signoff run signoff/tpr_port.toml --only lock,design,bench --out build/ci/tpr_port
+	$(MAKE) reset-check
 	$(MAKE) ci-flow port-check
 	$(MAKE) ci-early
 	$(MAKE) top-early
@@ -221,6 +222,11 @@ signoff:
 	signoff run signoff/tpr_top.toml --out build/signoff/tpr_top || status=1; \
 	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim || status=1; \
 	exit $$status
+
+# The session-reset assertion, bound into every partition over all bench
+# runs; the sign-off bench may not reach inside the design.
+reset-check:
+	$(PYTHON) tests/reset_check.py --cpus $(CPUS) --work build/reset_check
 
 # outside the flow
 model:

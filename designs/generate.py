@@ -33,6 +33,7 @@ RUNS = [
     "+test=e2e +seed=9",
     "+test=late_alloc +seed=10",
     "+test=bitmap +seed=11",
+    "+test=queue +seed=12",
 ]
 
 PORT_CLOCKS = [{"port": f"clk_p{n}", "period_ns": 7.999, "target_ns": 7.999} for n in range(4)]

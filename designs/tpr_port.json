@@ -86,7 +86,8 @@
    "+test=pool +seed=8",
    "+test=e2e +seed=9",
    "+test=late_alloc +seed=10",
-   "+test=bitmap +seed=11"
+   "+test=bitmap +seed=11",
+   "+test=queue +seed=12"
   ],
   "instance": "dut.u_port0"
  },

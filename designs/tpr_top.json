@@ -87,7 +87,8 @@
    "+test=pool +seed=8",
    "+test=e2e +seed=9",
    "+test=late_alloc +seed=10",
-   "+test=bitmap +seed=11"
+   "+test=bitmap +seed=11",
+   "+test=queue +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

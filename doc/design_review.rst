@@ -7,6 +7,12 @@ fixed before any RTL was written, and the last column names the test or run
 that now shows the fix. Test names are the testbench's runs (``+test=NAME``)
 and the flow's stages; a row marked *open* has no covering result yet.
 
+Rows R11 to R13 come from a second reading of the plan after the RTL existed,
+and their fixes went into the RTL and the documents together. Two more cases
+of that reading did not hold: a last segment that would complete a message
+with a hole by its unit count, and the timeout scanner meeting a segment
+between its lookup and its commit. Their directed tests are in ``drops``.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 22 6 30 38
@@ -124,3 +130,46 @@ and the flow's stages; a row marked *open* has no covering result yet.
      - bench ``pool`` and ``late_alloc`` (pool exhaustion with three ports
        stopped, then all 128 blocks taken again); refill latency in
        ``workload``
+   * - R11
+     - Port 2 holds Request ID 4 (1,024 bytes) open when the last segment of
+       message 5 (offset 2,880, 1,216 bytes) arrives with its Request ID
+       turned into 4 and ``rx_err``. It passes session 4's checks, takes
+       blocks 11 to 15 and sets no unit. The DESC of 1,024 bytes commits
+       blocks 0 to 3 and the other five stay FILLING until the port goes
+       down, so about 25 such errors empty the pool.
+     - high
+     - A DESC's LIST goes on over the valid fields past the message's end
+       and frees each one that is FILLING for the port. Until then the
+       blocks stay in the session's pointer rows, and the reference model
+       counts them as held.
+     - bench ``pool`` (the case, then 39 more errored frames past the end,
+       then all 128 blocks taken with one session holding an errored
+       frame's blocks; without the free past the end the fill counts 6
+       ``POOL`` drops instead of 3)
+   * - R12
+     - All four ports complete a 4,096-byte message together, which the
+       readout needs 2,048 cycles for. Meanwhile every port completes short
+       messages of two segments at the stated rate, about ten each, so over
+       40 messages wait against a 32-entry queue. The DESC that finds the
+       queue full stalls the record stage, and a maximum-size segment on
+       every port then overflows the write FIFOs.
+     - high
+     - The message queue holds 128 entries, one per pool block, so it is
+       never full while a DESC waits.
+     - bench ``queue`` (at most 41 entries waiting; with 32 entries every
+       port loses its 1,440-byte message with ``OVERFLOW``)
+   * - R13
+     - Sleep rises on port 1 and flop 4 of the request chain falls. The
+       session flops clear through their reset pins late in the next cycle,
+       a path that static timing does not follow, so the old state can
+       still write a record, or part of one, or pop a credit without its
+       ALLOC.
+     - high
+     - The FIFO write, the credit pop and the start of an item are gated by
+       flop 4 as data (``write_allowed``). The LIST records of an item
+       already started come from flops on the port reset and are written
+       through the reset.
+     - ``tests/reset_check.py``, which binds ``tb/tpr_port_reset_check.sv``
+       into every partition over all the bench runs; a copy whose session
+       flops clear one cycle late and whose write is not gated fails it in
+       ``sweep``, which the bench alone passes

@@ -164,6 +164,15 @@ class PortModel:
     def blocks_in_use(self):
         return sum(len(session.blocks) for session in self.sessions.values())
 
+    @staticmethod
+    def blocks_of(offset, length):
+        """Block indices of a byte range, which wraps at the end of the 4 KiB message space."""
+        if length <= 0:
+            return set()
+        first = offset // BLOCK_BYTES
+        last = (offset + length - 1) // BLOCK_BYTES
+        return {block % (MESSAGE_BYTES_MAX // BLOCK_BYTES) for block in range(first, last + 1)}
+
     def expire(self, cycle, strict=False):
         """Drops sessions certainly past their timeout; strict also refuses any near it."""
         timeout = self.settings.timeout
@@ -230,7 +239,9 @@ class PortModel:
             session.last_end = end_cycle
             return None
         if session is not None:
-            if units & session.units or (not segment.more and session.length is not None):
+            # The end checks come from the context word at the decision, ahead of
+            # the bitmap check, so a segment that fails both counts OFFSET.
+            if not segment.more and session.length is not None:
                 self.drop(OVERLAP)
                 return None
             if session.length is not None and max(units) * UNIT_BYTES >= session.length:
@@ -241,16 +252,18 @@ class PortModel:
             if not segment.more and session.units and max(session.units) >= max(units) + 1:
                 self.drop(OFFSET)
                 return None
+            if units & session.units:
+                self.drop(OVERLAP)
+                return None
 
-        if len(segment.payload) != length or error:
-            if session is None:
-                raise Ambiguous(f"port {self.port}: first segment of a session dropped at its end")
-            self.drop(RXERROR if error else LENGTH)
-            return None
+        errored = len(segment.payload) != length or error
+        if errored and session is None:
+            raise Ambiguous(f"port {self.port}: first segment of a session dropped at its end")
 
-        first_block = segment.offset // BLOCK_BYTES
-        last_block = (segment.offset + length - 1) // BLOCK_BYTES
-        blocks = set(range(first_block, last_block + 1))
+        # Blocks are taken while the payload enters, before the end of the frame
+        # is known, so an errored frame takes blocks for the payload it carried.
+        carried = len(segment.payload) if errored else length
+        blocks = self.blocks_of(segment.offset, carried)
         if session is not None:
             blocks -= session.blocks
         if self.pool_blocks is not None and self.blocks_in_use() + len(blocks) > self.pool_blocks:
@@ -258,6 +271,13 @@ class PortModel:
                 self.drop(POOL, key)
             else:
                 self.drop(POOL)
+            return None
+
+        # An errored frame sets no unit, but its blocks stay in the session's
+        # pointer rows until its DESC or RELEASE, and a later segment reuses them.
+        if errored:
+            session.blocks |= blocks
+            self.drop(RXERROR if error else LENGTH)
             return None
 
         if session is None:

@@ -974,10 +974,143 @@ def build_drops():
     run.sync()
     run.check_counters(skip=((0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)))
     run.check_e2e()
+
+    end_checks(run, data_ids)
+    scanner_race(run, data_ids)
     return run
 
 
-def fill_pool(run, data_ids, running=2):
+def end_checks(run, data_ids):
+    """Segments checked against the highest unit end seen and against a known end."""
+    skip = ((0, model.NOCONTEXT), (0, model.COUNT_FLUSHED))
+
+    # Ports 0 and 2: units 0 to 15, then 48 to 63, then a last segment with
+    # units 32 to 47. Counting units would complete 768 bytes with units 16 to
+    # 31 missing, so the last segment is dropped with OFFSET, and so is a last
+    # segment that also overlaps units 48 to 51. The hole then arrives, the
+    # last segment comes again and is dropped again, and the session stays
+    # open until the port request flushes it.
+    #
+    # Ports 1 and 3: a 768-byte message whose last segment is in, then a
+    # segment above its end and one that also overlaps its last units, both
+    # OFFSET. The hole then completes the message.
+    run.write(2, port_cfg())
+    run.command(CMD_WAIT, value=40)
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, model.COUNT_FLUSHED), slot=8 + port)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        if port % 2 == 0:
+            data = run.message(data_ids[port], 1024)
+            cuts = ((0, 256, 1), (768, 256, 1), (512, 256, 0), (768, 64, 0), (256, 256, 1), (512, 256, 0))
+        else:
+            data = run.message(data_ids[port], 768) + bytes(run.rng.randrange(256) for _ in range(256))
+            cuts = ((0, 256, 1), (512, 256, 0), (768, 256, 1), (640, 256, 1), (256, 256, 1))
+        key = run.key(port)
+        for offset, size, more in cuts:
+            run.send(port, tp_frame(key, offset, more, data[offset:offset + size]))
+            stream.idle(40)
+
+        # The open sessions of ports 0 and 2 are flushed, and every port then
+        # takes a whole message again
+        if port % 2 == 0:
+            port_request(run, port, hold=2)
+            stream.idle(4)
+        paced_message(run, port, run.message(data_ids[port], 600), sizes=[256], order="shuffle", rate=2.0)
+    run.sync()
+    run.check_counters(skip=skip)
+    run.check_e2e()
+    for port in range(model.PORTS):
+        run.command(CMD_READ_DELTA, counter_address(port, model.COUNT_FLUSHED), int(port % 2 == 0), slot=8 + port)
+
+
+# Scanner race. Ticks of 128 port cycles (tick_shift 1) let the scanner
+# finish its pass over the contexts between ticks, and a timeout of one tick
+# expires a session at the second tick after its last segment. The session
+# reset is released after the fourth edge that follows the end of a port
+# request, so the prescaler's ticks fall RACE_TICK_EDGE + 128 m edges after
+# the request. A first segment sent RACE_FIRST cycles after a tick commits
+# its stamp mid-tick, and a missing segment whose first word is sent up to
+# RACE_EDGE cycles after that first segment holds the scanner off, so the
+# message completes. One cycle later the scanner visits context 0 first and
+# the session times out.
+RACE_TICK_EDGE = 6
+RACE_FIRST = 40
+RACE_EDGE = 2 * 128 - RACE_FIRST - 1
+RACE_PERIOD = 1024
+RACE_TRIALS = 4
+
+
+def scanner_race(run, data_ids):
+    """Missing 1,440-byte segments swept across the instant their session expires."""
+    racing = (0, 1, 3)
+    race_ids = [0x600000F0 + port for port in range(model.PORTS)]
+    for port, data_id in enumerate(race_ids):
+        run.write(0x100 + 2 * (4 + port), data_id)
+        run.write(0x101 + 2 * (4 + port), 0x1FFFF)
+    for port in racing:
+        run.write(port, port_cfg(timeout=1, tick_shift=1))
+    run.write(2, port_cfg())
+    run.command(CMD_WAIT, value=40)
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, 0), slot=4 + port)
+        run.command(CMD_READ_BASE, counter_address(port, model.COUNT_FLUSHED), slot=8 + port)
+    before = [run.ports[port].counters[:] for port in range(model.PORTS)]
+
+    # The first starts of the sweep complete and the last ones time out. The
+    # late segment of a timed-out session opens a session of its own, which
+    # times out too, so each trial adds two to counter 0 twice plus counter 6.
+    run.phase()
+    finish = 0
+    for lane, port in enumerate(racing):
+        stream = run.streams[port]
+        request = stream.cycle
+        port_request(run, port, hold=2)
+        first_tick = request + RACE_TICK_EDGE + 128
+        for trial in range(RACE_TRIALS):
+            start = first_tick + RACE_FIRST + trial * RACE_PERIOD
+            data = run.message(race_ids[port], 16 + MAX_PAYLOAD)
+            key = run.key(port)
+            stream.idle(start - stream.cycle)
+            stream.frame(tp_frame(key, 0, 1, data[:16]))
+            shift = 3 * trial + lane - 6
+            stream.idle(start + RACE_EDGE + shift - stream.cycle)
+            stream.frame(tp_frame(key, 16, 0, data[16:]))
+            message = model.Message(port, data, 0)
+            message.status = model.E2E_OK
+            message.optional = True
+            run.expected[port].append(message)
+        stream.idle(first_tick + RACE_TRIALS * RACE_PERIOD - stream.cycle)
+        finish = max(finish, stream.cycle)
+
+    # Port 2 fills blocks with long messages all along
+    stream = run.streams[2]
+    while stream.cycle < finish - 3000:
+        paced_message(run, 2, run.message(data_ids[2], 2 * MAX_PAYLOAD))
+    run.sync(quiet=200)
+
+    run.check_counters([2])
+    for port in racing:
+        skip = [(port, model.COUNT_COMPLETED), (port, model.TIMEOUT)]
+        if port == 0:
+            skip += [(0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)]
+        run.check_counters([port], skip=skip)
+        counters = run.ports[port].counters
+        for index in (0, 0, model.TIMEOUT):
+            run.command(CMD_READ_SUM, counter_address(port, index))
+        run.command(CMD_CHECK_SUM, value=2 * counters[0] + counters[model.TIMEOUT] + 2 * RACE_TRIALS)
+        run.command(CMD_READ_RECEIVED, counter_address(port, 0), slot=4 + port)
+        run.command(CMD_READ_DELTA, counter_address(port, model.COUNT_FLUSHED),
+                    counters[model.COUNT_FLUSHED] - before[port][model.COUNT_FLUSHED], slot=8 + port)
+        for index in (0, model.TIMEOUT):
+            run.command(CMD_READ_SHOW, counter_address(port, index))
+    for port in range(model.PORTS):
+        run.write(port, port_cfg())
+    run.command(CMD_WAIT, value=40)
+
+
+def fill_pool(run, data_ids, running=2, held=False):
     """Stops the other ports, which keep their credits, and lets one port take the rest of the pool."""
     stopped = [p for p in range(model.PORTS) if p != running]
     stopped_mask = sum(1 << p for p in stopped)
@@ -998,6 +1131,15 @@ def fill_pool(run, data_ids, running=2):
     run.phase([running])
     stream = run.streams[running]
     run.ports[running].pool_blocks = model.POOL_BLOCKS - model.CREDITS_PER_PORT * len(stopped)
+    if held:
+        # One session holds its first block and the two blocks of an errored
+        # frame, so the last session of the fill gets no pair in and is
+        # dropped with POOL three times
+        key = run.key(running)
+        run.send(running, tp_frame(key, 0, 1, bytes(run.rng.randrange(256) for _ in range(16))))
+        stream.idle(16)
+        stray_frame(run, running, key)
+        stream.idle(16)
     for session in range(8):
         key = run.key(running)
         for pair in range(8 if session < 7 else 3):
@@ -1028,7 +1170,11 @@ def build_pool():
     data_ids = [0x61000080 + port for port in range(model.PORTS)]
     setup_data_ids(run, data_ids)
     run.restart_base()
-    fill_pool(run, data_ids)
+    errored_frames(run, data_ids)
+
+    # Nothing leaked, and the session holding an errored frame's blocks is
+    # counted: three ports stopped, port 2 takes the rest of the pool
+    fill_pool(run, data_ids, held=True)
     run.sync()
     run.check_counters()
 
@@ -1066,6 +1212,59 @@ def build_pool():
         paced_message(run, port, run.message(data_ids[port], 400), sizes=[128])
     run.sync()
     return run
+
+
+# An errored frame that carries a session's key takes blocks for the payload
+# it carried and sets no unit. These 32 bytes straddle blocks 14 and 15, past
+# the end of a short message.
+STRAY_OFFSET = 3824
+STRAY_REPEATS = 40
+
+
+def stray_frame(run, port, key, offset=STRAY_OFFSET, payload=None):
+    """Sends an errored frame with the session's key; returns the frame."""
+    if payload is None:
+        payload = bytes(run.rng.randrange(256) for _ in range(32))
+    frame = tp_frame(key, offset, 1, payload)
+    run.send(port, frame, error=True)
+    return frame
+
+
+def errored_frames(run, data_ids, port=2):
+    """Errored frames that leave blocks past the end of the session whose key they carry."""
+    # First the case itself: a 1,024-byte message with Request ID 4 opens,
+    # then the last segment of message 5 (offset 2,880, 1,216 bytes) comes
+    # with its Request ID turned into 4 and rx_err. It takes blocks 11 to 15
+    # of session 4, and the DESC of 1,024 bytes must free them. Short
+    # messages then repeat it with blocks 14 and 15, above the stated rate to
+    # keep the run short, while the other ports carry traffic. Port 2 is the
+    # one that fills the pool afterwards, because stopping a port would flush
+    # whatever the DESC left behind.
+    run.phase()
+    stream = run.streams[port]
+    data = run.message(data_ids[port], 1024)
+    key = run.key(port)
+    other = bytes(run.rng.randrange(256) for _ in range(4096))
+    paced_send(run, port, tp_frame(key, 0, 1, data[:512]))
+    frame = stray_frame(run, port, key, 2880, other[2880:])
+    stream.idle(rate_gap(len(frame), words_of(frame), 2.0))
+    paced_send(run, port, tp_frame(key, 512, 0, data[512:]))
+    for _ in range(STRAY_REPEATS - 1):
+        data = run.message(data_ids[port], 32)
+        key = run.key(port)
+        frames = [tp_frame(key, 0, 1, data[:16])]
+        run.send(port, frames[0])
+        frames.append(stray_frame(run, port, key))
+        frames.append(tp_frame(key, 16, 0, data[16:]))
+        run.send(port, frames[2])
+        stream.idle(rate_gap(sum(len(f) for f in frames), sum(words_of(f) for f in frames), 2.5))
+    for other_port in range(model.PORTS):
+        while other_port != port and run.streams[other_port].cycle < stream.cycle - 1500:
+            size = run.rng.randrange(100, 1500)
+            paced_message(run, other_port, run.message(data_ids[other_port], size),
+                          sizes=[run.rng.choice([512, MAX_PAYLOAD])])
+    run.sync()
+    run.check_counters()
 
 
 # Edge of a new session's ALLOC, counted from the first word of its segment,
@@ -1392,10 +1591,45 @@ def build_bitmap():
     return run
 
 
+# Core cycles that the readout needs for four 4 KiB messages, in port cycles.
+# By QUEUE_BURST_AT cycles after they complete, about 37 messages wait.
+FOUR_MESSAGES_READOUT = 4 * 512 * 8.333 / PORT_PERIOD_NS
+QUEUE_BURST_AT = 1200
+
+
+def build_queue():
+    run = Run("queue", 22)
+    data_ids = [0x640000B0 + port for port in range(model.PORTS)]
+    setup_data_ids(run, data_ids, max_delta=1)
+    run.restart_base()
+
+    # All four ports complete a 4 KiB message together, and while the readout
+    # takes them each port completes short messages of two segments at the
+    # stated rate, so more messages wait than a 32-entry queue holds. A full
+    # queue stalls the record stage, which the write FIFOs absorb until all
+    # ports send a maximum-size segment together. msg_tready stays high, and
+    # nothing may be lost or dropped.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        paced_message(run, port, run.message(data_ids[port], model.MESSAGE_BYTES_MAX), rate=1.6)
+        complete = stream.cycle
+        while stream.cycle - complete < QUEUE_BURST_AT:
+            paced_message(run, port, run.message(data_ids[port], 16 + run.rng.randrange(1, 17)), sizes=[16])
+        stream.idle(complete + QUEUE_BURST_AT + 200 - stream.cycle)
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], MAX_PAYLOAD)))
+    run.sync()
+    run.check_counters()
+    run.check_e2e()
+    for entry in range(model.PORTS):
+        run.read(0x180 + entry)
+    return run
+
+
 def build_all():
     return [build_workload(), build_overrate(), build_restart(), build_resets(), build_minreset(),
             build_sweep(), build_drops(), build_pool(), build_e2e(), build_late_alloc(),
-            build_bitmap()]
+            build_bitmap(), build_queue()]
 
 
 def main():

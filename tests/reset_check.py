@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Runs the bench with tb/tpr_port_reset_check.sv bound into every partition.
+
+The checker reaches inside the design, which the sign-off bench must not, so
+it is built here as a second bench from the same sources and runs.
+"""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECKER = "tb/tpr_port_reset_check.sv"
+# The kit's clock gate, with its enable latch open while the clock is low
+CLOCK_GATE = """`timescale 1ns / 1ps
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+         "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
+         "RM_IHPSG13_1P_core_behavioral_bm_bist"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl", help="RTL folder with lib, port and top")
+    parser.add_argument("--work", default="build/reset_check")
+    parser.add_argument("--cpus", default="", help="taskset CPU list, e.g. 12-14")
+    parser.add_argument("tests", nargs="*", help="+test names to run; all of the bench's runs by default")
+    arguments = parser.parse_args()
+    os.chdir(ROOT)
+
+    pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
+    design = json.load(open("designs/tpr_top.json"))
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+    rtl = [path.replace("rtl/", arguments.rtl.rstrip("/") + "/", 1) for path in design["files"]]
+    srams = [f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/{name}.v" for name in SRAMS]
+    prefix = ["taskset", "-c", arguments.cpus] if arguments.cpus else []
+
+    # build
+    obj = os.path.join(arguments.work, "obj")
+    os.makedirs(arguments.work, exist_ok=True)
+    cells = os.path.join(arguments.work, "cells.sv")
+    with open(cells, "w") as handle:
+        handle.write(CLOCK_GATE)
+    command = prefix + ["verilator", "--binary", "--timing", "--assert", "-j", "3", "--timescale", "1ns/1ps",
+                        "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--output-groups", "4",
+                        "--output-split-cfuncs", "1000",
+                        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
+                        "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+                        "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
+                        "--Mdir", obj, "-o", "bench", cells] + srams + rtl + bench["files"] + [CHECKER]
+    with open(os.path.join(arguments.work, "build.log"), "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print(f"build failed, see {arguments.work}/build.log")
+            return 1
+
+    # runs
+    passed = 0
+    failed = 0
+    for plusargs in bench["plusargs"]:
+        words = plusargs.split()
+        test = words[0].split("=", 1)[1]
+        if arguments.tests and test not in arguments.tests:
+            continue
+        log_path = os.path.join(arguments.work, f"{test}.log")
+        with open(log_path, "w") as log:
+            subprocess.run(prefix + [os.path.join(obj, "bench")] + words + [f"+period_ns={period}"],
+                           stdout=log, stderr=subprocess.STDOUT, timeout=600)
+        lines = open(log_path).read().splitlines()
+        checks = [line for line in lines if line.startswith("RESET CHECK")]
+        errors = [line for line in lines if "%Error" in line or "BENCH FAIL" in line]
+        if errors or "BENCH PASS" not in lines:
+            failed += 1
+            print(f"FAIL {plusargs}: {errors[0] if errors else 'no BENCH PASS'}")
+        else:
+            passed += 1
+            cycles = sum(int(line.split(": ")[1].split()[0]) for line in checks)
+            print(f"ok   {plusargs}: {cycles} port cycles in session reset checked on {len(checks)} ports")
+    print(f"reset_check: {passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
