@@ -185,8 +185,10 @@ module tpr_port_session #(
   logic [7:0] pointer_field;
 
   // entry side
-  logic [8:0] entry_address;
-  logic [8:0] entry_next;
+  logic [9:0] entry_address;
+  logic [9:0] entry_next;
+  logic beyond_end;
+  logic admit_record;
   logic seek_needed;
   logic [7:0] total_load;
   logic [1:0] need;
@@ -267,7 +269,7 @@ module tpr_port_session #(
   assign second_last = cam_hit && context_last && header_last;
   assign past_end = cam_hit && (context_last ? unit_end > context_total : header_last && unit_end < context_total);
   assign accept = decide && header_code == 2'd0 && !no_context && !second_last && !past_end;
-  assign fault = (pay_start && !admit) || late_block;
+  assign fault = (pay_start && !admit && !beyond_end) || late_block;
 
   // commit terms
   assign units_new = context_units + (unit_end - unit_start);
@@ -694,8 +696,14 @@ module tpr_port_session #(
   );
 
   // entry side: record address, block requests and admission
-  assign entry_next = pay_first ? {unit_start[7:0], 1'b0} : entry_address + 9'd1;
+  assign entry_next = pay_first ? {1'b0, unit_start[7:0], 1'b0} : entry_address + 10'd1;
   assign seek_needed = pay_first || entry_next[4:0] == 5'd0;
+
+  // A frame that carries more payload than its Length field writes nothing past the
+  // segment's last unit. It is dropped with LENGTH at its end, but its extra records would
+  // already have overwritten units that the session holds.
+  assign beyond_end = entry_next >= {unit_end, 1'b0};
+  assign admit_record = admit && !beyond_end;
   assign need = seek_needed ? 2'd2 : 2'd1;
   assign total_load = fifo_used + 8'(pending);
 
@@ -711,12 +719,12 @@ module tpr_port_session #(
       block_request <= 1'b0;
       block_request_index <= '0;
     end else begin
-      pending <= pending + (pay_start && admit ? 5'(need) : 5'd0) - 5'(exit_seek_slot) - 5'(exit_data_slot);
+      pending <= pending + (pay_start && admit_record ? 5'(need) : 5'd0) - 5'(exit_seek_slot) - 5'(exit_data_slot);
       if (pay_start) begin
         entry_address <= entry_next;
-        record_admitted <= admit;
+        record_admitted <= admit_record;
       end
-      if (pay_start && admit && seek_needed && !pay_first) begin
+      if (pay_start && admit_record && seek_needed && !pay_first) begin
         block_request <= 1'b1;
         block_request_index <= entry_next[8:5];
       end else if (block_take) begin
@@ -725,7 +733,7 @@ module tpr_port_session #(
     end
   end
 
-  assign delay_in = {pay_valid, pay_data, pay_start && seek_needed && admit, pay_end && record_admitted};
+  assign delay_in = {pay_valid, pay_data, pay_start && seek_needed && admit_record, pay_end && record_admitted};
 
   tpr_port_delay #(
     .WIDTH (35),
