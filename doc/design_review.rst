@@ -12,6 +12,7 @@ and their fixes went into the RTL and the documents together. Two more cases
 of that reading did not hold: a last segment that would complete a message
 with a hole by its unit count, and the timeout scanner meeting a segment
 between its lookup and its commit. Their directed tests are in ``drops``.
+R14 is a fault of the RTL that a test written during that reading showed.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,17 @@ between its lookup and its commit. Their directed tests are in ``drops``.
        into every partition over all the bench runs; a copy whose session
        flops clear one cycle late and whose write is not gated fails it in
        ``sweep``, which the bench alone passes
+   * - R14
+     - A frame on port 0 carries 32 bytes more than its SOME/IP Length field
+       says, into a session that already holds units 1 and 2. Its extra DATA
+       records are written over those units before the frame is dropped with
+       ``LENGTH`` at its end, so the finished message arrives with bytes 16
+       to 47 replaced. Near offset 4,064 the record address wraps and the
+       overrun lands on block 0 of the session.
+     - high
+     - No record past the segment's last unit is admitted, and the record
+       address has ten bits, so it cannot wrap. Found on the RTL by a probe
+       during the second reading, not in the plan.
+     - bench ``drops`` (over-length frames on all four ports, one past byte
+       4,096; with the old admission every port delivers a corrupted
+       message)

@@ -232,6 +232,16 @@ session, with its blocks; drops 1 to 5 drop the segment only. Segments of one
 session may come in any order; the message is complete when every 16-byte
 unit up to the end of the last segment has arrived.
 
+A segment dropped at the end of its frame (``LENGTH`` or ``RXERROR``) sets no
+unit, but its payload has already gone to the pool and the blocks it took
+stay with the session until its DESC or RELEASE. The port writes and takes
+blocks for that payload only up to the last 16-byte unit that the SOME/IP
+Length covers. A frame that carries more payload than its Length therefore
+never overwrites units that the session already holds, and it never writes
+past byte 4,096. For example, a segment at offset 4,064 with a Length of 44
+(32 bytes of payload) that carries 96 bytes writes units 254 and 255 of its
+session and nothing else.
+
 Message stream
 --------------
 
@@ -269,9 +279,12 @@ The delta is the received Counter less the entry's last Counter, modulo
 ``WRONGSEQUENCE`` stores its Counter as the entry's last Counter. When two
 entries hold the same Data ID the lower index is used.
 
-While ``msg_tready`` is low the message queue and the buffer pool fill. New
-segments are then dropped with ``POOL`` or ``OVERFLOW`` and counted; the
-receive ports are never stalled.
+While ``msg_tready`` is low, finished messages wait in the message queue and
+keep their blocks. The queue holds 128 entries, one for each pool block, and
+every queued message holds at least one block, so a DESC never waits for
+room in the queue and the record loop keeps running. Once the pool is used
+up, segments that need a new block are dropped with ``POOL`` and counted.
+The receive ports are never stalled.
 
 Configuration stream
 --------------------
@@ -377,9 +390,10 @@ Counters of port N (``c``):
      - open sessions flushed when the port stopped or restarted
    * - 11
      - records dropped by the core because they named a block the port does not
-       own, and DESC or RELEASE items that named such a block or a bad length
-       (once per item); records dropped between a port-down flush and RESTART
-       are not counted
+       own, DESC items that named such a block within the message's length or
+       had a bad length, and RELEASE items that named such a block (once per
+       item); records dropped between a port-down flush and RESTART are not
+       counted
    * - 12
      - frames ignored (not a TP segment, or the port disabled), sent by the port
        as an EVENT record with code 12
@@ -557,6 +571,26 @@ session's blocks in block-index order; the core acts on the item when its
 second LIST arrives. A DATA record is written only if its block is FILLING
 for this port, else it is dropped and counted (counter 11).
 
+A DESC of L bytes needs its first ceil(L / 256) fields. Each of them must be
+valid and name a block that is FILLING for the port, or the DESC is bad: its
+blocks are freed, no message is queued and counter 11 counts once. Every
+valid field after those that names a block FILLING for the port is freed,
+and one that names any other block is ignored and not counted. Such blocks
+come from a segment dropped at its end, for example an errored frame that
+carries the session's key at a higher offset. A RELEASE frees every valid
+field that is FILLING for the port and counts counter 11 once if any valid
+field is not.
+
+Records cross to ``clk_core`` through the partition's 128-record write FIFO.
+A record that the session logic writes at port edge t is held in a staging
+register and enters its row at edge t+1, on the same edge as the write
+pointer, so the core sees it one port cycle after it was written and never
+sees a row in part. A segment is dropped with ``OVERFLOW`` when one of its
+records, with the SEEK it needs, would leave fewer than four rows free. The
+fill level for that check counts every record already admitted, the staged
+one included, against the read pointer as last synchronized into the port
+domain, so it never counts fewer records than the FIFO holds.
+
 Credits
 ~~~~~~~
 
@@ -615,6 +649,18 @@ Resets
 
 While a port's session logic is in reset, its receive words are ignored,
 and counted nowhere.
+
+The session reset is asserted and released just after a ``clk_pN`` edge by
+the last flop of the port's request chain (``session_active``). Every record
+write, credit pop and start of a DESC or RELEASE is qualified by that flop
+as data, so from the edge that asserts the reset the port writes no new
+record and takes no credit. Two kinds of record still enter the write FIFO
+after that edge: the record staged at the edge itself, and the LIST records
+of a DESC or RELEASE that had already started, so an item is never cut by a
+port request. A record staged when the clock stops enters the FIFO at the
+first edge after the clock returns, ahead of RESTART. When the core has
+flushed the port by then, it drops that record without a count, like every
+record between a port-down flush and RESTART.
 
 Open points
 -----------

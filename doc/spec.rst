@@ -244,8 +244,8 @@ value nearest the planned size, and keep the FIFO depth:
      - 12,751
      - 1,008,309 um2
    * - 32
-     - 28,617
-     - 11,528
+     - 28,524
+     - 11,529
      - 898,442 um2
 
 The 32-context row is from the RTL at freeze (run P3), whose write FIFO has

@@ -460,6 +460,13 @@ with ``OVERFLOW``, and the segment writes nothing more from that edge on. The
 fill level is registered from both pointers, and the read pointer as seen by
 the port is always older than the true one, so the check is conservative.
 
+A record whose address lies past the segment's last unit (twice the end unit
+in 8-byte records) is neither admitted nor counted as a fault, so a frame
+that carries more payload than its Length field writes nothing beyond the
+units it names and is dropped with ``LENGTH`` at its end. The record address
+is kept to ten bits for this, so an overrun past byte 4,096 does not wrap
+onto block 0 of the session.
+
 If a SEEK finds the block queue empty, or a slot of a segment leaves the
 delay line before the segment has been accepted, the segment is dropped with
 ``OVERFLOW`` in the same way. Neither happens with the budget above, and the

@@ -393,53 +393,34 @@ Size
 ----
 
 The register map and the pool fix most of the storage: 1,952 counter bits, 2,112 Data
-ID table bits, 1,408 block table bits, 704 message queue bits and 704 read data
-register bits, about 6,900 flops before any pipeline or control. A first synthesis
-(Yosys, slow-corner library, partitions and banks as black boxes) gives the figures
-below, so the top is about twice the 15,000 cells first estimated.
+ID table bits, 1,408 block table bits, 2,816 message queue bits (128 entries of 22) and
+704 read data register bits, about 9,000 flops before any pipeline or control. The
+synthesis of the RTL at freeze (Yosys, slow-corner library, partitions and banks as
+black boxes) gives the counts below, about 3.4 times the 15,000 cells first
+estimated.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Cells
-     - Flops
-   * - E2E checker with Data ID table
-     - 9,046
-     - 2,457
-   * - block table
-     - 6,181
-     - 1,536
-   * - configuration
-     - 4,031
-     - 353
-   * - counters
-     - 3,714
-     - 1,952
-   * - record engine
-     - 2,732
-     - 561
-   * - message queue
-     - 1,658
-     - 720
-   * - pool read path
-     - 1,066
-     - 747
-   * - record intake
-     - 880
-     - 435
-   * - beat and status FIFOs, output
-     - 962
-     - 528
-   * - readout, credit feeder, reset
-     - 382
-     - 89
+   * - Cells
+     - Count
+     - Area (um2)
+   * - flops
+     - 11,986
+     - 587,000
    * - clock gates
-     - 472
-     -
-   * - total
-     - 31,329
-     - 9,380
+     - 568
+     - 17,500
+   * - logic
+     - 38,633
+     - 365,338
+   * - total without buffers and ties
+     - 51,195
+     - 969,838
+
+The storage above takes about 9,000 of the flops, and pipeline and control registers
+the other 3,000. The count leaves out the 54,503 buffers (491,944 um2) and two tie
+cells that synthesis adds.
 
 Decisions
 ---------

@@ -166,12 +166,12 @@ class PortModel:
 
     @staticmethod
     def blocks_of(offset, length):
-        """Block indices of a byte range, which wraps at the end of the 4 KiB message space."""
+        """Block indices of a byte range."""
         if length <= 0:
             return set()
         first = offset // BLOCK_BYTES
         last = (offset + length - 1) // BLOCK_BYTES
-        return {block % (MESSAGE_BYTES_MAX // BLOCK_BYTES) for block in range(first, last + 1)}
+        return set(range(first, last + 1))
 
     def expire(self, cycle, strict=False):
         """Drops sessions certainly past their timeout; strict also refuses any near it."""
@@ -261,8 +261,9 @@ class PortModel:
             raise Ambiguous(f"port {self.port}: first segment of a session dropped at its end")
 
         # Blocks are taken while the payload enters, before the end of the frame
-        # is known, so an errored frame takes blocks for the payload it carried.
-        carried = len(segment.payload) if errored else length
+        # is known, so an errored frame takes blocks for the payload it carried,
+        # but never past the end that its Length field gives.
+        carried = min(len(segment.payload), length)
         blocks = self.blocks_of(segment.offset, carried)
         if session is not None:
             blocks -= session.blocks

@@ -977,6 +977,7 @@ def build_drops():
 
     end_checks(run, data_ids)
     scanner_race(run, data_ids)
+    overlength_frames(run, data_ids)
     return run
 
 
@@ -1108,6 +1109,78 @@ def scanner_race(run, data_ids):
     for port in range(model.PORTS):
         run.write(port, port_cfg())
     run.command(CMD_WAIT, value=40)
+
+
+def overlength_frames(run, data_ids):
+    """Frames that carry more payload than their Length field, into sessions that hold the units behind it."""
+    racing = (0, 1, 3)
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, 0), slot=4 + port)
+        run.command(CMD_READ_BASE, counter_address(port, model.TIMEOUT), slot=12 + port)
+    run.command(CMD_READ_BASE, 0x300 + model.E2E_OK, slot=8)
+    completed = [port.counters[model.COUNT_COMPLETED] for port in run.ports]
+    accepted = run.top.e2e_count[model.E2E_OK]
+
+    # Each over-length frame is dropped with LENGTH (RXERROR where it also
+    # carries rx_err), and its records past its last unit must not reach the
+    # pool, where they would land on units that the session already holds.
+    # Port 0: a segment of unit 0 carries 32 and then 8 bytes too many, onto
+    # units 1 and 2. Port 1: units 0 to 14 with 80 bytes too many, into the
+    # session's block 1 that holds its last segment. Port 2: 64 bytes too
+    # many behind a segment that ends at 4,096, which an address wrapping at
+    # 4 KiB would put onto units 0 to 3 in block 0. Port 3, tagged: unit 2
+    # with 48 bytes too many, onto the last segment's units 4 and 5.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        vlan = port == 3
+        garbage = bytes([0xE0 | port] * 320)
+        if port == 0:
+            data = run.message(data_ids[port], 64)
+            held = [(16, 32, 1)]
+            overlong = [(0, 16, 48, False), (0, 16, 24, False)]
+            rest = [(0, 16, 1), (48, 16, 0)]
+        elif port == 1:
+            data = run.message(data_ids[port], 320)
+            held = [(256, 64, 0)]
+            overlong = [(0, 240, 320, True), (0, 240, 320, False)]
+            rest = [(0, 256, 1)]
+        elif port == 2:
+            data = run.message(data_ids[port], 64)
+            held = [(0, 32, 1)]
+            overlong = [(4064, 32, 96, False)]
+            rest = [(32, 32, 0)]
+        else:
+            data = run.message(data_ids[port], 100)
+            held = [(0, 32, 1), (64, 36, 0)]
+            overlong = [(32, 16, 64, False)]
+            rest = [(32, 32, 1)]
+        key = run.key(port)
+        for offset, size, more in held:
+            run.send(port, tp_frame(key, offset, more, data[offset:offset + size], vlan=vlan))
+            stream.idle(40)
+        for offset, size, carried, error in overlong:
+            frame = tp_frame(key, offset, 1, garbage[:carried], length=12 + size, vlan=vlan)
+            run.send(port, frame, error=error)
+            stream.idle(40)
+        for offset, size, more in rest:
+            run.send(port, tp_frame(key, offset, more, data[offset:offset + size], vlan=vlan))
+            stream.idle(40)
+    run.sync()
+
+    # The race left counters 0 and 6 of the racing ports and the OK count off
+    # the model, so those are checked as deltas
+    skip = [(0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)]
+    for port in racing:
+        skip += [(port, model.COUNT_COMPLETED), (port, model.TIMEOUT)]
+    run.check_counters(skip=skip)
+    for port in racing:
+        run.command(CMD_READ_DELTA, counter_address(port, 0),
+                    run.ports[port].counters[model.COUNT_COMPLETED] - completed[port], slot=4 + port)
+        run.command(CMD_READ_DELTA, counter_address(port, model.TIMEOUT), 0, slot=12 + port)
+    run.command(CMD_READ_DELTA, 0x300 + model.E2E_OK, run.top.e2e_count[model.E2E_OK] - accepted, slot=8)
+    for status in range(1, 5):
+        run.read(0x300 + status)
 
 
 def fill_pool(run, data_ids, running=2, held=False):
