@@ -38,7 +38,7 @@ define port_stage
 endef
 
 .PHONY: ci signoff reset-check all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
-  port-cts port-repair port-global-route port-route port-finish port-gds port-final port-views-placed port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+  port-cts port-repair port-global-route port-route port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
 
@@ -57,7 +57,7 @@ port-route: $(PORT)/routed.odb
 port-finish: $(PORT)/final.odb
 port-gds: $(PORT)/final.gds
 port-views: $(PORT)/views/tpr_port.lef
-port-views-placed: $(PORT)/views_placed/tpr_port.lef
+port-views-cts: $(PORT)/views_cts/tpr_port.lef
 port-picture: $(PORT)/tpr_port.png
 port-check: $(PORT)/reports/targets.txt
 
@@ -156,9 +156,12 @@ $(PORT)/final.gds: $(PORT)/final.def flow/common/gds.py
 
 # Views for the top: the abstract and one Liberty view for each corner, each
 # written in a session of its own. The hand-off views come from the routed
-# database; the placed ones let the top start before the partition is routed.
+# database; the ones after the clock tree let the top start before the
+# partition is routed. Placed views would not serve: their clock pins carry
+# the whole unbuffered clock net (5.1 pF), which gave the top 6.2 ns of clock
+# edge at clk_port and hold misses of 5.9 ns.
 $(STAMPS)/views.md5: $(PORT)/final.odb $(PORT)/final.spef FORCE
-	$(call stamp,$^ flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$(filter-out FORCE,$^) flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
 	$(call port_stage,views_slow,INPUT=$(PORT)/final.odb SPEF=$(PORT)/final.spef VIEWS=$(PORT)/views CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
@@ -167,13 +170,13 @@ $(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
 
 $(PORT)/views/tpr_port_slow.lib $(PORT)/views/tpr_port_typ.lib $(PORT)/views/tpr_port_fast.lib: $(PORT)/views/tpr_port.lef
 
-$(STAMPS)/views_placed.md5: $(PORT)/placed.odb FORCE
+$(STAMPS)/views_cts.md5: $(PORT)/repaired.odb FORCE
 	$(call stamp,$< flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
 
-$(PORT)/views_placed/tpr_port.lef: $(STAMPS)/views_placed.md5
-	$(call port_stage,views_placed_slow,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
-	$(call port_stage,views_placed_typ,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
-	$(call port_stage,views_placed_fast,INPUT=$(PORT)/placed.odb VIEWS=$(PORT)/views_placed CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
+$(PORT)/views_cts/tpr_port.lef: $(STAMPS)/views_cts.md5
+	$(call port_stage,views_cts_slow,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_cts_typ,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
+	$(call port_stage,views_cts_fast,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
 
 # layout picture
 $(PORT)/tpr_port.png: $(PORT)/final.def flow/port/picture.py

@@ -16,6 +16,9 @@ TOP_CPUS ?= 8-11
 # missing, so a top run cannot start the partition's stages.
 PORT_VIEWS ?= $(PORT)/views
 TOP_PORT_VIEWS := $(PORT_VIEWS)/tpr_port.lef $(PORT_VIEWS)/tpr_port_slow.lib
+# Every stage that times or places by timing follows the partition's slow
+# view, since the floorplan alone does not change with it.
+TOP_PORT_TIMING := $(PORT_VIEWS)/tpr_port_slow.lib
 
 TOP_OPENROAD = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports PORT_VIEWS=$(PORT_VIEWS) \
   taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS)
@@ -72,14 +75,14 @@ $(TOP)/pdn.odb: $(TOP_STAMPS)/pdn.md5
 
 # global placement and the top's scan chains
 $(TOP_STAMPS)/global_place.md5: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< flow/top/global_place.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/global_place.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/global_place.odb: $(TOP_STAMPS)/global_place.md5
 	$(call top_stage,global_place,INPUT=$(TOP)/pdn.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
 
 # repair and detailed placement
 $(TOP_STAMPS)/detail_place.md5: $(TOP)/global_place.odb FORCE
-	$(call stamp,$< flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/placed.odb: $(TOP_STAMPS)/detail_place.md5
 	$(call top_stage,detail_place,INPUT=$(TOP)/global_place.odb OUTPUT=$@ DEF=$(TOP)/placed.def \
@@ -95,35 +98,35 @@ $(TOP)/scan.odb: $(TOP_STAMPS)/scan.md5
 
 # clock trees
 $(TOP_STAMPS)/cts.md5: $(TOP)/scan.odb FORCE
-	$(call stamp,$< flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/cts.tcl flow/top/trunk.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP_STAMPS)/cts.md5
 	$(call top_stage,cts,INPUT=$(TOP)/scan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
 
 # timing repair on the trees, both corners
 $(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(PORT_VIEWS)/tpr_port_fast.lib FORCE
-	$(call stamp,$^ flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$(filter-out FORCE,$^) flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/repaired.odb: $(TOP_STAMPS)/repair.md5
 	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/repair.tcl)
 
 # global route, antennas and fill
 $(TOP_STAMPS)/global_route.md5: $(TOP)/repaired.odb FORCE
-	$(call stamp,$< flow/top/global_route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/global_route.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/global_route.odb: $(TOP_STAMPS)/global_route.md5
 	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_route.tcl)
 
 # detailed route
 $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
-	$(call stamp,$< flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # final database, netlist, DEF and parasitics
 $(TOP_STAMPS)/finish.md5: $(TOP)/routed.odb FORCE
-	$(call stamp,$< flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
 	$(call top_stage,finish,INPUT=$(TOP)/routed.odb OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)

@@ -28,7 +28,8 @@ proc active_edge {pin} {
 }
 
 # Latest arrival of the clock's edge at the pin, less the time of its source
-# edge, so the insertion delay from the clock port in ns. The path tag reads
+# edge, so the insertion delay from the clock port in ns. It includes the
+# delay of the SDC's driving cell at the clock port. The path tag reads
 # "index scene transition clock source_edge (clock prop|ideal) ...".
 proc insertion_delay {pin edge clock_name} {
   set latest ""
@@ -61,7 +62,6 @@ proc level_of {name} {
 # Every register clock pin and every SRAM clock pin, at both levels. The
 # SRAMs are among the registers already, and are added again by their
 # clock pins so that a macro that all_registers missed still counts.
-sta::worst_slack_cmd max
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
@@ -69,17 +69,24 @@ foreach pin [all_registers -clock_pins] {
 set macro_pins {}
 foreach macro $::env(MACROS) {
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro" *] {
+    set clock_pins 0
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin is_register_clock]} {
         dict set sinks [get_full_name $pin] $pin
         dict set macro_pins [get_full_name $pin] 1
+        incr clock_pins
       }
     }
+    if {!$clock_pins} { fail "SRAM [get_full_name $cell] has no clock pin" }
   }
 }
 if {![dict size $macro_pins]} { fail "no SRAM clock pin found" }
 
 # arrival at each sink
+# Arrivals are searched only on demand, and a slack query brings them up to
+# date before the path iterators read them.
+sta::worst_slack_cmd max
+
 set domains {}
 set unclocked {}
 dict for {name pin} $sinks {
@@ -171,7 +178,7 @@ puts $handle [format "%-9s %-8s %7s %9s %9s" domain level sinks min_ns max_ns]
 puts $handle [join $level_rows \n]
 puts $handle ""
 foreach problem $sdc_problems {
-  puts $handle "note: [lindex [split $problem \n] 0], which the tree figures do not depend on"
+  puts $handle "note: [lindex $problem 0], which fail the flat timing but not this check"
 }
 foreach failure $failures {
   puts $handle "FAIL $failure"

@@ -90,6 +90,7 @@ if {[llength $spef_warnings]} {
   fail "reading parasitics gave [llength $spef_warnings] warnings:\n[join [lrange $spef_warnings 0 9] \n]"
 }
 
+# annotation
 proc has_load {driver} {
   set loaded 0
   set connected [$driver connected_pin_iterator]
@@ -103,11 +104,14 @@ proc has_load {driver} {
 
 # Every driver with a load must be annotated once both levels are read. A
 # driver that loads nothing (an unused input port) is listed too and passes.
+# The report lists each driver under its count, and under a partially
+# annotated driver, indented once more, the loads that lack parasitics.
 if {[dict size $parasitics] == 2} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set unannotated {}
+  set unparsed {}
   set listed 0
   set expected 0
   foreach line [split $text \n] {
@@ -117,13 +121,16 @@ if {[dict size $parasitics] == 2} {
       incr listed
       set pin [sta::find_pin $name]
       if {$pin eq "NULL"} {
-        fail "parasitic annotation lists $name, which is no pin"
+        lappend unparsed $line
       } elseif {[has_load $pin]} {
         lappend unannotated $name
       }
-    } elseif {[string trim $line] ne ""} {
-      fail "unparsed line in the parasitic annotation report: $line"
+    } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
+      lappend unparsed $line
     }
+  }
+  if {[llength $unparsed]} {
+    fail "the parasitic annotation report has [llength $unparsed] lines that name no pin or are not understood:\n[join [lrange $unparsed 0 9] \n]"
   }
   if {$listed != $expected} {
     fail "parasitic annotation counts $expected drivers but lists $listed"
@@ -136,16 +143,17 @@ if {[dict size $parasitics] == 2} {
 # constraints
 # The SDC measures the mean clock arrival for its port delays only where the
 # tree is marked as built, as it is in signoff's own run.
-# A warning while reading usually means an exception that matched nothing
-# and was dropped. It fails the timing, not the clock tree.
 set ::env(SDC_MODE) $mode
 set ::clock_tree_built 1
+
+# A warning while reading usually means an exception that matched nothing
+# and was dropped. It fails the timing, not the clock tree.
 set sdc_problems {}
 foreach sdc $::env(SDC) {
   if {![file exists $sdc]} { error "missing constraints $sdc" }
   set sdc_warnings [warnings_of [list read_sdc $sdc]]
   if {[llength $sdc_warnings]} {
-    lappend sdc_problems "$sdc in mode $mode gave [llength $sdc_warnings] warnings:\n[join [lrange $sdc_warnings 0 9] \n]"
+    lappend sdc_problems [list "$sdc gave [llength $sdc_warnings] warnings in mode $mode" $sdc_warnings]
   }
 }
 set_propagated_clock [all_clocks]
@@ -164,27 +172,33 @@ if {![llength $clock_names]} { error "the constraints define no clock" }
 if {[info exists session_only]} return
 
 foreach problem $sdc_problems {
-  fail $problem
+  lassign $problem headline lines
+  fail "$headline:\n[join [lrange $lines 0 9] \n]"
 }
 
 # slack by path group
-# Each clock is its capture group; crossings are in "path delay", recovery
-# and removal in "asynchronous" and clock gate enables in "gated clock".
+# Each clock names the group of the paths that it captures. Bounded
+# crossings are in "path delay", recovery and removal in "asynchronous" and
+# clock gate enables in "gated clock".
 proc group_figures {side group} {
   set wns ""
   set tns 0.0
   set failing 0
+  set worst ""
   set ends [find_timing_paths -path_delay $side -path_group [list $group] \
     -group_path_count 10000000 -endpoint_path_count 1]
   foreach end $ends {
     set slack [time_ns [$end slack]]
-    if {$wns eq "" || $slack < $wns} { set wns $slack }
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+      set worst [get_full_name [$end pin]]
+    }
     if {$slack < 0} {
       set tns [expr {$tns + $slack}]
       incr failing
     }
   }
-  return [list $wns $tns $failing [llength $ends]]
+  return [list $wns $tns $failing [llength $ends] $worst]
 }
 
 set groups {}
@@ -194,12 +208,12 @@ foreach group [sta::path_group_names] {
 set rows {}
 foreach {check side} {setup max hold min} {
   foreach group $groups {
-    lassign [group_figures $side $group] wns tns failing endpoints
+    lassign [group_figures $side $group] wns tns failing endpoints worst
     if {!$endpoints} {
       if {$group in $clock_names} { fail "$check: clock $group has no timed endpoint" }
       continue
     }
-    lappend rows [format "%-6s %-14s %9.3f %11.3f %8d %9d" $check $group $wns $tns $failing $endpoints]
+    lappend rows [format "%-6s %-14s %9.3f %11.3f %8d %9d  %s" $check $group $wns $tns $failing $endpoints $worst]
     if {$wns < 0} {
       fail [format "%s: group %s has WNS %.3f ns, TNS %.3f ns over %d endpoints" $check $group $wns $tns $failing]
     }
@@ -248,7 +262,7 @@ puts $handle "netlists: $::env(TOP_NETLIST) $::env(PORT_NETLIST)"
 puts $handle "parasitics: [expr {[dict size $parasitics] ? [dict values $parasitics] : "none"}]"
 puts $handle "constraints: $::env(SDC)"
 puts $handle ""
-puts $handle [format "%-6s %-14s %9s %11s %8s %9s" check group wns_ns tns_ns failing endpoints]
+puts $handle [format "%-6s %-14s %9s %11s %8s %9s  %s" check group wns_ns tns_ns failing endpoints "worst endpoint"]
 puts $handle [join $rows \n]
 puts $handle ""
 foreach failure $failures {

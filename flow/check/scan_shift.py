@@ -352,6 +352,12 @@ class Design:
         return self.find(self.port_nets[name][bit])
 
 
+def net_name(node):
+    if node[0] == "const":
+        return f"1'b{node[1]}"
+    return node[1] if node[2] is None else f"{node[1]}[{node[2]}]"
+
+
 # chain tracing
 
 def buffer_inversion(cells, cell):
@@ -601,8 +607,19 @@ def main():
         fail(f"{arguments.level} has {len(design.port_nets.get('scan_in', []))} scan inputs, "
              f"expected {arguments.chains}")
 
-    # chains in the netlist
+    # Two drivers on one net read as a clean value in Verilator, so they are
+    # caught here (a scan output left on its old tie net, for example).
     failures = []
+    contended = [net for net, drivers in design.drivers.items() if len(drivers) > 1 or net[0] == "const"]
+    for net in contended[:5]:
+        drivers = ", ".join(f"{design.leaves[i][0]} ({design.leaves[i][1]})" if i >= 0 else f"port {pin}"
+                            for i, pin, _ in design.drivers[net])
+        failures.append(f"net {net_name(net)} has more than one driver: {drivers or 'a constant'}"
+                        + (" and a constant" if net[0] == "const" and drivers else ""))
+    if len(contended) > 5:
+        failures.append(f"{len(contended) - 5} more nets with more than one driver")
+
+    # chains in the netlist
     chains = trace_chains(design, arguments.chains)
     owner = {}
     for chain, traced in enumerate(chains):

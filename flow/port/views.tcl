@@ -12,10 +12,11 @@ read_db $::env(INPUT)
 # SDC is read without drivers. The top derates the view's arcs itself, so the
 # derates are taken out again here.
 # From the routed database the view carries the partition's own clock trees
-# and the extracted wires; from the placed one, ideal clocks and estimates.
+# and the extracted wires; from the repaired one, the trees with estimated
+# wires, so that the top can start before the partition is routed.
 set ::env(SDC_NO_DRIVER) 1
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
-set ::clock_tree_built $routed
+set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

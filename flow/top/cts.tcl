@@ -16,6 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 source [file dirname [info script]]/trunk.tcl
 set block [ord::get_db_block]
 set partition_pins [detach_partition_clocks $block $port_master]
+set bank_pins [detach_bank_clocks $block $bank_master]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -29,6 +30,20 @@ set band_y [expr {$port_top / double([$block getDbUnitsPerMicron]) + $trunk_band
 set stages [build_trunk $block $partition_pins [$block findNet clk_core] $trunk_buffer $trunk_spacing $band_y]
 puts "clk_core trunk: $stages stages to each partition"
 detailed_placement
+
+# banks on the register tree
+# A bank's read data takes 6.4 to 6.6 ns after its clock at the slow corner,
+# so each bank is clocked bank_lead ahead of the mean register edge. That is
+# useful skew for the read registers and leaves the write data's hold easy,
+# while the address and write data have about 5 ns to spare.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core]
+set bank_target [expr {$register_mean - $bank_lead}]
+foreach pair [attach_bank_clocks $block $bank_pins $bank_target $bank_search_radius $bank_branch_fanout] {
+  puts "bank clock: [join $pair { on }]"
+}
+puts [format "bank clock target %.3f ns, register mean %.3f ns" $bank_target $register_mean]
 check_placement -verbose
 global_connect
 

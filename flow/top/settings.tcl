@@ -97,3 +97,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 450.0
 set trunk_band_offset 40.0
+
+# banks' clock pins
+# Each bank takes its edge from a branch of the register tree within
+# bank_search_radius that drives fewer than eight loads.
+set bank_lead 0.5
+set bank_search_radius 1000.0
+set bank_branch_fanout 7

@@ -72,3 +72,58 @@ proc build_trunk {block pins source_net master_name spacing band_y} {
   }
   return $stages
 }
+
+# Take the banks' clock pins off the net before the tree is built. The tree
+# builder would put them on its macro tree, which clocked them 1 ns after the
+# registers that write them.
+proc detach_bank_clocks {block bank_master} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set iterm [$inst findITerm A_CLK]
+    lappend pins $iterm
+    $iterm disconnect
+  }
+  if {[llength $pins] != 8} {
+    error "expected 8 bank clock pins, found [llength $pins]"
+  }
+  return $pins
+}
+
+# Hang each bank's clock pin on the branch of the register tree near it
+# whose edge comes closest to the target, among the tree's buffers with room
+# for one more load. The tree builder names the ungated register tree's
+# buffers after clk_core_regs, so branches behind a clock gate are never
+# taken.
+proc attach_bank_clocks {block pins target radius max_fanout} {
+  set dbu [$block getDbUnitsPerMicron]
+  set chosen {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_error 1e9
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf*_clk_core_regs* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > $max_fanout} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $radius * $dbu} continue
+      set vertex [lindex [[get_pins [$inst getName]/X] vertices] 0]
+      set arrival [[sta::vertex_worst_arrival_path $vertex max] arrival]
+      set error [expr {abs([sta::time_sta_ui $arrival] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      error "no tree branch within $radius um of [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    lappend chosen [list [[$iterm getInst] getName] [$best getName]]
+  }
+  return $chosen
+}
