@@ -95,15 +95,15 @@ reason = "Chip reset, asserted asynchronously and released through each domain's
 [[crossing]]
 scheme = "reset"
 from = ["link_up", "sleep"]
-to = ["u_reset.u_request_sync*"]
+to = ["u_reset.u_request_sync*", "u_reset.request_sync_n"]
 modes = ["func"]
 reason = "A port request clears the first two flops of the port reset chain asynchronously; two plain flops follow."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["link_up", "sleep"]
-to = ["u_down_sync*"]
-reason = "Port-down level for the core, synchronized on clk_core."
+to = ["u_link_sync*", "u_sleep_sync*"]
+reason = "Port-down levels for the core, each synchronized on clk_core by its own two flops."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,7 +112,7 @@ reason = "Settings toggle from the core, synchronized on clk_port."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_record_fifo.write_gray", "u_record_fifo.read_gray", "u_credit.write_gray", "u_credit.read_gray"]
+from = ["u_record_fifo.g_write_sync[*].u_sync.d", "u_record_fifo.g_read_sync[*].u_sync.d", "u_credit.g_write_sync[*].u_sync.d", "u_credit.g_read_sync[*].u_sync.d"]
 reason = "Gray-coded FIFO pointers, one bit changing per update."
 
 [[crossing]]
@@ -126,15 +126,14 @@ from = ["u_credit.entry"]
 reason = "Credit FIFO entries, read on clk_port only once the synchronized write pointer shows them written."
 
 [[crossing]]
-scheme = "qualified"
-from = ["pcfg_data"]
-reason = "Held settings bus, loaded on clk_port after the synchronized toggle."
-
-[[crossing]]
 scheme = "other"
-from = ["rst_n", "link_up", "sleep"]
-modes = ["shift"]
-reason = "In shift the test mode takes every reset and the port request chain to rst_n, which is held inactive."
+from = ["pcfg_data"]
+reason = "Held settings bus, loaded on clk_port after the synchronized toggle, and on every edge while the session logic is in reset, so that a value written while the port was stopped is in force when it wakes. A sample taken in reset while the bus changes is replaced at the latest two port cycles after release, when the toggle of that change has passed its synchronizer; the core changes a port's bus at most once in six core cycles. The bench's settings-while-stopped cases test it."
+
+[[allow]]
+what = "unread_input"
+names = ["pcfg_data[13]", "pcfg_data[14]", "pcfg_data[15]", "rx_be[0]"]
+reason = "PORT_CFG bits 15:13 are reserved and read 0, and a MAC byte enable of a valid word always has bit 0 set (the enables are contiguous from bit 0), so the walker decodes the byte count from bits 3:1."
 
 [[inserted]]
 hold = { scan_en = 0 }

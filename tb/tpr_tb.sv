@@ -48,7 +48,7 @@ module tpr_tb;
   // Clocks and reset
   real core_period_ns = 8.333;
   logic clk_core = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   initial begin
     real high_ns;
@@ -531,7 +531,11 @@ module tpr_tb;
     if (script[0] == 0) fail($sformatf("no script for test %s", test_name));
     $display("test %s, clk_core %0.3f ns", test_name, core_period_ns);
 
-    // Power-up reset, asserted from time zero
+    // Power-up reset
+    // It falls 1 ns after time zero, so that a two-state simulator from a
+    // random start sees the edge: registers behind a closed clock gate clear
+    // only on it.
+    #1.0;
     rst_n = 1'b0;
     #(200.0 + (random_number() % 1000) / 100.0);
     rst_n = 1'b1;

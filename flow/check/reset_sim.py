@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of a gate netlist in Icarus Verilog.
-
-Every flop starts at X. The testbench holds rst_n low for the specification's
-minimum length with every clock running, releases it and then samples the
-control outputs at each falling core edge with idle inputs. The check fails
-on any X or Z there, when the controls were not unknown before the reset
-(so the models are not four-state), when the first access comes at another
-edge than the reset synchronizers give, and whenever the simulation does
-not finish.
-"""
+"""Four-state reset simulation of a gate netlist in Icarus Verilog."""
 
 import argparse
 import os
@@ -17,8 +8,8 @@ import subprocess
 import sys
 import time
 
-# core edges after rst_n rises until the first access: two synchronizer
-# edges, then the register that the access waits on
+# The core reset synchronizer releases at the second core edge after rst_n
+# rises, and the first register it frees is set at the third.
 FIRST_ACCESS_EDGE = 3
 
 # The kit's flop models change Q in the same time step as the clock. Behind
@@ -150,6 +141,7 @@ def main():
     controls = re.findall(r"^control (.+?)\s+unknown (\d+) of (\d+) first ([\d.]+)$", text, re.M)
     before = re.search(r"^before reset: (\d+) of (\d+) controls unknown$", text, re.M)
     access = re.search(r"^first access: (\S+) high after core edge (\d+)$", text, re.M)
+    activity = re.search(r"^activity: (.+)$", text, re.M)
     scan = re.search(r"^scan_out unknown in (\d+) of (\d+) samples$", text, re.M)
     finished = re.search(r"^reset-sim finished: (\d+) controls, (\d+) core cycles, (\d+) failing$", text, re.M)
     if not (controls and before and access and scan and finished):
@@ -170,6 +162,8 @@ def main():
     print(f"  {before.group(1)} of {before.group(2)} controls unknown before the reset")
     print(f"  {len(controls)} controls checked at {finished.group(2)} falling core edges after the reset")
     print(f"  {access.group(1)} first high after core edge {access.group(2)}")
+    if activity:
+        print(f"  {activity.group(1)}")
     print(f"  scan_out unknown in {scan.group(1)} of {scan.group(2)} samples (not checked in functional mode)")
     print(f"  compile {compile_seconds:.0f} s, simulation {run_seconds:.0f} s, total {time.time() - started:.0f} s")
     if failures:

@@ -10,6 +10,8 @@
   integer scan_out_unknown = 0;
   integer core_edges = 0;
   integer first_access = 0;
+  integer record_samples = 0;
+  integer credit_samples = 0;
   integer unknown_count [0:MAX_CONTROLS-1];
   real first_unknown [0:MAX_CONTROLS-1];
   string labels [0:MAX_CONTROLS-1];
@@ -30,6 +32,8 @@
     end
   endtask
 
+  // Each scan_out follows the last flop of its chain, often a write FIFO row
+  // that has no reset, so it is counted but not failed in functional mode.
   task check_scan_out(input reg reduced);
     if (!before_reset && reduced !== 1'b0 && reduced !== 1'b1) scan_out_unknown = scan_out_unknown + 1;
   endtask
@@ -70,6 +74,7 @@
       end
       $display("scan_out unknown in %0d of %0d samples", scan_out_unknown, samples);
       $display("first access: %s high after core edge %0d", access_label, first_access);
+      $display("activity: a record valid in %0d samples, a credit valid in %0d", record_samples, credit_samples);
       $display("reset-sim finished: %0d controls, %0d core cycles, %0d failing", controls, samples, failing);
       $finish;
     end

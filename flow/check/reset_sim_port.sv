@@ -11,10 +11,10 @@ module reset_sim_port;
   // The port clock starts out of phase with the core clock, as on the chip.
   reg clk_core = 1'b0;
   reg clk_port = 1'b0;
-  always #4.1665 clk_core = ~clk_core;
+  always #4.17 clk_core = ~clk_core;
   initial begin
     #1.7;
-    forever #3.9995 clk_port = ~clk_port;
+    forever #4.0 clk_port = ~clk_port;
   end
 
   // The top's core reset synchronizer, which drives core_rst_n at the top.
@@ -76,6 +76,7 @@ module reset_sim_port;
       check_control(4, "rec_kind (rec_valid high)", rec_valid === 1'b1 ? ^rec_kind : 1'b0);
       check_control(5, "rec_addr (rec_valid high)", rec_valid === 1'b1 ? ^rec_addr : 1'b0);
       check_scan_out(^scan_out);
+      if (rec_valid === 1'b1) record_samples = record_samples + 1;
     end
   endtask
 

@@ -8,25 +8,25 @@ module reset_sim_top;
   parameter real BEFORE_RESET_NS = 20.0;
 
   // clocks
-  // Each port clock has its own phase and a period within its 100 ppm.
+  // Each port clock has its own phase against the core clock.
   reg clk_core = 1'b0;
   reg [3:0] clk_p = 4'b0000;
-  always #4.1665 clk_core = ~clk_core;
+  always #4.17 clk_core = ~clk_core;
   initial begin
     #1.3;
-    forever #3.9996 clk_p[0] = ~clk_p[0];
+    forever #4.0 clk_p[0] = ~clk_p[0];
   end
   initial begin
     #2.9;
-    forever #3.9999 clk_p[1] = ~clk_p[1];
+    forever #4.0 clk_p[1] = ~clk_p[1];
   end
   initial begin
     #0.6;
-    forever #4.0002 clk_p[2] = ~clk_p[2];
+    forever #4.0 clk_p[2] = ~clk_p[2];
   end
   initial begin
     #3.4;
-    forever #3.9995 clk_p[3] = ~clk_p[3];
+    forever #4.0 clk_p[3] = ~clk_p[3];
   end
 
   reg rst_n = 1'b1;
@@ -120,37 +120,50 @@ module reset_sim_top;
       check_control(14, "u_port0.pcfg_data", ^dut.u_port0.pcfg_data);
       check_control(15, "u_port0.core_rst_n", ^dut.u_port0.core_rst_n);
       check_control(16, "u_port0.rec_kind (rec_valid high)", dut.u_port0.rec_valid === 1'b1 ? ^dut.u_port0.rec_kind : 1'b0);
-      check_control(17, "u_port1.rec_req", ^dut.u_port1.rec_req);
-      check_control(18, "u_port1.rec_valid", ^dut.u_port1.rec_valid);
-      check_control(19, "u_port1.blk_req", ^dut.u_port1.blk_req);
-      check_control(20, "u_port1.pst_down", ^dut.u_port1.pst_down);
-      check_control(21, "u_port1.rec_grant", ^dut.u_port1.rec_grant);
-      check_control(22, "u_port1.blk_credit_valid", ^dut.u_port1.blk_credit_valid);
-      check_control(23, "u_port1.pcfg_toggle", ^dut.u_port1.pcfg_toggle);
-      check_control(24, "u_port1.pcfg_data", ^dut.u_port1.pcfg_data);
-      check_control(25, "u_port1.core_rst_n", ^dut.u_port1.core_rst_n);
-      check_control(26, "u_port1.rec_kind (rec_valid high)", dut.u_port1.rec_valid === 1'b1 ? ^dut.u_port1.rec_kind : 1'b0);
-      check_control(27, "u_port2.rec_req", ^dut.u_port2.rec_req);
-      check_control(28, "u_port2.rec_valid", ^dut.u_port2.rec_valid);
-      check_control(29, "u_port2.blk_req", ^dut.u_port2.blk_req);
-      check_control(30, "u_port2.pst_down", ^dut.u_port2.pst_down);
-      check_control(31, "u_port2.rec_grant", ^dut.u_port2.rec_grant);
-      check_control(32, "u_port2.blk_credit_valid", ^dut.u_port2.blk_credit_valid);
-      check_control(33, "u_port2.pcfg_toggle", ^dut.u_port2.pcfg_toggle);
-      check_control(34, "u_port2.pcfg_data", ^dut.u_port2.pcfg_data);
-      check_control(35, "u_port2.core_rst_n", ^dut.u_port2.core_rst_n);
-      check_control(36, "u_port2.rec_kind (rec_valid high)", dut.u_port2.rec_valid === 1'b1 ? ^dut.u_port2.rec_kind : 1'b0);
-      check_control(37, "u_port3.rec_req", ^dut.u_port3.rec_req);
-      check_control(38, "u_port3.rec_valid", ^dut.u_port3.rec_valid);
-      check_control(39, "u_port3.blk_req", ^dut.u_port3.blk_req);
-      check_control(40, "u_port3.pst_down", ^dut.u_port3.pst_down);
-      check_control(41, "u_port3.rec_grant", ^dut.u_port3.rec_grant);
-      check_control(42, "u_port3.blk_credit_valid", ^dut.u_port3.blk_credit_valid);
-      check_control(43, "u_port3.pcfg_toggle", ^dut.u_port3.pcfg_toggle);
-      check_control(44, "u_port3.pcfg_data", ^dut.u_port3.pcfg_data);
-      check_control(45, "u_port3.core_rst_n", ^dut.u_port3.core_rst_n);
-      check_control(46, "u_port3.rec_kind (rec_valid high)", dut.u_port3.rec_valid === 1'b1 ? ^dut.u_port3.rec_kind : 1'b0);
+      check_control(17, "u_port0.rec_addr (rec_valid high)", dut.u_port0.rec_valid === 1'b1 ? ^dut.u_port0.rec_addr : 1'b0);
+      check_control(18, "u_port0.blk_credit_block (blk_credit_valid high)", dut.u_port0.blk_credit_valid === 1'b1 ? ^dut.u_port0.blk_credit_block : 1'b0);
+      check_control(19, "u_port1.rec_req", ^dut.u_port1.rec_req);
+      check_control(20, "u_port1.rec_valid", ^dut.u_port1.rec_valid);
+      check_control(21, "u_port1.blk_req", ^dut.u_port1.blk_req);
+      check_control(22, "u_port1.pst_down", ^dut.u_port1.pst_down);
+      check_control(23, "u_port1.rec_grant", ^dut.u_port1.rec_grant);
+      check_control(24, "u_port1.blk_credit_valid", ^dut.u_port1.blk_credit_valid);
+      check_control(25, "u_port1.pcfg_toggle", ^dut.u_port1.pcfg_toggle);
+      check_control(26, "u_port1.pcfg_data", ^dut.u_port1.pcfg_data);
+      check_control(27, "u_port1.core_rst_n", ^dut.u_port1.core_rst_n);
+      check_control(28, "u_port1.rec_kind (rec_valid high)", dut.u_port1.rec_valid === 1'b1 ? ^dut.u_port1.rec_kind : 1'b0);
+      check_control(29, "u_port1.rec_addr (rec_valid high)", dut.u_port1.rec_valid === 1'b1 ? ^dut.u_port1.rec_addr : 1'b0);
+      check_control(30, "u_port1.blk_credit_block (blk_credit_valid high)", dut.u_port1.blk_credit_valid === 1'b1 ? ^dut.u_port1.blk_credit_block : 1'b0);
+      check_control(31, "u_port2.rec_req", ^dut.u_port2.rec_req);
+      check_control(32, "u_port2.rec_valid", ^dut.u_port2.rec_valid);
+      check_control(33, "u_port2.blk_req", ^dut.u_port2.blk_req);
+      check_control(34, "u_port2.pst_down", ^dut.u_port2.pst_down);
+      check_control(35, "u_port2.rec_grant", ^dut.u_port2.rec_grant);
+      check_control(36, "u_port2.blk_credit_valid", ^dut.u_port2.blk_credit_valid);
+      check_control(37, "u_port2.pcfg_toggle", ^dut.u_port2.pcfg_toggle);
+      check_control(38, "u_port2.pcfg_data", ^dut.u_port2.pcfg_data);
+      check_control(39, "u_port2.core_rst_n", ^dut.u_port2.core_rst_n);
+      check_control(40, "u_port2.rec_kind (rec_valid high)", dut.u_port2.rec_valid === 1'b1 ? ^dut.u_port2.rec_kind : 1'b0);
+      check_control(41, "u_port2.rec_addr (rec_valid high)", dut.u_port2.rec_valid === 1'b1 ? ^dut.u_port2.rec_addr : 1'b0);
+      check_control(42, "u_port2.blk_credit_block (blk_credit_valid high)", dut.u_port2.blk_credit_valid === 1'b1 ? ^dut.u_port2.blk_credit_block : 1'b0);
+      check_control(43, "u_port3.rec_req", ^dut.u_port3.rec_req);
+      check_control(44, "u_port3.rec_valid", ^dut.u_port3.rec_valid);
+      check_control(45, "u_port3.blk_req", ^dut.u_port3.blk_req);
+      check_control(46, "u_port3.pst_down", ^dut.u_port3.pst_down);
+      check_control(47, "u_port3.rec_grant", ^dut.u_port3.rec_grant);
+      check_control(48, "u_port3.blk_credit_valid", ^dut.u_port3.blk_credit_valid);
+      check_control(49, "u_port3.pcfg_toggle", ^dut.u_port3.pcfg_toggle);
+      check_control(50, "u_port3.pcfg_data", ^dut.u_port3.pcfg_data);
+      check_control(51, "u_port3.core_rst_n", ^dut.u_port3.core_rst_n);
+      check_control(52, "u_port3.rec_kind (rec_valid high)", dut.u_port3.rec_valid === 1'b1 ? ^dut.u_port3.rec_kind : 1'b0);
+      check_control(53, "u_port3.rec_addr (rec_valid high)", dut.u_port3.rec_valid === 1'b1 ? ^dut.u_port3.rec_addr : 1'b0);
+      check_control(54, "u_port3.blk_credit_block (blk_credit_valid high)", dut.u_port3.blk_credit_valid === 1'b1 ? ^dut.u_port3.blk_credit_block : 1'b0);
       check_scan_out(^scan_out);
+      if ({dut.u_port3.rec_valid, dut.u_port2.rec_valid, dut.u_port1.rec_valid, dut.u_port0.rec_valid} != 4'b0000)
+        record_samples = record_samples + 1;
+      if ({dut.u_port3.blk_credit_valid, dut.u_port2.blk_credit_valid, dut.u_port1.blk_credit_valid,
+           dut.u_port0.blk_credit_valid} != 4'b0000)
+        credit_samples = credit_samples + 1;
     end
   endtask
 

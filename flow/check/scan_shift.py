@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of every chain of a gate netlist.
-
-We trace each chain through the netlist from scan_in[i] to scan_out[i], then
-shift an alternating and a pseudo-random pattern through all chains at once
-in Verilator and measure where each pattern comes out. A chain passes when
-its pattern appears at scan_out after exactly its traced length, on the
-clock that the chain map gives it, and every scan flop of the netlist is on
-exactly one chain.
-"""
+"""Scan shift simulation of every chain of a gate netlist, in Verilator."""
 
 import argparse
 import os
@@ -441,6 +433,30 @@ def clock_root(design, index, cache):
     return root
 
 
+def reset_from_scan_flops(design):
+    """Scan flops whose output reaches reset pins through buffers only, with the count."""
+    sources = defaultdict(int)
+    for index, (_, cell, connections) in enumerate(design.leaves):
+        for pin in ("RESET_B", "SET_B"):
+            if pin not in connections or not is_scan_flop(design.cells, cell):
+                continue
+            net = design.net_of_pin(index, pin)
+            for _ in range(100):
+                drivers = design.drivers.get(net, [])
+                if len(drivers) != 1 or drivers[0][0] < 0:
+                    break
+                driver = drivers[0][0]
+                driver_cell = design.leaves[driver][1]
+                if is_scan_flop(design.cells, driver_cell):
+                    sources[driver] += 1
+                    break
+                if buffer_inversion(design.cells, driver_cell) is None:
+                    break
+                source = next(p for p, (d, _) in design.cells[driver_cell].items() if d == "input")
+                net = design.net_of_pin(driver, source)
+    return sources
+
+
 def trace_chains(design, chain_count):
     chains = []
     for chain in range(chain_count):
@@ -619,6 +635,12 @@ def main():
     if len(contended) > 5:
         failures.append(f"{len(contended) - 5} more nets with more than one driver")
 
+    # A reset that comes straight from a scan flop pulses while the chains
+    # shift and clears the flops behind it.
+    for source, count in reset_from_scan_flops(design).items():
+        failures.append(f"reset pins of {count} scan flops follow scan flop {design.leaves[source][0]}, "
+                        "which has no test mode bypass")
+
     # chains in the netlist
     chains = trace_chains(design, arguments.chains)
     owner = {}
@@ -693,14 +715,14 @@ def main():
         result = "ok"
         if delay is None:
             result = "pattern not seen"
-        elif traced["problem"]:
-            result = traced["problem"]
         elif delay != length:
             result = f"shifts {delay} cycles, traced {length}"
         elif polarity != traced["inversion"]:
             result = "polarity differs from the traced chain"
         if result != "ok":
             failures.append(f"chain {chain}: {result}")
+        elif traced["problem"]:
+            result = traced["problem"]
         measured = "-" if delay is None else str(delay)
         inverted = "-" if polarity is None else ("yes" if polarity else "no")
         print(f"{chain:>5} {traced['clock']:>9} {length:>7} {measured:>9} {inverted:>9}  {result}")

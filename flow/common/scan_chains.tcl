@@ -78,6 +78,10 @@ proc drive_scan_output {block name net} {
     if {$loads == 0 && [llength [$old getBTerms]] == 0} {
       foreach inst $ties { odb::dbInst_destroy $inst }
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq $name} {
+      # Synthesis named the shared tie net after this port. Left so, the
+      # written netlist would give the port two drivers.
+      $old rename "scan_tie_[regsub -all {[^A-Za-z0-9]} $name _]"
     }
   }
   $bterm connect $net

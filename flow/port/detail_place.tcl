@@ -13,9 +13,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # repair and legalization
 # repair_design leaves nets under case analysis alone, so the scan enable
 # and test mode are freed while it buffers them, and held again after.
+# Every port gets a buffer, so that the top sees one pin load and one driver
+# at each; buffer_ports leaves inputs under case analysis alone, so the test
+# inputs are freed first.
 estimate_parasitics -placement
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_design
 set_case_analysis 0 $test_inputs
 

@@ -79,8 +79,11 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set clock_min_layer Metal3
-set hold_margin 0.05
-set setup_margin 0.05
+# Sign-off reads extraction with 12% more capacitance than the flow's, and
+# the first full run missed setup by 0.29 ns and hold by 0.03 ns at the fast
+# corner where the flow's reports had passed, so repair aims past zero.
+set hold_margin 0.1
+set setup_margin 0.3
 
 # global routing and antennas
 # Metal2 is the most crowded layer under the rails and pins, so global
@@ -89,6 +92,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_margin 30
 set antenna_iterations 5
 set antenna_diode sg13g2_antennanp
+set antenna_rounds 3
 
 # finishing
 # Fill cells only, because the kit's decap cells break rule M1.b.

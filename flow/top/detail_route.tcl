@@ -11,6 +11,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # The layers come from set_routing_layers above; the guides are the global
 # router's, kept in the database.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+
+# antennas
+# As in the partition, diodes for what the detailed routes leave over.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports/route_drc_$round.rpt -save_guide_updates -verbose 1
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(OUTPUT)

@@ -84,6 +84,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set antenna_margin 30
 set antenna_iterations 5
 set antenna_diode sg13g2_antennanp
+set antenna_rounds 3
 
 # finishing
 # Fill cells only, because the kit's decap cells break rule M1.b.

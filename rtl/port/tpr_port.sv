@@ -80,14 +80,29 @@ module tpr_port #(
     .rx_enable      (rx_enable)
   );
 
-  tpr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_down_sync (
+  // port-down level for the core
+  // Each level has its own synchronizer, because gates ahead of one could
+  // glitch when both inputs change together.
+  logic link_core;
+  logic sleep_core;
+
+  tpr_sync u_link_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (!link_up || sleep),
-    .q     (pst_down)
+    .d     (link_up),
+    .q     (link_core)
   );
+
+  tpr_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sleep_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (sleep),
+    .q     (sleep_core)
+  );
+
+  assign pst_down = !link_core || sleep_core;
 
   tpr_port_settings u_settings (
     .clk_port       (clk_port),
