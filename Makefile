@@ -38,7 +38,7 @@ define port_stage
 endef
 
 .PHONY: ci signoff reset-check all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
-  port-cts port-repair port-global-route port-route port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+  port-cts port-repair port-global-route port-route port-eco port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
 
@@ -54,6 +54,7 @@ port-cts: $(PORT)/cts.odb
 port-repair: $(PORT)/repaired.odb
 port-global-route: $(PORT)/global_route.odb
 port-route: $(PORT)/routed.odb
+port-eco: $(PORT)/eco.odb
 port-finish: $(PORT)/final.odb
 port-gds: $(PORT)/final.gds
 port-views: $(PORT)/views/tpr_port.lef
@@ -135,12 +136,19 @@ $(STAMPS)/detail_route.md5: $(PORT)/global_route.odb FORCE
 $(PORT)/routed.odb: $(STAMPS)/detail_route.md5
 	$(call port_stage,detail_route,INPUT=$(PORT)/global_route.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_route.tcl)
 
+# timing ECO on the routed database
+$(STAMPS)/eco.md5: $(PORT)/routed.odb FORCE
+	$(call stamp,$< flow/port/eco.tcl $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/eco.odb: $(STAMPS)/eco.md5
+	$(call port_stage,eco,INPUT=$(PORT)/routed.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
+
 # final database, netlist, DEF and parasitics
-$(STAMPS)/finish.md5: $(PORT)/routed.odb FORCE
+$(STAMPS)/finish.md5: $(PORT)/eco.odb FORCE
 	$(call stamp,$< flow/port/finish.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/final.odb: $(STAMPS)/finish.md5
-	$(call port_stage,finish,INPUT=$(PORT)/routed.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
+	$(call port_stage,finish,INPUT=$(PORT)/eco.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
 
 $(PORT)/final.v $(PORT)/final.def $(PORT)/final.spef: $(PORT)/final.odb
 
@@ -244,3 +252,5 @@ clean-port:
 FORCE:
 
 include flow/top.mk
+include flow/check/checks.mk
+include flow/check/timing.mk

@@ -316,8 +316,9 @@ register's value in its execution cycle and its response appears two cycles
 after the command was taken. A counter that increments in that cycle returns
 the old value and counts the event after. A write takes effect in its
 execution cycle, so a read of the same address right behind it returns the
-new value. ``cfg_tready`` is low while the core is in reset and rises in the
-first cycle after ``core_rst_n`` releases.
+new value. ``cfg_tready`` is low while the core is in reset and rises at the
+third core edge after ``rst_n`` rises, so the first command is taken at the
+fourth.
 
 Register map
 ------------

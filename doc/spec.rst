@@ -210,8 +210,9 @@ when it reads RESTART, so a short request still flushes exactly once.
 First access after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` the configuration stream is served in the first core cycle
-after ``core_rst_n`` releases (two core edges after the pin). A receive word
+After ``rst_n`` rises, ``core_rst_n`` releases after the second core edge,
+``cfg_tready`` rises at the third (the first edge that sees ``core_rst_n``
+high), and the first command is taken at the fourth. A receive word
 is accepted at the fifth port edge after ``rst_n`` rises, as after a port
 request: edges 1 and 2 release the synchronizer, edges 3 and 4 the two plain
 flops, and edge 5 takes the word. Restart after a clock stop counts the same
@@ -320,6 +321,8 @@ Scan
 Scan chains never mix clock domains, so no lockup latches are needed. Each
 chain has at most 2,000 flops and none ends on a synchronizer's first stage.
 A partition has eight chains (0 to 6 on ``clk_port``, 7 on ``clk_core``) and
-the top four of its own on ``clk_core``, 36 at the top's pins. Clock gates are
+the top six of its own on ``clk_core`` (32 to 37), 38 at the top's pins. In
+test mode every reset follows ``rst_n``, at the top as in the partitions,
+because the reset synchronizers' flops are on the chains. Clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``; they
 gate FIFO rows, CAM entries, the Data ID table and register banks.

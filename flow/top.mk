@@ -30,7 +30,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
-  top-global-route top-route top-finish top-gds top-picture top-early clean-top
+  top-global-route top-route top-eco top-finish top-gds top-picture top-early clean-top
 
 top: top-gds top-picture
 top-synth: $(TOP)/synth.v
@@ -43,6 +43,7 @@ top-cts: $(TOP)/cts.odb
 top-repair: $(TOP)/repaired.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
+top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/tpr_top.png
@@ -124,12 +125,19 @@ $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
+# timing ECO on the routed database, both corners
+$(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE
+	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/eco.odb: $(TOP_STAMPS)/eco.md5
+	$(call top_stage,eco,INPUT=$(TOP)/routed.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
+
 # final database, netlist, DEF and parasitics
-$(TOP_STAMPS)/finish.md5: $(TOP)/routed.odb FORCE
+$(TOP_STAMPS)/finish.md5: $(TOP)/eco.odb FORCE
 	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
-	$(call top_stage,finish,INPUT=$(TOP)/routed.odb OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call top_stage,finish,INPUT=$(TOP)/eco.odb OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
 
 $(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
 

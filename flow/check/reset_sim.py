@@ -72,7 +72,7 @@ def run(command, log, cpus, timeout):
     with open(log) as handle:
         text = handle.read()
     if result.returncode != 0:
-        tail = "\n".join(text.splitlines()[-15:])
+        tail = "\n".join([line for line in text.splitlines() if not KNOWN_COMPILE_NOISE.search(line)][-15:])
         signal = f" (signal {-result.returncode})" if result.returncode < 0 else ""
         fail(f"{' '.join(command[:4])} ... exited {result.returncode}{signal}, see {log}:\n{tail}")
     return text, time.time() - started

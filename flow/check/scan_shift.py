@@ -14,9 +14,9 @@ MAX_CHAIN_LENGTH = 2000
 ALTERNATING_BITS = 64
 RANDOM_BITS = 448
 MARGIN_CYCLES = 64
-# Patterns start after a lead-in, because the core domain leaves its reset
-# synchronizer only at the second clock edge.
-LEAD_IN_CYCLES = 8
+# Patterns start after a few settling cycles, because the core domain leaves
+# its reset synchronizer only at the second clock edge.
+SETTLE_CYCLES = 8
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
@@ -97,6 +97,7 @@ class Module:
         self.ranges = {}
         self.instances = []
         self.assigns = []
+        self.wires = set()
 
 
 def parse_netlist(path, modules):
@@ -191,6 +192,7 @@ def parse_netlist(path, modules):
                     declared = parse_range()
                 while True:
                     name = take()
+                    module.wires.add(name)
                     if declared is not None:
                         module.ranges[name] = declared
                     if keyword != "wire":
@@ -225,6 +227,11 @@ def parse_netlist(path, modules):
                 take(";")
                 module.instances.append((cell, name, connections))
         take("endmodule")
+        nets = set(module.ranges) | set(module.directions) | module.wires
+        clashes = sorted(name for _, name, _ in module.instances if name in nets)
+        if clashes:
+            fail(f"{path}: {len(clashes)} instances of {module.name} share a name with a net, "
+                 f"first {clashes[0]}")
         modules[module.name] = module
 
 
@@ -508,9 +515,9 @@ def stimulus(chain_count, cycles):
     patterns = []
     for chain in range(chain_count):
         generator = random.Random(1000 + chain)
-        bits = [generator.getrandbits(1) for _ in range(LEAD_IN_CYCLES)]
+        bits = [generator.getrandbits(1) for _ in range(SETTLE_CYCLES)]
         bits += [(t + chain) % 2 for t in range(ALTERNATING_BITS)]
-        bits += [generator.getrandbits(1) for _ in range(cycles - LEAD_IN_CYCLES - ALTERNATING_BITS)]
+        bits += [generator.getrandbits(1) for _ in range(cycles - SETTLE_CYCLES - ALTERNATING_BITS)]
         patterns.append(bits)
     return patterns
 
@@ -688,7 +695,7 @@ def main():
     # shift
     longest = max([len(c["members"]) for c in chains] + [MAX_CHAIN_LENGTH])
     pattern_bits = ALTERNATING_BITS + RANDOM_BITS
-    cycles = LEAD_IN_CYCLES + longest + pattern_bits + MARGIN_CYCLES
+    cycles = SETTLE_CYCLES + longest + pattern_bits + MARGIN_CYCLES
     patterns = stimulus(arguments.chains, cycles)
     stimulus_file = os.path.join(arguments.work, "stimulus.txt")
     response_file = os.path.join(arguments.work, "response.txt")
@@ -708,8 +715,8 @@ def main():
     print(f"{'chain':>5} {'clock':>9} {'traced':>7} {'measured':>9} {'inverted':>9}  result")
     for chain, traced in enumerate(chains):
         received = [int(r[chain]) for r in responses]
-        sent = patterns[chain][LEAD_IN_CYCLES:cycles - longest]
-        received = received[LEAD_IN_CYCLES:]
+        sent = patterns[chain][SETTLE_CYCLES:cycles - longest]
+        received = received[SETTLE_CYCLES:]
         delay, polarity = find_measured_delay(sent, received, longest)
         length = len(traced["members"])
         result = "ok"

@@ -38,7 +38,7 @@ proc build_trunk {block pins source_net master_name spacing band_y} {
   $root setLocation $root_x $root_y
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $source_net
-  set root_net [odb::dbNet_create $block clk_core_trunk_root]
+  set root_net [odb::dbNet_create $block clk_core_trunk_root_out]
   $root_net setSigType CLOCK
   [$root findITerm X] connect $root_net
 
@@ -64,7 +64,7 @@ proc build_trunk {block pins source_net master_name spacing band_y} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block clk_core_trunk_${name}_$stage]
+      set net [odb::dbNet_create $block clk_core_trunk_${name}_${stage}_out]
       $net setSigType CLOCK
       [$buffer findITerm X] connect $net
     }

@@ -64,12 +64,18 @@ module tpr_top (
 );
 
   logic core_rst_n;
+  logic core_sync_n;
 
+  // In test mode the core reset follows rst_n, because its synchronizer's
+  // flops are on a scan chain and would otherwise clear the core domain while
+  // the chains shift.
   tpr_reset_sync u_core_reset (
     .clk        (clk_core),
     .rst_n      (rst_n),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (core_sync_n)
   );
+
+  assign core_rst_n = test_mode ? rst_n : core_sync_n;
 
   // Partition buses
   logic [3:0]   rec_req;

@@ -1,0 +1,44 @@
+# tpr_top timing ECO on the routed database: repair on extracted wires, then incremental routing
+source [file dirname [info script]]/views.tcl
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# extracted wires at both corners
+# Sign-off scales the nominal extraction by 1.12 at the slow corner, so the
+# repair aims past zero.
+set eco_setup_margin 0.35
+set eco_hold_margin 0.05
+set spef $reports/eco_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_group_slack $reports/eco_before_slack.txt
+report_worst_slack -min -digits 3 > $reports/eco_before_hold.txt
+
+# repair
+# Fill cells make room for the new and larger cells, and come back after.
+remove_fillers
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# incremental placement and routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db $::env(OUTPUT)
