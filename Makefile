@@ -138,7 +138,7 @@ $(PORT)/routed.odb: $(STAMPS)/detail_route.md5
 
 # timing ECO on the routed database
 $(STAMPS)/eco.md5: $(PORT)/routed.odb FORCE
-	$(call stamp,$< flow/port/eco.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/port/eco.tcl flow/common/fill.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco.odb: $(STAMPS)/eco.md5
 	$(call port_stage,eco,INPUT=$(PORT)/routed.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)

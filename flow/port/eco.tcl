@@ -3,6 +3,8 @@ source [file dirname [info script]]/../common/session.tcl
 source [file dirname [info script]]/settings.tcl
 
 read_views_corners $macros
+source [file dirname [info script]]/../common/fill.tcl
+
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(SDC) func
@@ -35,6 +37,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
+puts "fill cells removed by the macros: [remove_fill_near_macros 2.0]"
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
