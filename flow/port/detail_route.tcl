@@ -15,14 +15,8 @@ set reports $::env(REPORTS)
 # router's, kept in the database.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
-# antennas
-# The detailed routes differ from the global ones, and the first full run
-# found 31 nets over the ratio (up to 272 against 200), so diodes are added
-# and the router runs again while any remain.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports/route_drc_$round.rpt -save_guide_updates -verbose 1
-}
+# Antennas that the detailed routes leave are mended in the ECO stage, so
+# that this stage's routes are saved first.
 check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(OUTPUT)

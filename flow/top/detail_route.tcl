@@ -12,12 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # router's, kept in the database.
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
-# antennas
-# As in the partition, diodes for what the detailed routes leave over.
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports/route_drc_$round.rpt -save_guide_updates -verbose 1
-}
+# Antennas that the detailed routes leave are mended in the ECO stage, so
+# that this stage's routes are saved first.
 check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(OUTPUT)

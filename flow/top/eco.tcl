@@ -38,8 +38,18 @@ filler_placement $fill_cells
 puts "fill cells removed by the macros: [remove_fill_near_macros 2.0]"
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+
+# antennas
+# The detailed routes differ from the global ones, and the first full run
+# found 31 nets over the ratio (up to 272 against 200), so diodes are added
+# and the router runs again while any remain. The fill comes out first, or
+# the diodes find no room (DPL-0036).
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  remove_fill_near_macros 2.0
+  global_connect
   detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
