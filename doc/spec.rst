@@ -299,6 +299,25 @@ pins. The top region is sized for 52% by the same definition; the flow
 derives its width from the top's synthesized area and the partitions'
 outline (run T1: 1,969.92 x 1,617.84 um with the 64-context partition, 51.8%).
 
+At RTL freeze the top region is 2,389.44 x 1,534.68 um at 51.9% (run T5), and
+the strip 8,153.28 x 1,534.68 um, 12.51 mm2 and 5.31:1, against the plan's
+7,800 x 1,600 um. The strip is longer than planned because the top holds
+51,195 cells, not 15,000.
+
+The clk_core tree of the top builds the top's own sinks, and a trunk of
+equal-length chains of ``sg13g2_buf_16`` runs along the band to each
+partition's clock pin, so the partitions are not balanced against the 568
+clock gates of the top. The banks' clock pins hang on branches of that tree
+0.5 ns ahead of the mean register edge, which gives the read registers time
+after the 6.4 to 6.6 ns read and leaves the write data's hold easy.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 94f1d83. Every later change needs a reason from
+a report, a review or a failing test, which its commit and the run records
+name.
+
 Power grid
 ----------
 

@@ -65,3 +65,91 @@ at floorplan with scan flops, macros aside.
      -
      - 990,109 (51.9%)
      - :doc:`t2_top_pipelined`
+   * - P3
+     - ``tpr_port``, SRAMs stacked, 30 um channels
+     - working tree before e245af3
+     - global route (failed)
+     - after tree: clk_core -0.663, clk_port -0.363
+     - -
+     - +0.041
+     - 1,231
+     - -
+     - 892,433 (53.6%)
+     - :doc:`p3_port_first_route`
+   * - P4
+     - ``tpr_port``, SRAMs stacked, 45 and 60 um channels
+     - working tree before e245af3
+     - global route (failed)
+     - after tree: clk_core -1.256, clk_port -0.361
+     - -4.67
+     - +0.033
+     - 1,624
+     - -
+     - 892,433
+     - :doc:`p3_port_first_route`
+   * - P5
+     - ``tpr_port``, SRAM row and corner bank
+     - 94f9a6e
+     - global route; detailed route stopped (DRT-0509)
+     - after tree: clk_core +0.202, clk_port +0.017; global route clk_port -0.568
+     - -20.05
+     - +0.045; global route -0.059
+     - 0
+     - -
+     - 898,442 (53.9%)
+     - :doc:`p3_port_first_route`
+   * - P6
+     - ``tpr_port``
+     - facc2ab
+     - GDS, full sign-off run
+     - signoff: setup -0.287 (func, slow)
+     - -3.149
+     - -0.033 (fast)
+     - 0
+     - 0 router, 1 DRC (NW.b1)
+     - 898,442 (53.9%)
+     - :doc:`p6_port_first_signoff`
+   * - P7
+     - ``tpr_port``, P6's fixes
+     - 8ca2693
+     - detailed route, ECO
+     - after tree: clk_port -0.023, clk_core +0.276; global route clk_port -0.607
+     - -21.71 (global route)
+     - +0.084; global route +0.189
+     - 0
+     - -
+     - 898,442 (53.9%)
+     - :doc:`p6_port_first_signoff`
+   * - T3
+     - ``tpr_top`` on P2's placed views
+     - working tree before baeaf56
+     - clock tree trials
+     - trunk to partitions 1.61 ns, latest sink 2.81 ns
+     - -
+     - -
+     - -
+     - -
+     - 990,109
+     - :doc:`t3_top_clock_trunk`
+   * - T4
+     - ``tpr_top`` on P5's placed views
+     - working tree before baeaf56
+     - repair (failed, DPL-0036)
+     - hold -5.944 at the partitions' rx pins
+     - -
+     - 2,837 hold buffers
+     - -
+     - -
+     - 1,179,057
+     - :doc:`t3_top_clock_trunk`
+   * - T5
+     - ``tpr_top`` on P6's views after the tree
+     - 94f1d83
+     - global route
+     - after repair: clk_core -0.162, clk_p0 -0.257
+     - -0.874
+     - 1,026 hold buffers
+     - see record
+     - -
+     - 1,179,057 (51.9%)
+     - :doc:`t3_top_clock_trunk`

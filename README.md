@@ -9,63 +9,90 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Placed strip, run T2](doc/images/tpr_top_placed.png)
+![Routed partition, run P6](doc/images/tpr_port_routed.png)
 
-The placed strip of run T2: partitions P0 to P3 (grey, P2 and P3 mirrored),
-the eight banks in two groups with their read registers in the shared pin
-channels, and the top's logic by the north pins. The placed partition of run
-P2 is in `doc/images/tpr_port_placed.png`.
+The routed partition of run P6: the pointer and context banks along the north
+edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
+straps (brown) and Metal5 wiring (green). The placed strip of run T2 is in
+`doc/images/tpr_top_placed.png`.
 
 ## Status
 
-The design is **not signed off**. It is at trial-netlist stage: RTL, testbench,
-protocol models, constraints and both levels placed. Clock trees, routing,
-GDS and the full `signoff run` are not done yet.
+The design is **not signed off**, and the RTL is frozen (see below). The
+partition has been taken to GDS and through one full `signoff run` (run P6,
+both modes, slow, typical and fast), which failed on the items listed in
+`signoff/pending`; the fixes those results called for are in the scripts and
+the RTL, and the partition's next run (P7) had reached its ECO stage when
+these figures were written. The top has clock trees, timing repair and a
+global route (run T5) but no detailed route, GDS or full sign-off run yet.
+Flat timing across the hierarchy has therefore not run on routed levels.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, beeadfb |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, beeadfb |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all eleven bench runs, beeadfb |
-| Partition placed WNS, clk_port | about -0.40 ns or better | -0.008 ns | P2, 027a516 |
-| Partition placed WNS, clk_core | about -0.42 ns or better | +0.388 ns | P2, 027a516 |
-| Top placed WNS, clk_core | about -0.42 ns or better | +0.075 ns | T2, beeadfb |
-| Partition utilization at floorplan | 53% | 53.6% | P2, 027a516 |
-| Top utilization at floorplan | 52% | 51.9% | T2, beeadfb |
-| Partition cells | 17,000 (requirements' estimate) | 28,476 | P2, 027a516 |
-| Top cells | 15,000 (requirements' estimate) | 43,876 | T2, beeadfb |
-| Mutants caught, all modules | 26 of 30 | 22 of 30 | signoff mutants in CI, 0fbc930 |
-| Mutants caught, control logic | 14 of 20 | 15 of 20 | signoff mutants in CI, 0fbc930 |
-| Line and branch coverage of the RTL | 90% | 97.8%, 96.2% (nine runs) | signoff coverage, 527c334 working tree |
-| Skew, insertion delay, hold, recovery/removal, IR drop | see the specification | not measured | no clock tree or routing yet |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 94f1d83 |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, 94f1d83 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 94f1d83 |
+| Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
+| Mutants caught, all modules | 26 of 30 | 22 of 30 (top), 23 of 30 (partition) | CI at 0fbc930; P6 |
+| Partition setup, slow corner, sign-off | >= 0 | -0.287 ns (22 endpoints) | P6, facc2ab |
+| Partition hold, fast corner, sign-off | >= 0 | -0.033 ns (7 endpoints) | P6, facc2ab |
+| Partition recovery and removal, all corners | >= 0 | +0.251 ns recovery (slow), +0.157 ns removal (fast) | P6, facc2ab |
+| Partition clock skew, insertion (sign-off, own registers) | 0.6 ns, 4.6 ns | 0.337 ns, 2.00 ns | P6, facc2ab |
+| Partition routing, LVS | clean | clean | P6, facc2ab |
+| Partition DRC | clean | 1 marker (NW.b1) | P6, facc2ab |
+| Partition antennas | none | 31 nets | P6, facc2ab |
+| Partition static IR drop | 1.5% | not measured (the workload failed on the P6 netlist) | P6 |
+| Partition utilization at floorplan | 53% | 53.9% | P6, facc2ab |
+| Top utilization at floorplan | 52% | 51.9% | T5, 94f1d83 |
+| Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.162 ns | T5, 94f1d83 |
+| Skew and insertion across the hierarchy | 0.6 ns, 4.6 ns | not measured (needs both routed levels) | - |
+| Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,524 | synthesis at freeze |
+| Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
-Placed figures come from ideal clocks before the clock tree and rest on the
-partition's placed views at the top; they are estimates. The run table and
-the records behind each figure are in `runs/`.
+The die outline at freeze, from the floorplan of run T5: a strip of
+8,153.28 x 1,534.68 um (12.51 mm2, 5.31:1), with partitions of 1,395.36 x
+1,394.82 um (1.95 mm2 each, 53.9%) and a top region of 2,389.44 x 1,534.68 um
+(51.9%). The run table and the records behind each figure are in `runs/`.
+
+### RTL freeze
+
+The RTL is frozen at 94f1d83. From here on every RTL change needs a reason
+from a report, a review or a failing test, recorded in its commit and in
+`runs/`. The changes of this pass, each with the report that asked for it:
+
+- the DESC rule past the message end, the 128-entry message queue and the
+  `session_active` qualification: the second reading of the plan (review rows
+  R11 to R13);
+- no payload record past a segment's last unit: a bench probe (R14);
+- the write FIFO's staging register, its select copies and fetch + 1 in a
+  register: clock-gating and clk_core misses of runs P3 and P4;
+- the port-down levels synchronized one by one: crossings in run P6;
+- the core reset following `rst_n` in test mode: the scan shift simulation of
+  the top.
 
 ### Closed
 
-- Both levels synthesize at full size with all 20 SRAMs and place on the
-  planned floorplan, and both meet their placement timing goals.
-- The eleven testbench runs pass, with the three locked bench goals met.
-  Two of them come from the protocol models' counterexamples.
+- Both levels synthesize at full size with all 20 SRAMs; the partition goes
+  from RTL to GDS with clean routing and LVS, and the top through global route.
+- The twelve testbench runs pass, with the three locked bench goals met, and
+  the directed cases of the second plan review are in them.
+- Coverage is in CI, above 90% of lines and branches.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 
 ### Open
 
-- Mutants: 22 of 30 caught over all modules against 26 (`tb/pending`); the
-  control draw passes (15 of 20). Survivors include the bitmap forwarding
-  path, which the present schedule never takes, and the settings-crossing
-  mutants, which the settings changes on running ports added to the `e2e`
-  run did not catch.
-- The top's early check in CI runs without the partition's Liberty view
-  (CI does not build the views), so paths into the partitions are not
-  judged there.
-- Clock trees, routing, GDS and the full `signoff run` in both modes.
-- The cell counts are far above the requirements' estimates (the write FIFO
-  and the register map set most of it); CONTEXTS is at its minimum of 32.
-- Items in `signoff/pending` and `tb/pending`, and the open points at the end
-  of the interface document.
+- The top's detailed route, GDS and full sign-off run; the partition's second
+  full run on the fixed scripts (P7); flat timing and the skew and insertion
+  check across the hierarchy, which need both.
+- Mutants: 22 of 30 at the top against 26; better tests for the survivors.
+- The partition grid has no Metal5 straps over the rows, because pdngen leaves
+  the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
+  the SRAMs only.
+- The top's antenna diodes at the partitions' pins, which signoff does not
+  see, are not placed.
+- The cell counts are far above the requirements' estimates.
+- Items in `signoff/pending`, and the open points at the end of the
+  interface document.
 
 ## Tools
 
@@ -76,13 +103,16 @@ kit with the flow platform's files, read in place.
 
 ## Use
 
-    make ci          # the test command: bench and mutants, partition flow gates, early checks
-    make port        # tpr_port through placement, views and target check
-    make top-place   # tpr_top through placement, against the partition's views
+    make ci          # the test command: bench, coverage and mutants, reset assertion, partition flow gates, early checks
+    make port        # tpr_port to GDS, views and pictures
+    make top         # tpr_top to GDS, against the partition's views
+    make signoff     # both levels from a clean checkout, signoff on each, then the own checks
     make model       # the Murphi models (outside CI, about five minutes)
 
-`build/` holds every result and is rebuilt from the committed files. `make ci` took 19 min 19 s from a clean clone
-at 0fbc930.
+The own checks outside the command are `make scan-shift`, `make reset-sim`
+(four-state reset simulation in Icarus), `make flat-timing` and
+`make clock-tree`; each fails when it can't run. `build/` holds every result
+and is rebuilt from the committed files.
 
 ## Layout of the repository
 
