@@ -99,7 +99,9 @@ foreach place $macro_places {
     set x $north_x
     set edge_ok [expr {[$box yMax] == [$core yMax]}]
     set expected [list [$box xMin] [expr {[$box yMin] - $channel_height}] [$box xMax] [$box yMin]]
-    set north_x [expr {[$box xMax] + round($macro_gap * $dbu)}]
+    set next [expr {[$box xMax] + round($macro_gap * $dbu) - [$core xMin]}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set north_x [expr {[$core xMin] + (($next + $site - 1) / $site) * $site}]
   } else {
     set orient MX
     set x [$core xMin]

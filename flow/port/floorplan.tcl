@@ -37,6 +37,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set north_x [$core xMin]
 set gap [expr {round($macro_gap * $dbu)}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set channel_height [expr {round($pin_channel * $dbu)}]
 foreach place $macro_places {
   lassign $place master_name side
@@ -57,7 +58,9 @@ foreach place $macro_places {
     $inst setOrient R0
     $inst setLocation $x $y
     set channel [list $x [expr {$y - $channel_height}] [expr {$x + $width}] $y]
-    set north_x [expr {$x + $width + $gap}]
+    # The next SRAM starts on the site grid.
+    set next [expr {$x + $width + $gap - [$core xMin]}]
+    set north_x [expr {[$core xMin] + (($next + $site - 1) / $site) * $site}]
   } else {
     set x [$core xMin]
     set y [$core yMin]
