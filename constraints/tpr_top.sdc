@@ -134,7 +134,17 @@ for {set bit 0} {$bit < 32} {incr bit} {
   }
 }
 set settings_pins [get_pins $settings_names]
-# Settings bus and toggle, core registers to the partitions' port domains.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $settings_pins
-# No hold check between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_core] -to $settings_pins
+if {[info exists ::env(SDC_FLAT)] && $::env(SDC_FLAT)} {
+  # Read flat with the partitions' netlists, the pins are hierarchical and end
+  # no path, so the bound runs through them to the port clocks.
+  set port_clocks [get_clocks {clk_p0 clk_p1 clk_p2 clk_p3}]
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -through $settings_pins -to $port_clocks
+  # No hold check between asynchronous clocks.
+  set_false_path -hold -from [get_clocks clk_core] -through $settings_pins -to $port_clocks
+  source [file join [file dirname [info script]] tpr_top_flat.sdc]
+} else {
+  # Settings bus and toggle, core registers to the partitions' port domains.
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $settings_pins
+  # No hold check between asynchronous clocks.
+  set_false_path -hold -from [get_clocks clk_core] -to $settings_pins
+}

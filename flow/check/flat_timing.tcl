@@ -114,9 +114,11 @@ if {[dict size $parasitics] == 2} {
   set unparsed {}
   set listed 0
   set expected 0
+  set counts 0
   foreach line [split $text \n] {
     if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count]} {
       incr expected $count
+      incr counts
     } elseif {[regexp {^ (\S+)$} $line -> name]} {
       incr listed
       set pin [sta::find_pin $name]
@@ -132,6 +134,9 @@ if {[dict size $parasitics] == 2} {
   if {[llength $unparsed]} {
     fail "the parasitic annotation report has [llength $unparsed] lines that name no pin or are not understood:\n[join [lrange $unparsed 0 9] \n]"
   }
+  if {$counts != 2} {
+    fail "the parasitic annotation report gives $counts of its two driver counts"
+  }
   if {$listed != $expected} {
     fail "parasitic annotation counts $expected drivers but lists $listed"
   }
@@ -144,6 +149,8 @@ if {[dict size $parasitics] == 2} {
 # The SDC measures the mean clock arrival for its port delays only where the
 # tree is marked as built, as it is in signoff's own run.
 set ::env(SDC_MODE) $mode
+# The top's SDC then bounds the crossings that the partitions' views hide.
+set ::env(SDC_FLAT) 1
 set ::clock_tree_built 1
 
 # A warning while reading usually means an exception that matched nothing

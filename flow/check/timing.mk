@@ -6,7 +6,7 @@ FLAT_TOP_OUT ?= build/signoff/tpr_top
 FLAT_PORT_OUT ?= build/signoff/tpr_port
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_PORT_NETLIST ?= $(FLAT_PORT_OUT)/layout/final.v
-# Set a level's folder empty to run without its parasitics; the check then fails.
+# An empty folder reads that level without parasitics, and the check then fails.
 FLAT_TOP_PARASITICS ?= $(FLAT_TOP_OUT)/parasitics
 FLAT_PORT_PARASITICS ?= $(FLAT_PORT_OUT)/parasitics
 FLAT_SDC ?= constraints/tpr_top.sdc
