@@ -31,3 +31,36 @@ trusted. What was planted and what the check said:
    * - ``model/tpr_model.py`` CRC self-test
      - a changed polynomial
      - exits with an error instead of the check value 0x1697D06A
+   * - ``tests/reset_check.py`` (``make reset-check``, in CI)
+     - a copy of the RTL whose session flops clear one cycle late and whose
+       writes are not qualified by ``session_active``
+     - fails in ``sweep`` on port 2 at 11,844 ns (a write with no item in
+       progress); the bench alone passes that copy
+   * - ``flow/check/scan_shift.py`` (``make scan-shift``)
+     - a partition netlist with one ``SCD`` tied to 0; one with five flops
+       bypassed; the P6 netlist with its ``scan_out[0]`` tie-net short; a
+       missing and a truncated netlist
+     - chain 4 broken after ``u_session.u_bitmap.s1_valid`` with 520 flops on
+       no chain; five scan flops on no chain; two drivers on ``scan_out[0]``;
+       cannot run, exit 1
+   * - ``flow/check/reset_sim.py`` (``make reset-sim``, Icarus)
+     - a netlist with ``rec_valid`` contended by a tie cell; a missing, a
+       truncated and an undriven netlist
+     - ``rec_valid`` unknown in 300 of 300 samples, first at 125.1 ns;
+       cannot run, exit 1
+   * - ``flow/check/flat_timing.tcl`` (``make flat-timing``)
+     - a partition netlist without ``tpr_port``; a corner without SPEF; an
+       empty parasitics folder; the partition's SPEF read as the top's; a
+       report line planted in the annotation report
+     - a black box stops the link; missing parasitics; the top read without
+       parasitics; 190,483 SPEF warnings and 70,225 drivers without
+       parasitics; a line not understood, each exit 1
+   * - ``flow/check/clock_tree.tcl`` (``make clock-tree``)
+     - ``clk_p3`` defined on an unused port
+     - the clock reaches no sink, exit 1
+
+The scan shift found two faults in the design that the bench and the command
+had not (the top's core reset synchronizer on a chain with no test-mode
+bypass, and the trunk's buffers and nets sharing names); both are fixed, and
+the checks have not yet passed on final netlists of both levels, which need
+the top's routed database.
