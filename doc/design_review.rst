@@ -13,6 +13,9 @@ of that reading did not hold: a last segment that would complete a message
 with a hole by its unit count, and the timeout scanner meeting a segment
 between its lookup and its commit. Their directed tests are in ``drops``.
 R14 is a fault of the RTL that a test written during that reading showed.
+Rows R15 to R18 come from a review of the changes that the first layout runs
+made to the plan (partition floorplan, clk_core trunk, bank clocks, write
+FIFO staging, test-mode resets), done from the documents and scripts alone.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,38 @@ R14 is a fault of the RTL that a test written during that reading showed.
      - bench ``drops`` (over-length frames on all four ports, one past byte
        4,096; with the old admission every port delivers a corrupted
        message)
+   * - R15
+     - The banks hang on register-tree branches 0.5 ns ahead of the mean
+       register edge. Every other clk_core sink would then have to lie within
+       0.1 ns of the mean to keep the domain's skew under 0.6 ns, while the
+       top's own sinks spread from 1.6 to 2.8 ns. The read does not need the
+       lead: at the mean edge it keeps about 0.8 ns.
+     - high
+     - No lead; hold repair pads the write data and address, whose setup has
+       about 5 ns to spare.
+     - *open*: own check ``make clock-tree`` on the routed levels
+   * - R16
+     - The trunk's stage count follows the longest distance only. With P1's
+       pin at 1.61 ns and the partition's own 2.0 ns, its core-side flops sit
+       near 3.6 ns, P0 and P3 about 0.27 ns later (longer stages), against
+       top sinks from 1.6 ns: about 2.3 ns of skew, and top-to-partition hold
+       (``rec_grant``, ``blk_credit_*``) short by about 1.5 ns at the slow
+       corner.
+     - high
+     - Match the trunk to the top tree's mean edge less the partitions'
+       insertion from their views, and pad the near chains to the far ones.
+     - *open*: own checks ``make clock-tree`` and ``make flat-timing``
+   * - R17
+     - The partition step was rounded up onto the 9.12 um grid, which made
+       the channels between partitions 45.6 um against at most 40.
+     - medium
+     - The step rounds down: 36.48 um channels, the strip 36.48 um shorter.
+     - *open*: the next top floorplan; no run has it yet
+   * - R18
+     - The partition grid has no Metal5 straps over the rows, which the
+       requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the
+       rails near each strap without a via, PDN-0178 and PDN-0179).
+     - low
+     - None yet; the estimated drop without them is a few tens of uV
+       against 18 mV. Listed as open in the README.
+     - *open*: partition IR drop in a full sign-off run

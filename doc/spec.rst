@@ -288,7 +288,7 @@ Strip and top region
 ~~~~~~~~~~~~~~~~~~~~
 
 From west to east the strip holds P0, P1, the top region, P2 and P3, with
-40 um channels between them; P2 and P3 are mirrored (MY), so every
+channels of at most 40 um between them (36.48 um, four steps of 9.12 um); P2 and P3 are mirrored (MY), so every
 partition's core-side corner faces the middle. A band of 120 um runs along
 the north of the partitions and carries the outer partitions' buses with
 their repeaters and the clk_core trunk. The eight banks fill the southern part
@@ -300,16 +300,28 @@ derives its width from the top's synthesized area and the partitions'
 outline (run T1: 1,969.92 x 1,617.84 um with the 64-context partition, 51.8%).
 
 At RTL freeze the top region is 2,389.44 x 1,534.68 um at 51.9% (run T5), and
-the strip 8,153.28 x 1,534.68 um, 12.51 mm2 and 5.31:1, against the plan's
-7,800 x 1,600 um. The strip is longer than planned because the top holds
-51,195 cells, not 15,000.
+the strip 8,116.80 x 1,534.68 um, 12.46 mm2 and 5.29:1, against the plan's
+7,800 x 1,600 um. Run T5 had 45.6 um channels, because the flow rounded the
+partition step up, and a strip 36.48 um longer; the step now rounds down.
+The strip is longer than planned because the top holds 51,195 cells, not
+15,000.
 
 The clk_core tree of the top builds the top's own sinks, and a trunk of
 equal-length chains of ``sg13g2_buf_16`` runs along the band to each
 partition's clock pin, so the partitions are not balanced against the 568
 clock gates of the top. The banks' clock pins hang on branches of that tree
-0.5 ns ahead of the mean register edge, which gives the read registers time
-after the 6.4 to 6.6 ns read and leaves the write data's hold easy.
+near the mean register edge. The bank read (6.4 to 6.6 ns, 6.89 ns with OCV)
+then keeps about 0.8 ns before its read register, and hold repair pads the
+write data and address, whose setup has about 5 ns to spare. Run T5 still
+had the banks 0.5 ns early, which a review of the changed plan showed to take
+most of the domain's 0.6 ns of skew.
+
+The trunk's stage count follows the longest distance only, and nothing
+balances it against the top's own tree, so the partitions' core-side flops
+(about 2.0 ns behind their pins) can sit up to about 2 ns after the top's
+earliest sinks. Closing that needs the trunk matched to the top tree's mean
+edge less the partitions' insertion from their views, with the near chains
+padded to the far ones; that work is open.
 
 RTL freeze
 ----------

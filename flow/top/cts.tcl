@@ -32,10 +32,9 @@ puts "clk_core trunk: $stages stages to each partition"
 detailed_placement
 
 # banks on the register tree
-# A bank's read data takes 6.4 to 6.6 ns after its clock at the slow corner,
-# so each bank is clocked bank_lead ahead of the mean register edge. That is
-# useful skew for the read registers and leaves the write data's hold easy,
-# while the address and write data have about 5 ns to spare.
+# The tree builder's macro tree clocked the banks 1 ns after the registers
+# that write them, so each bank takes a branch of the register tree near the
+# mean register edge less bank_lead.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk_core]

@@ -35,6 +35,12 @@ proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
+# Channels between partitions are at most partition_channel wide, so their
+# steps round down onto the grid.
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
 # objects by query
 set partitions {}
 set indexed_banks {}
@@ -96,10 +102,10 @@ set top_width [snap [expr {max($width_for_cells, $width_for_banks)}] $partition_
 set placeable_area [expr {$top_width * $strip_height - $fixed_area}]
 set utilization [expr {$cell_area / $placeable_area}]
 
-set pitch [snap [expr {$port_width + $partition_channel}] $partition_grid]
+set pitch [snap_down [expr {$port_width + $partition_channel}] $partition_grid]
 set top_west [expr {2 * $pitch}]
 set top_east [expr {$top_west + $top_width}]
-set east_start [snap [expr {$top_east + $partition_channel}] $partition_grid]
+set east_start [snap_down [expr {$top_east + $partition_channel}] $partition_grid]
 set strip_width [snap [expr {$east_start + $pitch + $port_width}] $partition_grid]
 
 # The core is inset by a row and ten sites, so that the rails and straps

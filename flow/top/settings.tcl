@@ -101,7 +101,9 @@ set trunk_band_offset 40.0
 
 # banks' clock pins
 # Each bank takes its edge from a branch of the register tree within
-# bank_search_radius that drives fewer than eight loads.
-set bank_lead 0.5
+# bank_search_radius that drives fewer than eight loads. The banks count in
+# clk_core's 0.6 ns of skew, and the read keeps about 0.8 ns of slack at the
+# mean edge, so they get no lead; hold repair pads the write data.
+set bank_lead 0.0
 set bank_search_radius 1000.0
 set bank_branch_fanout 7

@@ -49,10 +49,12 @@ Flat timing across the hierarchy has therefore not run on routed levels.
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,524 | synthesis at freeze |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
-The die outline at freeze, from the floorplan of run T5: a strip of
-8,153.28 x 1,534.68 um (12.51 mm2, 5.31:1), with partitions of 1,395.36 x
-1,394.82 um (1.95 mm2 each, 53.9%) and a top region of 2,389.44 x 1,534.68 um
-(51.9%). The run table and the records behind each figure are in `runs/`.
+The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
+5.29:1), with partitions of 1,395.36 x 1,394.82 um (1.95 mm2 each, 53.9%, run
+P6), a top region of 2,389.44 x 1,534.68 um (51.9%, run T5) and channels of
+36.48 um between partitions. Run T5 itself had 45.6 um channels, over the
+40 um limit, and a strip 36.48 um longer; the committed floorplan rounds the
+step down. The run table and the records behind each figure are in `runs/`.
 
 ### RTL freeze
 
