@@ -26,12 +26,14 @@ report_worst_slack -min -digits 3 > $reports/eco_before_hold.txt
 
 # repair
 # Fill cells make room for the new and larger cells, and come back after.
+# The global router follows the edits from here, because a swap of pins with
+# no incremental session open crashed it (signal 11 in addDirtyNet).
 remove_fillers
+global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # incremental placement and routing
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
