@@ -138,10 +138,11 @@ $(PORT)/routed.odb: $(STAMPS)/detail_route.md5
 
 # timing ECO on the routed database
 $(STAMPS)/eco.md5: $(PORT)/routed.odb FORCE
-	$(call stamp,$< flow/port/eco.tcl flow/common/fill.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/port/eco_extract.tcl flow/port/eco.tcl flow/common/fill.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco.odb: $(STAMPS)/eco.md5
-	$(call port_stage,eco,INPUT=$(PORT)/routed.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
+	$(call port_stage,eco_extract,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef $(PORT_OPENROAD) flow/port/eco_extract.tcl)
+	$(call port_stage,eco,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/finish.md5: $(PORT)/eco.odb FORCE

@@ -18,9 +18,10 @@ set reports $::env(REPORTS)
 # repair aims past zero.
 set eco_setup_margin 0.35
 set eco_hold_margin 0.05
-set spef $reports/eco_before.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# The wires are extracted in a session of their own (eco_extract.tcl),
+# because extract_parasitics drops the router's patches and the detailed
+# router then stops on the stubs left behind (DRT-1010).
+set spef $::env(SPEF)
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_group_slack $reports/eco_before_slack.txt
