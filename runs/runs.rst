@@ -112,7 +112,7 @@ at floorplan with scan flops, macros aside.
    * - P7
      - ``tpr_port``, P6's fixes
      - 8ca2693
-     - detailed route, ECO
+     - detailed route (0 violations); ECO, see record
      - after tree: clk_port -0.023, clk_core +0.276; global route clk_port -0.607
      - -21.71 (global route)
      - +0.084; global route +0.189
@@ -145,7 +145,7 @@ at floorplan with scan flops, macros aside.
    * - T5
      - ``tpr_top`` on P6's views after the tree
      - 94f1d83
-     - global route
+     - global route (not converged, stopped)
      - after repair: clk_core -0.162, clk_p0 -0.257
      - -0.874
      - 1,026 hold buffers

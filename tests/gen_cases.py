@@ -118,12 +118,15 @@ class Stream:
     def add(self, op, argument=0):
         self.entries.append((op << 56) | argument)
 
-    def frame(self, data, error=False, words=None, first=0):
-        """Plays words first to words-1 of a frame; returns its first and last cycle."""
+    def frame(self, data, error=False, words=None, first=0, gaps=None):
+        """Plays words first to words-1 of a frame, with gaps[n] idle cycles
+        before word n; returns its first and last cycle."""
         start = self.cycle
         chunks = [data[i:i + 4] for i in range(0, len(data), 4)]
         end = len(chunks) if words is None else min(words, len(chunks))
         for number in range(first, end):
+            if gaps and number in gaps:
+                self.idle(gaps[number])
             chunk = chunks[number]
             value = int.from_bytes(chunk, "little")
             enables = (1 << len(chunk)) - 1
@@ -270,9 +273,9 @@ class Run:
         body = bytes(self.rng.randrange(256) for _ in range(max(size - 12, 0)))
         return model.e2e_message(data_id, counter, body, **kwargs)
 
-    def send(self, port, frame, error=False, tag=0, optional=False, accepted=True, words=None):
+    def send(self, port, frame, error=False, tag=0, optional=False, accepted=True, words=None, gaps=None):
         stream = self.streams[port]
-        start, end = stream.frame(frame, error, words)
+        start, end = stream.frame(frame, error, words, gaps=gaps)
         if words is not None or not accepted:
             return None
         finished = self.ports[port].frame(frame, start, end, error, tag)
@@ -525,6 +528,38 @@ def build_restart():
             stream.idle(rate_gap(len(probe), words_of(probe)))
     run.sync(quiet=1500)
 
+    # Each port stops with two sessions open, ports 0 and 2 on a link loss
+    # and ports 1 and 3 asleep. The core flushes a port once it sees the port
+    # down, so counter 10 has counted both sessions before the clock returns.
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, model.COUNT_FLUSHED), slot=8 + port)
+    run.phase()
+    flushed = [0] * model.PORTS
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        for _ in range(2):
+            data = run.message(data_ids[port], 200)
+            run.send(port, tp_frame(run.key(port), 0, 1, data[:64]))
+            stream.idle(40)
+        sleep = port % 2
+        stream.levels(sleep=sleep, link_up=sleep)
+        stream.idle(3)
+        stream.stop()
+        flushed[port] = run.down(port)
+        stream.mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1111)
+    run.command(CMD_WAIT, value=100)
+    for port in range(model.PORTS):
+        run.command(CMD_READ_DELTA, counter_address(port, model.COUNT_FLUSHED), flushed[port], slot=8 + port)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.levels()
+        stream.delay(run.rng.randrange(1000, 10000))
+        stream.resume()
+        run.restart(port)
+        stream.idle(5)
+
     # Traffic after the restarts reuses the flushed contexts
     run.phase()
     for port in range(model.PORTS):
@@ -626,6 +661,9 @@ def build_resets():
     run.sync()
     run.check_counters()
     run.check_e2e()
+
+    timeout_limit(run, data_ids)
+    run.check_counters()
     return run
 
 
@@ -689,6 +727,35 @@ def build_minreset():
     for port, messages in enumerate(run.expected):
         for message in messages[run.synced[port]:-1]:
             message.optional = True
+    run.sync()
+    run.check_counters()
+
+    # rst_n while every port sleeps with its clock stopped in the middle of a
+    # segment. No port edge comes during the reset, so the port resets must
+    # assert without one, or the core would read the stale rows behind an old
+    # write pointer. The ports then wake one after another.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.idle(port * 40)
+        open_then_cut(run, port, data_ids[port])
+        stream.levels(sleep=1)
+        stream.idle(3)
+        stream.stop()
+        run.down(port)
+        stream.mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1111)
+    run.command(CMD_WAIT, value=20)
+    run.reset(length_ps=100000)
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.wait_reset(run.resets)
+        stream.delay(5000 + 30000 * port)
+        stream.levels()
+        stream.delay(run.rng.randrange(1000, 10000))
+        stream.resume()
+        stream.idle(4)
+        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
     run.sync()
     run.check_counters()
 
@@ -925,11 +992,20 @@ def build_drops():
     run.sync()
     run.check_counters(skip=((0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)))
 
-    # Frames cut by a new start of frame, runts, tails inside the TP header
-    # word, empty segments, and segments past a known end
+    # A SOME/IP frame without the TP flag, frames with idle cycles between
+    # their words, frames cut by a new start of frame, runts, tails inside the
+    # TP header word, empty segments, and segments past a known end
     run.phase()
     for port in range(model.PORTS):
         stream = run.streams[port]
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40), message_type=0x02))
+        stream.idle(30)
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40), message_type=0x02),
+                 gaps={5: 3, 15: 2})
+        stream.idle(30)
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 60)),
+                 gaps={5: 3, 14: 1, 15: 2, 20: 4})
+        stream.idle(30)
         data = run.message(data_ids[port], 66)
         key = run.key(port)
         run.send(port, tp_frame(key, 0, 1, data[:16]))
@@ -1106,6 +1182,39 @@ def scanner_race(run, data_ids):
                     counters[model.COUNT_FLUSHED] - before[port][model.COUNT_FLUSHED], slot=8 + port)
         for index in (0, model.TIMEOUT):
             run.command(CMD_READ_SHOW, counter_address(port, index))
+    for port in range(model.PORTS):
+        run.write(port, port_cfg())
+    run.command(CMD_WAIT, value=40)
+
+
+def timeout_limit(run, data_ids):
+    """A session idle for exactly its timeout of two ticks is kept."""
+    # Ticks of 128 port cycles after a port request, as in the scanner race.
+    # The first segment commits its stamp in the tick that follows the
+    # request, so the scan after the second tick from there finds exactly two
+    # ticks elapsed, which does not exceed the timeout. The last segment comes
+    # 40 cycles after that scan has started and must complete the message.
+    for port in range(model.PORTS):
+        run.write(port, port_cfg(timeout=2, tick_shift=1))
+    run.command(CMD_WAIT, value=40)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        request = stream.cycle
+        port_request(run, port, hold=2)
+        first_tick = request + RACE_TICK_EDGE + 128
+        data = run.message(data_ids[port], 32)
+        key = run.key(port)
+        stream.idle(first_tick + RACE_FIRST - stream.cycle)
+        stream.frame(tp_frame(key, 0, 1, data[:16]))
+        stream.idle(first_tick + 2 * 128 + RACE_FIRST - stream.cycle)
+        stream.frame(tp_frame(key, 16, 0, data[16:]))
+        stream.idle(40)
+        message = model.Message(port, data, 0)
+        run.top.check(message)
+        run.expected[port].append(message)
+        run.ports[port].counters[model.COUNT_COMPLETED] += 1
+    run.sync()
     for port in range(model.PORTS):
         run.write(port, port_cfg())
     run.command(CMD_WAIT, value=40)
@@ -1533,18 +1642,19 @@ def build_e2e():
     run.sync()
     run.write(1, port_cfg())
 
-    # Settings changed on running ports 0 and 2: a new UDP port, then off, then back
+    # Settings changed on every running port: a new UDP port, then off, then
+    # back, so that each port's settings toggle both rises and falls
     for setting in (port_cfg(udp_port=44000), port_cfg(enable=0, udp_port=44000), port_cfg()):
-        for port in (0, 2):
+        for port in range(model.PORTS):
             run.write(port, setting)
         run.command(CMD_WAIT, value=40)
-        run.phase([0, 2])
-        for port in (0, 2):
+        run.phase()
+        for port in range(model.PORTS):
             for udp_port in (30490, 44000):
                 data = run.message(0xA5A5A5A5, 60)
                 run.send(port, tp_frame(run.key(port), 0, 0, data, udp_port=udp_port))
                 run.streams[port].idle(40)
-        run.sync([0, 2], quiet=200, settle=40)
+        run.sync(quiet=200, settle=40)
     run.check_counters()
     run.check_e2e()
 
@@ -1660,6 +1770,29 @@ def build_bitmap():
                 paced_send(run, port, tp_frame(key, offset, more, payload))
     run.sync()
     run.check_counters()
+
+    # Every unit position of a bitmap row, over the first rows of 16
+    # contexts. Session j opens context j with units 4j to 4j+3, and each of
+    # these units is then repeated alone and must be dropped with OVERLAP.
+    # The repeats follow back to back or after one idle cycle in turn, so
+    # that each row is read an odd and an even number of cycles after its
+    # write. A port request then flushes the 16 sessions, once the last EVENT
+    # is out.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        for context in range(16):
+            key = run.key(port)
+            payload = bytes(run.rng.randrange(256) for _ in range(64))
+            run.send(port, tp_frame(key, 64 * context, 1, payload))
+            for unit in range(4):
+                stream.idle(unit % 2)
+                run.send(port, tp_frame(key, 64 * context + 16 * unit, 1, payload[16 * unit:16 * unit + 16]))
+        stream.idle(40)
+        port_request(run, port, hold=2)
+        stream.idle(4)
+    run.sync()
+    run.check_counters()
     run.check_e2e()
     return run
 
@@ -1676,16 +1809,34 @@ def build_queue():
     setup_data_ids(run, data_ids, max_delta=1)
     run.restart_base()
 
-    # All four ports complete a 4 KiB message together, and while the readout
-    # takes them each port completes short messages of two segments at the
-    # stated rate, so more messages wait than a 32-entry queue holds. A full
-    # queue stalls the record stage, which the write FIFOs absorb until all
-    # ports send a maximum-size segment together. msg_tready stays high, and
-    # nothing may be lost or dropped.
+    # All four ports complete a 4 KiB message while msg_tready is low, so that
+    # every next pointer of their 64 blocks is written before the readout
+    # follows any of them. Each port first holds eight blocks in an open
+    # session, which puts the messages in the upper part of the pool, and a
+    # port request frees them again. msg_tready then rises, and while the
+    # readout takes the four messages each port completes short messages of
+    # two segments at the stated rate, which wait in the queue behind them,
+    # until all ports send a maximum-size segment together. Nothing may be
+    # lost or dropped.
+    run.command(CMD_TREADY, value=0)
     run.phase()
     for port in range(model.PORTS):
         stream = run.streams[port]
+        key = run.key(port)
+        for pair in range(4):
+            run.send(port, tp_frame(key, 512 * pair + 240, 1, bytes(run.rng.randrange(256) for _ in range(32))))
+            stream.idle(16)
+        stream.idle(200)
         paced_message(run, port, run.message(data_ids[port], model.MESSAGE_BYTES_MAX), rate=1.6)
+        port_request(run, port, hold=2)
+        stream.idle(4)
+        stream.mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1111)
+    run.command(CMD_WAIT, value=100)
+    run.command(CMD_TREADY, value=1)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
         complete = stream.cycle
         while stream.cycle - complete < QUEUE_BURST_AT:
             paced_message(run, port, run.message(data_ids[port], 16 + run.rng.randrange(1, 17)), sizes=[16])

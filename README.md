@@ -22,8 +22,10 @@ The design is **not signed off**, and the RTL is frozen (see below). The
 partition has been taken to GDS and through one full `signoff run` (run P6,
 both modes, slow, typical and fast), which failed on the items listed in
 `signoff/pending`; the fixes those results called for are in the scripts and
-the RTL, and the partition's next run (P7) had reached its ECO stage when
-these figures were written. The top has clock trees, timing repair and a
+the RTL, and the partition's next run (P7) routed with no violation and was in its
+ECO stage when this was written (P7 used the floorplan before the second
+north SRAM was put on the site grid, so the committed scripts will not
+reproduce it exactly). The top has clock trees, timing repair and a
 global route (run T5) but no detailed route, GDS or full sign-off run yet.
 Flat timing across the hierarchy has therefore not run on routed levels.
 
@@ -33,7 +35,8 @@ Flat timing across the hierarchy has therefore not run on routed levels.
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, 94f1d83 |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 94f1d83 |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 22 of 30 (top), 23 of 30 (partition) | CI at 0fbc930; P6 |
+| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants on this commit's bench; P6 |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants on this commit's bench |
 | Partition setup, slow corner, sign-off | >= 0 | -0.287 ns (22 endpoints) | P6, facc2ab |
 | Partition hold, fast corner, sign-off | >= 0 | -0.033 ns (7 endpoints) | P6, facc2ab |
 | Partition recovery and removal, all corners | >= 0 | +0.251 ns recovery (slow), +0.157 ns removal (fast) | P6, facc2ab |
@@ -86,7 +89,17 @@ from a report, a review or a failing test, recorded in its commit and in
 - The top's detailed route, GDS and full sign-off run; the partition's second
   full run on the fixed scripts (P7); flat timing and the skew and insertion
   check across the hierarchy, which need both.
-- Mutants: 22 of 30 at the top against 26; better tests for the survivors.
+- Mutants: 23 of 30 at the top against 26. The seven survivors show nothing
+  at the ports within a bench run (listed in `signoff/pending`).
+- Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
+  frames that arrive while the sequencer is busy, and a frame ignored in the
+  cycle its predecessor's EVENT is granted is lost. Found by a probe after the
+  RTL freeze; not fixed and not yet in the bench.
+- The bitmap's forwarding path can never be taken with the present
+  sequencer, so the required read-merge-write with forwarding cannot be shown
+  from the ports.
+- The top's clock trunk is not balanced against the top's own tree (review
+  row R16), and the top's global route after the tree did not converge (T5).
 - The partition grid has no Metal5 straps over the rows, because pdngen leaves
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
