@@ -72,3 +72,30 @@ ports buffered, up to three antenna rounds after detailed routing, repair
 margins of 0.3 ns for setup and 0.1 ns for hold, the tie net renamed in the
 scan stitching, an explicit reset edge in the bench, and crossing entries
 under the netlist's names (the settings bus as ``other`` with its reason).
+
+P7
+--
+
+P7 ran the committed partition flow of 6014c9a and 8ca2693, with the
+floorplan before the second north SRAM was put on the site grid (6599486),
+so the committed scripts will not reproduce it exactly. After the tree and
+repair with the new margins: clk_port -0.023 ns, clk_core +0.276 ns, hold
++0.084 ns; at global route clk_port -0.607 ns over 95 endpoints (P6: -0.330
+ns) and hold +0.189 ns, from the global router's parasitics. Antenna repair
+at global route went from 19 violations to none. The first detailed route
+finished with no violation, but its antenna round could not place diodes
+among the fill (DPL-0036) and the stage ended unsaved; the rerun, with the
+antenna rounds moved into the ECO stage, saved a clean routed database.
+
+Its ECO stage then failed twice and was changed each time: repair_timing
+crashed in its first pin swap with no incremental global route open
+(signal 11 in ``grt::GlobalRouter::addDirtyNet``), and once that was open,
+the incremental detailed route stopped on stubs at the SRAM pins (``[ERROR
+DRT-1010] Unsupported non-orthogonal wire``), because extract_parasitics in
+the same session had dropped the router's patches. With the extraction in a
+session of its own, the repair on the extracted wires read clk_port -0.007
+ns before and resized 9 cells, swapped pins on 20 and added 8 hold buffers;
+the incremental detailed route had 1,063 violations after its first pass
+when it was stopped for the landing. P7 has no GDS and no sign-off run. The
+fill clean-up next to the macros removed no cell in P7, so the cause of P6's
+NW.b1 marker is not settled.

@@ -112,7 +112,7 @@ at floorplan with scan flops, macros aside.
    * - P7
      - ``tpr_port``, P6's fixes
      - 8ca2693
-     - detailed route (0 violations); ECO, see record
+     - detailed route (0 violations); ECO stopped
      - after tree: clk_port -0.023, clk_core +0.276; global route clk_port -0.607
      - -21.71 (global route)
      - +0.084; global route +0.189

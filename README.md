@@ -22,10 +22,10 @@ The design is **not signed off**, and the RTL is frozen (see below). The
 partition has been taken to GDS and through one full `signoff run` (run P6,
 both modes, slow, typical and fast), which failed on the items listed in
 `signoff/pending`; the fixes those results called for are in the scripts and
-the RTL, and the partition's next run (P7) routed with no violation and was in its
-ECO stage when this was written (P7 used the floorplan before the second
-north SRAM was put on the site grid, so the committed scripts will not
-reproduce it exactly). The top has clock trees, timing repair and a
+the RTL, and the partition's next run (P7) routed with no violation, and its ECO stage
+was stopped for this landing after two fixes to that stage (P7 used the
+floorplan before the second north SRAM was put on the site grid, so the
+committed scripts will not reproduce it exactly). The top has clock trees, timing repair and a
 global route (run T5) but no detailed route, GDS or full sign-off run yet.
 Flat timing across the hierarchy has therefore not run on routed levels.
 
