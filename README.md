@@ -127,7 +127,8 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files.
+and is rebuilt from the committed files. `make ci` took 33 min 17 s from a
+clean clone at 7f50f89, with place-and-route runs sharing the machine.
 
 ## Layout of the repository
 
