@@ -57,9 +57,17 @@ set core_clock [at_mean_arrival clk_core]
 # MAC receive stream, south edge
 # The top gives its pN_rx_* pins 3.2 ns and runs them straight down to the
 # partition below, so 0.2 ns is added for that wire.
+# The top has no register on a port clock, so it times these inputs through
+# our view from the clock's source, and the whole tree then counts as hold at
+# the pin. Their -min therefore takes off most of the tree's arrival at the
+# fast corner (1.03 ns at the reference register in run P8), so that hold
+# repair puts the delay beside our pins instead of in the top's narrow strip
+# below the partition. Taking off 1.1 ns cost six delay cells a pin, whose
+# 4.0 ns at the slow corner broke setup on these inputs.
+set port_hold_min -0.8
 set mac_inputs [get_ports {rx_data* rx_be* rx_sof rx_eof rx_err rx_valid}]
 set_input_delay {*}$port_clock -max 3.4 $mac_inputs
-set_input_delay {*}$port_clock -min 0.0 $mac_inputs
+set_input_delay {*}$port_clock -min $port_hold_min $mac_inputs
 
 # core side, north edge
 # Record, grant, credit and settings buses cross up to two fifths of the

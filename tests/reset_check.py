@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Runs the bench with tb/tpr_port_reset_check.sv bound into every partition.
+"""Runs the bench with the checkers in tb/ bound into every partition.
 
-The checker reaches inside the design, which the sign-off bench must not, so
-it is built here as a second bench from the same sources and runs.
+tpr_port_reset_check.sv holds the session reset against the FIFO and credit
+pointers, and tpr_port_commit_check.sv the registered completion at COMMIT.
+The checkers reach inside the design, which the sign-off bench must not, so
+they are built here as a second bench from the same sources and runs.
 """
 
 import argparse
@@ -12,7 +14,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHECKER = "tb/tpr_port_reset_check.sv"
+CHECKERS = ["tb/tpr_port_reset_check.sv", "tb/tpr_port_commit_check.sv"]
 # The kit's clock gate, with its enable latch open while the clock is low
 CLOCK_GATE = """`timescale 1ns / 1ps
 module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
@@ -55,7 +57,7 @@ def main():
                         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                         "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                         "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
-                        "--Mdir", obj, "-o", "bench", cells] + srams + rtl + bench["files"] + [CHECKER]
+                        "--Mdir", obj, "-o", "bench", cells] + srams + rtl + bench["files"] + CHECKERS
     with open(os.path.join(arguments.work, "build.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             print(f"build failed, see {arguments.work}/build.log")
@@ -75,14 +77,19 @@ def main():
                            stdout=log, stderr=subprocess.STDOUT, timeout=600)
         lines = open(log_path).read().splitlines()
         checks = [line for line in lines if line.startswith("RESET CHECK")]
+        commits = [line for line in lines if line.startswith("COMMIT CHECK")]
         errors = [line for line in lines if "%Error" in line or "BENCH FAIL" in line]
         if errors or "BENCH PASS" not in lines:
             failed += 1
             print(f"FAIL {plusargs}: {errors[0] if errors else 'no BENCH PASS'}")
+        elif len(checks) != 4 or len(commits) != 4:
+            failed += 1
+            print(f"FAIL {plusargs}: {len(checks)} reset and {len(commits)} commit checkers reported, 4 each expected")
         else:
             passed += 1
             cycles = sum(int(line.split(": ")[1].split()[0]) for line in checks)
-            print(f"ok   {plusargs}: {cycles} port cycles in session reset checked on {len(checks)} ports")
+            committed = sum(int(line.split(": ")[1].split()[0]) for line in commits)
+            print(f"ok   {plusargs}: {cycles} port cycles in session reset and {committed} commits checked on {len(checks)} ports")
     print(f"reset_check: {passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

@@ -43,6 +43,25 @@ foreach pair [attach_bank_clocks $block $bank_pins $bank_target $bank_search_rad
   puts "bank clock: [join $pair { on }]"
 }
 puts [format "bank clock target %.3f ns, register mean %.3f ns" $bank_target $register_mean]
+
+# trunk against the top's tree
+# A partition's registers lie the view's internal latency behind its
+# clk_core pin. The top's tree, banks included, is delayed until its
+# register mean meets the latest partition's, and the other partitions are
+# padded up to that mean, so that clk_core has one mean across the hierarchy.
+set internal [view_clock_latency $::env(PORT_VIEWS)/tpr_port_slow.lib clk_core]
+set latest 0.0
+foreach iterm $partition_pins {
+  set latest [expr {max($latest, [clock_arrival $iterm])}]
+}
+set delay_stages [delay_top_tree $block [expr {$latest + $internal}] $clock_delay_buffer clk_core_trunk_root]
+set register_mean [mean_clock_arrival clk_core]
+puts [format "top tree delayed by %d stages: register mean %.3f ns, partition internal %.3f ns" \
+  $delay_stages $register_mean $internal]
+foreach entry [pad_partition_clocks $block $partition_pins [expr {$register_mean - $internal}] $clock_delay_buffer] {
+  puts "partition clock pad: [join $entry { }]"
+}
+detailed_placement
 check_placement -verbose
 global_connect
 

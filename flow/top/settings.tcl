@@ -98,6 +98,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 450.0
 set trunk_band_offset 40.0
+set clock_delay_buffer sg13g2_buf_4
 
 # banks' clock pins
 # Each bank takes its edge from a branch of the register tree within

@@ -111,9 +111,10 @@ proc attach_bank_clocks {block pins target radius max_fanout} {
       if {$net eq "NULL" || [llength [$net getITerms]] > $max_fanout} continue
       lassign [$inst getLocation] x y
       if {abs($x - $pin_x) + abs($y - $pin_y) > $radius * $dbu} continue
-      set vertex [lindex [[get_pins [$inst getName]/X] vertices] 0]
-      set arrival [[sta::vertex_worst_arrival_path $vertex max] arrival]
-      set error [expr {abs([sta::time_sta_ui $arrival] - $target)}]
+      # The rising edge only: the worst arrival of either edge is the fall,
+      # half a period later, which made the earliest branch look nearest.
+      set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -126,4 +127,106 @@ proc attach_bank_clocks {block pins target radius max_fanout} {
     lappend chosen [list [[$iterm getInst] getName] [$best getName]]
   }
   return $chosen
+}
+
+# The mean of the view's shortest and longest clock tree path from a pin to
+# the block's registers, rising edge.
+proc view_clock_latency {liberty pin} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$liberty has no pin $pin"
+  }
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp -start $start "timing_type : $type;\\s*\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      error "$liberty has no $type for $pin"
+    }
+    lappend times $value
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# Put a chain of count buffers between a net and all of its loads but the
+# instances named in keep.
+proc insert_clock_delay {block net keep master_name count name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "[$net getName] has no load to delay"
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set driven $net
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_${stage}_out]
+    $driven setSigType CLOCK
+    [$buffer findITerm X] connect $driven
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+}
+
+# The rising-edge arrival at an instance pin at the slow corner, in ns.
+proc clock_arrival {iterm} {
+  estimate_parasitics -placement
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Delay the top's own tree by whole buffers, one at a time, until its
+# registers' mean comes within half a buffer of the target. The trunk root
+# stays on the clock net.
+proc delay_top_tree {block target master_name keep} {
+  set net [$block findNet clk_core]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk_core]
+  set step 0.0
+  set count 0
+  while {$mean + $step / 2 < $target} {
+    if {[incr count] > 20} {
+      error "20 delay buffers leave the top's register mean at $mean ns against $target"
+    }
+    insert_clock_delay $block $net $keep $master_name 1 clk_core_top_delay_$count
+    set net [$block findNet clk_core_top_delay_${count}_1_out]
+    set keep {}
+    estimate_parasitics -placement
+    set next [mean_clock_arrival clk_core]
+    set step [expr {$next - $mean}]
+    set mean $next
+  }
+  return $count
+}
+
+# Pad each partition's clk_core pin by whole buffers at the end of its trunk
+# until it reaches the target.
+proc pad_partition_clocks {block pins target master_name} {
+  set added {}
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]
+    set count 0
+    set arrival [clock_arrival $iterm]
+    set step 0.0
+    while {$arrival + $step / 2 < $target} {
+      if {[incr count] > 20} {
+        error "$name: 20 pad buffers leave clk_core at $arrival ns against $target"
+      }
+      insert_clock_delay $block [$iterm getNet] {} $master_name 1 clk_core_pad_${name}_$count
+      set next [clock_arrival $iterm]
+      set step [expr {$next - $arrival}]
+      set arrival $next
+    }
+    lappend added [list $name $count [format %.3f $arrival]]
+  }
+  return $added
 }

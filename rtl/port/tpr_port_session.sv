@@ -155,6 +155,8 @@ module tpr_port_session #(
   logic [8:0] total_new;
   logic [3:0] tail_new;
   logic complete;
+  logic commit_complete;
+  logic allocate;
   logic [3:0] commit_status;
   logic [8:0] elapsed;
   logic expired;
@@ -269,6 +271,9 @@ module tpr_port_session #(
   assign second_last = cam_hit && context_last && header_last;
   assign past_end = cam_hit && (context_last ? unit_end > context_total : header_last && unit_end < context_total);
   assign accept = decide && header_code == 2'd0 && !no_context && !second_last && !past_end;
+  // Equal to accept && !cam_hit, since the tag, overlap and offset checks apply to a hit only.
+  // Written apart, its cone into the 64 CAM gates and 512 row-valid clears leaves them out.
+  assign allocate = decide && header_code == 2'd0 && cam_free_any && !cam_hit;
   assign fault = (pay_start && !admit && !beyond_end) || late_block;
 
   // commit terms
@@ -317,8 +322,13 @@ module tpr_port_session #(
       item_pending <= 1'b0;
       segment_write <= 1'b0;
       segment_fault <= 1'b0;
+      commit_complete <= 1'b0;
     end else begin
       lookup_read <= key_valid;
+      // The terms of complete hold from the cycle after the decision until COMMIT, which comes
+      // two cycles later at the earliest, so COMMIT reads it from a register. The bench asserts
+      // that both agree there.
+      commit_complete <= complete;
       lookup_load <= lookup_read;
       block_take <= 1'b0;
 
@@ -449,7 +459,7 @@ module tpr_port_session #(
           item_pending <= 1'b0;
           item_kind <= KIND_RELEASE;
           if (commit_status == 4'd0) begin
-            item_pending <= complete;
+            item_pending <= commit_complete;
             item_kind <= KIND_DESC;
             item_length <= tail_new == 4'd0 ? {total_new, 4'd0} : {total_new - 9'd1, tail_new};
           end else begin
@@ -537,9 +547,9 @@ module tpr_port_session #(
     cam_write = 1'b0;
     cam_write_index = decision_context;
     cam_write_valid = 1'b1;
-    if (accept && !cam_hit) begin
+    if (allocate) begin
       cam_write = 1'b1;
-    end else if (state == COMMIT && (commit_status == 4'd0 ? complete
+    end else if (state == COMMIT && (commit_status == 4'd0 ? commit_complete
                  : segment_has_context && (commit_status == EVENT_POOL || commit_status == EVENT_OVERFLOW))) begin
       cam_write = 1'b1;
       cam_write_index = segment_context;
@@ -581,7 +591,7 @@ module tpr_port_session #(
     end else if (state == SCAN_READ && context_open[scan_index]) begin
       context_read = 1'b1;
       context_address = scan_index;
-    end else if (cam_write && cam_write_valid) begin
+    end else if (allocate) begin
       context_write = 1'b1;
     end else if (state == COMMIT && commit_status == 4'd0) begin
       context_write = 1'b1;
@@ -612,7 +622,7 @@ module tpr_port_session #(
   assign bitmap_check = accept && cam_hit && units_present;
   assign bitmap_commit = state == COMMIT && commit_status == 4'd0 && units_present;
   assign bitmap_context = bitmap_commit ? segment_context : cam_hit_index;
-  assign bitmap_clear = cam_write && cam_write_valid;
+  assign bitmap_clear = allocate;
 
   tpr_port_bitmap #(
     .CONTEXTS (CONTEXTS)
