@@ -40,7 +40,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
-puts "fill cells removed by the macros: [remove_fill_near_macros 2.0]"
+# A row may end 2.18 um under a macro, and a fill cell at its corner broke
+# NW.b1 in run P6, so fill within 3 um of a macro comes out.
+set fill_macro_margin 3.0
+puts "fill cells removed by the macros: [remove_fill_near_macros $fill_macro_margin]"
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
 
@@ -53,7 +56,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   filler_placement $fill_cells
-  remove_fill_near_macros 2.0
+  remove_fill_near_macros $fill_macro_margin
   global_connect
   detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
 }

@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design
+repair_design -max_wire_length $repeater_distance
 
 # legalization
 detailed_placement

@@ -14,7 +14,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repeater_distance
 # No buffering move, as in the partition, whose placement it once filled
 # with chains of single buffers.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering

@@ -66,6 +66,10 @@ set bank_strap_pitch 20.0
 
 # placement
 set place_density 0.62
+# Partition outputs drive the band's wires straight from their pins, and a
+# scan output of P3 reached its first repeater through 0.19 pF (1.2 ns of
+# slew) in run T5, so electrical repair adds a repeater every 800 um.
+set repeater_distance 800.0
 
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. Over the top region
