@@ -134,11 +134,15 @@ $(TOP)/eco.odb: $(TOP_STAMPS)/eco.md5
 	$(call top_stage,eco,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
 
 # final database, netlist, DEF and parasitics
-$(TOP_STAMPS)/finish.md5: $(TOP)/eco.odb FORCE
+# TOP_FINISH_FROM=routed finishes the routed database without the ECO stage.
+TOP_FINISH_FROM ?= eco
+TOP_FINISH_INPUT := $(TOP)/$(TOP_FINISH_FROM).odb
+
+$(TOP_STAMPS)/finish.md5: $(TOP_FINISH_INPUT) FORCE
 	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/finish.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
-	$(call top_stage,finish,INPUT=$(TOP)/eco.odb OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call top_stage,finish,INPUT=$(TOP_FINISH_INPUT) OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
 
 $(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
 

@@ -153,3 +153,47 @@ at floorplan with scan flops, macros aside.
      - -
      - 1,179,057 (51.9%)
      - :doc:`t3_top_clock_trunk`
+   * - P8
+     - ``tpr_port``, MAC input -min -1.1 ns
+     - dd90a14 and working tree
+     - global route (stopped)
+     - after repair clk_port -0.510; global route clk_port -1.110 (306 endpoints)
+     - -69.03 (global route)
+     - +0.095 (global route)
+     - 0
+     - -
+     - as P7
+     - :doc:`p8_port_cam_write`
+   * - P9
+     - ``tpr_port``, CAM write cone, MAC input -min -0.8 ns
+     - ae98b2a
+     - GDS, full sign-off run
+     - sign-off: setup -0.052 (2 endpoints); flow after the ECO clk_port +0.333
+     - -0.075
+     - +0.026 (sign-off, fast)
+     - 0
+     - 0
+     - 898,416 (53.9%)
+     - :doc:`p8_port_cam_write`
+   * - T6
+     - ``tpr_top`` on P9's views after the tree
+     - ae98b2a to this commit
+     - global route (overflow kept), detailed route
+     - after repair: clk_core -0.085, clk_p0 +0.093
+     - -0.282
+     - 528 hold buffers, +0.037
+     - 157 (pin channel mouths)
+     - see record
+     - 1,179,057 (51.9%)
+     - :doc:`t6_top_route`
+   * - T7
+     - ``tpr_top``, 80 um bank pin channels (trial)
+     - working tree
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51.8%
+     - :doc:`t6_top_route`

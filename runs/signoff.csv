@@ -2,15 +2,16 @@ name,figure,value
 tpr_port,bench_lost_messages,0
 tpr_port,bench_port_mbps,1003
 tpr_port,bench_restart_cycles,5
-tpr_port,cell_area_um2,1.16507e+06
+tpr_port,cell_area_um2,1.18537e+06
 tpr_port,core_area_um2,1.92241e+06
 tpr_port,die_area_um2,1.94628e+06
-tpr_port,excepted_endpoints,722
+tpr_port,excepted_endpoints,694
 tpr_port,exceptions,18
-tpr_port,hold_slack_ns,-0.032847
+tpr_port,hold_slack_ns,0.026254
 tpr_port,max_delays_ns,7.5
 tpr_port,period_ns,8.333
-tpr_port,setup_slack_ns,-0.28725
-tpr_port,synth_cells,30907
-tpr_port,timed_endpoints,48787
-tpr_port,wire_length_um,3.16298e+06
+tpr_port,power_mw,31.0339
+tpr_port,setup_slack_ns,-0.052496
+tpr_port,synth_cells,30989
+tpr_port,timed_endpoints,48785
+tpr_port,wire_length_um,3.21166e+06

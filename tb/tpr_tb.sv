@@ -292,6 +292,11 @@ module tpr_tb;
     received[port]++;
   endfunction
 
+  // Outputs mean nothing before the power-up reset, so a random start is
+  // not read as a beat.
+  logic powered_up = 1'b0;
+  always @(negedge rst_n) powered_up <= 1'b1;
+
   always @(posedge clk_core) begin
     quiet_cycles <= quiet_cycles + 1;
     if (!rst_n) begin
@@ -300,7 +305,7 @@ module tpr_tb;
       held_valid <= 1'b0;
       if (msg_tvalid && msg_tready) fail("message beat taken during rst_n");
       if (cfg_tvalid && cfg_tready) fail("configuration command taken during rst_n");
-    end else begin
+    end else if (powered_up) begin
       if (held_valid && (!msg_tvalid || msg_tdata != held_tdata || msg_tkeep != held_tkeep ||
                          msg_tlast != held_tlast || msg_tuser != held_tuser))
         fail("msg_t* changed before its beat was taken");
@@ -339,7 +344,7 @@ module tpr_tb;
   logic [15:0] response_address [$];
 
   always @(posedge clk_core) begin
-    if (rst_n && sts_tvalid && sts_tready) begin
+    if (powered_up && rst_n && sts_tvalid && sts_tready) begin
       if (sts_tdata[63:62] != 2'b10 || sts_tdata[61:48] != 0)
         fail($sformatf("status beat %016h is malformed", sts_tdata));
       responses.push_back(sts_tdata[31:0]);
