@@ -9,61 +9,68 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed partition, run P6](doc/images/tpr_port_routed.png)
+![Routed partition, run P9](doc/images/tpr_port_routed.png)
 
-The routed partition of run P6: the pointer and context banks along the north
+The routed partition of run P9: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The placed strip of run T2 is in
 `doc/images/tpr_top_placed.png`.
 
 ## Status
 
-The design is **not signed off**, and the RTL is frozen (see below). The
-partition has been taken to GDS and through one full `signoff run` (run P6,
-both modes, slow, typical and fast), which failed on the items listed in
-`signoff/pending`; the fixes those results called for are in the scripts and
-the RTL, and the partition's next run (P7) routed with no violation, and its ECO stage
-was stopped for this landing after two fixes to that stage (P7 used the
-floorplan before the second north SRAM was put on the site grid, so the
-committed scripts will not reproduce it exactly). The top has clock trees, timing repair and a
-global route (run T5) but no detailed route, GDS or full sign-off run yet.
-Flat timing across the hierarchy has therefore not run on routed levels.
+The design is **not signed off**. The partition went to GDS and through a
+full `signoff run` in both modes at all three corners (run P9, commit
+ae98b2a's RTL and scripts), which passes routing, LVS, DRC, antennas,
+crossings, equivalence, power and IR drop and misses setup by 0.052 ns on two
+endpoints, slew on two pins, the gate-level runs and the mutant goal. The
+top has run (T6) on P9's views through its clock trees, repair and global
+route, with its overflow kept in one region; see the run records for how far
+its detailed route came. The top has no GDS or full sign-off run yet, so flat
+timing and the skew and insertion check across the hierarchy have not run on
+routed levels.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 94f1d83 |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, 94f1d83 |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 94f1d83 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, e73fa2e |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants on this commit's bench; P6 |
-| Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants on this commit's bench |
-| Partition setup, slow corner, sign-off | >= 0 | -0.287 ns (22 endpoints) | P6, facc2ab |
-| Partition hold, fast corner, sign-off | >= 0 | -0.033 ns (7 endpoints) | P6, facc2ab |
-| Partition recovery and removal, all corners | >= 0 | +0.251 ns recovery (slow), +0.157 ns removal (fast) | P6, facc2ab |
-| Partition clock skew, insertion (sign-off, own registers) | 0.6 ns, 4.6 ns | 0.337 ns, 2.00 ns | P6, facc2ab |
-| Partition routing, LVS | clean | clean | P6, facc2ab |
-| Partition DRC | clean | 1 marker (NW.b1) | P6, facc2ab |
-| Partition antennas | none | 31 nets | P6, facc2ab |
-| Partition static IR drop | 1.5% | not measured (the workload failed on the P6 netlist) | P6 |
-| Partition utilization at floorplan | 53% | 53.9% | P6, facc2ab |
-| Top utilization at floorplan | 52% | 51.9% | T5, 94f1d83 |
-| Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.162 ns | T5, 94f1d83 |
+| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants, ae98b2a; P9 |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants, ae98b2a |
+| Partition setup, slow corner, sign-off | >= 0 | -0.052 ns (2 endpoints) | P9, ae98b2a |
+| Partition hold, sign-off | >= 0 | +0.026 ns | P9, ae98b2a |
+| Partition recovery and removal, all corners | >= 0 | +1.207 ns recovery (slow), +0.166 ns removal (fast) | P9, ae98b2a |
+| Partition clock skew at port registers (sign-off) | 0.5 ns | 0.130 ns clk_core, 0.099 ns clk_port | P9, ae98b2a |
+| Partition routing, LVS, DRC, antennas | clean | clean | P9, ae98b2a |
+| Partition slew | Liberty limits | 2 pins over (2.637 ns against 2.507 ns) | P9, ae98b2a |
+| Partition static IR drop | 1.5% | 0.098% VDD, 0.081% VSS | P9, ae98b2a |
+| Partition power, workload, typical corner | - | 31.0 mW | P9, ae98b2a |
+| Partition utilization at floorplan | 53% | 53.9% | P9, ae98b2a |
+| Top utilization at floorplan | 52% | 51.9% | T6, ae98b2a |
+| Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
 | Skew and insertion across the hierarchy | 0.6 ns, 4.6 ns | not measured (needs both routed levels) | - |
-| Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,524 | synthesis at freeze |
+| Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (1.95 mm2 each, 53.9%, run
-P6), a top region of 2,389.44 x 1,534.68 um (51.9%, run T5) and channels of
-36.48 um between partitions. Run T5 itself had 45.6 um channels, over the
-40 um limit, and a strip 36.48 um longer; the committed floorplan rounds the
-step down. The run table and the records behind each figure are in `runs/`.
+P9), a top region of 2,389.44 x 1,534.68 um (51.9%, run T6) and channels of
+36.48 um between partitions. The run table and the records behind each figure
+are in `runs/`.
 
 ### RTL freeze
 
 The RTL is frozen at 94f1d83. From here on every RTL change needs a reason
 from a report, a review or a failing test, recorded in its commit and in
-`runs/`. The changes of this pass, each with the report that asked for it:
+`runs/`. The changes since, each with the report that asked for it:
+
+- allocation written as a term of its own and completion taken from a
+  register at COMMIT: P8's global route missed setup by 1.11 ns on the CAM
+  gates and row-valid clears, all from `unit_end` (record P8 and P9; a bound
+  assertion in `make reset-check` checks the registered completion).
+
+The changes of the pass before the freeze, each with the report that asked
+for it:
 
 - the DESC rule past the message end, the 128-entry message queue and the
   `session_active` qualification: the second reading of the plan (review rows
@@ -78,17 +85,28 @@ from a report, a review or a failing test, recorded in its commit and in
 ### Closed
 
 - Both levels synthesize at full size with all 20 SRAMs; the partition goes
-  from RTL to GDS with clean routing and LVS, and the top through global route.
+  from RTL to GDS with clean routing, LVS, DRC and antennas (P9).
 - The twelve testbench runs pass, with the three locked bench goals met, and
   the directed cases of the second plan review are in them.
 - Coverage is in CI, above 90% of lines and branches.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
+- The partition's scan shift simulation and four-state reset simulation pass
+  on P9's final netlist.
 
 ### Open
 
-- The top's detailed route, GDS and full sign-off run; the partition's second
-  full run on the fixed scripts (P7); flat timing and the skew and insertion
-  check across the hierarchy, which need both.
+- The top's detailed route, GDS and full sign-off run; flat timing and the
+  skew and insertion check across the hierarchy, which need both levels.
+- The top's global route keeps about 157 overflows at the northern bank
+  group's pin-channel mouths; 80 um channels were tried (T7) and stopped
+  before global route.
+- Partition setup (-0.052 ns, two endpoints into the context bank) and slew
+  (two pins), both from P9's sign-off run.
+- Gate-level runs: 0 of 24. From a random start the per-port counters keep
+  their random start value through reset and count on from it; the probable
+  cause, not yet shown, is that they sit behind closed clock gates and get no
+  reset edge when the core reset synchronizer starts at 0. Run `queue` from
+  two seeds also lost one message on port 3.
 - Mutants: 23 of 30 at the top against 26. The seven survivors show nothing
   at the ports within a bench run (listed in `signoff/pending`).
 - Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
@@ -98,8 +116,8 @@ from a report, a review or a failing test, recorded in its commit and in
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
   from the ports.
-- The top's clock trunk is not balanced against the top's own tree (review
-  row R16), and the top's global route after the tree did not converge (T5).
+- The top's own clk_core registers spread over about 1 ns after the tree in
+  T6 (2.37 to 3.36 ns, estimated), over the 0.6 ns skew target.
 - The partition grid has no Metal5 straps over the rows, because pdngen leaves
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
