@@ -178,12 +178,12 @@ at floorplan with scan flops, macros aside.
    * - T6
      - ``tpr_top`` on P9's views after the tree
      - ae98b2a to this commit
-     - global route (overflow kept), detailed route
-     - after repair: clk_core -0.085, clk_p0 +0.093
-     - -0.282
-     - 528 hold buffers, +0.037
-     - 157 (pin channel mouths)
-     - see record
+     - GDS (no ECO); sign-off subset
+     - after repair clk_core -0.085; final (flow) clk_core -0.502
+     - -5.94 (final)
+     - 528 hold buffers; final -0.037
+     - 194 (pin channel mouths)
+     - routing 0; DRC not run
      - 1,179,057 (51.9%)
      - :doc:`t6_top_route`
    * - T7

@@ -88,3 +88,43 @@ saves the route with its overflow after 10 iterations and leaves the
 antennas to the ECO stage. T7 tried 80 um pin channels (strip 8,180.64 um,
 51.8%) and was stopped after its tree, to give T6's detailed route the
 cores.
+
+Detailed route
+--------------
+
+The detailed route started from the saved global route with 8 threads
+(``TOP_THREADS=8``) and took about 20 minutes a pass at first::
+
+    [INFO DRT-0199]   Number of violations = 28643.
+    [INFO DRT-0199]   Number of violations = 5580.
+    [INFO DRT-0199]   Number of violations = 4739.
+    [INFO DRT-0199]   Number of violations = 233.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+It ended with no violation after 15 passes and 1 h 27 min, with 6,400,068 um
+of wire and 615,981 vias, so the overflow left at global route did not stop
+it. The stage then finished the routed database without the ECO
+(``TOP_FINISH_FROM=routed``), and the GDS was merged with P9's partition GDS.
+The flow's own report on the extracted top (nominal RC, slow corner, P9's
+views after the tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Global route (estimated)
+     - Final (extracted)
+   * - clk_core
+     - -0.541 ns, 171 endpoints
+     - -0.502 ns, 22 endpoints (TNS -5.94)
+   * - clk_p0, clk_p3
+     - +0.013, -0.006 ns
+     - +0.172, +0.154 ns
+   * - hold
+     - -1.002 ns
+     - -0.037 ns
+
+No ECO, no antenna repair and no DRC or LVS has run on the top. Its first
+sign-off run was a subset (timing, layout database and levels), begun as
+this record was written; its result is in the run table.

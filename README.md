@@ -13,8 +13,9 @@ independently.
 
 The routed partition of run P9: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
-straps (brown) and Metal5 wiring (green). The placed strip of run T2 is in
-`doc/images/tpr_top_placed.png`.
+straps (brown) and Metal5 wiring (green). The routed strip of run T6, with
+the four partitions as abstracts and the eight banks in the middle, is in
+`doc/images/tpr_top_routed.png`.
 
 ## Status
 
@@ -22,12 +23,15 @@ The design is **not signed off**. The partition went to GDS and through a
 full `signoff run` in both modes at all three corners (run P9, commit
 ae98b2a's RTL and scripts), which passes routing, LVS, DRC, antennas,
 crossings, equivalence, power and IR drop and misses setup by 0.052 ns on two
-endpoints, slew on two pins, the gate-level runs and the mutant goal. The
-top has run (T6) on P9's views through its clock trees, repair and global
-route, with its overflow kept in one region; see the run records for how far
-its detailed route came. The top has no GDS or full sign-off run yet, so flat
-timing and the skew and insertion check across the hierarchy have not run on
-routed levels.
+endpoints, slew on two pins, the gate-level runs and the mutant goal.
+
+The top (run T6, on P9's views after the tree) went through clock trees,
+repair, global route with 194 overflows kept at the bank pin-channel
+mouths, and a detailed route that ended with no violation; it was finished
+without its ECO stage and merged into a GDS with P9's partition. Only a
+subset of sign-off (timing, layout database and levels) has run on it, with
+no DRC, LVS, antenna repair or gate-level runs, so the top has no full
+sign-off run yet. Flat timing across the hierarchy has not run.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -48,6 +52,8 @@ routed levels.
 | Partition utilization at floorplan | 53% | 53.9% | P9, ae98b2a |
 | Top utilization at floorplan | 52% | 51.9% | T6, ae98b2a |
 | Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
+| Top setup and hold, routed (flow, nominal RC) | >= 0 | clk_core -0.502 ns (22 endpoints), hold -0.037 ns | T6, e73fa2e |
+| Top detailed route | no violation | 0 after 15 passes | T6, e73fa2e |
 | Skew and insertion across the hierarchy | 0.6 ns, 4.6 ns | not measured (needs both routed levels) | - |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
@@ -95,8 +101,9 @@ for it:
 
 ### Open
 
-- The top's detailed route, GDS and full sign-off run; flat timing and the
-  skew and insertion check across the hierarchy, which need both levels.
+- The top's ECO stage, antenna repair and full sign-off run (T6 has a GDS
+  and a sign-off subset only); flat timing and the skew and insertion check
+  across the hierarchy.
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
@@ -145,8 +152,8 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 33 min 17 s from a
-clean clone at 7f50f89, with place-and-route runs sharing the machine.
+and is rebuilt from the committed files. `make ci` took 35 min 20 s from a
+clean clone at 791744e, with place-and-route runs sharing the machine.
 
 ## Layout of the repository
 
