@@ -126,5 +126,31 @@ views after the tree):
      - -0.037 ns
 
 No ECO, no antenna repair and no DRC or LVS has run on the top. Its first
-sign-off run was a subset (timing, layout database and levels), begun as
-this record was written; its result is in the run table.
+sign-off run was a subset (``build/signoff/tpr_top``, 858 s on 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, placement, macros, grid, routing, parasitics, corners,
+       clocks, sdc, constrained, exceptions
+     - pass; the top's own registers have 0.543 ns of skew and a mean
+       latency of 2.665 ns at the slow corner
+   * - slack
+     - setup -0.975 ns (93 endpoints, the E2E checker's ``id_field`` to
+       ``stage2_max_delta``); hold -0.365 ns at slow (``scan_in[1]`` into
+       P0) and -0.299 ns at fast (25 endpoints, ``read_addr`` to the banks'
+       ``A_MEN``)
+   * - electrical
+     - slew over on 232 pins (worst 7.19 ns, the bank clock-gate enables),
+       capacitance over on 25, fanout 16 on 14 clock nets of the intake slot
+       gates
+   * - size
+     - 49,024 cells against at most 45,000
+   * - levels
+     - fails, because P9's own run fails
+
+The slew, capacitance and hold misses are what the skipped ECO stage is
+for; the checker's setup path and the clock-gate fanout need their own
+look.

@@ -31,7 +31,9 @@ mouths, and a detailed route that ended with no violation; it was finished
 without its ECO stage and merged into a GDS with P9's partition. Only a
 subset of sign-off (timing, layout database and levels) has run on it, with
 no DRC, LVS, antenna repair or gate-level runs, so the top has no full
-sign-off run yet. Flat timing across the hierarchy has not run.
+sign-off run yet: it misses setup by 0.975 ns (93 endpoints in the E2E
+checker), hold by 0.365 ns, and slew, capacitance and fanout limits.
+Flat timing across the hierarchy has not run.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -54,6 +56,8 @@ sign-off run yet. Flat timing across the hierarchy has not run.
 | Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
 | Top setup and hold, routed (flow, nominal RC) | >= 0 | clk_core -0.502 ns (22 endpoints), hold -0.037 ns | T6, e73fa2e |
 | Top detailed route | no violation | 0 after 15 passes | T6, e73fa2e |
+| Top setup, hold (sign-off subset, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, e73fa2e |
+| Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
 | Skew and insertion across the hierarchy | 0.6 ns, 4.6 ns | not measured (needs both routed levels) | - |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
