@@ -127,7 +127,7 @@ $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 
 # timing ECO on the routed database, both corners
 $(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib flow/top/eco_extract.tcl flow/top/eco.tcl flow/common/fill.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_fanout.tcl flow/common/fill.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.md5
 	$(call top_stage,eco_extract,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)

@@ -38,6 +38,15 @@ from = ["rst_n", "p*_link_up", "p*_sleep"]
 modes = ["shift"]
 reason = "held inactive by case analysis while the chains shift"
 
+# The partitions' own reset synchronizers lie inside the hardened block,
+# whose run checks them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port0", "u_port1", "u_port2", "u_port3"]
+modes = ["func"]
+reason = "chip reset into each partition, where its own two-flop synchronizer per domain releases it; the partition's crossings check covers those"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -102,3 +111,13 @@ name = "sts_t*"
 modes = ["shift"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
+
+[[allow]]
+what = "constant_output"
+names = ["sts_tdata[48]", "sts_tdata[49]", "sts_tdata[50]", "sts_tdata[51]", "sts_tdata[52]", "sts_tdata[53]", "sts_tdata[54]", "sts_tdata[55]", "sts_tdata[56]", "sts_tdata[57]", "sts_tdata[58]", "sts_tdata[59]", "sts_tdata[60]", "sts_tdata[61]", "sts_tdata[62]", "sts_tdata[63]"]
+reason = "A status beat carries 10 in bits 63:62 and 0 in bits 61:48 (interface specification, configuration stream), so those outputs are constant."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_tdata[48]", "cfg_tdata[49]", "cfg_tdata[50]", "cfg_tdata[51]", "cfg_tdata[52]", "cfg_tdata[53]", "cfg_tdata[54]", "cfg_tdata[55]", "cfg_tdata[56]", "cfg_tdata[57]", "cfg_tdata[58]", "cfg_tdata[59]", "cfg_tdata[60]", "cfg_tdata[61]"]
+reason = "Bits 61:48 of a configuration command are reserved (interface specification, configuration stream) and are not decoded."

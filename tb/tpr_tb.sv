@@ -537,10 +537,12 @@ module tpr_tb;
     $display("test %s, clk_core %0.3f ns", test_name, core_period_ns);
 
     // Power-up reset
-    // It falls 1 ns after time zero, so that a two-state simulator from a
-    // random start sees the edge: registers behind a closed clock gate clear
-    // only on it.
-    #1.0;
+    // A two-state simulator from a random start clears a register behind a
+    // closed clock gate only on a falling edge of its reset net. The reset
+    // synchronizers and the port request chains may start at 0, so rst_n is
+    // held high until each has seen enough edges to read 1, and only then
+    // falls, so that every reset net in the design falls with it.
+    #64.0;
     rst_n = 1'b0;
     #(200.0 + (random_number() % 1000) / 100.0);
     rst_n = 1'b1;

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/views.tcl
 
 source [file dirname [info script]]/../common/fill.tcl
+source [file dirname [info script]]/clock_fanout.tcl
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -31,8 +32,20 @@ report_worst_slack -min -digits 3 > $reports/eco_before_hold.txt
 # no incremental session open crashed it (signal 11 in addDirtyNet).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
+set split [split_clock_fanout [ord::get_db_block] $clock_cluster_size]
+puts "clock nets split: [llength $split] [join $split { }]"
+
+# Run T6's sign-off found 232 pins over the slew limit (the bank clock-gate
+# enables at 7.19 ns) and 25 over the capacitance limit on extracted wires,
+# which the placement-time estimates had not shown.
+repair_design -slew_margin 10 -cap_margin 10
+# The worst setup path of T6 ran through buf_1 repeaters driving 100 to
+# 200 fF, so sizing and rebuffering are both allowed here.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # incremental placement and routing
 detailed_placement
