@@ -178,14 +178,14 @@ at floorplan with scan flops, macros aside.
    * - T6
      - ``tpr_top`` on P9's views after the tree
      - ae98b2a to this commit
-     - GDS (no ECO); sign-off subset
-     - after repair clk_core -0.085; final (flow) clk_core -0.502
-     - -5.94 (final)
-     - 528 hold buffers; final -0.037
+     - GDS (no ECO); full sign-off run, DRC stopped after about four hours
+     - after repair clk_core -0.085; final (flow) clk_core -0.502; sign-off -0.975
+     - -5.94 (final); -27.45 (sign-off)
+     - 528 hold buffers; final -0.037; sign-off -0.365 (slow), -0.299 (fast)
      - 194 (pin channel mouths)
-     - routing 0; DRC not run
+     - routing 0; DRC not finished (28,836 latch-up markers in one extra-rule tile)
      - 1,179,057 (51.9%)
-     - :doc:`t6_top_route`
+     - :doc:`t6_top_route`, :doc:`t6_full_signoff`
    * - T7
      - ``tpr_top``, 80 um bank pin channels (trial)
      - working tree
@@ -197,3 +197,14 @@ at floorplan with scan flops, macros aside.
      - -
      - 51.8%
      - :doc:`t6_top_route`
+   * - T8
+     - ``tpr_top``: T6's routed database with the ECO stage, on P9's final views
+     - 0674a74 and this commit
+     - GDS; sign-off subset (all but DRC, rtl, bench, coverage and mutants)
+     - final (flow) clk_core +0.149; sign-off -0.326
+     - sign-off -3.133
+     - final +0.205; sign-off -0.132 (fast)
+     - -
+     - routing 0; antennas 0; DRC not run
+     - 1,179,057 (51.9%)
+     - :doc:`t6_full_signoff`

@@ -15,3 +15,6 @@ tpr_port,setup_slack_ns,-0.052496
 tpr_port,synth_cells,30989
 tpr_port,timed_endpoints,48785
 tpr_port,wire_length_um,3.21166e+06
+tpr_top,bench_lost_messages,0
+tpr_top,bench_port_mbps,1003
+tpr_top,bench_restart_cycles,5

@@ -183,3 +183,56 @@ bank clock-gate enable at 3.31 ns against 2.51 ns, and bank inputs at up to
 capacitance limit by 0.05 pF. The detailed route of the ECO ended with no
 violation, and the first antenna check after it found 6 pins, which took 12
 diodes and another routing round.
+
+The stage wrote T8 with no router violation and no antenna left. The top's
+GDS was streamed again with the corrected macro placement (``placed again
+u_port2 from m90 5289600,18900 to m90 6684960,18900``), and a sign-off run
+of all checks but DRC, rtl, bench, coverage and mutants followed, under a
+copy of the configuration that reads T8's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T6 (full run)
+     - T8
+   * - setup, slow
+     - -0.975 ns, 93 endpoints
+     - -0.326 ns, 33 endpoints
+   * - hold, slow and fast
+     - -0.365 ns, -0.299 ns
+     - pass, -0.132 ns (4 endpoints)
+   * - slew, capacitance, fanout (slow)
+     - 232, 25, 14 pins
+     - 91, 9, 0 pins
+   * - antenna
+     - 388 nets
+     - pass
+   * - lvs
+     - macros misplaced in the GDS
+     - 11 of 12 items pass; no clean record of the partition's GDS
+   * - structure, crossings
+     - unlisted reserved bits and partition reset pins
+     - pass
+   * - gatesim
+     - 20 of 24
+     - 24 of 24
+   * - equiv, power, ir, routing, clocks, sdc
+     - pass
+     - pass (IR 0.12% VDD, 0.11% VSS)
+
+The worst setup path of T8 again runs through one weak repeater on a long
+wire (``place31136/X (sg13g2_buf_1)`` with 218 fF, 1.10 ns, and the
+``nand4`` behind it 1.51 ns at a 1.38 ns input slew), which the flow's own
+timing, on nominal wires, had passed at +0.149 ns. The slew misses moved
+to bank 6's data inputs (2.12 ns against 0.60 ns), which the antenna
+diodes and their reroute loaded. A second ECO round, with the electrical
+repair after the antenna rounds, has not run.
+
+The partition's GDS was streamed again by the changed script, now without
+timestamps so that a rebuild gives the same file. Its geometry is P9's, but
+P9's record names the old file, so the top's LVS finds no clean record for
+the partition and reports ``inside/tpr_port`` as an error.
+
+Not run on T8: DRC, the RTL comparison, mutants and the full run as one
+command; flat timing on T8 was started at the end of the session.

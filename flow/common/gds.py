@@ -92,6 +92,10 @@ if placements:
 for line in moved:
     print(f"gds.py: placed again {line}")
 
+# The names served only to find the macros, and stay out of the GDS.
+for instance in top_cell.each_inst():
+    instance.delete_property("instance")
+
 # A macro that the DEF names but no layout holds would stream as an empty cell.
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.name != top and not cell.is_proxy()]
@@ -102,5 +106,8 @@ holes = sorted(set(empty) & used)
 if holes:
     raise SystemExit(f"gds.py: no layout for {' '.join(holes[:20])}")
 
-layout.write(output)
+# No timestamps, so that the same database always streams the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"gds.py: wrote {output} with {len(used)} cell masters")

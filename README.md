@@ -13,9 +13,9 @@ independently.
 
 The routed partition of run P9: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
-straps (brown) and Metal5 wiring (green). The routed strip of run T6, with
+straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png`.
+`doc/images/tpr_top_routed.png` (run T8).
 
 ## Status
 
@@ -23,17 +23,27 @@ The design is **not signed off**. The partition went to GDS and through a
 full `signoff run` in both modes at all three corners (run P9, commit
 ae98b2a's RTL and scripts), which passes routing, LVS, DRC, antennas,
 crossings, equivalence, power and IR drop and misses setup by 0.052 ns on two
-endpoints, slew on two pins, the gate-level runs and the mutant goal.
+endpoints, slew on two pins and the mutant goal. Its gate-level runs pass
+(24 of 24 on P9's netlists) with the bench of 0674a74, which lets the reset
+synchronizers fill before the power-up reset.
 
-The top (run T6, on P9's views after the tree) went through clock trees,
-repair, global route with 194 overflows kept at the bank pin-channel
-mouths, and a detailed route that ended with no violation; it was finished
-without its ECO stage and merged into a GDS with P9's partition. Only a
-subset of sign-off (timing, layout database and levels) has run on it, with
-no DRC, LVS, antenna repair or gate-level runs, so the top has no full
-sign-off run yet: it misses setup by 0.975 ns (93 endpoints in the E2E
-checker), hold by 0.365 ns, and slew, capacitance and fanout limits.
-Flat timing across the hierarchy has not run.
+The top has had a full `signoff run` in both modes as run T6 left it
+(routed, no ECO; commit 12d56d0). It misses setup by 0.975 ns, hold by
+0.365 ns, slew, capacitance and clock fanout, and its DRC, with the kit's
+extra rules, was stopped unfinished after about four hours (record
+`runs/t6_full_signoff.rst`). The top's ECO stage then ran on T6's routed
+database (run T8: clock fanout split, electrical and timing repair, 98 hold
+buffers, antenna diodes, incremental routing), and a sign-off run of every
+check but DRC, the RTL comparison, bench, coverage and mutants passed
+antennas, equivalence, crossings, structure, gate-level runs, power, IR drop,
+routing and the clock checks, and LVS compared every connection clean
+but has no clean record of the partition's re-streamed GDS. It missed setup
+by 0.326 ns (33 endpoints),
+fast-corner hold by 0.132 ns (4 endpoints), slew on 91 pins and
+capacitance on 9. Flat timing and the clock-tree check across the hierarchy
+ran on T6 with P9 (`make flat-timing clock-tree`): clk_core skew is 0.736 ns
+against 0.6 ns, and flat timing agrees with the top's sign-off on setup and
+fast-corner hold.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -41,7 +51,8 @@ Flat timing across the hierarchy has not run.
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants, ae98b2a; P9 |
+| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants, 0674a74; P9 |
+| Partition gate-level runs | 24 of 24 | 24 of 24 | P9's netlists, 0674a74 |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants, ae98b2a |
 | Partition setup, slow corner, sign-off | >= 0 | -0.052 ns (2 endpoints) | P9, ae98b2a |
 | Partition hold, sign-off | >= 0 | +0.026 ns | P9, ae98b2a |
@@ -56,9 +67,16 @@ Flat timing across the hierarchy has not run.
 | Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
 | Top setup and hold, routed (flow, nominal RC) | >= 0 | clk_core -0.502 ns (22 endpoints), hold -0.037 ns | T6, e73fa2e |
 | Top detailed route | no violation | 0 after 15 passes | T6, e73fa2e |
-| Top setup, hold (sign-off subset, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, e73fa2e |
+| Top setup, hold (full sign-off run, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, 12d56d0 |
+| Top setup, hold after the ECO (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
+| Top slew, capacitance, clock fanout after the ECO (sign-off) | Liberty limits, fanout 8 | 91 pins, 9 pins, none over | T8, 0674a74 |
+| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T8, 0674a74 |
+| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T8, 0674a74 |
+| Top LVS, DRC | clean | LVS: 11 of 12 items pass, the partition's own record missing for its new GDS; DRC not finished on T6 (stopped after about four hours), not run on T8 | T6, T8 |
+| Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 53.9 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T8, 0674a74 |
+| Flat timing across the hierarchy, slow and fast | >= 0 | setup -0.975 ns, hold -0.299 ns (fast) | T6 with P9, 12d56d0 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy | 0.6 ns, 4.6 ns | not measured (needs both routed levels) | - |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.736 ns, 3.176 ns; port clocks 0.311 ns, 2.290 ns | T6 with P9, 12d56d0 |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
@@ -102,22 +120,42 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - The partition's scan shift simulation and four-state reset simulation pass
   on P9's final netlist.
+- Gate-level runs pass at both levels (24 of 24 on P9's and on T8's
+  netlists); the bench now holds `rst_n` high until every reset
+  synchronizer reads 1, since a two-state simulator from a random start
+  clears a register behind a closed clock gate only on its reset's falling
+  edge.
+- The top's GDS places the mirrored partitions from their LEF size and DEF
+  placement (T6's LVS found u_port2 and u_port3 a partition width west).
 
 ### Open
 
-- The top's ECO stage, antenna repair and full sign-off run (T6 has a GDS
-  and a sign-off subset only); flat timing and the skew and insertion check
-  across the hierarchy.
+- Top timing after the ECO (T8): setup -0.326 ns, where a sg13g2_buf_1
+  repeater drives 0.22 pF into the status path, fast-corner hold -0.132 ns
+  into bank 3's address, slew on 91 pins (bank 6's data inputs, up to
+  2.12 ns against 0.60 ns, and the bank clock-gate enables) and capacitance
+  on 9 bank-read registers. A second ECO round has not run.
+- Top DRC: the run on T6 was stopped after about four hours, with 28,836
+  markers of one latch-up rule (space from P+Activ in an n-well to its tie,
+  20 um) in the one extra-rule tile that finished, not yet traced. The
+  partitions were checked as drawn cells there, because P9's record still
+  failed its drc check on a stale pending row. The command takes a partition
+  as a black box once a run of its own passes drc and lvs on the same GDS
+  file; the partition's GDS has since been streamed again without
+  timestamps (same geometry), so that run is still to do.
+- Top RTL comparison (T6): 11 registers (u_engine.group_count and
+  flushed_count) and sts_tdata[63] differ from the RTL, not yet traced.
+- clk_core skew across the hierarchy, 0.736 ns against 0.6 ns (T6 with P9):
+  the latest sinks are the banks' clock pins, the earliest u_port3's FIFO
+  reader.
+- A clean `make top` places against the partition's final views; T6 and T8
+  came from the views written after the partition's tree, with the ECO on
+  the final views. The clean rebuild has not run.
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
 - Partition setup (-0.052 ns, two endpoints into the context bank) and slew
   (two pins), both from P9's sign-off run.
-- Gate-level runs: 0 of 24. From a random start the per-port counters keep
-  their random start value through reset and count on from it; the probable
-  cause, not yet shown, is that they sit behind closed clock gates and get no
-  reset edge when the core reset synchronizer starts at 0. Run `queue` from
-  two seeds also lost one message on port 3.
 - Mutants: 23 of 30 at the top against 26. The seven survivors show nothing
   at the ports within a bench run (listed in `signoff/pending`).
 - Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
@@ -127,8 +165,6 @@ for it:
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
   from the ports.
-- The top's own clk_core registers spread over about 1 ns after the tree in
-  T6 (2.37 to 3.36 ns, estimated), over the 0.6 ns skew target.
 - The partition grid has no Metal5 straps over the rows, because pdngen leaves
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
