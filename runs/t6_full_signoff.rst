@@ -234,5 +234,10 @@ timestamps so that a rebuild gives the same file. Its geometry is P9's, but
 P9's record names the old file, so the top's LVS finds no clean record for
 the partition and reports ``inside/tpr_port`` as an error.
 
+Flat timing on T8 with P9 agrees with its sign-off: func slow setup
+-0.326 ns at clk_core (33 endpoints) and P9's -0.053 ns at each port clock,
+fast hold -0.132 ns (4 endpoints), shift slow clean. The clock-tree check
+gives clk_core 0.684 ns of skew (2.466 to 3.150 ns), still over 0.6 ns.
+
 Not run on T8: DRC, the RTL comparison, mutants and the full run as one
-command; flat timing on T8 was started at the end of the session.
+command.

@@ -41,9 +41,9 @@ but has no clean record of the partition's re-streamed GDS. It missed setup
 by 0.326 ns (33 endpoints),
 fast-corner hold by 0.132 ns (4 endpoints), slew on 91 pins and
 capacitance on 9. Flat timing and the clock-tree check across the hierarchy
-ran on T6 with P9 (`make flat-timing clock-tree`): clk_core skew is 0.736 ns
-against 0.6 ns, and flat timing agrees with the top's sign-off on setup and
-fast-corner hold.
+ran on T6 and on T8, each with P9 (`make flat-timing clock-tree`): on T8
+clk_core skew is 0.684 ns against 0.6 ns, and flat timing agrees with the
+top's sign-off on setup and fast-corner hold.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -74,9 +74,9 @@ fast-corner hold.
 | Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T8, 0674a74 |
 | Top LVS, DRC | clean | LVS: 11 of 12 items pass, the partition's own record missing for its new GDS; DRC not finished on T6 (stopped after about four hours), not run on T8 | T6, T8 |
 | Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 53.9 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T8, 0674a74 |
-| Flat timing across the hierarchy, slow and fast | >= 0 | setup -0.975 ns, hold -0.299 ns (fast) | T6 with P9, 12d56d0 |
+| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.326 ns, hold -0.132 ns (fast); shift slow passes | T8 with P9, 0d685d8 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.736 ns, 3.176 ns; port clocks 0.311 ns, 2.290 ns | T6 with P9, 12d56d0 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.684 ns, 3.150 ns; port clocks 0.311 ns, 2.290 ns | T8 with P9, 0d685d8 |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
@@ -145,7 +145,7 @@ for it:
   timestamps (same geometry), so that run is still to do.
 - Top RTL comparison (T6): 11 registers (u_engine.group_count and
   flushed_count) and sts_tdata[63] differ from the RTL, not yet traced.
-- clk_core skew across the hierarchy, 0.736 ns against 0.6 ns (T6 with P9):
+- clk_core skew across the hierarchy, 0.684 ns against 0.6 ns (T8 with P9):
   the latest sinks are the banks' clock pins, the earliest u_port3's FIFO
   reader.
 - A clean `make top` places against the partition's final views; T6 and T8
