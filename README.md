@@ -192,8 +192,8 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 35 min 20 s from a
-clean clone at 791744e, with place-and-route runs sharing the machine.
+and is rebuilt from the committed files. `make ci` took 36 min 7 s from a
+clean clone at 0d685d8, with sign-off runs sharing the machine.
 
 ## Layout of the repository
 
