@@ -14,6 +14,8 @@ proc split_clock_fanout {block max_fanout} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
+        # Antenna diodes count toward no fanout limit.
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $x $y $iterm]
       }
@@ -43,6 +45,9 @@ proc split_clock_fanout {block max_fanout} {
         set sum_y [expr {$sum_y + [lindex $member 1]}]
       }
       incr count
+      while {[$block findInst clock_split_$count] ne "NULL" || [$block findNet clock_split_${count}_net] ne "NULL"} {
+        incr count
+      }
       set copy [odb::dbInst_create $block $master clock_split_$count]
       $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $copy setPlacementStatus PLACED

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/views.tcl
 
 source [file dirname [info script]]/../common/fill.tcl
+source [file dirname [info script]]/../common/corner_spef.tcl
 source [file dirname [info script]]/clock_fanout.tcl
 
 read_db $::env(INPUT)
@@ -13,24 +14,34 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # extracted wires at both corners
-# Sign-off scales the nominal extraction by 1.12 at the slow corner, so the
-# repair aims past zero.
-set eco_setup_margin 0.35
-set eco_hold_margin 0.05
 # The wires are extracted in a session of their own (eco_extract.tcl),
 # because extract_parasitics drops the router's patches and the detailed
 # router then stops on the stubs left behind (DRT-1010).
+# Nets that the repair makes have no wires in this session, so it sees only
+# their pins. In run T8 that left new sg13g2_buf_1 repeaters driving up to
+# 0.24 pF, so the smallest buffer is not used here.
+set stage [file rootname [file tail $::env(OUTPUT)]]
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set_dont_use sg13g2_buf_1
 set spef $::env(SPEF)
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_group_slack $reports/eco_before_slack.txt
-report_worst_slack -min -digits 3 > $reports/eco_before_hold.txt
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
+report_group_slack $reports/${stage}_before_slack.txt
+report_worst_slack -min -digits 3 > $reports/${stage}_before_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_before_electrical.txt
 
 # repair
 # Fill cells make room for the new and larger cells, and come back after.
 # The global router follows the edits from here, because a swap of pins with
 # no incremental session open crashed it (signal 11 in addDirtyNet).
 remove_fillers
+set block [ord::get_db_block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 global_route -start_incremental
 set split [split_clock_fanout [ord::get_db_block] $clock_cluster_size]
 puts "clock nets split: [llength $split] [join $split { }]"
@@ -43,12 +54,51 @@ repair_design -slew_margin 10 -cap_margin 10
 # 200 fF, so sizing and rebuffering are both allowed here.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
+# Hold buffers on the bank inputs drove 0.24 pF around a bank in run T8 and
+# left its pins at 1.9 ns of slew, so electrical repair runs once more.
+repair_design -slew_margin 10 -cap_margin 10
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # incremental placement and routing
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move. Unlocked, legalization moved enough cells in run T8 to give the
+# first routing pass 42,844 violations and two hours of detailed routing.
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend moved $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 1] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set rerouted [dict create]
+foreach inst [lsort -unique $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts "cells placed again: [llength [lsort -unique $moved]], nets routed again: [dict size $rerouted]"
 global_route -end_incremental
 filler_placement $fill_cells
 # A row may end 2.18 um under a macro, and a fill cell at its corner broke
@@ -56,7 +106,7 @@ filler_placement $fill_cells
 set fill_macro_margin 3.0
 puts "fill cells removed by the macros: [remove_fill_near_macros $fill_macro_margin]"
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
 
 # antennas
 # The detailed routes differ from the global ones, and the first full run
@@ -69,8 +119,8 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   filler_placement $fill_cells
   remove_fill_near_macros $fill_macro_margin
   global_connect
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc_$round.rpt -save_guide_updates -verbose 1
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 write_db $::env(OUTPUT)

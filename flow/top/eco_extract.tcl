@@ -1,5 +1,6 @@
 # tpr_top extraction of the routed database for the timing ECO
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/../common/corner_spef.tcl
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -12,3 +13,4 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF)
+write_corner_spefs $::env(SPEF)

@@ -1,5 +1,6 @@
 # tpr_top final database, netlist, DEF and parasitics of the routed design
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/../common/corner_spef.tcl
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -16,7 +17,9 @@ write_db $output/final.odb
 # extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output/final.spef
-read_spef $output/final.spef
+# The reports read the slow corner's wires as sign-off scales them.
+set corner_spefs [write_corner_spefs $output/final.spef]
+read_spef [dict get $corner_spefs slow]
 
 # reports
 report_group_slack $reports/final_slack.txt
