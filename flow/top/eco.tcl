@@ -65,22 +65,38 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move. Unlocked, legalization moved enough cells in run T8 to give the
 # first routing pass 42,844 violations and two hours of detailed routing.
+# The bank-read registers are locked beside their banks, so one that the
+# repair widens is placed again too, and locked where it lands. In run T9
+# three widened ones stayed put and overlapped their tie cells.
 set moved {}
+set locked {}
+set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set status [$inst getPlacementStatus]
   set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
+  set kept [expr {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]}]
+  if {$status eq "PLACED"} {
+    if {$kept} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moved $inst
+    }
+  } elseif {!$kept && $status in {LOCKED FIRM}} {
+    lappend held [list $inst $status]
+    $inst setPlacementStatus PLACED
     lappend moved $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 1] ne [$inst getLocation]} {
