@@ -208,3 +208,14 @@ at floorplan with scan flops, macros aside.
      - routing 0; antennas 0; DRC not run
      - 1,179,057 (51.9%)
      - :doc:`t6_full_signoff`
+   * - T9
+     - ``tpr_top``: T8's database with a second ECO round (wires scaled per corner, locked legalization)
+     - 8985538
+     - GDS; full sign-off run (DRC unfinished at landing); T8 DRC and LVS with the partitions as black boxes
+     - final (flow, scaled) and sign-off clk_core -0.078
+     - sign-off -0.137
+     - sign-off -0.039 (fast, 1 endpoint)
+     - -
+     - routing 0; antennas 0; DRC on T8 0 (3 of 3 items)
+     - 1,179,057 (51.9%)
+     - :doc:`t9_second_eco`

@@ -15,7 +15,7 @@ The routed partition of run P9: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png` (run T8).
+`doc/images/tpr_top_routed.png` (run T9).
 
 ## Status
 
@@ -27,23 +27,24 @@ endpoints, slew on two pins and the mutant goal. Its gate-level runs pass
 (24 of 24 on P9's netlists) with the bench of 0674a74, which lets the reset
 synchronizers fill before the power-up reset.
 
-The top has had a full `signoff run` in both modes as run T6 left it
-(routed, no ECO; commit 12d56d0). It misses setup by 0.975 ns, hold by
-0.365 ns, slew, capacitance and clock fanout, and its DRC, with the kit's
-extra rules, was stopped unfinished after about four hours (record
-`runs/t6_full_signoff.rst`). The top's ECO stage then ran on T6's routed
-database (run T8: clock fanout split, electrical and timing repair, 98 hold
-buffers, antenna diodes, incremental routing), and a sign-off run of every
-check but DRC, the RTL comparison, bench, coverage and mutants passed
-antennas, equivalence, crossings, structure, gate-level runs, power, IR drop,
-routing and the clock checks, and LVS compared every connection clean
-but has no clean record of the partition's re-streamed GDS. It missed setup
-by 0.326 ns (33 endpoints),
-fast-corner hold by 0.132 ns (4 endpoints), slew on 91 pins and
-capacitance on 9. Flat timing and the clock-tree check across the hierarchy
-ran on T6 and on T8, each with P9 (`make flat-timing clock-tree`): on T8
-clk_core skew is 0.684 ns against 0.6 ns, and flat timing agrees with the
-top's sign-off on setup and fast-corner hold.
+The top's ECO stage ran twice on its routed database: T8 on T6 (clock
+fanout split, electrical and timing repair, hold buffers, antenna diodes,
+incremental routing) and T9 on T8, which repairs on the extracted wires
+scaled as sign-off scales them per corner and keeps unchanged cells locked
+(record `runs/t9_second_eco.rst`). A full `signoff run` of T9 in both modes
+at all three corners (commit 8985538) passed bench, coverage, equivalence,
+crossings, structure, antennas, routing, LVS, gate-level runs, power, IR
+drop, grid and the clock checks. It misses setup by 0.078 ns (3 endpoints),
+fast-corner hold by 0.039 ns (1 endpoint), slew on 101 pins and capacitance
+on 7 at the slow corner, and placement on three widened bank-read registers
+over their tie cells. The RTL comparison and the mutants are open as on T6.
+T9's DRC was still running when this commit landed. The top's first
+finished DRC is T8's (`--only drc,lvs`, the kit's deck with its extra rules,
+the partitions as black boxes on their own clean run): 3 of 3 items pass, in
+2 h 27 min. Flat timing and the clock-tree check across the hierarchy ran on
+T9 with P9 (`make flat-timing clock-tree`): they agree with the top's
+sign-off on setup and fast-corner hold, and clk_core skew is 0.689 ns
+against 0.6 ns.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -68,15 +69,17 @@ top's sign-off on setup and fast-corner hold.
 | Top setup and hold, routed (flow, nominal RC) | >= 0 | clk_core -0.502 ns (22 endpoints), hold -0.037 ns | T6, e73fa2e |
 | Top detailed route | no violation | 0 after 15 passes | T6, e73fa2e |
 | Top setup, hold (full sign-off run, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, 12d56d0 |
-| Top setup, hold after the ECO (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
-| Top slew, capacitance, clock fanout after the ECO (sign-off) | Liberty limits, fanout 8 | 91 pins, 9 pins, none over | T8, 0674a74 |
-| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T8, 0674a74 |
-| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T8, 0674a74 |
-| Top LVS, DRC | clean | LVS: 11 of 12 items pass, the partition's own record missing for its new GDS; DRC not finished on T6 (stopped after about four hours), not run on T8 | T6, T8 |
-| Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 53.9 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T8, 0674a74 |
-| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.326 ns, hold -0.132 ns (fast); shift slow passes | T8 with P9, 0d685d8 |
+| Top setup, hold after the first ECO round (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
+| Top setup, hold after the second ECO round (full sign-off run) | >= 0 | -0.078 ns (3 endpoints), -0.039 ns (fast, 1 endpoint) | T9, 8985538 |
+| Top slew, capacitance, clock fanout after the ECO (sign-off, slow) | Liberty limits, fanout 8 | 101 pins, 7 pins, none over | T9, 8985538 |
+| Top placement (sign-off) | legal | 3 bank-read registers over their tie cells | T9, 8985538 |
+| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T9, 8985538 |
+| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T9, 8985538 |
+| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8 and T9; DRC clean on T8 (3 of 3 items, extra rules), T9's not finished at landing | T8, T9 |
+| Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 54.0 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T9, 8985538 |
+| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.078 ns (clk_core), -0.053 ns (port clocks, P9's own miss), hold -0.039 ns (fast); shift slow passes | T9 with P9, 8985538 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.684 ns, 3.150 ns; port clocks 0.311 ns, 2.290 ns | T8 with P9, 0d685d8 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.689 ns, 3.154 ns; port clocks 0.311 ns, 2.290 ns | T9 with P9, 8985538 |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
@@ -120,42 +123,50 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - The partition's scan shift simulation and four-state reset simulation pass
   on P9's final netlist.
-- Gate-level runs pass at both levels (24 of 24 on P9's and on T8's
+- Gate-level runs pass at both levels (24 of 24 on P9's, T8's and T9's
   netlists); the bench now holds `rst_n` high until every reset
   synchronizer reads 1, since a two-state simulator from a random start
   clears a register behind a closed clock gate only on its reset's falling
   edge.
 - The top's GDS places the mirrored partitions from their LEF size and DEF
   placement (T6's LVS found u_port2 and u_port3 a partition width west).
+- The top's DRC and LVS are clean on T8 with the partitions as black boxes,
+  after the partition's own run passed both on its GDS as streamed now. The
+  28,836 latch-up markers of T6 lay where T6's GDS had misplaced u_port2.
+- The top's ECO reads the extracted wires as sign-off scales them per corner,
+  so the flow's final setup and sign-off's agree (-0.078 ns on T9).
 
 ### Open
 
-- Top timing after the ECO (T8): setup -0.326 ns, where a sg13g2_buf_1
-  repeater drives 0.22 pF into the status path, fast-corner hold -0.132 ns
-  into bank 3's address, slew on 91 pins (bank 6's data inputs, up to
-  2.12 ns against 0.60 ns, and the bank clock-gate enables) and capacitance
-  on 9 bank-read registers. A second ECO round has not run.
-- Top DRC: the run on T6 was stopped after about four hours, with 28,836
-  markers of one latch-up rule (space from P+Activ in an n-well to its tie,
-  20 um) in the one extra-rule tile that finished, not yet traced. The
-  partitions were checked as drawn cells there, because P9's record still
-  failed its drc check on a stale pending row. The command takes a partition
-  as a black box once a run of its own passes drc and lvs on the same GDS
-  file; the partition's GDS has since been streamed again without
-  timestamps (same geometry), so that run is still to do.
-- Top RTL comparison (T6): 11 registers (u_engine.group_count and
-  flushed_count) and sts_tdata[63] differ from the RTL, not yet traced.
-- clk_core skew across the hierarchy, 0.684 ns against 0.6 ns (T8 with P9):
-  the latest sinks are the banks' clock pins, the earliest u_port3's FIFO
-  reader.
-- A clean `make top` places against the partition's final views; T6 and T8
-  came from the views written after the partition's tree, with the ECO on
+- Top timing after the second ECO round (T9): setup -0.078 ns on three
+  endpoints, fast-corner hold -0.039 ns into bank 7's address, slew on 101
+  pins and capacitance on 7 at the slow corner. The slew misses are long
+  nets with small drivers (bank clock-gate enables 560 um from their driver,
+  bank inputs routed around a bank), which `repair_design` does not see on
+  extracted wires; the next round needs a repair of its own from the
+  extracted report.
+- Top placement (T9): three bank-read registers widened in place overlap
+  their tie cells. The ECO script now legalizes such cells again; no round
+  has run with it.
+- T9's DRC was running when this commit landed; T8's is clean.
+- Top RTL comparison (T6, T9): 11 registers and sts_tdata[63] differ from
+  the RTL. Traced to synthesis: the array u_engine.group_count is named
+  differently in the netlist, and the constant-loaded bit 63 of the
+  unreset sts_tdata became a tie cell. equiv passes; the fix belongs to the
+  next synthesis of the top.
+- clk_core skew across the hierarchy over 0.6 ns: banks 1 and 3 share a
+  leaf net of 0.40 pF, u_port3's FIFO reader is earliest, and the top's own
+  registers alone span 0.59 ns. The tree needs another build.
+- A clean `make top` places against the partition's final views; T6, T8 and T9
+  came from the views written after the partition's tree, with the ECO rounds on
   the final views. The clean rebuild has not run.
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
 - Partition setup (-0.052 ns, two endpoints into the context bank) and slew
-  (two pins), both from P9's sign-off run.
+  (two pins), both from P9's sign-off run. The partition's ECO still reads
+  nominal wires, as the top's did up to T8; a round with scaled wires has not
+  run.
 - Mutants: 23 of 30 at the top against 26. The seven survivors show nothing
   at the ports within a bench run (listed in `signoff/pending`).
 - Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
