@@ -211,11 +211,11 @@ at floorplan with scan flops, macros aside.
    * - T9
      - ``tpr_top``: T8's database with a second ECO round (wires scaled per corner, locked legalization)
      - 8985538
-     - GDS; full sign-off run (one DRC table unfinished at landing); T8 DRC and LVS with the partitions as black boxes
+     - GDS; full sign-off run (SIGNOFF FAIL: placement, drc); T8 DRC and LVS with the partitions as black boxes
      - final (flow, scaled) and sign-off clk_core -0.078
      - sign-off -0.137
      - sign-off -0.039 (fast, 1 endpoint)
      - -
-     - routing 0; antennas 0; DRC 9 markers (6 Act.b, 3 M1.b, one extra table unfinished); T8 DRC 0
+     - routing 0; antennas 0; DRC 9 markers (6 Act.b, 3 M1.b, nothing else); T8 DRC 0
      - 1,179,057 (51.9%)
      - :doc:`t9_second_eco`

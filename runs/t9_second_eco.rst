@@ -159,8 +159,8 @@ Not finished or not run
   11 registers and ``sts_tdata[63]`` as T6 (traced in ``signoff/pending``),
   and mutants caught 23 of 30 as before. T9's DRC found 6 ``Act.b`` and 3
   ``M1.b`` markers, all at the three overlapping registers (x 5,150 to
-  5,184 um, y 645 to 678 um); the extra-rule table ``extra0`` was still running when this record was
-  written (``extra4`` ended with no marker).
+  5,184 um, y 645 to 678 um); no other rule has a marker. The run ended ``SIGNOFF FAIL`` (placement,
+  drc), with size, slack, electrical, rtl, mutants and levels open.
 - clk_core skew across the hierarchy stays over 0.6 ns: banks 1 and 3 share
   a leaf net of 0.40 pF whose far end reaches their clock pins at 3.150 ns,
   u_port3's FIFO reader starts at 2.466 ns, and the top's own registers

@@ -39,7 +39,7 @@ fast-corner hold by 0.039 ns (1 endpoint), slew on 101 pins and capacitance
 on 7 at the slow corner, and placement on three widened bank-read registers
 over their tie cells. The RTL comparison and the mutants are open as on T6.
 T9's DRC found 6 Act.b and 3 M1.b markers, all at those three registers;
-one extra-rule table (`extra0`) was still running when this commit landed.
+every other rule, the extra ones included, passes. The run ended SIGNOFF FAIL (placement, drc) with the rest open.
 The top's first finished DRC is T8's (`--only drc,lvs`, the kit's deck with its extra rules,
 the partitions as black boxes on their own clean run): 3 of 3 items pass, in
 2 h 27 min. Flat timing and the clock-tree check across the hierarchy ran on
@@ -76,7 +76,7 @@ against 0.6 ns.
 | Top placement (sign-off) | legal | 3 bank-read registers over their tie cells | T9, 8985538 |
 | Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T9, 8985538 |
 | Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T9, 8985538 |
-| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8 and T9; DRC clean on T8 (3 of 3 items, extra rules); T9: 6 Act.b and 3 M1.b markers at the overlapping registers, one extra-rule table unfinished | T8, T9 |
+| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8 and T9; DRC clean on T8 (3 of 3 items, extra rules); T9: 6 Act.b and 3 M1.b markers at the overlapping registers, nothing else | T8, T9 |
 | Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 54.0 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T9, 8985538 |
 | Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.078 ns (clk_core), -0.053 ns (port clocks, P9's own miss), hold -0.039 ns (fast); shift slow passes | T9 with P9, 8985538 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
@@ -150,8 +150,7 @@ for it:
   their tie cells. The ECO script now legalizes such cells again; no round
   has run with it.
 - T9's DRC: 6 Act.b and 3 M1.b markers at the three overlapping registers,
-  and one extra-rule table unfinished when this commit landed; T8's DRC is
-  clean.
+  and nothing else; T8's DRC is clean.
 - Top RTL comparison (T6, T9): 11 registers and sts_tdata[63] differ from
   the RTL. Traced to synthesis: the array u_engine.group_count is named
   differently in the netlist, and the constant-loaded bit 63 of the
