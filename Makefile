@@ -38,7 +38,7 @@ define port_stage
 endef
 
 .PHONY: ci signoff reset-check all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
-  port-cts port-repair port-global-route port-route port-eco port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
+  port-cts port-repair port-global-route port-route port-eco port-eco2 port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
 
@@ -55,6 +55,7 @@ port-repair: $(PORT)/repaired.odb
 port-global-route: $(PORT)/global_route.odb
 port-route: $(PORT)/routed.odb
 port-eco: $(PORT)/eco.odb
+port-eco2: $(PORT)/eco2.odb
 port-finish: $(PORT)/final.odb
 port-gds: $(PORT)/final.gds
 port-views: $(PORT)/views/tpr_port.lef
@@ -136,20 +137,31 @@ $(STAMPS)/detail_route.md5: $(PORT)/global_route.odb FORCE
 $(PORT)/routed.odb: $(STAMPS)/detail_route.md5
 	$(call port_stage,detail_route,INPUT=$(PORT)/global_route.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_route.tcl)
 
-# timing ECO on the routed database
+# timing ECO on the routed database, in two rounds: the second repairs on
+# the wires of the first, whose new nets it saw only as estimates
+PORT_ECO_SCRIPTS := flow/port/eco_extract.tcl flow/port/eco.tcl flow/common/fill.tcl \
+  flow/common/eco_place.tcl flow/common/electrical.tcl flow/common/corner_spef.tcl
+
 $(STAMPS)/eco.md5: $(PORT)/routed.odb FORCE
-	$(call stamp,$< flow/port/eco_extract.tcl flow/port/eco.tcl flow/common/fill.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco.odb: $(STAMPS)/eco.md5
 	$(call port_stage,eco_extract,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef $(PORT_OPENROAD) flow/port/eco_extract.tcl)
 	$(call port_stage,eco,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
 
+$(STAMPS)/eco2.md5: $(PORT)/eco.odb FORCE
+	$(call stamp,$< $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/eco2.odb: $(STAMPS)/eco2.md5
+	$(call port_stage,eco2_extract,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef $(PORT_OPENROAD) flow/port/eco_extract.tcl)
+	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
+
 # final database, netlist, DEF and parasitics
-$(STAMPS)/finish.md5: $(PORT)/eco.odb FORCE
-	$(call stamp,$< flow/port/finish.tcl $(PORT_COMMON) $(PORT_SDC))
+$(STAMPS)/finish.md5: $(PORT)/eco2.odb FORCE
+	$(call stamp,$< flow/port/finish.tcl flow/common/corner_spef.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/final.odb: $(STAMPS)/finish.md5
-	$(call port_stage,finish,INPUT=$(PORT)/eco.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
+	$(call port_stage,finish,INPUT=$(PORT)/eco2.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
 
 $(PORT)/final.v $(PORT)/final.def $(PORT)/final.spef: $(PORT)/final.odb
 

@@ -4,6 +4,8 @@ source [file dirname [info script]]/settings.tcl
 
 read_views_corners $macros
 source [file dirname [info script]]/../common/fill.tcl
+source [file dirname [info script]]/../common/eco_place.tcl
+source [file dirname [info script]]/../common/electrical.tcl
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -14,30 +16,38 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set reports $::env(REPORTS)
 
 # extracted wires at both corners
-# Sign-off scales the nominal extraction by 1.12 at the slow corner, so the
-# repair aims past zero.
-set eco_setup_margin 0.35
-set eco_hold_margin 0.05
 # The wires are extracted in a session of their own (eco_extract.tcl),
 # because extract_parasitics drops the router's patches and the detailed
-# router then stops on the stubs left behind (DRT-1010).
+# router then stops on the stubs left behind (DRT-1010). Each corner reads
+# the copy scaled as sign-off scales it.
+set stage [file rootname [file tail $::env(OUTPUT)]]
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set electrical_buffer sg13g2_buf_8
 set spef $::env(SPEF)
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_group_slack $reports/eco_before_slack.txt
-report_worst_slack -min -digits 3 > $reports/eco_before_hold.txt
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
+report_group_slack $reports/${stage}_before_slack.txt
+report_worst_slack -min -digits 3 > $reports/${stage}_before_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_before_electrical.txt
 
 # repair
 # Fill cells make room for the new and larger cells, and come back after.
 # The global router follows the edits from here, because a swap of pins with
 # no incremental session open crashed it (signal 11 in addDirtyNet).
 remove_fillers
+set block [ord::get_db_block]
+set placed_before [eco_snapshot $block]
 global_route -start_incremental
+repair_extracted_electrical $electrical_buffer
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # incremental placement and routing
-detailed_placement
+eco_unroute [eco_legalize $block $placed_before $reports/${stage}_overlaps.json]
 global_route -end_incremental
 filler_placement $fill_cells
 # A row may end 2.18 um under a macro, and a fill cell at its corner broke
@@ -45,7 +55,7 @@ filler_placement $fill_cells
 set fill_macro_margin 3.0
 puts "fill cells removed by the macros: [remove_fill_near_macros $fill_macro_margin]"
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbose 1
 
 # antennas
 # The detailed routes differ from the global ones, and the first full run
@@ -58,8 +68,8 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round
   filler_placement $fill_cells
   remove_fill_near_macros $fill_macro_margin
   global_connect
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc_$round.rpt -save_guide_updates -verbose 1
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 write_db $::env(OUTPUT)

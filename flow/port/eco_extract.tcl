@@ -1,6 +1,7 @@
 # tpr_port extraction of the routed database for the timing ECO
 source [file dirname [info script]]/../common/session.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/corner_spef.tcl
 
 read_views_corners $macros
 read_db $::env(INPUT)
@@ -14,3 +15,4 @@ set reports $::env(REPORTS)
 # extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF)
+write_corner_spefs $::env(SPEF)

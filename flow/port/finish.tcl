@@ -1,6 +1,7 @@
 # tpr_port final database, netlist, DEF and parasitics of the routed design
 source [file dirname [info script]]/../common/session.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/corner_spef.tcl
 
 read_views $macros
 read_db $::env(INPUT)
@@ -19,7 +20,10 @@ write_db $output/final.odb
 # extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output/final.spef
-read_spef $output/final.spef
+# The reports and the timing views read each corner's wires as sign-off
+# scales them.
+set corner_spefs [write_corner_spefs $output/final.spef]
+read_spef [dict get $corner_spefs slow]
 
 # reports
 report_group_slack $reports/final_slack.txt

@@ -21,7 +21,13 @@ read_constraints $::env(SDC) func
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 if {$routed} {
-  read_spef $::env(SPEF)
+  # Sign-off scales the slow and fast wires (finish.tcl writes the copies)
+  # and reads the typical ones as extracted.
+  if {$corner eq "typ"} {
+    read_spef $::env(SPEF)
+  } else {
+    read_spef [file rootname $::env(SPEF)]_$corner.spef
+  }
 } else {
   set_wire_parasitics
   estimate_parasitics -placement

@@ -61,7 +61,95 @@ proc split_clock_fanout {block max_fanout} {
         $iterm connect $output
       }
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     lappend split [$net getName]
   }
   return $split
+}
+
+# Bank clock pins on a register leaf, for the top's ECO
+# In run T9 banks 1 and 3 hung on one leaf net with four CRC registers 700 um
+# north of them (0.40 pF), so their A_CLK pins saw 0.50 ns of slew at the fast
+# corner against the macro's 0.38 ns and were the latest clk_core sinks
+# (3.154 ns). Banks on a net that also clocks registers get a buffer of their
+# own beside their pins, fed from the leaf driver's input, so that they hang
+# one stage up as the other banks do.
+proc buffer_bank_clocks {block macro buffer} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getType] eq "CORE" && [$master isSequential]} { incr registers }
+    }
+    if {$registers} { dict lappend groups [$net getName] [$inst findITerm A_CLK] }
+  }
+
+  set count 0
+  dict for {name pins} $groups {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set source ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set source [$iterm getNet] }
+    }
+    if {$source eq "" || $source eq "NULL"} { error "bank clock: driver of $name has no input net" }
+
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr count
+    while {[$block findInst bank_clock_$count] ne "NULL" || [$block findNet bank_clock_${count}_net] ne "NULL"} {
+      incr count
+    }
+    set copy [odb::dbInst_create $block [[$block getDataBase] findMaster $buffer] bank_clock_$count]
+    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $source
+    set output [odb::dbNet_create $block bank_clock_${count}_net]
+    $output setSigType CLOCK
+    [$copy findITerm X] connect $output
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    # The old net's wire still reaches the moved pins, so it is routed again.
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "bank clock: [llength $pins] A_CLK pins moved from $name to bank_clock_$count on [$source getName]"
+  }
+  return $count
+}
+
+# Partition clock input delayed, for the top's ECO
+# Run T9's clock-tree check across the hierarchy found u_port3's FIFO reader
+# to be the earliest clk_core sink (2.465 ns, against 2.516 ns for the top's
+# earliest register and 3.154 ns for its latest sink), so one buffer at that
+# partition's clock pin moves its sinks into the range. A pin that already has
+# the buffer is left as it is.
+proc delay_clock_pin {block inst_name pin_name buffer} {
+  set name clock_delay_[string map {/ _} $inst_name]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}* [$inst getName]]} { return 0 }
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins $inst_name/$pin_name]
+  insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  set net [$iterm getNet]
+  $net setSigType CLOCK
+  return 1
 }

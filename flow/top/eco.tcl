@@ -2,8 +2,10 @@
 source [file dirname [info script]]/views.tcl
 
 source [file dirname [info script]]/../common/fill.tcl
+source [file dirname [info script]]/../common/eco_place.tcl
 source [file dirname [info script]]/../common/corner_spef.tcl
 source [file dirname [info script]]/clock_fanout.tcl
+source [file dirname [info script]]/../common/electrical.tcl
 
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -24,6 +26,9 @@ set stage [file rootname [file tail $::env(OUTPUT)]]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set_dont_use sg13g2_buf_1
+set bank_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set clock_delay_buffer sg13g2_buf_2
+set electrical_buffer sg13g2_buf_8
 set spef $::env(SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
@@ -38,17 +43,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # no incremental session open crashed it (signal 11 in addDirtyNet).
 remove_fillers
 set block [ord::get_db_block]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set placed_before [eco_snapshot $block]
 global_route -start_incremental
-set split [split_clock_fanout [ord::get_db_block] $clock_cluster_size]
+buffer_bank_clocks $block $bank_macro $clock_root_buffer
+delay_clock_pin $block u_port3 clk_core $clock_delay_buffer
+set split [split_clock_fanout $block $clock_cluster_size]
 puts "clock nets split: [llength $split] [join $split { }]"
 
 # Run T6's sign-off found 232 pins over the slew limit (the bank clock-gate
 # enables at 7.19 ns) and 25 over the capacitance limit on extracted wires,
 # which the placement-time estimates had not shown.
+repair_extracted_electrical $electrical_buffer
 repair_design -slew_margin 10 -cap_margin 10
 # The worst setup path of T6 ran through buf_1 repeaters driving 100 to
 # 200 fF, so sizing and rebuffering are both allowed here.
@@ -62,59 +67,7 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # incremental placement and routing
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move. Unlocked, legalization moved enough cells in run T8 to give the
-# first routing pass 42,844 violations and two hours of detailed routing.
-# The bank-read registers are locked beside their banks, so one that the
-# repair widens is placed again too, and locked where it lands. In run T9
-# three widened ones stayed put and overlapped their tie cells.
-set moved {}
-set locked {}
-set held {}
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  set name [$inst getName]
-  set kept [expr {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]}]
-  if {$status eq "PLACED"} {
-    if {$kept} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } else {
-      lappend moved $inst
-    }
-  } elseif {!$kept && $status in {LOCKED FIRM}} {
-    lappend held [list $inst $status]
-    $inst setPlacementStatus PLACED
-    lappend moved $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [lindex [dict get $placed_before $name] 1] ne [$inst getLocation]} {
-    lappend moved $inst
-  }
-}
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set rerouted [dict create]
-foreach inst [lsort -unique $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-puts "cells placed again: [llength [lsort -unique $moved]], nets routed again: [dict size $rerouted]"
+eco_unroute [eco_legalize $block $placed_before $reports/${stage}_overlaps.json]
 global_route -end_incremental
 filler_placement $fill_cells
 # A row may end 2.18 um under a macro, and a fill cell at its corner broke
