@@ -28,6 +28,7 @@ module tpr_tb;
   localparam logic [7:0] CMD_STS_READY = 8'd16;
   localparam logic [7:0] CMD_READ_RECEIVED = 8'd17;
   localparam logic [7:0] CMD_READ_SHOW = 8'd18;
+  localparam logic [7:0] CMD_TEST_MODE = 8'd19;
 
   // Random numbers, seeded by +seed
   function automatic int unsigned seeded(int unsigned salt);
@@ -91,6 +92,7 @@ module tpr_tb;
   logic [63:0] sts_tdata;
   logic sts_tvalid;
   logic sts_tready = 1'b1;
+  logic test_mode = 1'b0;
   logic [37:0] scan_out;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -165,7 +167,7 @@ module tpr_tb;
     .sts_tvalid  (sts_tvalid),
     .sts_tready  (sts_tready),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (38'h0),
     .scan_out    (scan_out)
   );
@@ -509,6 +511,8 @@ module tpr_tb;
     logic [31:0] limit;
     logic [31:0] data;
     int index;
+    int edges;
+    int first_edge;
     bit all_marked;
     string path;
 
@@ -625,7 +629,16 @@ module tpr_tb;
           responses.delete();
           response_address.delete();
           if (slot[0]) begin
-            do @(posedge clk_core); while (!cfg_tready);
+            // The core reset is released two edges after rst_n through its
+            // synchronizer, or with rst_n itself in test mode.
+            first_edge = test_mode ? 2 : 4;
+            edges = 0;
+            do begin
+              @(posedge clk_core);
+              edges++;
+            end while (!cfg_tready);
+            if (edges != first_edge)
+              fail($sformatf("first command after rst_n taken at core edge %0d, expected %0d", edges, first_edge));
             #1;
             cfg_tvalid = 1'b0;
             cfg_tdata = 64'h0;
@@ -661,6 +674,11 @@ module tpr_tb;
           if (data - base[slot[3:0]] != received[slot[1:0]] - received_at_base[slot[3:0]])
             fail($sformatf("port %0d completed %0d messages but %0d were seen",
                            slot[1:0], data - base[slot[3:0]], received[slot[1:0]] - received_at_base[slot[3:0]]));
+        end
+        CMD_TEST_MODE: begin
+          @(posedge clk_core);
+          #1;
+          test_mode = value[0];
         end
         CMD_READ_SHOW: begin
           cfg_read(address, data);

@@ -47,6 +47,7 @@ CMD_NO_RESPONSE = 15
 CMD_STS_READY = 16
 CMD_READ_RECEIVED = 17
 CMD_READ_SHOW = 18
+CMD_TEST_MODE = 19
 
 PORT_PERIOD_NS = 7.999
 MAX_PAYLOAD = 1440
@@ -247,6 +248,9 @@ class Run:
         longest = max(stream.cycle for stream in self.streams)
         for stream in self.streams:
             stream.cycle = longest + 2 * settle
+
+    def test_mode(self, on):
+        self.command(CMD_TEST_MODE, value=int(on))
 
     def reset(self, length_ps=150000, delay_ps=None, first_read=True):
         if delay_ps is None:
@@ -778,6 +782,38 @@ def build_minreset():
         run.sync(quiet=300)
         for port in range(model.PORTS):
             run.read(counter_address(port, 0))
+    run.check_counters()
+    run.check_e2e()
+
+    # rst_n of 100 ns in test mode, in mid-traffic. Every reset then follows
+    # the pin, so the first command is taken at the second core edge after
+    # release, while a port still takes its first word at the fifth edge.
+    run.test_mode(True)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.abort(True)
+        start = stream.cycle
+        while stream.cycle - start < 300:
+            paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)), optional=True,
+                          rate=2.5)
+    run.command(CMD_WAIT, value=100)
+    run.reset(length_ps=100000)
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.wait_reset(run.resets)
+        stream.abort(False)
+        stream.idle(4)
+        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+    run.sync()
+    run.check_counters()
+
+    # Back to functional mode without a reset
+    run.test_mode(False)
+    run.phase()
+    for port in range(model.PORTS):
+        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+    run.sync()
     run.check_counters()
     run.check_e2e()
     return run
