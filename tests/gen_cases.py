@@ -1090,6 +1090,7 @@ def build_drops():
     end_checks(run, data_ids)
     scanner_race(run, data_ids)
     overlength_frames(run, data_ids)
+    header_edges(run, data_ids)
     return run
 
 
@@ -1381,6 +1382,52 @@ def fill_pool(run, data_ids, running=2, held=False):
         run.restart(port)
         stream.idle(5)
         paced_message(run, port, run.message(data_ids[port], 500), sizes=[256])
+
+
+def header_edges(run, data_ids):
+    """Segments whose TP header is cut by a new start of frame, or split by idle cycles."""
+    racing = (0, 1, 3)
+    for port in racing:
+        run.command(CMD_READ_BASE, counter_address(port, 0), slot=4 + port)
+    completed = [port.counters[model.COUNT_COMPLETED] for port in run.ports]
+
+    # A frame cut after word 13 ends before its message type and is ignored,
+    # one cut after word 14 ends inside the TP header (HEADER), and one cut
+    # after word 15 ends in its payload (RXERROR). An offset of 64 KiB and
+    # more, whose upper half is in word 14, is dropped with OFFSET, also when
+    # idle cycles separate the two words of the TP header. Port 1 sends
+    # tagged frames, whose header words come one word later.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        vlan = port == 1
+        tag_words = int(vlan)
+        data = run.message(data_ids[port], 80)
+        key = run.key(port)
+        run.send(port, tp_frame(key, 0, 1, data[:32], vlan=vlan))
+        stream.idle(20)
+        far = tp_frame(key, 0x10000 + 32, 1, bytes([0xA0 | port] * 32), vlan=vlan)
+        run.send(port, far)
+        stream.idle(20)
+        run.send(port, far, gaps={15 + tag_words: 1 + port})
+        stream.idle(20)
+        middle = tp_frame(key, 32, 1, data[32:64], vlan=vlan)
+        for words in (14, 15, 16):
+            run.send_cut(port, middle, words + tag_words)
+            stream.idle(run.rng.randrange(1, 6))
+        run.send(port, middle)
+        stream.idle(20)
+        run.send(port, tp_frame(key, 64, 0, data[64:], vlan=vlan))
+        stream.idle(20)
+    run.sync()
+
+    skip = [(0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)]
+    for port in racing:
+        skip += [(port, model.COUNT_COMPLETED), (port, model.TIMEOUT)]
+    run.check_counters(skip=skip)
+    for port in racing:
+        run.command(CMD_READ_DELTA, counter_address(port, 0),
+                    run.ports[port].counters[model.COUNT_COMPLETED] - completed[port], slot=4 + port)
 
 
 def build_pool():
