@@ -1876,6 +1876,32 @@ def build_bitmap():
         stream.idle(4)
     run.sync()
     run.check_counters()
+
+    # Every row of every context. Ports 0 and 2 open all 32 contexts once for
+    # each of the four rows, one unit per session, and then repeat each unit,
+    # which must be dropped with OVERLAP. A port request flushes the sessions
+    # after each round. Ports 1 and 3 stay idle, so that the pool holds the
+    # 64 blocks that the two ports keep open.
+    run.phase()
+    for port in (0, 2):
+        stream = run.streams[port]
+        for row in range(4):
+            frames = []
+            for context in range(model.CONTEXTS_MIN):
+                unit = 64 * row + (7 * context + row) % 64
+                payload = bytes(run.rng.randrange(256) for _ in range(16))
+                frame = tp_frame(run.key(port), 16 * unit, 1, payload)
+                run.send(port, frame)
+                stream.idle(4)
+                frames.append(frame)
+            for frame in frames:
+                run.send(port, frame)
+                stream.idle(4)
+            stream.idle(40)
+            port_request(run, port, hold=2)
+            stream.idle(4)
+    run.sync()
+    run.check_counters()
     run.check_e2e()
     return run
 
