@@ -219,3 +219,14 @@ at floorplan with scan flops, macros aside.
      - routing 0; antennas 0; DRC 9 markers (6 Act.b, 3 M1.b, nothing else); T8 DRC 0
      - 1,179,057 (51.9%)
      - :doc:`t9_second_eco`
+   * - P10
+     - ``tpr_port``: P9's ECO database with a second ECO round (wires scaled per corner, locked legalization)
+     - 7151f2f (scripts), 8dc8311 (bench)
+     - GDS, views; full sign-off run, SIGNOFF PASS
+     - sign-off +0.109
+     - 0
+     - +0.050 (sign-off, fast)
+     - -
+     - 0
+     - 898,416 (53.9%)
+     - :doc:`p10_port_signoff`

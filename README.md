@@ -9,9 +9,9 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed partition, run P9](doc/images/tpr_port_routed.png)
+![Routed partition, run P10](doc/images/tpr_port_routed.png)
 
-The routed partition of run P9: the pointer and context banks along the north
+The routed partition of run P10: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
@@ -19,13 +19,12 @@ the four partitions as abstracts and the eight banks in the middle, is in
 
 ## Status
 
-The design is **not signed off**. The partition went to GDS and through a
-full `signoff run` in both modes at all three corners (run P9, commit
-ae98b2a's RTL and scripts), which passes routing, LVS, DRC, antennas,
-crossings, equivalence, power and IR drop and misses setup by 0.052 ns on two
-endpoints, slew on two pins and the mutant goal. Its gate-level runs pass
-(24 of 24 on P9's netlists) with the bench of 0674a74, which lets the reset
-synchronizers fill before the power-up reset.
+The design is **not signed off**: the partition is, the top is not. The
+partition's full `signoff run` in both modes at all three corners gave
+**SIGNOFF PASS tpr_port** (run P10: P9's routed database with a second ECO
+round on the wires scaled as sign-off scales them, scripts of 7151f2f and
+the bench of 8dc8311; record `runs/p10_port_signoff.rst`). Every check
+passed, with 26 of 30 mutants caught after three new bench cases.
 
 The top's ECO stage ran twice on its routed database: T8 on T6 (clock
 fanout split, electrical and timing repair, hold buffers, antenna diodes,
@@ -53,17 +52,17 @@ against 0.6 ns.
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 (top), 23 of 30 (partition) | signoff mutants, 0674a74; P9 |
-| Partition gate-level runs | 24 of 24 | 24 of 24 | P9's netlists, 0674a74 |
+| Mutants caught, all modules | 26 of 30 | 24 of 30 (top, bench of 8dc8311), 26 of 30 (partition) | signoff mutants, bench-only runs at 8dc8311; P10 |
+| Partition gate-level runs | 24 of 24 | 24 of 24 | P10, 8dc8311 |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants, ae98b2a |
-| Partition setup, slow corner, sign-off | >= 0 | -0.052 ns (2 endpoints) | P9, ae98b2a |
-| Partition hold, sign-off | >= 0 | +0.026 ns | P9, ae98b2a |
-| Partition recovery and removal, all corners | >= 0 | +1.207 ns recovery (slow), +0.166 ns removal (fast) | P9, ae98b2a |
-| Partition clock skew at port registers (sign-off) | 0.5 ns | 0.130 ns clk_core, 0.099 ns clk_port | P9, ae98b2a |
-| Partition routing, LVS, DRC, antennas | clean | clean | P9, ae98b2a |
-| Partition slew | Liberty limits | 2 pins over (2.637 ns against 2.507 ns) | P9, ae98b2a |
-| Partition static IR drop | 1.5% | 0.098% VDD, 0.081% VSS | P9, ae98b2a |
-| Partition power, workload, typical corner | - | 31.0 mW | P9, ae98b2a |
+| Partition setup, slow corner, sign-off | >= 0 | +0.109 ns | P10, 8dc8311 |
+| Partition hold, sign-off | >= 0 | +0.050 ns (fast) | P10, 8dc8311 |
+| Partition recovery and removal, all corners | >= 0 | +1.207 ns recovery (slow), +0.166 ns removal (fast) | P10, 8dc8311 |
+| Partition clock skew at port registers (sign-off) | 0.5 ns | 0.130 ns clk_core, 0.098 ns clk_port | P10, 8dc8311 |
+| Partition routing, LVS, DRC, antennas | clean | clean | P10, 8dc8311 |
+| Partition slew, capacitance, fanout | Liberty limits | none over | P10, 8dc8311 |
+| Partition static IR drop | 1.5% | 0.098% VDD, 0.081% VSS | P10, 8dc8311 |
+| Partition power, workload, typical corner | - | 31.0 mW | P10, 8dc8311 |
 | Partition utilization at floorplan | 53% | 53.9% | P9, ae98b2a |
 | Top utilization at floorplan | 52% | 51.9% | T6, ae98b2a |
 | Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
@@ -116,8 +115,8 @@ for it:
 
 ### Closed
 
-- Both levels synthesize at full size with all 20 SRAMs; the partition goes
-  from RTL to GDS with clean routing, LVS, DRC and antennas (P9).
+- Both levels synthesize at full size with all 20 SRAMs.
+- The partition is signed off: SIGNOFF PASS tpr_port on run P10.
 - The twelve testbench runs pass, with the three locked bench goals met, and
   the directed cases of the second plan review are in them.
 - Coverage is in CI, above 90% of lines and branches.
@@ -165,12 +164,9 @@ for it:
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
-- Partition setup (-0.052 ns, two endpoints into the context bank) and slew
-  (two pins), both from P9's sign-off run. The partition's ECO still reads
-  nominal wires, as the top's did up to T8; a round with scaled wires has not
-  run.
-- Mutants: 23 of 30 at the top against 26. The seven survivors show nothing
-  at the ports within a bench run (listed in `signoff/pending`).
+- Mutants: 24 of 30 at the top against 26 (bench-only run at 8dc8311). The
+  six survivors show nothing at the ports within a bench run (listed in
+  `signoff/pending`).
 - Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
   frames that arrive while the sequencer is busy, and a frame ignored in the
   cycle its predecessor's EVENT is granted is lost. Found by a probe after the
