@@ -230,3 +230,14 @@ at floorplan with scan flops, macros aside.
      - 0
      - 898,416 (53.9%)
      - :doc:`p10_port_signoff`
+   * - T10
+     - ``tpr_top``: T9's database with a third ECO round (extracted electrical repair, bank clock buffers), on P10's views
+     - 7151f2f
+     - GDS; sign-off run of every check but drc (drc started beside it)
+     - sign-off clk_core -0.021 (1 endpoint)
+     - sign-off -0.021
+     - sign-off +0.005 (fast)
+     - -
+     - routing 0; antennas 0; DRC not finished
+     - 1,179,057 (51.9%)
+     - :doc:`t10_third_eco`

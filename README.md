@@ -15,7 +15,7 @@ The routed partition of run P10: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png` (run T9).
+`doc/images/tpr_top_routed.png` (run T10).
 
 ## Status
 
@@ -26,25 +26,22 @@ round on the wires scaled as sign-off scales them, scripts of 7151f2f and
 the bench of 8dc8311; record `runs/p10_port_signoff.rst`). Every check
 passed, with 26 of 30 mutants caught after three new bench cases.
 
-The top's ECO stage ran twice on its routed database: T8 on T6 (clock
-fanout split, electrical and timing repair, hold buffers, antenna diodes,
-incremental routing) and T9 on T8, which repairs on the extracted wires
-scaled as sign-off scales them per corner and keeps unchanged cells locked
-(record `runs/t9_second_eco.rst`). A full `signoff run` of T9 in both modes
-at all three corners (commit 8985538) passed bench, coverage, equivalence,
-crossings, structure, antennas, routing, LVS, gate-level runs, power, IR
-drop, grid and the clock checks. It misses setup by 0.078 ns (3 endpoints),
-fast-corner hold by 0.039 ns (1 endpoint), slew on 101 pins and capacitance
-on 7 at the slow corner, and placement on three widened bank-read registers
-over their tie cells. The RTL comparison and the mutants are open as on T6.
-T9's DRC found 6 Act.b and 3 M1.b markers, all at those three registers;
-every other rule, the extra ones included, passes. The run ended SIGNOFF FAIL (placement, drc) with the rest open.
-The top's first finished DRC is T8's (`--only drc,lvs`, the kit's deck with its extra rules,
-the partitions as black boxes on their own clean run): 3 of 3 items pass, in
-2 h 27 min. Flat timing and the clock-tree check across the hierarchy ran on
-T9 with P9 (`make flat-timing clock-tree`): they agree with the top's
-sign-off on setup and fast-corner hold, and clk_core skew is 0.689 ns
-against 0.6 ns.
+The top's ECO stage has run three rounds on its routed database: T8 on T6,
+T9 on T8 (wires scaled per corner as sign-off scales them, unchanged cells
+locked) and T10 on T9, which repairs slew and capacitance from the extracted
+report, gives banks 1 and 3 a clock buffer of their own, delays u_port3's
+clk_core pin and legalizes the three registers that T9 left over their tie
+cells (record `runs/t10_third_eco.rst`, scripts of 7151f2f). A `signoff run`
+of T10 with every check but drc, in both modes at all three corners, passed
+24 checks, placement, LVS, levels, gate-level runs, power, IR drop and
+hold among them. It misses setup by 0.021 ns on one endpoint and slew on 4
+bank data pins at the slow corner, and the RTL comparison, the cell count
+and the mutants (24 of 30) are open. T10's DRC had not ended when these
+figures were written; T8's DRC is the last finished one and passes (the
+kit's deck with its extra rules, the partitions as black boxes, 2 h 27 min).
+T9's full run is the top's last full `signoff run` (SIGNOFF FAIL on
+placement and drc at the three overlapping registers, record
+`runs/t9_second_eco.rst`).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -71,15 +68,16 @@ against 0.6 ns.
 | Top setup, hold (full sign-off run, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, 12d56d0 |
 | Top setup, hold after the first ECO round (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
 | Top setup, hold after the second ECO round (full sign-off run) | >= 0 | -0.078 ns (3 endpoints), -0.039 ns (fast, 1 endpoint) | T9, 8985538 |
-| Top slew, capacitance, clock fanout after the ECO (sign-off, slow) | Liberty limits, fanout 8 | 101 pins, 7 pins, none over | T9, 8985538 |
-| Top placement (sign-off) | legal | 3 bank-read registers over their tie cells | T9, 8985538 |
-| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T9, 8985538 |
-| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T9, 8985538 |
-| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8 and T9; DRC clean on T8 (3 of 3 items, extra rules); T9: 6 Act.b and 3 M1.b markers at the overlapping registers, nothing else | T8, T9 |
-| Top static IR drop, power (workload, typical corner) | 1.5% | 0.12% VDD, 0.11% VSS; 54.0 mW for the top's own cells, 178.2 mW with the four partitions (T6) | T9, 8985538 |
-| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.078 ns (clk_core), -0.053 ns (port clocks, P9's own miss), hold -0.039 ns (fast); shift slow passes | T9 with P9, 8985538 |
+| Top setup, hold after the third ECO round (sign-off, all but drc) | >= 0 | -0.021 ns (1 endpoint), +0.005 ns (fast) | T10, 7151f2f |
+| Top slew, capacitance, clock fanout after the ECO (sign-off, slow) | Liberty limits, fanout 8 | 4 pins (bank data inputs), none, none over | T10, 7151f2f |
+| Top placement (sign-off) | legal | legal | T10, 7151f2f |
+| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T10, 7151f2f |
+| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T10, 8dc8311 |
+| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8, T9 and T10; DRC clean on T8 (3 of 3 items, extra rules); T9: 6 Act.b and 3 M1.b markers at the overlapping registers, nothing else; T10 not finished | T8, T9, T10 |
+| Top static IR drop, power (workload, typical corner) | 1.5% | 0.116% VDD, 0.114% VSS; 178.1 mW with the four partitions | T10, 7151f2f |
+| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.021 ns (clk_core, 1 endpoint), +0.117 ns (port clocks); func fast and both shift corners pass | T10 with P10, b0bf107 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.689 ns, 3.154 ns; port clocks 0.311 ns, 2.290 ns | T9 with P9, 8985538 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.687 ns, 3.203 ns; port clocks 0.306 ns, 2.286 ns | T10 with P10, b0bf107 |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
@@ -134,30 +132,29 @@ for it:
   after the partition's own run passed both on its GDS as streamed now. The
   28,836 latch-up markers of T6 lay where T6's GDS had misplaced u_port2.
 - The top's ECO reads the extracted wires as sign-off scales them per corner,
-  so the flow's final setup and sign-off's agree (-0.078 ns on T9).
+  so the flow's final setup and sign-off's agree (-0.021 ns on T10).
+- Flat timing across the hierarchy on T10 with P10 agrees with both levels'
+  sign-off and passes hold at the fast corner and both shift corners.
 
 ### Open
 
-- Top timing after the second ECO round (T9): setup -0.078 ns on three
-  endpoints, fast-corner hold -0.039 ns into bank 7's address, slew on 101
-  pins and capacitance on 7 at the slow corner. The slew misses are long
-  nets with small drivers (bank clock-gate enables 560 um from their driver,
-  bank inputs routed around a bank), which `repair_design` does not see on
-  extracted wires; the next round needs a repair of its own from the
-  extracted report.
-- Top placement (T9): three bank-read registers widened in place overlap
-  their tie cells. The ECO script now legalizes such cells again; no round
-  has run with it.
-- T9's DRC: 6 Act.b and 3 M1.b markers at the three overlapping registers,
-  and nothing else; T8's DRC is clean.
-- Top RTL comparison (T6, T9): 11 registers and sts_tdata[63] differ from
+- Top timing after the third ECO round (T10): setup -0.021 ns on one
+  endpoint (u_checker.id_field to stage2_max_delta) and slew on 4 bank data
+  pins at the slow corner. A_DIN[46] of banks 0 and 2 kept its miss after a
+  buffer at its driver, so the next round needs a buffer near the pins. Bank
+  4's clock pin is at its fast-corner limit.
+- T10's DRC has not finished in this session.
+- Top RTL comparison (T6, T9, T10): 11 registers and sts_tdata[63] differ from
   the RTL. Traced to synthesis: the array u_engine.group_count is named
   differently in the netlist, and the constant-loaded bit 63 of the
   unreset sts_tdata became a tie cell. equiv passes; the fix belongs to the
   next synthesis of the top.
-- clk_core skew across the hierarchy over 0.6 ns: banks 1 and 3 share a
-  leaf net of 0.40 pF, u_port3's FIFO reader is earliest, and the top's own
-  registers alone span 0.59 ns. The tree needs another build.
+- clk_core skew across the hierarchy over 0.6 ns (0.687 ns on T10 with
+  P10). T10 gave banks 1 and 3 a clock buffer of their own, but it sits at
+  the end of a 700 um wire from its source, so bank 3 came later (3.154 to
+  3.203 ns), and the buffer at u_port3's clk_core pin moved that partition
+  from earliest to inside the range. The top's own registers span 0.59 ns,
+  so the tree needs another build.
 - A clean `make top` places against the partition's final views; T6, T8 and T9
   came from the views written after the partition's tree, with the ECO rounds on
   the final views. The clean rebuild has not run.
