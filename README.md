@@ -121,8 +121,8 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - The partition's scan shift simulation and four-state reset simulation pass
   on P9's final netlist.
-- Gate-level runs pass at both levels (24 of 24 on P9's, T8's and T9's
-  netlists); the bench now holds `rst_n` high until every reset
+- Gate-level runs pass at both levels (24 of 24 on P9's, P10's, T8's, T9's
+  and T10's netlists); the bench now holds `rst_n` high until every reset
   synchronizer reads 1, since a two-state simulator from a random start
   clears a register behind a closed clock gate only on its reset's falling
   edge.
@@ -198,8 +198,10 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 36 min 2 s from a
-clean clone at 8bcca79, with sign-off runs sharing the machine.
+and is rebuilt from the committed files. `make ci` took 43 min 50 s from a
+clean clone at b0bf107, with sign-off runs and the top's GDS stage sharing
+the machine; the commits after it change only README, runs/ and
+signoff/pending.
 
 ## Layout of the repository
 
