@@ -73,11 +73,12 @@ on every bitmap row) catch three more mutants::
      - 0.098%
      - 0.098%
 
-Not run
--------
+Own checks and survivors
+------------------------
 
-The partition's own scan shift and four-state reset simulations were not
-rerun on P10's netlist (they passed on P9's). The four surviving mutants of
+The partition's own scan shift simulation (8 chains, 11,532 flops) and
+four-state reset simulation pass on P10's netlist, and at the top with
+T10's (``make scan-shift reset-sim``). The four surviving mutants of
 the partition are listed by the run: two flops without reset that the
 first edge inside their reset clears, ``scan_due`` (an extra scan of free
 contexts after a restart) and a reset-chain term whose words are cleared by

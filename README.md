@@ -119,8 +119,10 @@ for it:
   the directed cases of the second plan review are in them.
 - Coverage is in CI, above 90% of lines and branches.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
-- The partition's scan shift simulation and four-state reset simulation pass
-  on P9's final netlist.
+- The scan shift simulations (8 chains of the partition, 38 chains and
+  58,114 flops with the partitions at the top) and the four-state reset
+  simulations pass at both levels on P10's and T10's final netlists
+  (`make scan-shift reset-sim`).
 - Gate-level runs pass at both levels (24 of 24 on P9's, P10's, T8's, T9's
   and T10's netlists); the bench now holds `rst_n` high until every reset
   synchronizer reads 1, since a two-state simulator from a random start
