@@ -238,6 +238,6 @@ at floorplan with scan flops, macros aside.
      - sign-off -0.021
      - sign-off +0.005 (fast)
      - -
-     - routing 0; antennas 0; DRC not finished
+     - routing 0; antennas 0; DRC not finished (main deck and four extra tables: 0)
      - 1,179,057 (51.9%)
      - :doc:`t10_third_eco`

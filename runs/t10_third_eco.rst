@@ -95,7 +95,9 @@ Not finished or not run
 -----------------------
 
 - The DRC of T10 (``--only drc``, partitions as black boxes) was started
-  beside the other checks and had not ended when this record was written.
+  beside the other checks. After 1 h 48 min the kit's main deck (front,
+  back and wells) and extra-rule tables 1, 2, 3 and 5 had ended with no
+  marker, and tables 0 and 4 were still running; the run has no verdict.
 - The remaining slew misses are bank data inputs. A_DIN[46] of banks 0 and
   2 was over before the round too (0.74 ns), got a buffer at its driver and
   still misses (0.80 ns), so its fault is the wire from there to the pins

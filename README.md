@@ -36,8 +36,9 @@ of T10 with every check but drc, in both modes at all three corners, passed
 24 checks, placement, LVS, levels, gate-level runs, power, IR drop and
 hold among them. It misses setup by 0.021 ns on one endpoint and slew on 4
 bank data pins at the slow corner, and the RTL comparison, the cell count
-and the mutants (24 of 30) are open. T10's DRC had not ended when these
-figures were written; T8's DRC is the last finished one and passes (the
+and the mutants (24 of 30) are open. T10's DRC had not ended at this commit: the
+kit's main deck (front, back and wells) and four of the six extra-rule tables
+had ended with no marker, and tables 0 and 4 were still running; T8's DRC is the last finished one and passes (the
 kit's deck with its extra rules, the partitions as black boxes, 2 h 27 min).
 T9's full run is the top's last full `signoff run` (SIGNOFF FAIL on
 placement and drc at the three overlapping registers, record
@@ -145,7 +146,8 @@ for it:
   pins at the slow corner. A_DIN[46] of banks 0 and 2 kept its miss after a
   buffer at its driver, so the next round needs a buffer near the pins. Bank
   4's clock pin is at its fast-corner limit.
-- T10's DRC has not finished in this session.
+- T10's DRC has not finished: the main deck and extra tables 1, 2, 3 and 5
+  ended with no marker, tables 0 and 4 had not ended.
 - Top RTL comparison (T6, T9, T10): 11 registers and sts_tdata[63] differ from
   the RTL. Traced to synthesis: the array u_engine.group_count is named
   differently in the netlist, and the constant-loaded bit 63 of the
