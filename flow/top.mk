@@ -30,7 +30,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
-  top-global-route top-route top-eco top-eco2 top-eco3 top-finish top-gds top-picture top-early clean-top
+  top-global-route top-route top-eco top-eco2 top-eco3 top-eco4 top-finish top-gds top-picture top-early clean-top
 
 top: top-gds top-picture
 top-synth: $(TOP)/synth.v
@@ -46,6 +46,7 @@ top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
 top-eco2: $(TOP)/eco2.odb
 top-eco3: $(TOP)/eco3.odb
+top-eco4: $(TOP)/eco4.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/tpr_top.png
@@ -127,10 +128,10 @@ $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
-# timing ECO on the routed database, both corners, in three rounds: each
+# timing ECO on the routed database, both corners, in four rounds: each
 # repairs on the wires of the round before, whose new nets it saw only as
 # estimates
-TOP_ECO_SCRIPTS := flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_fanout.tcl flow/common/electrical.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
+TOP_ECO_SCRIPTS := flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_fanout.tcl flow/top/delay_cells.tcl flow/common/electrical.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
 
 $(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE
 	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
@@ -153,9 +154,16 @@ $(TOP)/eco3.odb: $(TOP_STAMPS)/eco3.md5
 	$(call top_stage,eco3_extract,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
 	$(call top_stage,eco3,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
 
+$(TOP_STAMPS)/eco4.md5: $(TOP)/eco3.odb FORCE
+	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/eco4.odb: $(TOP_STAMPS)/eco4.md5
+	$(call top_stage,eco4_extract,INPUT=$(TOP)/eco3.odb SPEF=$(TOP)/eco3.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
+	$(call top_stage,eco4,INPUT=$(TOP)/eco3.odb SPEF=$(TOP)/eco3.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
+
 # final database, netlist, DEF and parasitics
 # TOP_FINISH_FROM=routed finishes the routed database without the ECO stages.
-TOP_FINISH_FROM ?= eco3
+TOP_FINISH_FROM ?= eco4
 TOP_FINISH_INPUT := $(TOP)/$(TOP_FINISH_FROM).odb
 
 $(TOP_STAMPS)/finish.md5: $(TOP_FINISH_INPUT) FORCE

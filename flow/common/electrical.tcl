@@ -1,16 +1,13 @@
 # Slew and capacitance repair on extracted wires, for the ECO rounds
-# repair_design judges a net by its own wire estimate, not by the extracted
-# one (EST-0027), and in run T9 it left 101 slew and 7 capacitance misses that
-# sign-off saw: clock-gate enables 560 um from a sg13g2_nor3_2, bank inputs
-# routed around a bank, bank-read registers driving 355 fF. Each such net gets
-# a strong buffer beside its driver pin that takes every load.
-proc repair_extracted_electrical {buffer} {
+
+# Pins and ports over their slew or capacitance limit at any corner, as
+# report_check_types lists them.
+proc extracted_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
 
-  # nets with a pin over its limit at any corner
-  set names [dict create]
+  set objects {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
@@ -19,12 +16,31 @@ proc repair_extracted_electrical {buffer} {
     set object [get_pins -quiet $name]
     if {$object eq ""} { set object [get_ports -quiet $name] }
     if {$object eq ""} { error "electrical repair: $name matches no pin or port" }
+    lappend objects $object
+  }
+  return $objects
+}
+
+# repair_design judges a net by its own wire estimate, not by the extracted
+# one (EST-0027), and in run T9 it left 101 slew and 7 capacitance misses that
+# sign-off saw: clock-gate enables 560 um from a sg13g2_nor3_2, bank inputs
+# routed around a bank, bank-read registers driving 355 fF. Each such net gets
+# a strong buffer beside its driver pin that takes every load.
+# Given far_distance (um), a net whose loads lie further than that from the
+# driver gets the buffer at their centre instead. In run T10 a buffer beside
+# the driver still left banks 0 and 2 at 0.80 ns of slew on A_DIN[46], 450 um
+# from the northern bank group's pin channel.
+proc repair_extracted_electrical {buffer {far_distance ""}} {
+  # nets with a pin over its limit
+  set names [dict create]
+  foreach object [extracted_violators] {
     dict set names [get_full_name [get_nets -of_objects $object]] 1
   }
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set buffers 0
   foreach name [lsort [dict keys $names]] {
     set net [get_nets $name]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
@@ -43,11 +59,31 @@ proc repair_extracted_electrical {buffer} {
     set iterm [sta::sta_to_db_pin $driver]
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "electrical repair: driver pin [get_full_name $driver] has no shape" }
+    if {$far_distance ne ""} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        if {!$found} { error "electrical repair: load pin [get_full_name $load] has no shape" }
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set centre_x [expr {$sum_x / [llength $loads]}]
+      set centre_y [expr {$sum_y / [llength $loads]}]
+      set distance [expr {double(abs($centre_x - $x) + abs($centre_y - $y)) / $dbu}]
+      if {$distance > $far_distance} {
+        puts [format "electrical repair: %s buffered at its loads, %.0f um from the driver" $name $distance]
+        set x $centre_x
+        set y $centre_y
+      }
+    }
     incr count
+    while {[$block findInst electrical_$count] ne "NULL"} { incr count }
+    incr buffers
     insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name electrical_$count -net_name electrical_${count}_net
   }
-  puts "electrical repair: $count buffers on [dict size $names] nets"
-  return $count
+  puts "electrical repair: $buffers buffers on [dict size $names] nets"
+  return $buffers
 }

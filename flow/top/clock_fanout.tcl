@@ -68,24 +68,35 @@ proc split_clock_fanout {block max_fanout} {
   return $split
 }
 
-# Bank clock pins on a register leaf, for the top's ECO
+# Bank clock pins on their own buffer, for the top's ECO
 # In run T9 banks 1 and 3 hung on one leaf net with four CRC registers 700 um
 # north of them (0.40 pF), so their A_CLK pins saw 0.50 ns of slew at the fast
 # corner against the macro's 0.38 ns and were the latest clk_core sinks
-# (3.154 ns). Banks on a net that also clocks registers get a buffer of their
-# own beside their pins, fed from the leaf driver's input, so that they hang
-# one stage up as the other banks do.
+# (3.154 ns). In run T10 bank 4's pin was at 0.384 ns on a level-6 net whose
+# other loads lie 560 um north. Banks on a net that also clocks registers, or
+# whose pin is over its limit, get a buffer of their own, fed from the net
+# driver's input. It is placed beside that driver, so that it drives the long
+# wire to the banks alone.
 proc buffer_bank_clocks {block macro buffer} {
+  set violating [dict create]
+  foreach object [extracted_violators] {
+    if {[get_pins -quiet $object] eq ""} continue
+    dict set violating [[sta::sta_to_db_pin $object] getId] 1
+  }
+
   set groups [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro} continue
-    set net [[$inst findITerm A_CLK] getNet]
+    set pin [$inst findITerm A_CLK]
+    set net [$pin getNet]
     set registers 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isInputSignal] && [$master getType] eq "CORE" && [$master isSequential]} { incr registers }
     }
-    if {$registers} { dict lappend groups [$net getName] [$inst findITerm A_CLK] }
+    if {$registers || [dict exists $violating [$pin getId]]} {
+      dict lappend groups [$net getName] $pin
+    }
   }
 
   set count 0
@@ -101,19 +112,13 @@ proc buffer_bank_clocks {block macro buffer} {
     }
     if {$source eq "" || $source eq "NULL"} { error "bank clock: driver of $name has no input net" }
 
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [$pin getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
     incr count
     while {[$block findInst bank_clock_$count] ne "NULL" || [$block findNet bank_clock_${count}_net] ne "NULL"} {
       incr count
     }
     set copy [odb::dbInst_create $block [[$block getDataBase] findMaster $buffer] bank_clock_$count]
-    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    lassign [$driver getLocation] x y
+    $copy setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $source
     set output [odb::dbNet_create $block bank_clock_${count}_net]
@@ -129,6 +134,38 @@ proc buffer_bank_clocks {block macro buffer} {
     puts "bank clock: [llength $pins] A_CLK pins moved from $name to bank_clock_$count on [$source getName]"
   }
   return $count
+}
+
+# Bank clock buffers far from their feed, for the top's ECO
+# Run T10 placed bank_clock_1 beside banks 1 and 3, 726 um from the driver of
+# its input net, so that driver's own loads and the buffer's input shared the
+# long wire. Banks 1 and 3 were then the latest clk_core sinks across the
+# hierarchy (3.203 ns, against 3.110 ns for the latest register). Such a
+# buffer is moved beside the driver of its input net.
+proc move_bank_clock_buffers {block far_distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match bank_clock_* [$inst getName]]} continue
+    set source [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "bank clock: [$source getName] has no driver" }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if {$distance <= $far_distance} continue
+    $inst setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+    foreach net [list $source [[$inst findITerm X] getNet]] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts [format "bank clock: %s moved %.0f um to beside %s" [$inst getName] $distance [$driver getName]]
+    incr moved
+  }
+  return $moved
 }
 
 # Partition clock input delayed, for the top's ECO
@@ -152,4 +189,80 @@ proc delay_clock_pin {block inst_name pin_name buffer} {
   set net [$iterm getNet]
   $net setSigType CLOCK
   return 1
+}
+
+# Early gated clocks delayed, for the top's ECO
+# Run T10's clock-tree check across the hierarchy found the earliest clk_core
+# sinks behind a few clock gates (2.516 ns for a port counter, against
+# 3.110 ns for the top's latest register), which left the registers alone
+# 0.594 ns apart. A gate whose registers all lie more than skew_limit less
+# margin before the latest register gets one buffer on its output, provided
+# that their setup slack from Q and hold slack at D can take it.
+proc clock_gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend sinks $inst
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      lappend sinks {*}[clock_gate_sinks [[$inst findITerm X] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc delay_early_gated_clocks {block gate_master buffer skew_limit margin timing_margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} { set latest $arrival }
+  }
+  set threshold [expr {$latest - $skew_limit + $margin}]
+  puts [format "gated clocks: latest register clock %.3f ns, gates earlier than %.3f ns delayed" $latest $threshold]
+
+  set count 0
+  foreach gate [get_cells -filter "ref_name == $gate_master" *] {
+    set gate_name [get_full_name $gate]
+    set inst [sta::sta_to_db_inst $gate]
+    set output [[$inst findITerm GCLK] getNet]
+    set registers [clock_gate_sinks $output]
+    if {![llength $registers]} continue
+    set earliest ""
+    set setup_slack ""
+    set hold_slack ""
+    foreach register $registers {
+      set name [$register getName]
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      set slack [get_property [get_pins $name/Q] slack_max]
+      if {$setup_slack eq "" || $slack < $setup_slack} { set setup_slack $slack }
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {$hold_slack eq "" || $slack < $hold_slack} { set hold_slack $slack }
+      }
+    }
+    if {$earliest >= $threshold} continue
+    if {$setup_slack < $timing_margin || $hold_slack < $timing_margin} {
+      puts [format "gated clocks: %s kept at %.3f ns, setup %.3f ns, hold %.3f ns" $gate_name $earliest $setup_slack $hold_slack]
+      continue
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    incr count
+    while {[$block findInst gate_delay_$count] ne "NULL"} { incr count }
+    set gclk [get_pins $gate_name/GCLK]
+    set loads [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $gclk] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name gate_delay_$count -net_name gate_delay_${count}_net
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK }
+    }
+    puts [format "gated clocks: %s delayed, earliest register %.3f ns, %d registers" $gate_name $earliest [llength $registers]]
+  }
+  return $count
 }

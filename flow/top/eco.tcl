@@ -5,6 +5,7 @@ source [file dirname [info script]]/../common/fill.tcl
 source [file dirname [info script]]/../common/eco_place.tcl
 source [file dirname [info script]]/../common/corner_spef.tcl
 source [file dirname [info script]]/clock_fanout.tcl
+source [file dirname [info script]]/delay_cells.tcl
 source [file dirname [info script]]/../common/electrical.tcl
 
 read_db $::env(INPUT)
@@ -28,7 +29,18 @@ set eco_hold_margin 0.05
 set_dont_use sg13g2_buf_1
 set bank_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set clock_delay_buffer sg13g2_buf_2
+set clock_gate_master sg13g2_slgcp_1
+set bank_clock_far_distance 200
+# clk_core skew target across the hierarchy, the part of it kept free, and
+# the timing slack that a delayed gate's registers must have. A sg13g2_buf_2
+# on a gate's output adds about 0.09 ns at the slow corner and 0.04 ns at the
+# fast one, and the early gates' registers of T10 had 0.15 ns of hold slack.
+set clock_skew_limit 0.6
+set clock_skew_margin 0.1
+set clock_delay_slack 0.12
 set electrical_buffer sg13g2_buf_8
+set electrical_far_distance 200
+set delay_relief_buffer sg13g2_buf_2
 set spef $::env(SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
@@ -45,15 +57,20 @@ remove_fillers
 set block [ord::get_db_block]
 set placed_before [eco_snapshot $block]
 global_route -start_incremental
+move_bank_clock_buffers $block $bank_clock_far_distance
 buffer_bank_clocks $block $bank_macro $clock_root_buffer
 delay_clock_pin $block u_port3 clk_core $clock_delay_buffer
+delay_early_gated_clocks $block $clock_gate_master $clock_delay_buffer $clock_skew_limit \
+  $clock_skew_margin $clock_delay_slack
 set split [split_clock_fanout $block $clock_cluster_size]
 puts "clock nets split: [llength $split] [join $split { }]"
+
+puts "delay cells replaced: [relieve_delay_cells $eco_setup_margin $eco_hold_margin $delay_relief_buffer]"
 
 # Run T6's sign-off found 232 pins over the slew limit (the bank clock-gate
 # enables at 7.19 ns) and 25 over the capacitance limit on extracted wires,
 # which the placement-time estimates had not shown.
-repair_extracted_electrical $electrical_buffer
+repair_extracted_electrical $electrical_buffer $electrical_far_distance
 repair_design -slew_margin 10 -cap_margin 10
 # The worst setup path of T6 ran through buf_1 repeaters driving 100 to
 # 200 fF, so sizing and rebuffering are both allowed here.
