@@ -163,7 +163,10 @@ $(STAMPS)/finish.md5: $(PORT)/eco2.odb FORCE
 $(PORT)/final.odb: $(STAMPS)/finish.md5
 	$(call port_stage,finish,INPUT=$(PORT)/eco2.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
 
+# The finish stage writes these beside the database. The recipe makes make
+# read their new dates, so that the GDS is streamed again in the same run.
 $(PORT)/final.v $(PORT)/final.def $(PORT)/final.spef: $(PORT)/final.odb
+	@test -f $@
 
 # GDS, with the kit's cell and SRAM layouts read in place
 PORT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \

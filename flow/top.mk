@@ -172,7 +172,10 @@ $(TOP_STAMPS)/finish.md5: $(TOP_FINISH_INPUT) FORCE
 $(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
 	$(call top_stage,finish,INPUT=$(TOP_FINISH_INPUT) OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
 
+# The finish stage writes these beside the database. The recipe makes make
+# read their new dates, so that the GDS is streamed again in the same run.
 $(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
+	@test -f $@
 
 # GDS, with the partition's own GDS in place of its abstract
 TOP_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
