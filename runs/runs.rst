@@ -241,3 +241,14 @@ at floorplan with scan flops, macros aside.
      - routing 0; antennas 0; DRC not finished (main deck and four extra tables: 0)
      - 1,179,057 (51.9%)
      - :doc:`t10_third_eco`
+   * - T11
+     - ``tpr_top``: T10's database with a fourth ECO round (bank clock buffers beside their feed, early gated clocks delayed, hold delay cells off setup paths), on P10's views
+     - 1fcd1c6 (scripts), 8d25f37 (sign-off)
+     - GDS; full sign-off run
+     - sign-off +0.055
+     - 0
+     - sign-off +0.052 (fast)
+     - -
+     - routing 0; antennas 0; DRC 0 (3 of 3 items, extra rules)
+     - 1,179,057 (51.9%)
+     - :doc:`t11_fourth_eco`

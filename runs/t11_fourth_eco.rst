@@ -65,9 +65,13 @@ corners, every check) at 8d25f37, with P10's run as the partition's record::
     PASS  electrical   19 of 19 items passed, 770 s
     PASS  slack        36 of 36 items passed, 773 s
     PASS  lvs          11 of 11 items passed, 2133 s
+    PASS  drc          3 of 3 items passed, 8183 s
     OPEN  rtl          4 of 6 items passed, 2784 s
           fail outputs: 1 of 177 outputs differ from the RTL: sts_tdata[63]
           fail registers: 11 of 12025 registers' next states differ from the RTL: u_engine.group_count[1][0], ...
+    OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+    SIGNOFF OPEN tpr_top (not signed off): 27 passed; open: mutants, size, rtl; not applicable: frozen, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +100,12 @@ corners, every check) at 8d25f37, with P10's run as the partition's record::
    * - Flat hold, fast (own script, ns)
      - pass
      - +0.053 clk_core, +0.050 port clocks
+   * - DRC, partitions as black boxes
+     - not finished
+     - clean (2 h 16 min)
+   * - IR drop, VDD / power, workload, typical
+     - 0.116% / 178.1 mW
+     - 0.116% / 178.1 mW
 
 Flat timing (``make flat-timing clock-tree FLAT=build/flat_t11``, T11 with
 P10) agrees with the sign-off: func slow +0.055 ns at clk_core and
@@ -109,12 +119,14 @@ Not finished or not run
 -----------------------
 
 - The RTL comparison, the cell count (49,024 against 45,000) and the
-  mutants (24 of 30) are open as on T10. They need a new synthesis of the
-  top or bench cases that the specification cannot support.
-- The strict antenna deck of the closing notes (the kit's deck without the
-  credit for a diode that only a higher metal joins) was run once, on T10's
-  GDS. It marked 49 gates over the ratio of 200 (cumulative ratios 201 to
-  705, 30 of them over 220). Most lie at the core-side pins of u_port0 and
-  u_port3 (x about 1,400 and 6,700 um), the rest beside banks 0 and 2, at
-  the north edge and at u_port0's north-west corner. Sign-off's antenna check
-  does not see them, and no diodes were added for them.
+  mutants (24 of 30) are open as on T10. The first two need a new synthesis
+  of the top, and the six surviving mutants show nothing at the ports within
+  a bench run.
+- The stricter copy of the kit's antenna deck from ``signoff help closing``
+  (section ihp-sg13g2), which gives no credit for a diode that only a higher
+  metal joins, was run on T10's and on T11's GDS. Both marked the same 49
+  gates over the ratio of 200 (cumulative ratios 201 to 705, 30 of them over
+  220). Most lie at the core-side pins of u_port0 and u_port3 (x about 1,400
+  and 6,700 um), the rest beside banks 0 and 2, at the north edge and at
+  u_port0's north-west corner. Sign-off's antenna check does not see them,
+  and no diodes were added for them.

@@ -15,7 +15,7 @@ The routed partition of run P10: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png` (run T10).
+`doc/images/tpr_top_routed.png` (run T11).
 
 ## Status
 
@@ -26,23 +26,18 @@ round on the wires scaled as sign-off scales them, scripts of 7151f2f and
 the bench of 8dc8311; record `runs/p10_port_signoff.rst`). Every check
 passed, with 26 of 30 mutants caught after three new bench cases.
 
-The top's ECO stage has run three rounds on its routed database: T8 on T6,
-T9 on T8 (wires scaled per corner as sign-off scales them, unchanged cells
-locked) and T10 on T9, which repairs slew and capacitance from the extracted
-report, gives banks 1 and 3 a clock buffer of their own, delays u_port3's
-clk_core pin and legalizes the three registers that T9 left over their tie
-cells (record `runs/t10_third_eco.rst`, scripts of 7151f2f). A `signoff run`
-of T10 with every check but drc, in both modes at all three corners, passed
-24 checks, placement, LVS, levels, gate-level runs, power, IR drop and
-hold among them. It misses setup by 0.021 ns on one endpoint and slew on 4
-bank data pins at the slow corner, and the RTL comparison, the cell count
-and the mutants (24 of 30) are open. T10's DRC had not ended at this commit: the
-kit's main deck (front, back and wells) and four of the six extra-rule tables
-had ended with no marker, and tables 0 and 4 were still running; T8's DRC is the last finished one and passes (the
-kit's deck with its extra rules, the partitions as black boxes, 2 h 27 min).
-T9's full run is the top's last full `signoff run` (SIGNOFF FAIL on
-placement and drc at the three overlapping registers, record
-`runs/t9_second_eco.rst`).
+The top's ECO stage has run four rounds on its routed database: T8 on T6, T9
+on T8, T10 on T9 and T11 on T10 (record `runs/t11_fourth_eco.rst`, scripts
+of 1fcd1c6). T11 moves the bank clock buffers beside their feed, delays the
+clock gates whose registers came earliest, takes hold delay cells off the
+setup-critical paths and buffers far loads at their centre. Its full
+`signoff run` in both modes at all three corners (8d25f37) passes slack
+(setup +0.055 ns, fast hold +0.052 ns), electrical, placement, routing, LVS,
+levels, gate-level runs, power and IR drop. The RTL comparison, the cell
+count and the mutants (24 of 30) are open (SIGNOFF OPEN, 27 checks passed).
+DRC passes (the kit's deck with its extra rules, the partitions as black
+boxes, 2 h 16 min). Flat timing across the hierarchy and the clock-tree
+check pass on T11 with P10 (clk_core skew 0.512 ns).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +45,7 @@ placement and drc at the three overlapping registers, record
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 24 of 30 (top, bench of 8dc8311), 26 of 30 (partition) | signoff mutants, bench-only runs at 8dc8311; P10 |
+| Mutants caught, all modules | 26 of 30 | 24 of 30 (top), 26 of 30 (partition) | signoff mutants, T11 at 8d25f37; P10 |
 | Partition gate-level runs | 24 of 24 | 24 of 24 | P10, 8dc8311 |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 (top) | signoff mutants, ae98b2a |
 | Partition setup, slow corner, sign-off | >= 0 | +0.109 ns | P10, 8dc8311 |
@@ -70,15 +65,17 @@ placement and drc at the three overlapping registers, record
 | Top setup, hold after the first ECO round (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
 | Top setup, hold after the second ECO round (full sign-off run) | >= 0 | -0.078 ns (3 endpoints), -0.039 ns (fast, 1 endpoint) | T9, 8985538 |
 | Top setup, hold after the third ECO round (sign-off, all but drc) | >= 0 | -0.021 ns (1 endpoint), +0.005 ns (fast) | T10, 7151f2f |
-| Top slew, capacitance, clock fanout after the ECO (sign-off, slow) | Liberty limits, fanout 8 | 4 pins (bank data inputs), none, none over | T10, 7151f2f |
-| Top placement (sign-off) | legal | legal | T10, 7151f2f |
-| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T10, 7151f2f |
-| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T10, 8dc8311 |
-| Top LVS, DRC (partitions as black boxes) | clean | LVS clean on T8, T9 and T10; DRC clean on T8 (3 of 3 items, extra rules); T9: 6 Act.b and 3 M1.b markers at the overlapping registers, nothing else; T10 not finished | T8, T9, T10 |
-| Top static IR drop, power (workload, typical corner) | 1.5% | 0.116% VDD, 0.114% VSS; 178.1 mW with the four partitions | T10, 7151f2f |
-| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup -0.021 ns (clk_core, 1 endpoint), +0.117 ns (port clocks); func fast and both shift corners pass | T10 with P10, b0bf107 |
+| Top setup, hold after the fourth ECO round (full sign-off run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 |
+| Top recovery and removal, all corners (sign-off) | >= 0 | +3.450 ns recovery (slow), +0.422 ns removal (fast) | T11, 8d25f37 |
+| Top slew, capacitance, fanout (sign-off, all corners) | Liberty limits, fanout 8 | none over | T11, 8d25f37 |
+| Top placement (sign-off) | legal | legal | T11, 8d25f37 |
+| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T11, 8d25f37 |
+| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T11, 8d25f37 |
+| Top LVS, DRC (partitions as black boxes) | clean | clean (DRC 3 of 3 items with the extra rules, LVS 11 of 11) | T11, 8d25f37 |
+| Top static IR drop, power (workload, typical corner) | 1.5% | 0.116% VDD, 0.114% VSS; 178.1 mW with the four partitions | T11, 8d25f37 |
+| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup +0.055 ns (clk_core), +0.117 ns (port clocks); hold +0.053 ns (fast); both shift corners pass | T11 with P10, 8d25f37 |
 | Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.687 ns, 3.203 ns; port clocks 0.306 ns, 2.286 ns | T10 with P10, b0bf107 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.512 ns, 3.110 ns; port clocks 0.306 ns, 2.286 ns | T11 with P10, 8d25f37 |
 | Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
 | Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
 
@@ -122,50 +119,43 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - The scan shift simulations (8 chains of the partition, 38 chains and
   58,114 flops with the partitions at the top) and the four-state reset
-  simulations pass at both levels on P10's and T10's final netlists
+  simulations pass at both levels on P10's and T11's final netlists
   (`make scan-shift reset-sim`).
-- Gate-level runs pass at both levels (24 of 24 on P9's, P10's, T8's, T9's
-  and T10's netlists); the bench now holds `rst_n` high until every reset
+- Gate-level runs pass at both levels (24 of 24 on P9's, P10's, T8's, T9's,
+  T10's and T11's netlists); the bench now holds `rst_n` high until every reset
   synchronizer reads 1, since a two-state simulator from a random start
   clears a register behind a closed clock gate only on its reset's falling
   edge.
 - The top's GDS places the mirrored partitions from their LEF size and DEF
   placement (T6's LVS found u_port2 and u_port3 a partition width west).
-- The top's DRC and LVS are clean on T8 with the partitions as black boxes,
-  after the partition's own run passed both on its GDS as streamed now. The
-  28,836 latch-up markers of T6 lay where T6's GDS had misplaced u_port2.
+- The top's DRC and LVS are clean on T11 (and T8) with the partitions as
+  black boxes, after the partition's own run passed both on its GDS as
+  streamed now. The 28,836 latch-up markers of T6 lay where T6's GDS had
+  misplaced u_port2.
 - The top's ECO reads the extracted wires as sign-off scales them per corner,
-  so the flow's final setup and sign-off's agree (-0.021 ns on T10).
-- Flat timing across the hierarchy on T10 with P10 agrees with both levels'
-  sign-off and passes hold at the fast corner and both shift corners.
+  so the flow's final setup and sign-off's agree (+0.055 ns on T11).
+- Top timing: T11's full sign-off run passes slack and electrical in both
+  modes at all three corners.
+- Flat timing across the hierarchy and the clock-tree check pass on T11
+  with P10 (clk_core skew 0.512 ns against 0.6 ns).
 
 ### Open
 
-- Top timing after the third ECO round (T10): setup -0.021 ns on one
-  endpoint (u_checker.id_field to stage2_max_delta) and slew on 4 bank data
-  pins at the slow corner. A_DIN[46] of banks 0 and 2 kept its miss after a
-  buffer at its driver, so the next round needs a buffer near the pins. Bank
-  4's clock pin is at its fast-corner limit.
-- T10's DRC has not finished: the main deck and extra tables 1, 2, 3 and 5
-  ended with no marker, tables 0 and 4 had not ended.
-- Top RTL comparison (T6, T9, T10): 11 registers and sts_tdata[63] differ from
-  the RTL. Traced to synthesis: the array u_engine.group_count is named
+- Top RTL comparison (T6, T9, T10, T11): 11 registers and sts_tdata[63]
+  differ from the RTL. Traced to synthesis: the array u_engine.group_count is named
   differently in the netlist, and the constant-loaded bit 63 of the
   unreset sts_tdata became a tie cell. equiv passes; the fix belongs to the
   next synthesis of the top.
-- clk_core skew across the hierarchy over 0.6 ns (0.687 ns on T10 with
-  P10). T10 gave banks 1 and 3 a clock buffer of their own, but it sits at
-  the end of a 700 um wire from its source, so bank 3 came later (3.154 to
-  3.203 ns), and the buffer at u_port3's clk_core pin moved that partition
-  from earliest to inside the range. The top's own registers span 0.59 ns,
-  so the tree needs another build.
 - A clean `make top` places against the partition's final views; T6, T8 and T9
   came from the views written after the partition's tree, with the ECO rounds on
-  the final views. The clean rebuild has not run.
+  the final views. The clean rebuild has not run. It reruns all four ECO
+  rounds with the present scripts, so its result can differ from T11, whose
+  setup margin is thin (+0.055 ns at next_block[4]; the worst slew slack is
+  +0.003 ns at bank 1's A_DIN[18]).
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
-- Mutants: 24 of 30 at the top against 26 (bench-only run at 8dc8311). The
+- Mutants: 24 of 30 at the top against 26 (T11's full run at 8d25f37). The
   six survivors show nothing at the ports within a bench run (listed in
   `signoff/pending`).
 - Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
@@ -179,7 +169,10 @@ for it:
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
 - The top's antenna diodes at the partitions' pins, which signoff does not
-  see, are not placed.
+  see, are not placed. The stricter copy of the kit's antenna deck from
+  `signoff help closing` (section ihp-sg13g2) marks 49 gates over a ratio of
+  200 on T11's GDS, as on T10's (up to 705, 30 of them over 220), most at
+  the core-side pins of u_port0 and u_port3.
 - The cell counts are far above the requirements' estimates.
 - Items in `signoff/pending`, and the open points at the end of the
   interface document.
@@ -202,10 +195,9 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 43 min 50 s from a
-clean clone at b0bf107, with sign-off runs and the top's GDS stage sharing
-the machine; the commits after it change only README, runs/ and
-signoff/pending.
+and is rebuilt from the committed files. `make ci` took 32 min 28 s from a
+clean clone at 6f7efab, with the top's DRC sharing the machine; the commits
+after it change only README, runs/ and signoff/pending.
 
 ## Layout of the repository
 
