@@ -39,8 +39,7 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - bench ``drops`` (reuse after completion and timeout), ``bitmap``
        (reuse after a timeout with the old rows left in the bank),
        ``restart`` (reuse after restart); gate-level runs from random SRAM
-       and flop contents (signoff gatesim, *open* until the final netlist
-       exists)
+       and flop contents (signoff gatesim, 24 of 24 on P10 and T11)
    * - R2
      - ``pN_sleep`` rises 1.5 ns before a ``clk_pN`` edge. Half the record
        path is already reset, so a DATA record goes out with block 0, or a
@@ -200,7 +199,8 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - high
      - No lead; hold repair pads the write data and address, whose setup has
        about 5 ns to spare.
-     - *open*: own check ``make clock-tree`` on the routed levels
+     - own check ``make clock-tree``: clk_core skew 0.512 ns across the
+       hierarchy on T11 with P10
    * - R16
      - The trunk's stage count follows the longest distance only. With P1's
        pin at 1.61 ns and the partition's own 2.0 ns, its core-side flops sit
@@ -211,13 +211,15 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - high
      - Match the trunk to the top tree's mean edge less the partitions'
        insertion from their views, and pad the near chains to the far ones.
-     - *open*: own checks ``make clock-tree`` and ``make flat-timing``
+     - own checks ``make clock-tree`` and ``make flat-timing`` on T11 with
+       P10: the partitions' clk_core sinks at 2.598 to 2.954 ns and the top's
+       at 2.613 to 3.110 ns; top-to-partition hold passes at the fast corner
    * - R17
      - The partition step was rounded up onto the 9.12 um grid, which made
        the channels between partitions 45.6 um against at most 40.
      - medium
      - The step rounds down: 36.48 um channels, the strip 36.48 um shorter.
-     - *open*: the next top floorplan; no run has it yet
+     - the top floorplan of T6 and later runs (36.48 um channels)
    * - R18
      - The partition grid has no Metal5 straps over the rows, which the
        requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the
@@ -225,4 +227,4 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - low
      - None yet; the estimated drop without them is a few tens of uV
        against 18 mV. Listed as open in the README.
-     - *open*: partition IR drop in a full sign-off run
+     - partition IR drop in P10's full sign-off run (0.098% VDD)

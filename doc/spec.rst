@@ -316,12 +316,17 @@ write data and address, whose setup has about 5 ns to spare. Run T5 still
 had the banks 0.5 ns early, which a review of the changed plan showed to take
 most of the domain's 0.6 ns of skew.
 
-The trunk's stage count follows the longest distance only, and nothing
-balances it against the top's own tree, so the partitions' core-side flops
-(about 2.0 ns behind their pins) can sit up to about 2 ns after the top's
-earliest sinks. Closing that needs the trunk matched to the top tree's mean
-edge less the partitions' insertion from their views, with the near chains
-padded to the far ones; that work is open.
+The partitions' core-side flops lie about 2.0 ns behind their clock pins,
+by the latency that their views give. After the tree is built, the top's
+own tree is delayed at its root by whole buffers until its register mean
+meets the latest partition's, and the nearer partitions' pins are padded up
+to that mean, so that clk_core has one mean edge across the hierarchy. The
+ECO rounds then move what the extracted wires show out of place. In run T11
+the partitions' clk_core sinks lie between 2.598 and 2.954 ns and the top's
+between 2.613 and 3.110 ns, 0.512 ns of skew in all. Its last 0.17 ns came
+from the fourth ECO round, which moved the bank clock buffers beside their
+feed and put one buffer behind each clock gate whose registers came
+earliest.
 
 RTL freeze
 ----------
