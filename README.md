@@ -195,9 +195,9 @@ kit with the flow platform's files, read in place.
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
 `make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 32 min 28 s from a
-clean clone at 6f7efab, with the top's DRC sharing the machine; the commits
-after it change only README, runs/ and signoff/pending.
+and is rebuilt from the committed files. `make ci` took 23 min 14 s from a
+clean clone at 0fab7de on an otherwise idle machine (32 min 28 s at 6f7efab
+beside the top's DRC); the commits after it change only doc/ and README.
 
 ## Layout of the repository
 
