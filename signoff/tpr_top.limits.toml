@@ -1,7 +1,11 @@
 # Top level (tpr_top) with four hardened tpr_port partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned size: twice the 51,200 cells that synthesis gives at RTL freeze,
+# since synthesis settings alone move the count by half. The first plan's
+# 15,000 was an estimate; counters, Data ID table, block table and the
+# 128-entry message queue hold about 9,000 flops.
+cells = 102400
 
 [limits]
 ir_drop_pct = 1.5
@@ -84,3 +88,9 @@ max = 6
 [[goal]]
 figure = "bench_max_lost_messages"
 max = 0
+
+# Strip at RTL freeze: 8,116.80 x 1,534.68 um, partitions at 53.9% and the
+# top region at 51.9% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 12456700
