@@ -1,0 +1,608 @@
+Morlaix-TPR integration notes
+=============================
+
+Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
+5:1 that lies between the MAC row to the south and the switch core to the
+north. It holds four hardened copies of the port partition ``tpr_port`` in a
+row, with the top's own logic and the eight pool banks in the middle. The
+partition is signed off (run P10, SIGNOFF PASS). The top is not (run T11,
+SIGNOFF OPEN, with the RTL comparison, the cell count and the mutants open),
+and the limits that the chip has to live with are listed at the end.
+
+The ports, the registers and their timing in cycles are given in the
+interface document (*Morlaix-TPR interface*) and are not repeated here.
+
+
+Outline and pins
+----------------
+
+The outlines come from run T6's floorplan, which the ECO rounds of T8 to T11
+left as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Pin edges
+     - Pin layer
+     - Signal routing
+     - Supply pins
+   * - ``tpr_top``
+     - 8,116.80 x 1,534.68
+     - north and south
+     - Metal4
+     - Metal2 to TopMetal1
+     - VDD and VSS on TopMetal2
+   * - ``tpr_port``
+     - 1,395.36 x 1,394.82
+     - south, north (at the core-side corner), east
+     - Metal4 on the north and south edges, Metal3 on the east edge
+     - Metal2 to Metal5
+     - VDD and VSS on TopMetal1
+
+The top uses every metal up to TopMetal1 for signals and TopMetal2 for its
+supply straps, so the chip cannot route across the strip except on TopMetal2
+between those straps.
+
+The floorplan places the top's pins in the regions below, measured from the
+strip's west edge. The exact places are in the top's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - x (um)
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 2,911.47 to 3,150.41
+   * - north
+     - ``cfg_tdata``, ``cfg_tvalid``, ``cfg_tready``
+     - 3,198.20 to 3,676.09
+   * - north
+     - ``sts_tdata``, ``sts_tvalid``, ``sts_tready``
+     - 3,676.09 to 4,010.61
+   * - north
+     - ``clk_core``
+     - 4,034.88
+   * - north
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[37:32]``, ``scan_out[37:32]``
+     - 4,058.40 to 4,153.98
+   * - north
+     - ``msg_tdata``, ``msg_tkeep``, ``msg_tlast``, ``msg_tuser``,
+       ``msg_tvalid``, ``msg_tready``
+     - 4,201.77 to 4,918.60
+   * - north
+     - ``scan_in[31:16]``, ``scan_out[31:16]``
+     - 4,966.39 to 5,205.33
+   * - south
+     - ``clk_p0``, ``p0_*``
+     - within 20 um of 884.66 to 1,124.66
+   * - south
+     - ``clk_p1``, ``p1_*``
+     - within 20 um of 2,316.50 to 2,556.50
+   * - south
+     - ``clk_p2``, ``p2_*``
+     - within 20 um of 5,560.30 to 5,800.30
+   * - south
+     - ``clk_p3``, ``p3_*``
+     - within 20 um of 6,992.14 to 7,232.14
+
+The south pins of port N sit directly under partition N's own receive pins,
+so each MAC stream runs straight down to its partition. Inside the
+partition the receive pins (``clk_port``, ``rx_*``, ``link_up``, ``sleep``)
+take a 240 um span of the south edge centred 72% of the width from its west
+edge. The record, grant, credit, settings and status pins (``clk_core``,
+``core_rst_n``, ``rec_*``, ``blk_*``, ``pcfg_*``, ``pst_down``) take the
+150 um at the north-east corner, x 1,240.56 to 1,390.56 um, and the test pins
+(``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) take the
+east edge from y 1,121.04 to 1,241.04 um. The mirrored copies have all of
+these at mirrored x, and their test pins on the west edge.
+
+
+Partitions in the strip
+-----------------------
+
+From west to east the strip holds P0, P1, the top region, P2 and P3, with
+channels of 36.48 um between them. P2 and P3 are mirrored about the y axis
+(MY, ``FN`` in the DEF), so that every partition's core-side corner faces the
+top region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Port clock
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_port0``
+     - ``clk_p0``
+     - 0.00, 18.90
+     - R0
+   * - ``u_port1``
+     - ``clk_p1``
+     - 1,431.84, 18.90
+     - R0
+   * - ``u_port2``
+     - ``clk_p2``
+     - 5,289.60, 18.90
+     - MY
+   * - ``u_port3``
+     - ``clk_p3``
+     - 6,721.44, 18.90
+     - MY
+
+The top region runs from x 2,863.68 to 5,253.12 um. Below the partitions, five
+rows (18.90 um) hold the top's buffers for the receive pins and the first
+pair of TopMetal2 straps. Above them a band from y 1,413.72 um to the north
+edge carries the outer partitions' buses with their repeaters and pipeline
+flops, and the ``clk_core`` trunk 40 um above the partitions. The band and the
+channels have soft placement blockages, so only those cells sit there.
+
+The partition is 153 steps of 9.12 um wide (19 sites and four TopMetal1
+pitches), so a mirrored copy keeps its straps and pins on the top's tracks.
+A tool that reads the top's DEF must place an ``FN`` macro from its LEF size.
+KLayout's DEF reader did not, and left ``u_port2`` and ``u_port3`` a partition
+width west of their places (run T6's LVS). Our GDS step therefore places
+every macro from its LEF size and DEF placement.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk_core``
+     - north, mid-strip
+     - switch clock generator
+     - 8.333 ns (120 MHz)
+     - 40 ns
+   * - ``clk_p0`` to ``clk_p3``
+     - south, under partition N
+     - PHY receive clock of port N
+     - 7.999 ns (125 MHz + 100 ppm)
+     - 40 ns
+
+The port clocks are asynchronous to the core and to each other, and each may
+stop in sleep or on link loss while the others run. The constraints have no
+clock groups. Every crossing is bounded by a maximum delay of 7.5 ns without
+clock latency and has no hold check, and every synchronizer lies inside a
+partition. The only crossing that starts in the top is the settings bus
+(``pcfg_data`` and ``pcfg_toggle``) from core registers into each
+partition's port domain. Timing uses 0.25 ns of setup and 0.05 ns of hold uncertainty and
+5% OCV derates, early and late, on cells and wires.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each view gives the partition's clock trees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What it gives
+     - Figure
+     - Run
+   * - Liberty view of the partition, per corner
+     - a minimum and a maximum clock tree path from each clock pin to the
+       partition's registers
+     - ``clk_core`` 0.79 to 0.99 ns (mean 0.922 ns), slow corner
+     - P9's views after its tree, read by T6
+   * - LEF abstract
+     - none
+     -
+     -
+   * - netlists with SPEF, read flat
+     - every tree in full, pin to register
+     - ``clk_core`` 2.598 to 3.110 ns, port clocks up to 2.286 ns, slow corner
+     - T11 with P10
+
+The Liberty figures of P10's hand-off views are not in the run records and
+are read from the views themselves (``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin). Across the hierarchy the targets
+are 0.6 ns of skew and 4.6 ns of insertion delay per domain. The flat check
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Sinks (ns)
+     - Skew (ns)
+     - Run
+   * - ``clk_core``, partitions' sinks
+     - 2.598 to 2.954
+     -
+     - T11 with P10
+   * - ``clk_core``, the top's own sinks
+     - 2.613 to 3.110
+     -
+     - T11 with P10
+   * - ``clk_core``, whole domain
+     - 2.598 to 3.110
+     - 0.512
+     - T11 with P10
+   * - port clocks
+     - up to 2.286
+     - 0.306
+     - T11 with P10
+   * - partition alone, at its port registers
+     -
+     - 0.130 ``clk_core``, 0.098 ``clk_port``
+     - P10
+
+The chip has to balance its own ``clk_core`` sinks against these figures.
+The port budgets below count from the mean register arrival of each level,
+not from the pin, and the last recorded mean of the top's own registers is
+2.665 ns at the slow corner (run T6, before the ECO rounds).
+
+Balancing clk_core across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` reaches the top's registers, its clock gates, the eight banks and
+the four partitions' ``clk_core`` pins at the ends of the band. The top's clock
+stage builds it in four steps:
+
+1. The partitions' and banks' clock pins are taken off the net, and the tree
+   builder balances the top's own sinks only.
+2. A trunk of ``sg13g2_buf_16`` chains runs from a root beside the clock pin
+   along the band to each partition pin, with the same number of stages to
+   each and at most 450 um between stages.
+3. Each bank's clock pin hangs on the branch of the register tree near it
+   whose edge is closest to the register mean.
+4. The partition's internal latency is taken from its slow Liberty view (the
+   mean of the two clock tree paths). The top's own tree is delayed at its
+   root by whole ``sg13g2_buf_4`` stages until its register mean meets the
+   latest partition's, and the nearer partitions' pins are padded by whole
+   stages up to that mean.
+
+In run T6 this delayed the top's tree by two stages and padded ``u_port0`` to
+``u_port3`` by 2, 4, 4 and 1 stages against a pin target of 1.836 ns. The ECO
+rounds then moved what the extracted wires showed out of place, and T11's
+fourth round took the last 0.17 ns of skew by moving the bank clock buffers
+beside their feed and delaying the clock gates whose registers came
+earliest.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Asserted
+     - Released
+     - Minimum length
+   * - chip reset
+     - ``rst_n``, north
+     - asynchronously, in every domain at once
+     - by a two-flop synchronizer per domain, the core's in the top
+       (``core_rst_n`` to the partitions) and one per partition on its port
+       clock
+     - 100 ns
+   * - port request
+     - ``pN_link_up`` low or ``pN_sleep`` high, south
+     - asynchronously into two flops, then two plain port-clock flops that
+       reset the partition's session logic on a port edge
+     - after the fourth edge of the running port clock
+     - two ``clk_pN`` cycles with the clock running, any length while it is
+       stopped
+
+``rst_n`` needs no clock edge while it is low, so the chip may hold it with
+any port clock stopped. The wire from the pin to the synchronizers is bounded
+to 7.5 ns. After ``rst_n`` rises, the first configuration command is taken at
+the fourth ``clk_core`` edge, and the first receive word at the fifth edge of
+its port clock. The same five edges count after a port request ends or a
+stopped clock returns, within the bound of six. In test mode every reset
+follows ``rst_n`` directly and the port requests are masked, so the first
+command is taken at the second core edge. The specification derives both
+minimum lengths (*Morlaix-TPR specification*, section Minimum lengths).
+
+Recovery and removal are met at every corner on every asynchronously reset
+flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Recovery, slow (ns)
+     - Removal, fast (ns)
+     - Run
+   * - ``tpr_port``
+     - +1.207 (``core_rst_n`` to ``u_record_fifo.select1[6]``)
+     - +0.166 (``core_rst_n`` to ``rec_addr[11]``)
+     - P9 (P10's sign-off passes every recovery and removal item at all three
+       corners)
+   * - ``tpr_top``
+     - +3.450
+     - +0.422
+     - T11
+
+``make reset-timing`` writes this report for the hand-off: the worst
+recovery and removal check of each level at each corner, with its path. The
+hand-off also has the restart results as a table, which make builds from the
+bench's output of its ``restart`` run. The bench's figures behind it, from
+the full sign-off runs: the first word after a port clock returns is taken
+at edge 5 (at most 6), and no message is lost on the running ports
+(runs P10 and T11).
+
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers. An
+input is driven by ``sg13g2_buf_4`` and an output loaded with 15 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level pins
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``pN_rx_*``
+     - ``clk_pN``
+     - input 3.2 ns
+     - input 3.2 ns
+   * - ``msg_tdata``, ``msg_tkeep``, ``msg_tlast``, ``msg_tuser``, ``msg_tvalid``
+     - ``clk_core``
+     - output 4.2 ns
+     - output 4.2 ns
+   * - ``msg_tready``
+     - ``clk_core``
+     - input 3.8 ns
+     - input 3.8 ns
+   * - ``cfg_t*``, ``sts_t*``
+     - ``clk_core``
+     - 3.8 ns each way
+     - 3.8 ns each way
+   * - ``scan_in``, ``scan_out`` of chain k
+     - the chain's clock
+     - a quarter of the period each way
+     - 10 ns each way
+   * - ``rst_n``, ``pN_link_up``, ``pN_sleep``
+     - none
+     - asynchronous, 7.5 ns to the synchronizers
+     - held inactive
+
+The minimum delay is 0 on every clocked top-level pin. The partition's own
+budgets, which the top meets inside the strip, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Clock
+     - Budget
+   * - ``rx_*``
+     - ``clk_port``
+     - input 3.4 ns (the top's 3.2 ns and 0.2 ns of wire), minimum -0.8 ns
+   * - ``core_rst_n``, ``rec_grant``, ``blk_credit_*``, ``pcfg_data``,
+       ``pcfg_toggle``
+     - ``clk_core``
+     - input 4.8 ns
+   * - ``rec_*``, ``blk_req``, ``pst_down``
+     - ``clk_core``
+     - output 4.8 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 4.8 ns in ``func``, 10 ns in ``shift``
+
+The negative minimum on the receive inputs keeps their hold delay inside the
+partition. The top has no register on a port clock, so it times these inputs
+through the partition's view from the clock's source, where the partition's
+whole tree counts as hold.
+
+
+Power
+-----
+
+The macro has one supply pair, VDD and VSS, and every SRAM supply pin
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) is joined to it inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Straps
+     - Width, spacing, pitch (um)
+     - Role
+   * - ``tpr_top``
+     - TopMetal2, horizontal, VDD and VSS pairs over the whole strip
+     - 4.5, 2.0, 50.0
+     - the top's supply pins
+   * - ``tpr_top``
+     - TopMetal1, vertical, over the strip outside the partitions
+     - 2.2, pitch 75.6, offset 13.6
+     - to the rails, and down to the banks' Metal5 straps
+   * - ``tpr_port``
+     - TopMetal1, vertical
+     - 2.2, pitch 75.6, offset 13.6
+     - the partition's supply pins, joined to the top's TopMetal2 by vias
+
+The first TopMetal2 pair lies over the buffer rows under the partitions. The
+chip's grid must join the TopMetal2 straps. The static IR-drop limit of 3%
+per rail is shared between the levels, because their drops add: 1.5% for a
+partition and 1.5% for the top, each fed at its own pins on their highest
+layer. The drop between the chip's supply and the top's TopMetal2 pins is the
+chip's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, VDD and VSS
+     - Power, workload, typical corner
+     - Run
+   * - ``tpr_port``
+     - 1.5%
+     - 0.098%, 0.081%
+     - 31.0 mW
+     - P10
+   * - ``tpr_top``
+     - 1.5%
+     - 0.116%, 0.114%
+     - 178.1 mW with the four partitions
+     - T11
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in
+     - Clock
+   * - 8N to 8N + 6
+     - partition N
+     - ``clk_pN``
+   * - 8N + 7
+     - partition N (its core-side reader and credit writer)
+     - ``clk_core``
+   * - 32 to 37
+     - the top's own registers
+     - ``clk_core``
+
+Each chain has at most 2,000 flops and ends on its own ``scan_out`` pin. No
+chain mixes clock domains, so there are no lockup latches, and none ends on a
+synchronizer's first stage. The 38 chains hold 58,114 flops with the
+partitions (T11 with P10), 11,532 of them in each partition (P10).
+
+In shift every clock pin carries the 25 MHz scan clock (40 ns), ``scan_en``
+and ``test_mode`` are 1, ``rst_n`` and every ``pN_link_up`` are held at 1 and
+every ``pN_sleep`` at 0. ``scan_en`` selects the scan input of every scan
+flop and is the test enable of every clock gate. ``test_mode`` makes the
+core, port and session resets follow ``rst_n`` and masks the port requests,
+so no synchronizer on a chain can reset the domain while it shifts. Both must
+be 0 in functional operation. The scan shift simulation passes through every
+chain on P10's and T11's final netlists.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff/``,
+with a manifest of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner or mode
+     - Serves
+   * - GDS, each level
+     -
+     - the chip's layout. The top's GDS holds the partition's GDS in place.
+   * - LEF abstract, each level
+     -
+     - placement and routing of the level above
+   * - Liberty, each level
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C),
+       each written in a session of its own
+     - timing of the level above at each corner (setup and recovery bind at
+       slow, hold and removal at fast), and power at typical
+   * - netlist with supply pins
+     -
+     - LVS and power connection
+   * - netlist without supply pins
+     -
+     - static timing and gate-level simulation
+   * - SPEF, each level
+     - slow, typical, fast
+     - static timing of the netlist, with the extracted capacitance times
+       1.12, 1 and 0.88 as sign-off scales it
+   * - SDC, each level
+     - ``func`` and ``shift``
+     - the level's clocks, budgets, case analysis and crossing bounds
+
+The partition's views that the top is timed against are these hand-off
+views themselves: the LEF and the three Liberty views written from P10's
+final database, each Liberty view from its own corner's wires. They are
+written in ``func`` without input drivers and without derates, so a reader
+adds its own 5% OCV, and the partition's clock trees stand in them as
+described above. The ``shift`` mode across the hierarchy is checked flat on
+the netlists with their SPEF. A chip timing run that reads both netlists
+flat must read the top's SDC with ``SDC_FLAT`` set to 1, which adds the
+bounds of the crossings inside the partitions.
+
+
+Antenna diodes at the partition edges
+-------------------------------------
+
+The partition's abstract carries no antenna values, so a top-level wire into
+a partition pin, or from a partition output to a top gate, can break the
+antenna rule in the GDS while the flow's and sign-off's antenna checks
+pass. The top flow
+therefore places an ``sg13g2_antennanp`` beside each partition input and
+beside each top gate that a partition drives, before global routing. T11
+predates these diodes. The stricter copy of the kit's antenna deck marked 49
+gates over the ratio of 200 on T11's GDS, up to 705 and 30 of them over
+220, most at the core-side pins of ``u_port0`` and ``u_port3``.
+
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Run
+   * - The top is not signed off.
+     - SIGNOFF OPEN, 27 checks passed
+     - T11
+   * - The top's netlist differs from its RTL in register names and one
+       constant output, traced to synthesis. Equivalence with the
+       synthesized netlist passes.
+     - 11 of 12,025 registers and ``sts_tdata[63]``
+     - T6, T9, T10, T11
+   * - The top's cell count is over its ceiling.
+     - 49,024 cells against at most 45,000
+     - T6, T9, T10, T11
+   * - Mutants caught at the top are under the goal. The six survivors show
+       nothing at the ports within a bench run.
+     - 24 of 30 (80%) against at least 85%
+     - T11
+   * - T11's setup and slew margins are thin, and a clean ``make top`` with
+       the present scripts has not run, so its result can differ.
+     - setup +0.055 ns at ``next_block[4]``, slew slack +0.003 ns at bank 1's
+       ``A_DIN[18]``
+     - T11
+   * - Global routing leaves overflow at the mouths of the northern bank
+       group's pin channel. Detailed routing ends clean.
+     - about 157 overflows
+     - T6
+   * - Antenna ratios at the partitions' pins, before the diodes above.
+     - 49 gates over 200, up to 705
+     - T11
+   * - The partition grid has no Metal5 straps over the rows (pdngen leaves
+       the rails near each strap unconnected, PDN-0178 and PDN-0179).
+     - IR drop 0.098% against 1.5%
+     - P10
+   * - Counter 12 (ignored frames) can undercount, and the bitmap's
+       forwarding path is never taken with the present sequencer, so it
+       cannot be shown from the ports.
+     - no figure
+     - probes after the RTL freeze
+   * - Cell counts far above the requirements' estimates.
+     - 28,524 per partition and 51,195 at the top against 17,000 and 15,000
+     - synthesis at freeze
+   * - The open points of the interface document: a session can outlive its
+       timeout by up to one scan of the contexts, and counter 10 counts only
+       sessions that hold a block.
+     - no figure
+     -

@@ -209,5 +209,5 @@ beside the top's DRC); the commits after it change only doc/ and README.
 | `constraints/` | SDC for both levels, modes `func` and `shift` |
 | `flow/` | synthesis, floorplan, scan, power grid and placement scripts, and checks |
 | `designs/`, `signoff/` | design files and the sign-off configuration with its locked limits |
-| `doc/` | the specification, the interface, the design review table |
+| `doc/` | the specification, the interface, the integration notes, the design review table |
 | `runs/` | the run table and run records |
