@@ -373,8 +373,9 @@ The reset ``PORT_CFG`` gives ``enable`` 1, ``timeout`` 64 ticks,
 30490. A port with ``enable`` 0 ignores every frame. A new ``PORT_CFG`` value
 reaches the port within 12 core cycles plus 4 port cycles while its clock
 runs; a value written while the port is stopped is in force when it wakes.
-The core passes a port at most one new value every six core cycles, so two
-writes in a row are both applied, in order.
+The core copies a new value to the port at most once every six core cycles
+and always copies the latest, so the last value written always reaches the
+port and a value overwritten before its copy never does.
 
 Counters of port N (``c``):
 
@@ -600,36 +601,6 @@ The core sends a credit by raising ``blk_credit_valid`` for one cycle with
 four core cycles for each port. ``blk_req`` falls within two cycles of the
 credit that fills the port's 4-entry credit FIFO.
 
-Meeting requests
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - Bank write and readout read of one bank in one cycle
-     - the write is made; the read is retried in the next cycle
-   * - Two ports finish messages in one cycle
-     - their DESC items reach the core in grant order, and the messages
-       leave in that order
-   * - Port flush and a DESC of the same port in flight
-     - a DESC whose second LIST the core took before the flush completes the
-       message; one taken later is dropped, and its session counts as flushed
-   * - ``PORT_CFG`` written during traffic
-     - a segment in progress keeps the settings it started with; the next
-       frame uses the new ones
-   * - Counter read in the cycle it increments
-     - the read returns the old value
-   * - ``DID_*`` write in the cycle a message looks up its Data ID
-     - the lookup uses the old entry
-   * - DATA to a block not FILLING for the port
-     - dropped and counted, never written
-   * - Credit and ALLOC for the same block after a flush
-     - an ALLOC taken between a port-down flush and RESTART returns its
-       block to the free list; one that opens a new session must also count
-       that session as flushed (counter 10)
-
 Resets
 ------
 
@@ -641,8 +612,9 @@ Resets
      - First access after release
    * - ``rst_n``
      - 100 ns
-     - a configuration command in the first ``clk_core`` cycle; a receive
-       word on the fifth ``clk_pN`` edge after release
+     - a configuration command at the fourth ``clk_core`` edge after release
+       (the second in test mode); a receive word on the fifth ``clk_pN`` edge
+       after release
    * - port request (``pN_link_up`` low or ``pN_sleep`` high)
      - two ``clk_pN`` cycles while the clock runs; any length while it is
        stopped
@@ -662,6 +634,234 @@ port request. A record staged when the clock stops enters the FIFO at the
 first edge after the clock returns, ahead of RESTART. When the core has
 flushed the port by then, it drops that record without a count, like every
 record between a port-down flush and RESTART.
+
+Meeting requests
+----------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, and the unit that decides it. Where the design keeps two requests
+apart in time, the table says why, and a case whose order is free says so.
+Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - pool bank
+     - a DATA write and a readout read of one bank in one cycle
+     - The pool makes the write and reports the read blocked, and the readout
+       issues it again in the next cycle. Both streams move on by one bank per
+       beat, so they fall out of step at once.
+   * - record grant
+     - records waiting in several ports
+     - The record intake grants one port per cycle, round robin from the port
+       after the last one granted. A port is not granted while its grant is
+       in flight or its arrival register is full, so it gets at most one
+       grant in four cycles. Records reach the record stage in grant order.
+   * - message queue
+     - two ports complete messages in one cycle
+     - Their DESC items reach the record engine in grant order, and the
+       messages are queued and read out in that order.
+   * - message queue
+     - a DESC commit and the start of a readout in one cycle
+     - Both are made. A DESC that finds the queue full waits in the record
+       stage, but the queue has one entry for each pool block and every
+       queued message holds a block, so this never happens.
+   * - credits
+     - several ports ask for credits
+     - The credit feeder sends one credit per cycle, round robin from the port
+       after the last one credited, always the lowest-numbered free block. A
+       port waits three cycles after each credit.
+   * - block table entry
+     - a block freed and credited in one cycle
+     - The feeder picks from a registered copy of the free blocks, so a block
+       freed by the readout in cycle t can be credited from t+2, and one
+       freed by the record engine from t+3. The block picked is taken out of
+       that copy at the same edge, so no block is credited twice.
+   * - block table entry
+     - the record engine, the credit feeder and the readout change blocks in
+       one cycle
+     - Each changes only blocks in its own states (the engine CREDIT, FILLING
+       and LISTED blocks of the record's port, the feeder FREE blocks, the
+       readout QUEUED and READING blocks), so they never change one block in
+       the same cycle. Different blocks change together.
+   * - block table entry
+     - a record decided on a block whose last change is still being written
+     - The record engine decides from the block's state with every change in
+       flight applied (its own decision of the cycle before, the credit and
+       the readout), as if each had been written at once. An ALLOC of block 9
+       decided in cycle t is in the table at edge t+2, and a DATA into block 9
+       decided in cycle t+1 already finds it FILLING.
+   * - block table sweep
+     - a DESC commit, a replaced item, a RESTART flush and a port-down flush
+       in one cycle
+     - One sweep is made per cycle. The record in the stage sweeps first, and
+       a port-down flush waits for a cycle without a sweep. Of two ports ready
+       for a port-down flush, the lower-numbered one goes first.
+   * - records of a stopped port
+     - a port-down flush and records of that port in the grant loop
+     - The record engine flushes only when the port does not request, no grant
+       to it is in flight, its arrival register is empty and the record stage
+       holds none of its records. Records that reach the core after the flush
+       and before the port's RESTART are dropped without a count, except that
+       an ALLOC of a block that is CREDIT for the port returns the block to
+       FREE, and one that opens a session adds one to counter 10.
+   * - records of a stopping port
+     - the port-down level and the write pointer of the records written just
+       before the port request
+     - The order is free. Both cross to ``clk_core`` on their own
+       synchronizers, so the core may see the port down before or after the
+       last records. Each record is then acted on before the port-down flush
+       or dropped after it, and each session is either completed or counted
+       by the flush, never both and never neither.
+   * - DESC or RELEASE item
+     - a flush of the port while an item of that port is in flight
+     - A DESC whose second LIST the record engine took before the flush
+       completes its message. An item still open at the flush is dropped, its
+       LISTED blocks are freed and its session is counted by the flush. Its
+       remaining LIST records, and any item after a port-down flush, are
+       dropped until RESTART.
+   * - DESC or RELEASE item
+     - a DESC or RELEASE while another item of the same port is open
+     - The new item replaces the open one, whose LISTED blocks are freed, and
+       counter 11 counts once. A correct partition never does this.
+   * - RESTART
+     - a RESTART from a port already flushed since its last RESTART
+     - The RESTART ends the drop without a second flush and counts counter 13.
+   * - counter 10
+     - a late new-session ALLOC and a flush, in one cycle
+     - The late count waits for a cycle without a flush, and both are added.
+   * - port and E2E counters
+     - two events on one counter in successive cycles, or two flush counts of
+       one port
+     - Both are counted. The counters take the newer value that is still in
+       their adder.
+   * - port and E2E counters
+     - a configuration read of a counter that is incrementing
+     - A port counter other than counter 10 is written three edges after the
+       record engine registers its event, and counter 10 and the E2E counters
+       two edges after their count or status arrives. A read executed before
+       then returns the old value, and the event counts after it.
+   * - counters, ``DID_STATE``
+     - a configuration write to a read-only register in the cycle it changes
+     - The configuration logic ignores the write, and the counter or state
+       changes as without it.
+   * - ``PORT_CFG[N]``
+     - a write, then a read of the same address in the next command
+     - The read returns the new value.
+   * - ``PORT_CFG[N]``
+     - writes less than six cycles apart
+     - The register takes every write. The configuration logic copies a value
+       to the port at most once every six cycles and always copies the latest,
+       so the last value written always reaches the port, and a value
+       overwritten before its copy never does.
+   * - ``PORT_CFG[N]``
+     - a write during traffic
+     - A frame keeps the ``enable`` and ``udp_port`` that its first word found,
+       and the next frame uses the new ones. A new ``timeout`` or
+       ``tick_shift`` applies from the scanner's next tick and visit.
+   * - port settings register
+     - a ``PORT_CFG`` write while the port is stopped or its session logic is
+       in reset
+     - The settings crossing loads the bus at every port edge while the
+       session reset is asserted, so the value in force at release is the
+       latest. A change on the edge that ends the reset may be taken
+       unsettled, and its toggle reloads the register two or three edges
+       later. A value written while the clock is stopped is in force when it
+       wakes.
+   * - Data ID entry
+     - a ``DID_VALUE`` or ``DID_CTRL`` write while a message with that Data ID
+       is checked
+     - The E2E checker looks the Data ID up in the cycle after the message's
+       last beat reaches it. A write executed in that cycle or one of the two
+       after it leaves the lookup with the old entry, and the message then
+       stores no Counter. A write executed earlier is used, and its cleared
+       state makes the message the first since the write.
+   * - ``DID_STATE[i]``
+     - a write of entry i and a message's Counter store in one edge
+     - The write wins, and the state is cleared.
+   * - Data ID entry
+     - two messages with one Data ID
+     - Their last beats are at least three cycles apart, so the first stores
+       its Counter before the second looks it up.
+   * - ``msg_t*`` outputs
+     - a last beat at the head of the beat FIFO before its status
+     - The last beat waits until its status has arrived.
+   * - ``cfg_t*`` and ``sts_t*``
+     - a command while a read response waits
+     - ``cfg_tready`` is low until the response is accepted. Commands are
+       executed in order, with at most one response pending.
+   * - credit FIFO entry
+     - a credit written on ``clk_core`` and a pop on the port clock
+     - The port reads an entry only after its write pointer has passed the
+       synchronizer, and the core writes it again only after the read pointer
+       has come back, so the two never use one entry at once. ``blk_req``
+       falls one edge after the credit that fills the FIFO and the feeder
+       waits three cycles, so no credit is pushed into a full FIFO. A segment
+       that needs a block while no credit is visible is dropped with
+       ``POOL``.
+   * - write FIFO row
+     - a record written on the port clock and a row read on ``clk_core``
+     - The reader reads a row only once the synchronized write pointer shows
+       it written, and admission counts rows against a read pointer that is
+       older than the true one, so a row is never written while it is read.
+   * - write FIFO write port
+     - a LIST, a SEEK or DATA leaving the delay line and a control record in
+       one cycle
+     - One record is written per cycle, LIST first, then SEEK or DATA, then
+       the control record, which waits. A DESC or RELEASE starts only when
+       no admitted record is in the delay line, so its LIST records never meet
+       a SEEK or DATA.
+   * - context bank, lookup CAM
+     - a lookup read, a scanner read, an allocation and a commit or release
+     - The session sequencer keeps them in different cycles. Allocation,
+       commit and expiry are made in different states. The scanner reads only
+       in an idle slot with no frame in the walker, and a frame's lookup read
+       comes at least 15 edges after its first word, after the previous
+       segment's commit.
+   * - row-valid flops
+     - a clear at allocation and a write of a row of the same context
+     - The clear wins. The two never meet, because allocation is made at a
+       decision and rows are written in block steps and commits.
+   * - bitmap bank
+     - a check read and a commit write in one cycle
+     - The bitmap engine makes the write, and the read waits until the bank
+       stops writing.
+   * - bitmap row
+     - a read of a row whose commit write is still in flight
+     - A read issued in the cycle after a commit read of the same row takes
+       the merged word of that commit instead of the bank output. The present
+       sequencer never issues such a read: a check starts at least 13 cycles
+       after a commit starts, so the rows it reads are already written.
+   * - session
+     - two segments of one session back to back
+     - The sequencer serves them one at a time. The first commits its bitmap
+       rows and context word as soon as its frame ends, before the second's
+       lookup, and the second's decision waits for the first's DESC or
+       RELEASE, by at most one edge. A second segment that repeats a unit of
+       the first is dropped with ``OVERLAP``.
+   * - session
+     - a context allocated while the timeout scanner visits it
+     - They never meet. Both are states of the one sequencer, and the scanner
+       visits only open contexts, so a context allocated after the scanner
+       passed it is visited in the next pass.
+   * - session
+     - a segment of a session that the scanner is about to expire
+     - A segment whose first word is registered by the edge that starts the
+       visit is decided first, and its commit renews the stamp. One that comes
+       later finds the session released and opens a new one. The session is
+       counted once either way.
+   * - block queue
+     - a block queued and a block taken for a SEEK in one cycle
+     - Both are made.
+   * - DESC or RELEASE item
+     - a port request while the item is written
+     - The item is finished, because its LIST records come from flops on
+       ``rst_n``. Only a clock that stops within the item can cut it, and the
+       core acts on no item without its second LIST.
 
 Open points
 -----------
