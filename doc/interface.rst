@@ -715,8 +715,8 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
      - The order is free. Both cross to ``clk_core`` on their own
        synchronizers, so the core may see the port down before or after the
        last records. Each record is then acted on before the port-down flush
-       or dropped after it, and each session is either completed or counted
-       by the flush, never both and never neither.
+       or dropped after it, and each session that holds a block is either
+       completed or counted as flushed, never both and never neither.
    * - DESC or RELEASE item
      - a flush of the port while an item of that port is in flight
      - A DESC whose second LIST the record engine took before the flush
