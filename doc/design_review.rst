@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed once, before design work, from the requirements and the
 plan alone. Each finding below came with a worked failing case. The plan was
-fixed before any RTL was written, and the last column names the test or run
-that now shows the fix. Test names are the testbench's runs (``+test=NAME``)
-and the flow's stages; a row marked *open* has no covering result yet.
+fixed before any RTL was written. The last two columns name the test or run
+that covers each fix and what it gave as far as the run records show, and say
+so where a fix is not yet shown. Test names are the testbench's runs
+(``+test=NAME``). A bench run named as passing in P10 and T11 passed in the
+full sign-off runs of both (bench of 8dc8311 at P10, 8d25f37 at T11).
 
 Rows R11 to R13 come from a second reading of the plan after the RTL existed,
 and their fixes went into the RTL and the documents together. Two more cases
@@ -19,13 +21,14 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 22 6 30 38
+   :widths: 4 20 6 24 24 22
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A context reused after a sleep reads its old pointer row {valid, 22},
        although block 22 was freed and credited to another port, so the new
@@ -39,7 +42,9 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - bench ``drops`` (reuse after completion and timeout), ``bitmap``
        (reuse after a timeout with the old rows left in the bank),
        ``restart`` (reuse after restart); gate-level runs from random SRAM
-       and flop contents (signoff gatesim, 24 of 24 on P10 and T11)
+       and flop contents (signoff gatesim)
+     - ``drops``, ``bitmap`` and ``restart`` pass in the full sign-off runs
+       of P10 and T11; gate-level runs 24 of 24 on P10 and on T11
    * - R2
      - ``pN_sleep`` rises 1.5 ns before a ``clk_pN`` edge. Half the record
        path is already reset, so a DATA record goes out with block 0, or a
@@ -52,7 +57,10 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        reset after edge 2, released after edge 4, first word at edge 5.
      - bench ``sweep`` (sleep and link loss at every cycle offset of DATA,
        ALLOC and DESC writes), ``minreset``; record-protocol model; ``FIGURE
-       restart_cycles`` in ``restart`` (5)
+       restart_cycles`` in ``restart``
+     - ``sweep`` and ``minreset`` pass (P10, T11); the record model passes
+       with liveness proved (*Morlaix-TPR specification*, section Protocol
+       models); first word at edge 5 against at most 6 (P10, T11)
    * - R3
      - Port 0 holds sessions A (blocks 20 and 21) and B (block 22) and
        sleeps. The core sees three FILLING blocks but no record names a
@@ -63,19 +71,24 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        the flush adds its population count to counter 10.
      - bench ``restart``, flushed-session counters against the reference
        model
+     - passes, with counter 10 read on every port against the expected
+       count (P10, T11)
    * - R4
      - ``pN_sleep`` rises just after the edge that writes ALLOC for block 17.
        The core sees the port down before the Gray pointer moves, flushes,
-       and then takes the ALLOC: block 17 stays FILLING for a dead session.
-       A DESC can also be split by the flush.
+       and then takes the ALLOC: block 17 stays FILLING for a dead session. A
+       DESC can also be split by the flush.
      - medium
      - Flush only after four core cycles of port-down with every visible
        record consumed; from that flush until RESTART drop the port's
        records, except that an ALLOC frees its block.
-     - record-protocol model (pointer and level reordered), which also
-       found that a new-session ALLOC dropped after the flush must count as
+     - record-protocol model (pointer and level reordered), which also found
+       that a new-session ALLOC dropped after the flush must count as
        flushed; bench ``sweep`` (sleep in the cycle of an ALLOC and of each
        DESC record) and ``late_alloc``
+     - the record model passes, and its variant without the drop fails on a
+       DATA into a block not FILLING; ``sweep`` and ``late_alloc`` pass (P10,
+       T11)
    * - R5
      - Two ``PORT_CFG`` writes while port 2 sleeps flip the settings toggle
        back to its old value, so nothing loads on wake and the port keeps its
@@ -87,43 +100,53 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        six core cycles.
      - bench ``e2e`` (one and two ``PORT_CFG`` writes while a port is
        stopped, then restart)
+     - passes (P10, T11)
    * - R6
      - Four ports burst 1,440-byte segments together: 180 records each at
        62.5 M/s against 30 M/s of drain leaves about 104 records with the
        grant loop, over a 64-record FIFO, so running ports lose messages.
      - high
-     - Whole-frame bursts are taken as the MAC's behaviour and the write
-       FIFO holds 128 records of 67 bits. A dual-clock SRAM was rejected
-       because the macro count is fixed.
+     - Whole-frame bursts are taken as the MAC's behaviour and the write FIFO
+       holds 128 records of 67 bits. A dual-clock SRAM was rejected because
+       the macro count is fixed.
      - bench ``workload`` (four and three aligned maximum-size bursts,
        ``FIGURE port_mbps`` and ``FIGURE lost_messages``), ``overrate``
        (overflow dropped and counted)
+     - lowest port rate 1,003 Mb/s, no message lost, ``overrate`` passes
+       (P10, T11)
    * - R7
-     - 620,000 um2 of cells at 53% plus 193,160 um2 of SRAM and 59,570 um2
-       of pin channels need 1.42 mm2, against a 1,200 x 1,200 um partition,
+     - 620,000 um2 of cells at 53% plus 193,160 um2 of SRAM and 59,570 um2 of
+       pin channels need 1.42 mm2, against a 1,200 x 1,200 um partition,
        before the larger FIFO.
      - high
      - The partition and the strip are sized from the first synthesis (see
        the specification, "Floorplan").
-     - target check ``make port-check`` (53.6%, run P2); placement run
+     - own floorplan and target check (``make port-check``); placement run
        records P1 and P2
+     - 53.6% (P2); the present outline gives 53.9% (P9, kept by P10)
    * - R8
      - With the banks between the north pins and the logic, 562 wires must
        cross a 512 x 64 bank on 630 free TopMetal1 tracks (89%).
      - medium
-     - Banks in the southern part of the top region and logic in the
-       northern part by the pins; each bank group's pin channel does its 4:1
-       read select; a vertical channel between the bank columns.
-     - global route of the placed top with no overflow (Metal2 39.6%,
-       Metal3 45.3%, TopMetal1 1.0%; run T1)
+     - Banks in the southern part of the top region and logic in the northern
+       part by the pins; each bank group's pin channel does its 4:1 read
+       select; a vertical channel between the bank columns.
+     - global route and congestion of the placed top, and of the top after
+       its clock tree
+     - no overflow at placement, with Metal2 39.6%, Metal3 45.3% and
+       TopMetal1 1.0% used (T1); after the clock tree about 157
+       overflows remain at the northern bank group's pin-channel mouths (T6),
+       and detailed routing ends with no violation (T6 to T11). The crossing
+       of the bank row is shown, the pin-channel mouths are open
    * - R9
-     - Counting the band and channels, the top's cells fill about 28% of
-       1.62 mm2, so 52% cannot be reached.
+     - Counting the band and channels, the top's cells fill about 28% of 1.62
+       mm2, so 52% cannot be reached.
      - medium
-     - Top utilization is taken over the top region less banks, halos and
-       pin channels; the band and channels carry placement blockages except
-       for repeaters and pipeline flops.
-     - the top's floorplan report (51.8%, run T1)
+     - Top utilization is taken over the top region less banks, halos and pin
+       channels; the band and channels carry placement blockages except for
+       repeaters and pipeline flops.
+     - the top's floorplan report
+     - 51.8% (T1); 51.9% on the floorplan that T6 to T11 share
    * - R10
      - Four credit FIFOs of 8 park 32 of the 128 blocks, so three sleeping
        ports keep 24 from the running one.
@@ -133,6 +156,8 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - bench ``pool`` and ``late_alloc`` (pool exhaustion with three ports
        stopped, then all 128 blocks taken again); refill latency in
        ``workload``
+     - ``pool`` and ``late_alloc`` pass (P10, T11). The refill latency is not
+       reported as a figure of its own, and ``workload`` passes at 1,003 Mb/s
    * - R11
      - Port 2 holds Request ID 4 (1,024 bytes) open when the last segment of
        message 5 (offset 2,880, 1,216 bytes) arrives with its Request ID
@@ -141,14 +166,15 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        blocks 0 to 3 and the other five stay FILLING until the port goes
        down, so about 25 such errors empty the pool.
      - high
-     - A DESC's LIST goes on over the valid fields past the message's end
-       and frees each one that is FILLING for the port. Until then the
-       blocks stay in the session's pointer rows, and the reference model
-       counts them as held.
+     - A DESC's LIST goes on over the valid fields past the message's end and
+       frees each one that is FILLING for the port. Until then the blocks
+       stay in the session's pointer rows, and the reference model counts
+       them as held.
      - bench ``pool`` (the case, then 39 more errored frames past the end,
-       then all 128 blocks taken with one session holding an errored
-       frame's blocks; without the free past the end the fill counts 6
-       ``POOL`` drops instead of 3)
+       then all 128 blocks taken with one session holding an errored frame's
+       blocks; without the free past the end the fill counts 6 ``POOL`` drops
+       instead of 3)
+     - passes (P10, T11)
    * - R12
      - All four ports complete a 4,096-byte message together, which the
        readout needs 2,048 cycles for. Meanwhile every port completes short
@@ -161,12 +187,12 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        never full while a DESC waits.
      - bench ``queue`` (at most 41 entries waiting; with 32 entries every
        port loses its 1,440-byte message with ``OVERFLOW``)
+     - passes (P10, T11)
    * - R13
      - Sleep rises on port 1 and flop 4 of the request chain falls. The
-       session flops clear through their reset pins late in the next cycle,
-       a path that static timing does not follow, so the old state can
-       still write a record, or part of one, or pop a credit without its
-       ALLOC.
+       session flops clear through their reset pins late in the next cycle, a
+       path that static timing does not follow, so the old state can still
+       write a record, or part of one, or pop a credit without its ALLOC.
      - high
      - The FIFO write, the credit pop and the start of an item are gated by
        flop 4 as data (``write_allowed``). The LIST records of an item
@@ -176,6 +202,8 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        into every partition over all the bench runs; a copy whose session
        flops clear one cycle late and whose write is not gated fails it in
        ``sweep``, which the bench alone passes
+     - all twelve bench runs pass the assertion on the RTL of ae98b2a (record
+       P8). It runs in ``make ci``, and no later run has recorded its result
    * - R14
      - A frame on port 0 carries 32 bytes more than its SOME/IP Length field
        says, into a session that already holds units 1 and 2. Its extra DATA
@@ -188,8 +216,8 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        address has ten bits, so it cannot wrap. Found on the RTL by a probe
        during the second reading, not in the plan.
      - bench ``drops`` (over-length frames on all four ports, one past byte
-       4,096; with the old admission every port delivers a corrupted
-       message)
+       4,096; with the old admission every port delivers a corrupted message)
+     - passes (P10, T11)
    * - R15
      - The banks hang on register-tree branches 0.5 ns ahead of the mean
        register edge. Every other clk_core sink would then have to lie within
@@ -199,8 +227,8 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - high
      - No lead; hold repair pads the write data and address, whose setup has
        about 5 ns to spare.
-     - own check ``make clock-tree``: clk_core skew 0.512 ns across the
-       hierarchy on T11 with P10
+     - own check ``make clock-tree`` across the hierarchy
+     - passes, ``clk_core`` skew 0.512 ns against 0.6 ns (T11 with P10)
    * - R16
      - The trunk's stage count follows the longest distance only. With P1's
        pin at 1.61 ns and the partition's own 2.0 ns, its core-side flops sit
@@ -211,20 +239,25 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - high
      - Match the trunk to the top tree's mean edge less the partitions'
        insertion from their views, and pad the near chains to the far ones.
-     - own checks ``make clock-tree`` and ``make flat-timing`` on T11 with
-       P10: the partitions' clk_core sinks at 2.598 to 2.954 ns and the top's
-       at 2.613 to 3.110 ns; top-to-partition hold passes at the fast corner
+     - own checks ``make clock-tree`` and ``make flat-timing`` across the
+       hierarchy
+     - pass: the partitions' ``clk_core`` sinks at 2.598 to 2.954 ns and the
+       top's at 2.613 to 3.110 ns, hold +0.053 ns at the fast corner (T11
+       with P10)
    * - R17
      - The partition step was rounded up onto the 9.12 um grid, which made
        the channels between partitions 45.6 um against at most 40.
      - medium
      - The step rounds down: 36.48 um channels, the strip 36.48 um shorter.
-     - the top floorplan of T6 and later runs (36.48 um channels)
+     - the top's floorplan report
+     - 36.48 um channels (T6, kept by T8 to T11)
    * - R18
      - The partition grid has no Metal5 straps over the rows, which the
        requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the
        rails near each strap without a via, PDN-0178 and PDN-0179).
      - low
-     - None yet; the estimated drop without them is a few tens of uV
-       against 18 mV. Listed as open in the README.
-     - partition IR drop in P10's full sign-off run (0.098% VDD)
+     - None yet; the estimated drop without them is a few tens of uV against
+       18 mV. Listed as open in the README.
+     - partition IR drop in the full sign-off run
+     - not covered: the straps are still missing. The drop without them is
+       0.098% of VDD against 1.5% (P10)
