@@ -176,8 +176,8 @@ clock groups. Every crossing is bounded by a maximum delay of 7.5 ns without
 clock latency and has no hold check, and every synchronizer lies inside a
 partition. The only crossing that starts in the top is the settings bus
 (``pcfg_data`` and ``pcfg_toggle``) from core registers into each
-partition's port domain. Timing uses 0.25 ns of setup and 0.05 ns of hold uncertainty and
-5% OCV derates, early and late, on cells and wires.
+partition's port domain. Timing uses 0.25 ns of setup and 0.05 ns of hold
+uncertainty and 5% OCV derates, early and late, on cells and wires.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -470,7 +470,7 @@ Scan
      - partition N
      - ``clk_pN``
    * - 8N + 7
-     - partition N (its core-side reader and credit writer)
+     - partition N, its core-side flops
      - ``clk_core``
    * - 32 to 37
      - the top's own registers
