@@ -256,8 +256,9 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
        requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the
        rails near each strap without a via, PDN-0178 and PDN-0179).
      - low
-     - None yet; the estimated drop without them is a few tens of uV against
-       18 mV. Listed as open in the README.
+     - Row straps on Metal5, each centred on a rail of its own net and
+       joined to TopMetal1 only, built as a grid of their own (the core grid
+       finds no crossing between rails and parallel straps).
      - partition IR drop in the full sign-off run
      - not covered: the straps are still missing. The drop without them is
        0.098% of VDD against 1.5% (P10)

@@ -338,15 +338,17 @@ name.
 Power grid
 ----------
 
-The partitions carry Metal1 rails and TopMetal1 straps, and the TopMetal1
-straps are the partition's supply pins. Metal5 straps cross each SRAM's
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1
-straps. The plan also has Metal5 straps over the rows. With them, pdngen
-leaves the rails within about two rows of every Metal5 strap without a via
-to TopMetal1 and stops (``[WARNING PDN-0178] Remaining channel ... on Metal1``,
-then ``[ERROR PDN-0179] Unable to repair all channels``), at strap widths of
-0.8, 1.6 and 3.2 um and with the straps between or over the rails, so the
-rows have none. The static IR drop of the partition shows what that costs. The top routes
+The partitions carry Metal1 rails, Metal5 straps over the rows and TopMetal1
+straps, and the TopMetal1 straps are the partition's supply pins. Metal5 runs
+parallel to the rails, so a row strap joins the grid only where it crosses a
+TopMetal1 strap, and the rails reach TopMetal1 through their own via stacks.
+Each row strap (1.0 um wide, a VDD and a VSS strap every 75.6 um) lies centred
+on a rail of its own net, so that the stacks of the other net's rails keep
+their path through Metal5. pdngen builds the row straps as a grid of their
+own: in the core grid it looks for a crossing between the rails and the next
+strap layer, finds none with Metal5, and stops with ``[ERROR PDN-0179] Unable
+to repair all channels``. Closer Metal5 straps cross each SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. The top routes
 up to TopMetal1 and adds TopMetal2 straps over the whole strip, joined to the
 partitions' TopMetal1 pins. The 3% static IR-drop limit is shared between the
 levels, since their drops add: 1.5% for a partition and 1.5% for the top.

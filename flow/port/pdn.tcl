@@ -1,4 +1,4 @@
-# tpr_port power grid: Metal1 rails, TopMetal1 straps, Metal5 over the SRAMs
+# tpr_port power grid: Metal1 rails, Metal5 and TopMetal1 straps
 source [file dirname [info script]]/../common/session.tcl
 source [file dirname [info script]]/settings.tcl
 
@@ -16,8 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard-cell grid
 # The TopMetal1 straps are the supply pins that the top's TopMetal2 straps
-# land on. Metal5 straps are kept to the SRAMs, because over the rows they
-# block the rails' via stacks to TopMetal1 and leave rails unconnected.
+# land on.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
@@ -33,6 +32,18 @@ add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_st
   -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Metal5 straps over the rows
+# Metal5 runs parallel to the rails, so pdngen finds no crossing between
+# them and, with the straps in the core grid, reports every rail between two
+# straps as an unrepairable channel (PDN-0178, PDN-0179). The straps are
+# therefore a grid of their own, joined to TopMetal1 only. Each one lies
+# centred on a rail of its own net, so the rails' stacks to TopMetal1 of the
+# other net keep their path through Metal5.
+define_pdn_grid -name rows -voltage_domains CORE
+add_pdn_stripe -grid rows -layer Metal5 -nets {VDD VSS} -width $row_strap_width \
+  -pitch $row_strap_pitch -spacing [expr {$row_height - $row_strap_width}] -offset $row_strap_offset
+add_pdn_connect -grid rows -layers {Metal5 TopMetal1}
 
 pdngen
 
