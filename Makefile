@@ -13,7 +13,7 @@ PORT := build/tpr_port
 PORT_SDC := constraints/tpr_port.sdc
 PORT_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/port/*.sv))
 PORT_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-PORT_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/port/settings.tcl
+PORT_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/port/settings.tcl flow/port/load.tcl
 STAMPS := $(PORT)/stamps
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PORT_OPENROAD = THREADS=$(THREADS) SDC=$(PORT_SDC) REPORTS=$(PORT)/reports \
+PORT_OPENROAD = THREADS=$(THREADS) SDC=$(PORT_SDC) REPORTS=$(PORT)/reports LEVEL=flow/port \
   taskset -c $(CPUS) openroad -no_init -exit -threads $(THREADS)
 
 # Run one stage into its log, and show the log's end if it fails.
@@ -118,50 +118,50 @@ $(PORT)/cts.odb: $(STAMPS)/cts.md5
 
 # timing repair on the trees, both corners
 $(STAMPS)/repair.md5: $(PORT)/cts.odb FORCE
-	$(call stamp,$< flow/port/repair.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/common/repair.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/repaired.odb: $(STAMPS)/repair.md5
-	$(call port_stage,repair,INPUT=$(PORT)/cts.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/repair.tcl)
+	$(call port_stage,repair,INPUT=$(PORT)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(PORT_OPENROAD) flow/common/repair.tcl)
 
 # global route, antennas and fill
 $(STAMPS)/global_route.md5: $(PORT)/repaired.odb FORCE
-	$(call stamp,$< flow/port/global_route.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/common/global_route.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/global_route.odb: $(STAMPS)/global_route.md5
-	$(call port_stage,global_route,INPUT=$(PORT)/repaired.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/global_route.tcl)
+	$(call port_stage,global_route,INPUT=$(PORT)/repaired.odb OUTPUT=$@ $(PORT_OPENROAD) flow/common/global_route.tcl)
 
 # detailed route
 $(STAMPS)/detail_route.md5: $(PORT)/global_route.odb FORCE
-	$(call stamp,$< flow/port/detail_route.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/common/detail_route.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/routed.odb: $(STAMPS)/detail_route.md5
-	$(call port_stage,detail_route,INPUT=$(PORT)/global_route.odb OUTPUT=$@ $(PORT_OPENROAD) flow/port/detail_route.tcl)
+	$(call port_stage,detail_route,INPUT=$(PORT)/global_route.odb OUTPUT=$@ $(PORT_OPENROAD) flow/common/detail_route.tcl)
 
 # timing ECO on the routed database, in two rounds: the second repairs on
 # the wires of the first, whose new nets it saw only as estimates
-PORT_ECO_SCRIPTS := flow/port/eco_extract.tcl flow/port/eco.tcl flow/common/fill.tcl \
-  flow/common/eco_place.tcl flow/common/electrical.tcl flow/common/corner_spef.tcl
+PORT_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/fill.tcl \
+  flow/common/eco_place.tcl flow/common/electrical.tcl flow/common/delay_cells.tcl flow/common/corner_spef.tcl
 
 $(STAMPS)/eco.md5: $(PORT)/routed.odb FORCE
 	$(call stamp,$< $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco.odb: $(STAMPS)/eco.md5
-	$(call port_stage,eco_extract,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef $(PORT_OPENROAD) flow/port/eco_extract.tcl)
-	$(call port_stage,eco,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
+	$(call port_stage,eco_extract,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
+	$(call port_stage,eco,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
 
 $(STAMPS)/eco2.md5: $(PORT)/eco.odb FORCE
 	$(call stamp,$< $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco2.odb: $(STAMPS)/eco2.md5
-	$(call port_stage,eco2_extract,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef $(PORT_OPENROAD) flow/port/eco_extract.tcl)
-	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/eco.tcl)
+	$(call port_stage,eco2_extract,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
+	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef OUTPUT=$@ CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/finish.md5: $(PORT)/eco2.odb FORCE
-	$(call stamp,$< flow/port/finish.tcl flow/common/corner_spef.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/common/finish.tcl flow/common/corner_spef.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/final.odb: $(STAMPS)/finish.md5
-	$(call port_stage,finish,INPUT=$(PORT)/eco2.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/port/finish.tcl)
+	$(call port_stage,finish,INPUT=$(PORT)/eco2.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/common/finish.tcl)
 
 # The finish stage writes these beside the database. The recipe makes make
 # read their new dates, so that the GDS is streamed again in the same run.
@@ -247,7 +247,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tpr_port.toml --out build/signoff/tpr_port || status=1; \
 	signoff run signoff/tpr_top.toml --out build/signoff/tpr_top || status=1; \
-	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim || status=1; \
+	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim strict-antenna || status=1; \
 	exit $$status
 
 # The session-reset assertion, bound into every partition over all bench

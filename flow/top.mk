@@ -6,7 +6,7 @@ TOP_SDC := constraints/tpr_top.sdc
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 # Every wrapper in rtl/lib names its macro, so synthesis reads all four.
 TOP_SYNTH_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist $(PORT_MACROS)
-TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl flow/top/load.tcl
 TOP_STAMPS := $(TOP)/stamps
 TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
@@ -20,7 +20,7 @@ TOP_PORT_VIEWS := $(PORT_VIEWS)/tpr_port.lef $(PORT_VIEWS)/tpr_port_slow.lib
 # view, since the floorplan alone does not change with it.
 TOP_PORT_TIMING := $(PORT_VIEWS)/tpr_port_slow.lib
 
-TOP_OPENROAD = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports PORT_VIEWS=$(PORT_VIEWS) \
+TOP_OPENROAD = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports PORT_VIEWS=$(PORT_VIEWS) LEVEL=flow/top \
   taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS)
 
 define top_stage
@@ -30,7 +30,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
-  top-global-route top-route top-eco top-eco2 top-eco3 top-eco4 top-finish top-gds top-picture top-early clean-top
+  top-global-route top-route top-eco top-eco2 top-finish top-gds top-picture top-early clean-top
 
 top: top-gds top-picture
 top-synth: $(TOP)/synth.v
@@ -45,8 +45,6 @@ top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
 top-eco2: $(TOP)/eco2.odb
-top-eco3: $(TOP)/eco3.odb
-top-eco4: $(TOP)/eco4.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/tpr_top.png
@@ -102,75 +100,61 @@ $(TOP)/scan.odb: $(TOP_STAMPS)/scan.md5
 
 # clock trees
 $(TOP_STAMPS)/cts.md5: $(TOP)/scan.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/cts.tcl flow/top/trunk.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/cts.tcl flow/top/trunk.tcl flow/top/clock_fanout.tcl flow/common/electrical.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP_STAMPS)/cts.md5
 	$(call top_stage,cts,INPUT=$(TOP)/scan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
 
 # timing repair on the trees, both corners
 $(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(PORT_VIEWS)/tpr_port_fast.lib FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/top/repair.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$(filter-out FORCE,$^) flow/common/repair.tcl flow/common/delay_cells.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/repaired.odb: $(TOP_STAMPS)/repair.md5
-	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/repair.tcl)
+	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/repair.tcl)
 
 # global route, antennas and fill
 $(TOP_STAMPS)/global_route.md5: $(TOP)/repaired.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/global_route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/common/global_route.tcl flow/top/edge_diodes.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/global_route.odb: $(TOP_STAMPS)/global_route.md5
-	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_route.tcl)
+	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/common/global_route.tcl)
 
 # detailed route
 $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/common/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
-	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/detail_route.tcl)
+	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
-# timing ECO on the routed database, both corners, in four rounds: each
-# repairs on the wires of the round before, whose new nets it saw only as
-# estimates
-TOP_ECO_SCRIPTS := flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_fanout.tcl flow/top/delay_cells.tcl flow/common/electrical.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
+# timing ECO on the routed database, both corners, in two rounds: the second
+# repairs on the wires of the first, whose new nets it saw only as estimates
+TOP_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/top/eco_clock.tcl flow/top/clock_fanout.tcl \
+  flow/common/delay_cells.tcl flow/common/electrical.tcl flow/common/eco_place.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
 
 $(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE
 	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.md5
-	$(call top_stage,eco_extract,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_stage,eco,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call top_stage,eco_extract,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef $(TOP_OPENROAD) flow/common/eco_extract.tcl)
+	$(call top_stage,eco,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
 
 $(TOP_STAMPS)/eco2.md5: $(TOP)/eco.odb FORCE
 	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/eco2.odb: $(TOP_STAMPS)/eco2.md5
-	$(call top_stage,eco2_extract,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_stage,eco2,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
-
-$(TOP_STAMPS)/eco3.md5: $(TOP)/eco2.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
-
-$(TOP)/eco3.odb: $(TOP_STAMPS)/eco3.md5
-	$(call top_stage,eco3_extract,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_stage,eco3,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
-
-$(TOP_STAMPS)/eco4.md5: $(TOP)/eco3.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
-
-$(TOP)/eco4.odb: $(TOP_STAMPS)/eco4.md5
-	$(call top_stage,eco4_extract,INPUT=$(TOP)/eco3.odb SPEF=$(TOP)/eco3.spef $(TOP_OPENROAD) flow/top/eco_extract.tcl)
-	$(call top_stage,eco4,INPUT=$(TOP)/eco3.odb SPEF=$(TOP)/eco3.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call top_stage,eco2_extract,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef $(TOP_OPENROAD) flow/common/eco_extract.tcl)
+	$(call top_stage,eco2,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 # TOP_FINISH_FROM=routed finishes the routed database without the ECO stages.
-TOP_FINISH_FROM ?= eco4
+TOP_FINISH_FROM ?= eco2
 TOP_FINISH_INPUT := $(TOP)/$(TOP_FINISH_FROM).odb
 
 $(TOP_STAMPS)/finish.md5: $(TOP_FINISH_INPUT) FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/finish.tcl flow/common/corner_spef.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PORT_TIMING) flow/common/finish.tcl flow/common/corner_spef.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish.md5
-	$(call top_stage,finish,INPUT=$(TOP_FINISH_INPUT) OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call top_stage,finish,INPUT=$(TOP_FINISH_INPUT) OUTPUT_DIR=$(TOP) $(TOP_OPENROAD) flow/common/finish.tcl)
 
 # The finish stage writes these beside the database. The recipe makes make
 # read their new dates, so that the GDS is streamed again in the same run.

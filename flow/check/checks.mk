@@ -40,3 +40,13 @@ reset-sim-port:
 
 reset-sim-top:
 	$(RESET_SIM_TOP)
+
+# The top's GDS in a stricter copy of the kit's antenna deck, which also
+# sees the gates behind the partitions' pins (about 50 minutes).
+ANTENNA_GDS ?= build/tpr_top/final.gds
+ANTENNA_WORK ?= $(CHECK_WORK)/strict_antenna
+
+.PHONY: strict-antenna
+strict-antenna:
+	$(PYTHON) flow/check/strict_antenna.py --gds $(ANTENNA_GDS) --top tpr_top --work $(ANTENNA_WORK) \
+	  --cpus "$(CHECK_CPUS)"

@@ -66,6 +66,14 @@ set topmetal1_offset 13.6
 set sram_strap_width 1.6
 set sram_strap_pitch 10.0
 
+# Metal5 row straps: a VDD strap centred on the VDD rail 3.78 um above the
+# core's edge and a VSS strap on the VSS rail one row above it, every 75.6 um
+# as the TopMetal1 straps. The offset counts to the first strap's centre.
+set row_height 3.78
+set row_strap_width 1.0
+set row_strap_pitch 75.6
+set row_strap_offset 3.78
+
 # placement
 set place_density 0.60
 set tie_max_fanout 8
@@ -85,10 +93,19 @@ set clock_min_layer Metal3
 set hold_margin 0.1
 set setup_margin 0.3
 
+# timing repair
+# The test inputs are held at 0 for setup and hold; the partition's shift
+# paths are short and only need electrical repair.
+set free_test_inputs 0
+set repair_design_options {}
+set delay_relief_buffer sg13g2_buf_2
+
 # global routing and antennas
 # Metal2 is the most crowded layer under the rails and pins, so global
 # routing keeps more of it in reserve.
 set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_iterations 100
+set edge_diode_script ""
 set antenna_margin 30
 set antenna_iterations 5
 set antenna_diode sg13g2_antennanp
@@ -97,3 +114,12 @@ set antenna_rounds 3
 # finishing
 # Fill cells only, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO rounds
+# Buffering moves stay off, as at placement.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_setup_options {-skip_buffering}
+set electrical_buffer sg13g2_buf_8
+set electrical_far_distance ""
+set eco_clock_script ""

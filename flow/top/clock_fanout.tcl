@@ -1,4 +1,4 @@
-# Clock nets over the fanout limit, for the top's ECO
+# Clock nets over the fanout limit
 # The tree builder gave the root buffer of 14 gated subtrees (intake slots,
 # output rows, pool groups) 16 loads in run T6, against the kit's limit of 8.
 # The driver is copied onto its own input net and the loads are shared out
@@ -68,7 +68,7 @@ proc split_clock_fanout {block max_fanout} {
   return $split
 }
 
-# Bank clock pins on their own buffer, for the top's ECO
+# Bank clock pins on their own buffer
 # In run T9 banks 1 and 3 hung on one leaf net with four CRC registers 700 um
 # north of them (0.40 pF), so their A_CLK pins saw 0.50 ns of slew at the fast
 # corner against the macro's 0.38 ns and were the latest clk_core sinks
@@ -76,10 +76,11 @@ proc split_clock_fanout {block max_fanout} {
 # other loads lie 560 um north. Banks on a net that also clocks registers, or
 # whose pin is over its limit, get a buffer of their own, fed from the net
 # driver's input. It is placed beside that driver, so that it drives the long
-# wire to the banks alone.
-proc buffer_bank_clocks {block macro buffer} {
+# wire to the banks alone. The clock-tree stage runs it on estimates, the ECO
+# rounds on the extracted wires' violators.
+proc buffer_bank_clocks {block macro buffer violators} {
   set violating [dict create]
-  foreach object [extracted_violators] {
+  foreach object $violators {
     if {[get_pins -quiet $object] eq ""} continue
     dict set violating [[sta::sta_to_db_pin $object] getId] 1
   }
@@ -136,7 +137,7 @@ proc buffer_bank_clocks {block macro buffer} {
   return $count
 }
 
-# Bank clock buffers far from their feed, for the top's ECO
+# Bank clock buffers far from their feed
 # Run T10 placed bank_clock_1 beside banks 1 and 3, 726 um from the driver of
 # its input net, so that driver's own loads and the buffer's input shared the
 # long wire. Banks 1 and 3 were then the latest clk_core sinks across the
@@ -168,30 +169,7 @@ proc move_bank_clock_buffers {block far_distance} {
   return $moved
 }
 
-# Partition clock input delayed, for the top's ECO
-# Run T9's clock-tree check across the hierarchy found u_port3's FIFO reader
-# to be the earliest clk_core sink (2.465 ns, against 2.516 ns for the top's
-# earliest register and 3.154 ns for its latest sink), so one buffer at that
-# partition's clock pin moves its sinks into the range. A pin that already has
-# the buffer is left as it is.
-proc delay_clock_pin {block inst_name pin_name buffer} {
-  set name clock_delay_[string map {/ _} $inst_name]
-  foreach inst [$block getInsts] {
-    if {[string match ${name}* [$inst getName]]} { return 0 }
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  set pin [get_pins $inst_name/$pin_name]
-  insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-  set net [$iterm getNet]
-  $net setSigType CLOCK
-  return 1
-}
-
-# Early gated clocks delayed, for the top's ECO
+# Early gated clocks delayed
 # Run T10's clock-tree check across the hierarchy found the earliest clk_core
 # sinks behind a few clock gates (2.516 ns for a port counter, against
 # 3.110 ns for the top's latest register), which left the registers alone

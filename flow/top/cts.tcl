@@ -1,5 +1,5 @@
 # tpr_top clock trees: clk_core over the strip, clk_p0 to clk_p3 down to their partitions
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 
 read_db $::env(INPUT)
 read_constraints $::env(SDC) func
@@ -61,6 +61,23 @@ puts [format "top tree delayed by %d stages: register mean %.3f ns, partition in
 foreach entry [pad_partition_clocks $block $partition_pins [expr {$register_mean - $internal}] $clock_delay_buffer] {
   puts "partition clock pad: [join $entry { }]"
 }
+detailed_placement
+
+# bank buffers and early gated clocks
+# The ECO rounds of T8 to T11 mended these on extracted wires; here they are
+# done on estimates, so that the routed database starts close. Banks that
+# share a leaf net with registers get a buffer of their own beside its feed,
+# and the gates whose registers come earliest get a buffer on their output.
+source [file dirname [info script]]/clock_fanout.tcl
+source [file dirname [info script]]/../common/electrical.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+buffer_bank_clocks $block $bank_master $clock_root_buffer [extracted_violators]
+estimate_parasitics -placement
+delay_early_gated_clocks $block $clock_gate_master $clock_delay_buffer_small $clock_skew_limit \
+  $clock_skew_margin $clock_delay_slack
+set split [split_clock_fanout $block $clock_cluster_size]
+puts "clock nets split: [llength $split] [join $split { }]"
 detailed_placement
 check_placement -verbose
 global_connect

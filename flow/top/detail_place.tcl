@@ -1,5 +1,5 @@
 # tpr_top port buffers, electrical repair and legal placement
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 
 read_db $::env(INPUT)
 read_constraints $::env(SDC) func

@@ -3,7 +3,7 @@
 # the synthesized cell area at the target utilization. Partitions, banks,
 # read registers and pins are found by master, connection and port name;
 # only a bank's index comes from its instance name.
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design

@@ -1,5 +1,5 @@
 # tpr_top global placement, timing-driven
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 
 read_db $::env(INPUT)
 read_constraints $::env(SDC) func

@@ -1,5 +1,5 @@
 # tpr_top power grid
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 
 read_db $::env(INPUT)
 

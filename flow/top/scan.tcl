@@ -1,5 +1,5 @@
 # tpr_top scan chains, stitched by location on the placed database
-source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/../common/scan_chains.tcl
 
 read_db $::env(INPUT)

@@ -80,11 +80,25 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
 set clock_min_layer Metal3
-set hold_margin 0.05
-set setup_margin 0.05
+# The margins are kept for the extracted wires and the ECO's last
+# violations: T11 reached sign-off with +0.055 ns of setup and +0.052 ns of
+# fast hold after four ECO rounds that started from 0.05 ns.
+set hold_margin 0.1
+set setup_margin 0.2
+
+# timing repair
+# Scan enable and test mode stay free, so that the shift paths get hold
+# repair too. The slew and capacitance margins stand for the extracted
+# wires, which sign-off read with 101 slew misses after a clean repair in
+# run T9.
+set free_test_inputs 1
+set repair_design_options [list -max_wire_length $repeater_distance -slew_margin 20 -cap_margin 20]
+set delay_relief_buffer sg13g2_buf_2
 
 # global routing and antennas
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_iterations 30
+set edge_diode_script [file dirname [info script]]/edge_diodes.tcl
 set antenna_margin 30
 set antenna_iterations 5
 set antenna_diode sg13g2_antennanp
@@ -93,6 +107,17 @@ set antenna_rounds 3
 # finishing
 # Fill cells only, because the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO rounds
+# The worst setup path of T6 ran through buf_1 repeaters driving 100 to
+# 200 fF, so sizing and rebuffering are both allowed here. Nets whose loads
+# lie over 200 um from the driver get their electrical buffer at the loads.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.08
+set eco_setup_options {}
+set electrical_buffer sg13g2_buf_8
+set electrical_far_distance 200
+set eco_clock_script [file dirname [info script]]/eco_clock.tcl
 
 # clk_core trunk to the partitions
 # The partitions' clk_core pins lie up to 2.6 mm from the clock pin, so they
@@ -112,3 +137,17 @@ set clock_delay_buffer sg13g2_buf_4
 set bank_lead 0.0
 set bank_search_radius 1000.0
 set bank_branch_fanout 7
+
+# bank buffers and early gated clocks
+# A bank buffer more than bank_clock_far_distance from its feed is moved
+# beside it. clk_core's skew target across the hierarchy, the part of it kept
+# free, and the timing slack that a delayed gate's registers must have: a
+# sg13g2_buf_2 on a gate's output adds about 0.09 ns at the slow corner and
+# 0.04 ns at the fast one, and the early gates' registers of T10 had 0.15 ns
+# of hold slack.
+set bank_clock_far_distance 200
+set clock_gate_master sg13g2_slgcp_1
+set clock_delay_buffer_small sg13g2_buf_2
+set clock_skew_limit 0.6
+set clock_skew_margin 0.1
+set clock_delay_slack 0.12

@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Antenna ratios of a GDS in a stricter copy of the kit's antenna deck."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ElementTree
+
+DECK_DIR = "libs.tech/klayout/tech/drc/rule_decks"
+
+# The kit's deck counts a gate as protected when any diode shares its net,
+# even one that only a higher metal joins, so it passes the gates behind a
+# hardened partition's pins. These edits make every layer's ratio count
+# only where the net has no diode yet, as the kit's closing notes give them.
+DECK_EDITS = [
+    (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
+    (r"\{ var =>", '{ "d" => diode, var =>'),
+    (r"area\(#\{var\}\)", "area(d) > 0.16 ? 0 : area(#{var})"),
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def strict_deck(kit_deck, output):
+    with open(kit_deck) as handle:
+        text = handle.read()
+    for pattern, replacement in DECK_EDITS:
+        text, count = re.subn(pattern, lambda match: replacement, text)
+        if count == 0:
+            raise CheckError(f"the kit's deck has no '{pattern}'; its antenna rules have changed")
+    text, count = re.subn(r"^ *script_dir = .*$", f"  script_dir = '{os.path.dirname(kit_deck)}'", text,
+                          flags=re.M)
+    if count != 1:
+        raise CheckError("the kit's deck sets script_dir more than once or never")
+    with open(output, "w") as handle:
+        handle.write(text)
+
+
+def gate_ratios(report):
+    if not os.path.exists(report):
+        raise CheckError(f"no report written: {report}")
+    root = ElementTree.parse(report).getroot()
+    items = root.find("items")
+    if items is None:
+        raise CheckError("the report has no items section")
+
+    gates = {}
+    for item in items.findall("item"):
+        category = item.findtext("category", "").strip("'")
+        polygon = None
+        ratios = []
+        for value in item.iter("value"):
+            text = value.text or ""
+            if text.startswith("polygon:"):
+                polygon = text
+                continue
+            match = re.match(r"\[#(\w+)\] float: (\S+)$", text)
+            if not match:
+                raise CheckError(f"unread value in {category}: {text}")
+            name, number = match.groups()
+            if name.endswith("_ratio") or name.startswith("sum_"):
+                ratios.append(float(number))
+        if polygon is None or not ratios:
+            raise CheckError(f"a {category} marker has no gate or no ratio")
+        gate = gates.setdefault(polygon, {"ratio": 0.0, "categories": set()})
+        gate["ratio"] = max(gate["ratio"], max(ratios))
+        gate["categories"].add(category)
+    return gates
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--cpus", default="")
+    parser.add_argument("--limit", type=float, default=200.0)
+    parser.add_argument("--bound", type=float, default=220.0)
+    parser.add_argument("--report", help="summarize this report instead of running the deck")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    report = args.report or os.path.join(args.work, "antenna.lyrdb")
+    start = time.time()
+    if not args.report:
+        if not os.path.exists(args.gds):
+            raise CheckError(f"no GDS: {args.gds}")
+        kit_deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", DECK_DIR, "antenna.drc")
+        deck = os.path.join(args.work, "strict_antenna.drc")
+        strict_deck(kit_deck, deck)
+        if os.path.exists(report):
+            os.remove(report)
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+                   "-rd", f"report={report}"]
+        if args.cpus:
+            command = ["taskset", "-c", args.cpus] + command
+        with open(os.path.join(args.work, "antenna.log"), "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        if result.returncode != 0:
+            raise CheckError(f"klayout ended with {result.returncode}; see {args.work}/antenna.log")
+
+    gates = gate_ratios(report)
+    over_limit = sorted((gate["ratio"] for gate in gates.values() if gate["ratio"] > args.limit), reverse=True)
+    over_bound = [ratio for ratio in over_limit if ratio > args.bound]
+    lines = [
+        f"strict antenna deck on {args.gds} ({args.top}), {time.time() - start:.0f} s",
+        f"gates marked          {len(gates)}",
+        f"over {args.limit:.0f}              {len(over_limit)}",
+        f"over {args.bound:.0f}              {len(over_bound)}",
+        f"largest ratio         {over_limit[0] if over_limit else 0.0:.1f}",
+    ]
+    for polygon, gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"])[:10]:
+        corner = re.search(r"\(([-\d.]+),([-\d.]+);", polygon)
+        place = f"{float(corner.group(1)):.1f} {float(corner.group(2)):.1f}" if corner else polygon
+        lines.append(f"  {gate['ratio']:8.1f} at {place}  {' '.join(sorted(gate['categories']))}")
+    summary = "\n".join(lines) + "\n"
+    with open(os.path.join(args.work, "summary.txt"), "w") as handle:
+        handle.write(summary)
+    print(summary, end="")
+    if over_bound:
+        raise CheckError(f"{len(over_bound)} gates over a ratio of {args.bound:.0f}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CheckError as error:
+        print(f"strict antenna: FAIL: {error}", file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,35 @@
+# Global route, antennas and fill
+source $::env(LEVEL)/load.tcl
+
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# diodes the router cannot see
+if {$edge_diode_script ne ""} {
+  source $edge_diode_script
+}
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# antennas
+# Diodes go in while the global routes can still move round them.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Fill goes in before detailed routing, so the router sees every cell.
+filler_placement $fill_cells
+global_connect
+
+# global-route timing, for the run table
+estimate_parasitics -global_routing
+report_group_slack $reports/global_route_slack.txt
+report_worst_slack -min -digits 3 > $reports/global_route_hold.txt
+
+write_db $::env(OUTPUT)
