@@ -8,6 +8,7 @@
   "rtl/lib/tpr_ram_64x64.sv",
   "rtl/lib/tpr_reset_sync.sv",
   "rtl/lib/tpr_sync.sv",
+  "rtl/lib/tpr_word_select.sv",
   "rtl/port/tpr_port.sv",
   "rtl/port/tpr_port_bitmap.sv",
   "rtl/port/tpr_port_cam.sv",

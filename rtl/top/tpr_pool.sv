@@ -1,8 +1,8 @@
 // Buffer pool: eight 512 x 64 banks with the write port, the read port and the read
 // data path. A write and a read of one bank in one cycle make the write, and the read
 // is reported blocked so that the readout retries it. Read data is registered beside
-// its bank, selected 4:1 within each bank group and registered, then selected 2:1
-// into the beat register.
+// its bank, selected 4:1 within each bank group (2:1 in each bank column, then 2:1)
+// and registered, then selected 2:1 into the beat register.
 module tpr_pool (
   input  logic        clk,
   input  logic        rst_n,
@@ -104,8 +104,28 @@ module tpr_pool (
   end
 
   // Group select
+  // A group's four banks stand two in each bank column, so each column's pair
+  // is selected first, inside that column's part of the pin channel. Only 64
+  // bits then leave each part of the channel (run T6 overflowed at the mouths
+  // with all 128).
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic group_clk;
+    logic [63:0] west_q;
+    logic [63:0] east_q;
+
+    tpr_word_select u_west (
+      .select(tag2_bank[1]),
+      .first (bank_q[4 * g]),
+      .second(bank_q[4 * g + 2]),
+      .data  (west_q)
+    );
+
+    tpr_word_select u_east (
+      .select(tag2_bank[1]),
+      .first (bank_q[4 * g + 1]),
+      .second(bank_q[4 * g + 3]),
+      .data  (east_q)
+    );
 
     tpr_clock_gate u_gate (
       .clk       (clk),
@@ -117,7 +137,7 @@ module tpr_pool (
     logic [63:0] data;
 
     always_ff @(posedge group_clk) begin
-      data <= bank_q[{1'(g), tag2_bank[1:0]}];
+      data <= tag2_bank[0] ? east_q : west_q;
     end
 
     assign group_q[g] = data;
