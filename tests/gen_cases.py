@@ -1091,6 +1091,7 @@ def build_drops():
     scanner_race(run, data_ids)
     overlength_frames(run, data_ids)
     header_edges(run, data_ids)
+    ignored_frames(run, data_ids)
     return run
 
 
@@ -1428,6 +1429,55 @@ def header_edges(run, data_ids):
     for port in racing:
         run.command(CMD_READ_DELTA, counter_address(port, 0),
                     run.ports[port].counters[model.COUNT_COMPLETED] - completed[port], slot=4 + port)
+
+
+def runt(run, words):
+    """A frame of one to 13 words, which ends before its message type and is ignored."""
+    return bytes(run.rng.randrange(256) for _ in range(4 * words))
+
+
+def ignored_frames(run, data_ids):
+    """Ignored frames that wait for their EVENT 12 together (counter 12)."""
+    # Runts back to back behind a segment arrive while the sequencer still
+    # drains the segment's DESC, or writes the EVENT of a segment dropped
+    # with OVERLAP at its decision, so two to five ignored frames wait at
+    # once. Then, on an idle sequencer, a 60-byte frame that is not IPv4
+    # followed back to back by one-word frames: the ignore of each comes in
+    # the cycle in which its predecessor's EVENT is granted. The same with
+    # one and two idle cycles between the one-word frames.
+    racing = (0, 1, 3)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        for runts in (2, 3, 5):
+            data = run.message(data_ids[port], 40 + 8 * runts)
+            run.send(port, tp_frame(run.key(port), 0, 0, data))
+            for number in range(runts):
+                run.send(port, runt(run, 1 + (3 * number + port) % 8))
+            stream.idle(40)
+        data = run.message(data_ids[port], 70)
+        key = run.key(port)
+        first = tp_frame(key, 0, 1, data[:32])
+        run.send(port, first)
+        stream.idle(30)
+        run.send(port, first)
+        for _ in range(4):
+            run.send(port, runt(run, 2))
+        stream.idle(40)
+        run.send(port, tp_frame(key, 32, 0, data[32:]))
+        stream.idle(40)
+        for gap in (0, 1, 2):
+            run.send(port, tp_frame(run.key(port), 0, 0, bytes(64), ethertype=0x86DD)[:60])
+            for _ in range(6):
+                stream.idle(gap)
+                run.send(port, runt(run, 1))
+            stream.idle(40)
+    run.sync()
+
+    skip = [(0, model.NOCONTEXT), (0, model.COUNT_FLUSHED)]
+    for port in racing:
+        skip += [(port, model.COUNT_COMPLETED), (port, model.TIMEOUT)]
+    run.check_counters(skip=skip)
 
 
 def build_pool():
