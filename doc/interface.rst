@@ -177,7 +177,8 @@ payload. The partition takes it as a TP segment when all of these hold:
 * SOME/IP message type with the TP flag (0x20) set.
 
 Any other frame, and a frame that ends before its SOME/IP message type, is
-ignored and counted in the port's counter 12. The MAC strips the FCS before
+ignored and counted in the port's counter 12 (exactly while fewer than 31
+ignored frames wait in the port, see the counter table). The MAC strips the FCS before
 the stream, and at most one 802.1Q tag is recognized. A start of frame inside
 an open frame ends that frame as errored. A
 TP segment is then checked, and dropped with one event code if a check fails:
@@ -397,7 +398,11 @@ Counters of port N (``c``):
        counted
    * - 12
      - frames ignored (not a TP segment, or the port disabled), sent by the port
-       as an EVENT record with code 12
+       as one EVENT record with code 12 for each frame. The port holds up to 31
+       ignored frames whose EVENT is not yet written and does not count one
+       that finds 31 waiting; with frames of at least 60 bytes at most one
+       waits at a time, so only a burst of shorter runts, or a write FIFO
+       held full, can leave a frame uncounted
    * - 13
      - port restarts (RESTART records)
 
@@ -559,7 +564,8 @@ Record kinds (``rec_kind``) and their bodies:
      - bits 5:0 context
    * - 5
      - ``EVENT``
-     - bits 3:0 event code (1 to 9 as in the drop table, 12 for an ignored frame)
+     - bits 3:0 event code (1 to 9 as in the drop table, 12 for an ignored
+       frame, one record per frame)
    * - 6
      - ``RESTART``
      - none

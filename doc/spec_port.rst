@@ -215,6 +215,32 @@ ignored frame sends one EVENT record with code 12 (``IGNORED``), which the top
 counts in counter 12. A TP segment that ends inside the TP header is dropped
 with ``HEADER``.
 
+The walker reports an ignored frame one edge after the word that decides it
+(position 14, the frame's last word, or the first word of the next frame).
+The controller keeps the ignored frames whose EVENT is not yet written in a
+5-bit count, which goes up by one with each report and down by one with each
+EVENT 12 written, and stays put when both come in one cycle. It writes these
+EVENTs one per cycle while it is idle between segments and the write port is
+free (no SEEK, DATA or LIST record, and a free FIFO row), and a waiting one
+goes before the next segment's decision. The count saturates at 31: an
+ignored frame reported while 31 wait is not counted, and this is the only way
+counter 12 can miss an ignored frame. Counter 12 therefore counts every
+ignored frame as long as fewer than 31 wait at once.
+
+The controller leaves idle with a segment's decision, which needs the count at
+zero, and the walker reports no ignored frame while that segment's frame
+runs. After the frame it is busy for at most 18 edges (last record, DESC or
+RELEASE with its LIST records, EVENT), and a timeout release, which starts
+only between frames, for about 14. A frame of at least 60 bytes (15 words,
+the Ethernet minimum without the FCS) is reported at the earliest at edge 15
+of its frame, so with such frames and a write FIFO that has room at most one
+ignored frame waits at a time, and none is left when the next segment's
+header is ready. Only runts under 60 bytes, or a write FIFO held full, make
+more wait. Each EVENT 12 still waiting when a header is ready then delays
+that segment's decision by one edge, beyond the one edge of the cycle budget
+above, so a burst of runts right before a segment can use up its slack and
+drop it with ``OVERFLOW``.
+
 The payload length *L* is the SOME/IP Length less 12. The walker drops a
 segment with ``OFFSET`` when More Segments is set and *L* is not a multiple
 of 16, when the offset times 16 plus *L* exceeds 4,096, and also when a last
@@ -419,7 +445,8 @@ The sequencer writes its records in this order:
 
 * RESTART, once after every release of the session reset, before anything
   else,
-* EVENT 12 for an ignored frame,
+* EVENT 12 for each ignored frame, one per idle cycle and ahead of the next
+  segment's decision (at most 31 waiting, section Header walker),
 * per segment, ALLOC records as blocks are needed (an ALLOC may come before
   DATA records of an earlier block), each SEEK just before the first DATA of
   its block, then the DATA records,
@@ -668,7 +695,9 @@ follows the choices below.
 
 * The two tag polynomials are CRC-32C and CRC-32, as given above.
 * A lookup-tag match with a different check tag is a ``NOCONTEXT`` drop.
-* An ignored frame is reported as EVENT code 12.
+* An ignored frame is reported as EVENT code 12, one record for each frame.
+  Up to 31 ignored frames wait for their EVENT, and one reported while 31
+  wait is not counted.
 * A last segment ending at byte 0, a segment past the known end and a last
   segment ending below a received unit are ``OFFSET`` drops, also when the
   segment overlaps received units. A second last segment is an ``OVERLAP``

@@ -389,6 +389,12 @@ e+3. A counter selected while its previous event is still in the pipeline takes 
 newer value from the pipeline. Every counter is clock-gated by its own enable. A
 counter read before its increment is written returns the old value.
 
+Counter 12 counts the EVENT records with code 12, and the port writes one for
+each ignored frame. The port holds up to 31 ignored frames whose EVENT is not
+yet written and does not report one that finds 31 waiting, so the counter is
+exact while fewer than 31 wait at once, which frames of at least 60 bytes
+always keep (Port partition, section Header walker).
+
 Size
 ----
 
@@ -434,7 +440,9 @@ Decisions
      - a command executes in the cycle after its handshake, and the read response
        follows one cycle later
    * - frames ignored (counter 12)
-     - counted from an EVENT record with code 12
+     - counted from an EVENT record with code 12, one per ignored frame; the
+       port does not report an ignored frame that finds 31 waiting for their
+       EVENT
    * - EVENT codes 0, 10, 11, 13 to 15
      - ignored
    * - records dropped between a port-down flush and RESTART

@@ -37,6 +37,16 @@ E2E_NODATAID = 4
 # Slack on the timeout scanner: one full scan of 64 contexts plus a frame.
 TIMEOUT_SLACK_CYCLES = 512
 
+# Counter 12 counts one EVENT 12 for each ignored frame. The port holds up to
+# IGNORED_WAITING_MAX ignored frames whose EVENT is not yet written and does
+# not count one that finds that many waiting; frames of at least 60 bytes
+# never leave more than one waiting. The model counts every ignored frame, so
+# it refuses a stream whose last IGNORED_WAITING_MAX ignored frames started
+# fewer than IGNORED_SPACING_CYCLES apart on average, where the port's count
+# could fill.
+IGNORED_WAITING_MAX = 31
+IGNORED_SPACING_CYCLES = 15
+
 
 class Ambiguous(Exception):
     """The interface leaves the outcome of this input open, so a test must avoid it."""
@@ -152,11 +162,13 @@ class PortModel:
         self.sessions = {}
         self.counters = [0] * PORT_COUNTERS
         self.messages = []
+        self.ignored_starts = []
 
     def reset(self):
         self.settings = PortSettings()
         self.sessions = {}
         self.counters = [0] * PORT_COUNTERS
+        self.ignored_starts = []
 
     def configure(self, value):
         self.settings = PortSettings(value)
@@ -190,6 +202,15 @@ class PortModel:
         timeout = self.settings.timeout
         return timeout != 0 and cycle - session.last_start >= (timeout - 1) * self.settings.tick_cycles()
 
+    def ignore(self, start_cycle):
+        """One ignored frame, counted exactly while the port's count of waiting EVENTs cannot fill."""
+        self.ignored_starts = (self.ignored_starts + [start_cycle])[-IGNORED_WAITING_MAX:]
+        if (len(self.ignored_starts) == IGNORED_WAITING_MAX
+                and start_cycle - self.ignored_starts[0] < (IGNORED_WAITING_MAX - 1) * IGNORED_SPACING_CYCLES):
+            raise Ambiguous(f"port {self.port}: {IGNORED_WAITING_MAX} ignored frames within "
+                            f"{start_cycle - self.ignored_starts[0]} cycles could fill the port's count")
+        self.counters[COUNT_IGNORED] += 1
+
     def drop(self, code, key=None):
         self.counters[code] += 1
         if key is not None and code >= TIMEOUT:
@@ -199,11 +220,11 @@ class PortModel:
         """Take one whole frame; returns the finished message or None."""
         self.expire(start_cycle)
         if not self.settings.enable:
-            self.counters[COUNT_IGNORED] += 1
+            self.ignore(start_cycle)
             return None
         segment = Segment(frame, self.settings.udp_port)
         if segment.kind == "ignored":
-            self.counters[COUNT_IGNORED] += 1
+            self.ignore(start_cycle)
             return None
         if segment.code:
             self.drop(segment.code)

@@ -43,6 +43,8 @@ module tpr_port_session #(
 );
 
   localparam int DELAY = 10;
+  // Ignored frames waiting for their EVENT 12: at most IGNORE_MAX, and one more is not counted
+  localparam logic [4:0] IGNORE_MAX = 5'd31;
 
   localparam logic [2:0] KIND_SEEK = 3'd0;
   localparam logic [2:0] KIND_DATA = 3'd1;
@@ -102,7 +104,10 @@ module tpr_port_session #(
   logic header_pending;
   logic end_pending;
   logic [3:0] end_status;
+  logic [4:0] ignore_count;
+  logic [4:0] ignore_next;
   logic ignore_pending;
+  logic ignore_taken;
   logic restart_pending;
   logic write_allowed;
 
@@ -285,6 +290,18 @@ module tpr_port_session #(
   assign drain_done = state == DRAIN && drain_step == 3'd6 && pending == 5'd0 && (!item_pending || control_grant);
   assign commit_status = segment_drop != 4'd0 ? segment_drop : segment_fault ? EVENT_OVERFLOW : end_status;
 
+  // ignored frames waiting for their EVENT 12, saturating at IGNORE_MAX
+  assign ignore_taken = state == IDLE && !restart_pending && ignore_pending && control_grant;
+
+  always_comb begin
+    ignore_next = ignore_count;
+    if (ignore_valid && !ignore_taken && ignore_count != IGNORE_MAX) begin
+      ignore_next = ignore_count + 5'd1;
+    end else if (!ignore_valid && ignore_taken) begin
+      ignore_next = ignore_count - 5'd1;
+    end
+  end
+
   // timeout
   assign elapsed = now - context_stamp;
   assign expired = timeout != 8'd0 && elapsed > {1'b0, timeout};
@@ -303,6 +320,7 @@ module tpr_port_session #(
       header_pending <= 1'b0;
       end_pending <= 1'b0;
       end_status <= '0;
+      ignore_count <= '0;
       ignore_pending <= 1'b0;
       restart_pending <= 1'b1;
       context_word <= '0;
@@ -347,9 +365,11 @@ module tpr_port_session #(
         end_pending <= 1'b1;
         end_status <= end_code;
       end
-      if (ignore_valid) begin
-        ignore_pending <= 1'b1;
-      end
+      // One EVENT 12 for each ignored frame, also when several wait while the sequencer is busy
+      // or one arrives in the cycle in which its predecessor's EVENT is granted. The flag is the
+      // count's nonzero state in a register of its own, so the decision reads one flop as before.
+      ignore_count <= ignore_next;
+      ignore_pending <= ignore_next != 5'd0;
       if (tick) begin
         scan_due <= 1'b1;
       end
@@ -361,9 +381,7 @@ module tpr_port_session #(
               restart_pending <= 1'b0;
             end
           end else if (ignore_pending) begin
-            if (control_grant) begin
-              ignore_pending <= 1'b0;
-            end
+            // EVENT 12 written when granted, counted down in ignore_next
           end else if (segment_ready) begin
             lookup_ready <= 1'b0;
             header_pending <= 1'b0;

@@ -95,6 +95,10 @@ from a report, a review or a failing test, recorded in its commit and in
   register at COMMIT: P8's global route missed setup by 1.11 ns on the CAM
   gates and row-valid clears, all from `unit_end` (record P8 and P9; a bound
   assertion in `make reset-check` checks the registered completion).
+- a count of ignored frames waiting for their EVENT 12 (up to 31) in place
+  of one flag: counter 12 undercounted, found by a probe and shown by a new
+  section of the bench's `drops` run, which failed on all four ports (record
+  `runs/rtl1_ignored_count.rst`).
 
 The changes of the pass before the freeze, each with the report that asked
 for it:
@@ -158,10 +162,9 @@ for it:
 - Mutants: 24 of 30 at the top against 26 (T11's full run at 8d25f37). The
   six survivors show nothing at the ports within a bench run (listed in
   `signoff/pending`).
-- Counter 12 (ignored frames) undercounts: one pending flag takes two ignored
-  frames that arrive while the sequencer is busy, and a frame ignored in the
-  cycle its predecessor's EVENT is granted is lost. Found by a probe after the
-  RTL freeze; not fixed and not yet in the bench.
+- P10 signed off the partition's RTL before the counter 12 change (five
+  flops and a 5-bit incrementer in `tpr_port_session.sv`); the partition
+  needs a new run from synthesis.
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
   from the ports.
