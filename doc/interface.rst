@@ -663,6 +663,42 @@ first edge after the clock returns, ahead of RESTART. When the core has
 flushed the port by then, it drops that record without a count, like every
 record between a port-down flush and RESTART.
 
+Hand-off files
+--------------
+
+``make handoff`` writes the files that chip integration receives into
+``build/handoff/tpr_port`` and ``build/handoff/tpr_top``, from each level's
+final database, and lists them in ``build/handoff/manifest.csv`` with their
+run, commit and checksum. Corners are slow (1.08 V, 125 C), typ (1.2 V,
+25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, the top with the partition's layout in place
+   * - ``LEVEL.lef``
+     - the abstract, with supply pins on TopMetal1 (partition) or TopMetal2
+       (top) and obstructions over the routed layers
+   * - ``LEVEL_CORNER.lib``
+     - the timing view of one corner, without input drivers or derates
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final netlist, without and with supply pins
+   * - ``LEVEL_CORNER.spef``
+     - the extracted wires; the slow and fast files scale capacitance by
+       1.12 and 0.88 in their ``*C_UNIT``, as sign-off does
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them on the final
+       database, with propagated clocks and the port delays referred to a
+       register at the mean clock arrival
+
+The partition's LEF and Liberty are the views that the top was placed and
+timed against (``build/tpr_port/views``), linked rather than written again.
+Recovery and removal slack of every reset net is tabled by
+``make reset-timing``.
+
 Open points
 -----------
 

@@ -21,8 +21,10 @@ HANDOFF_TOP_INPUTS := $(addprefix $(TOP)/,final.odb final.v final.gds final.spef
 # sign-off's capacitance scaling in their C_UNIT.
 corner_spef = $(if $(filter typ,$(2)),$(1)/final.spef,$(1)/final_$(2).spef)
 
-HANDOFF_OPENROAD = THREADS=$(HANDOFF_THREADS) PORT_VIEWS=$(PORT_VIEWS) /usr/bin/time -f 'elapsed %e s, peak %M kB' \
+HANDOFF_TIME := /usr/bin/time -f 'elapsed %e s, peak %M kB'
+HANDOFF_OPENROAD = THREADS=$(HANDOFF_THREADS) PORT_VIEWS=$(PORT_VIEWS) $(HANDOFF_TIME) \
   taskset -c $(HANDOFF_CPUS) openroad -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_KLAYOUT = $(HANDOFF_TIME) taskset -c $(HANDOFF_CPUS) klayout -zz
 
 # Run one session into its log, in the folder given or else the hand-off's,
 # and show the log's end if it fails.
@@ -37,7 +39,7 @@ HANDOFF_MODES := func shift
 HANDOFF_PORT_FILES := $(addprefix $(HANDOFF_PORT)/tpr_port,.gds .lef .v _pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_TOP_FILES := $(subst tpr_port,tpr_top,$(HANDOFF_PORT_FILES))
-HANDOFF_CHECKS := $(addprefix $(HANDOFF_STAMPS)/,$(foreach level,tpr_port tpr_top,$(level)_views.passed \
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_STAMPS)/,$(foreach level,tpr_port tpr_top,$(level)_views.passed $(level)_gds.passed \
   $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).passed)))
 
 .PHONY: handoff reset-timing clean-handoff
@@ -95,9 +97,9 @@ $(HANDOFF_TOP)/tpr_top_%.sdc: $(HANDOFF_STAMPS)/tpr_top.md5 $(HANDOFF_STAMPS)/tp
 	$(call handoff_session,tpr_top_$*_sdc,LEVEL=tpr_top MODE=$* INPUT=$(TOP)/final.odb SPEF=$(TOP)/final_slow.spef \
 	  SDC=$(TOP_SDC) OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/constraints.tcl)
 
-# Every file read back: the views against the abstract, and in each mode the
-# netlist linked to the views, its parasitics and its SDC. The top is read
-# with the partition's hand-off views.
+# Every file read back: the views against the abstract, the GDS against the
+# abstract's outline, and in each mode the netlist linked to the views, its
+# parasitics and its SDC. The top is read with the partition's hand-off views.
 $(HANDOFF_STAMPS)/tpr_port_views.passed: $(filter %.lef %.lib,$(HANDOFF_PORT_FILES)) flow/handoff/check_views.tcl
 	$(call handoff_session,tpr_port_views_check,LEVEL=tpr_port FOLDER=$(HANDOFF_PORT) SUPPLY_LAYER=TopMetal1 \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl)
@@ -108,12 +110,22 @@ $(HANDOFF_STAMPS)/tpr_top_views.passed: $(filter %.lef %.lib,$(HANDOFF_TOP_FILES
 	  $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl)
 	@touch $@
 
-$(HANDOFF_STAMPS)/tpr_port_%.passed: $(HANDOFF_PORT_FILES) flow/handoff/check_design.tcl
+$(HANDOFF_STAMPS)/tpr_port_gds.passed: $(HANDOFF_PORT)/tpr_port.gds $(HANDOFF_PORT)/tpr_port.lef flow/handoff/check_gds.py
+	$(call handoff_session,tpr_port_gds_check,$(HANDOFF_KLAYOUT) -r flow/handoff/check_gds.py \
+	  -rd gds=$(HANDOFF_PORT)/tpr_port.gds -rd lef=$(HANDOFF_PORT)/tpr_port.lef -rd top=tpr_port)
+	@touch $@
+
+$(HANDOFF_STAMPS)/tpr_top_gds.passed: $(HANDOFF_TOP)/tpr_top.gds $(HANDOFF_TOP)/tpr_top.lef flow/handoff/check_gds.py
+	$(call handoff_session,tpr_top_gds_check,$(HANDOFF_KLAYOUT) -r flow/handoff/check_gds.py \
+	  -rd gds=$(HANDOFF_TOP)/tpr_top.gds -rd lef=$(HANDOFF_TOP)/tpr_top.lef -rd top=tpr_top)
+	@touch $@
+
+$(HANDOFF_STAMPS)/tpr_port_%.passed: $(HANDOFF_PORT_FILES) flow/handoff/check_design.tcl flow/handoff/read_cleanly.tcl
 	$(call handoff_session,tpr_port_$*_check,LEVEL=tpr_port MODE=$* FOLDER=$(HANDOFF_PORT) \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_design.tcl)
 	@touch $@
 
-$(HANDOFF_STAMPS)/tpr_top_%.passed: $(HANDOFF_TOP_FILES) $(HANDOFF_PORT_FILES) flow/handoff/check_design.tcl
+$(HANDOFF_STAMPS)/tpr_top_%.passed: $(HANDOFF_TOP_FILES) $(HANDOFF_PORT_FILES) flow/handoff/check_design.tcl flow/handoff/read_cleanly.tcl
 	$(call handoff_session,tpr_top_$*_check,LEVEL=tpr_top MODE=$* FOLDER=$(HANDOFF_TOP) PORT_FOLDER=$(HANDOFF_PORT) \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_design.tcl)
 	@touch $@
@@ -129,11 +141,11 @@ RESET_TIMING_CSV := $(foreach level,tpr_port tpr_top,$(foreach corner,slow fast,
 
 reset-timing: $(RESET_TIMING)/recovery_removal.txt
 
-$(RESET_TIMING)/tpr_port_%.csv: $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/reset_timing.tcl $(PORT_SDC)
+$(RESET_TIMING)/tpr_port_%.csv: $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/reset_timing.tcl flow/handoff/read_cleanly.tcl $(PORT_SDC)
 	$(call handoff_session,tpr_port_$*,LEVEL=tpr_port CORNER=$* INPUT=$(PORT)/final.odb \
 	  SPEF=$(PORT)/final_$*.spef SDC=$(PORT_SDC) OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/reset_timing.tcl,$(RESET_TIMING)/logs)
 
-$(RESET_TIMING)/tpr_top_%.csv: $(HANDOFF_STAMPS)/tpr_top.md5 $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/reset_timing.tcl $(TOP_SDC)
+$(RESET_TIMING)/tpr_top_%.csv: $(HANDOFF_STAMPS)/tpr_top.md5 $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/reset_timing.tcl flow/handoff/read_cleanly.tcl $(TOP_SDC)
 	$(call handoff_session,tpr_top_$*,LEVEL=tpr_top CORNER=$* INPUT=$(TOP)/final.odb \
 	  SPEF=$(TOP)/final_$*.spef SDC=$(TOP_SDC) OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/reset_timing.tcl,$(RESET_TIMING)/logs)
 

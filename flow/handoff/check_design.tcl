@@ -1,25 +1,11 @@
 # Hand-off netlist, parasitics and SDC of one level read back in one mode
 source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/read_cleanly.tcl
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set folder $::env(FOLDER)
 source [file dirname [info script]]/../[dict get {tpr_port port tpr_top top} $level]/settings.tcl
-
-# Run an STA command and fail on any warning it gives, such as a net of the
-# SPEF that the netlist lacks or a name in the SDC that matches nothing.
-proc read_cleanly {args} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $args} message]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$failed} { error "$args: $message" }
-  set warnings [regexp -all -inline -line {^\[WARNING .*$} $text]
-  if {[llength $warnings]} { error "$args:\n[join [lrange $warnings 0 9] \n]" }
-}
-
-# The shift SDC is read at the slow corner only.
-set corner_names [expr {$mode eq "func" ? {slow typ fast} : {slow}}]
 
 # abstracts and timing views, the partition's from its hand-off folder
 read_lef $tech_lef
@@ -30,6 +16,7 @@ foreach macro $macros {
 if {$level eq "tpr_top"} {
   read_lef $::env(PORT_FOLDER)/tpr_port.lef
 }
+set corner_names {slow typ fast}
 define_corners {*}$corner_names
 foreach corner $corner_names {
   read_liberty -corner $corner [cell_liberty $corner]
@@ -44,10 +31,8 @@ foreach corner $corner_names {
 # netlist, parasitics and constraints
 read_verilog $folder/$level.v
 link_design $level
-if {$mode eq "func"} {
-  foreach corner $corner_names {
-    read_cleanly read_spef -corner $corner $folder/${level}_$corner.spef
-  }
+foreach corner $corner_names {
+  read_cleanly read_spef -corner $corner $folder/${level}_$corner.spef
 }
 read_cleanly read_sdc $folder/${level}_$mode.sdc
 

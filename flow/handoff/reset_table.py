@@ -16,16 +16,16 @@ END = re.compile(r"^# end: reset pins (\d+), timed (\d+), tied (\d+)$")
 # comes from session_active and the core reset from core_sync_n.
 RESETS = {
     "tpr_port": {
-        "rst_n": "chip reset pin, into the port synchronizers",
-        "link_up": "port request (link down)",
-        "sleep": "port request (sleep)",
+        "rst_n": "chip reset pin",
+        "link_up": "port request, link_up",
+        "sleep": "port request, sleep",
         "u_reset.chip_sync_n": "chip reset in the port domain",
         "session_active": "session reset",
         "core_rst_n": "core reset from the top",
     },
     "tpr_top": {
-        "rst_n": "chip reset pin, into the core synchronizer and the partitions",
-        "core_sync_n": "core reset, rst_n through the core synchronizer",
+        "rst_n": "chip reset pin",
+        "core_sync_n": "core reset, rst_n synchronized",
     },
 }
 
@@ -135,14 +135,17 @@ def main():
             return "-"
         return f"{value:+.3f}" + (" (bound)" if row[f"{check}_check"] == "max_delay" else "")
 
-    lines = [f"{'level':9} {'reset':55} {'source':20} {'target':8} {'clock':9} {'flops':>6} "
+    lines = [f"{'level':9} {'reset':31} {'source':20} {'target':8} {'clock':9} {'flops':>6} "
              f"{'recovery slow':>16} {'removal slow':>13} {'recovery fast':>16} {'removal fast':>13}"]
     for key, corners in sorted(table.items()):
         level, source, target, clock = key
         any_row = next(iter(corners.values()))
-        lines.append(f"{level:9} {RESETS[level][source]:55} {source:20} {target:8} {clock:9} {any_row['flops']:6d} "
+        lines.append(f"{level:9} {RESETS[level][source]:31} {source:20} {target:8} {clock:9} {any_row['flops']:6d} "
                      f"{figure(corners.get('slow'), 'recovery'):>16} {figure(corners.get('slow'), 'removal'):>13} "
                      f"{figure(corners.get('fast'), 'recovery'):>16} {figure(corners.get('fast'), 'removal'):>13}")
+    lines.append("")
+    lines.append("Slack in ns, mode func. A bound is the set_max_delay of an asynchronous input, whose removal")
+    lines.append("is not timed; a target u_portN is the partition's timing view, checked by setup and hold.")
     lines.append("")
     for (level, corner), (rows, totals) in sections.items():
         lines.append(f"{level} {corner}: {totals['pins']} reset pins, {totals['timed']} timed, "

@@ -1,5 +1,6 @@
 # Recovery and removal of every asynchronously reset flop, one level and corner per session
 source [file dirname [info script]]/../common/session.tcl
+source [file dirname [info script]]/read_cleanly.tcl
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -17,7 +18,7 @@ if {$level eq "tpr_top"} {
   read_liberty $::env(PORT_VIEWS)/tpr_port_$corner.lib
 }
 read_db $::env(INPUT)
-read_spef $::env(SPEF)
+read_cleanly read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $mode
 set_propagated_clock [all_clocks]

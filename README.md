@@ -191,6 +191,8 @@ kit with the flow platform's files, read in place.
     make top         # tpr_top to GDS, against the partition's views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
     make model       # the Murphi models (outside CI, about five minutes)
+    make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into build/handoff, with a manifest
+    make reset-timing # recovery and removal slack per reset net, both levels, slow and fast
 
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
@@ -198,6 +200,9 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 and is rebuilt from the committed files. `make ci` took 23 min 14 s from a
 clean clone at 0fab7de on an otherwise idle machine (32 min 28 s at 6f7efab
 beside the top's DRC); the commits after it change only doc/ and README.
+`make handoff` and `make reset-timing` read the final files of both levels
+as they stand, fail if one is missing and never start a flow stage; the
+record `runs/handoff_views.rst` lists what they gave on P10 and T11.
 
 ## Layout of the repository
 
