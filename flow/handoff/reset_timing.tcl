@@ -145,7 +145,8 @@ foreach row [lsort -index 0 [dict keys $rows]] {
     if {$min eq "" && [get_ports -quiet $source] eq ""} {
       error "$source to $target on $clock has no removal check"
     }
-    set removal [expr {$min eq "" ? "" : [format %.3f $min]}]
+    set removal ""
+    if {$min ne ""} { set removal [format %.3f $min] }
     puts $handle [join [list $level $corner $mode $source $target $clock [llength $pins] \
       [format %.3f $max] $max_check $max_pin $removal $min_check $min_pin] ,]
   }
