@@ -17,7 +17,7 @@ HANDOFF_PORT_INPUTS := $(addprefix $(PORT)/,final.odb final.v final.gds final.sp
   $(addprefix $(PORT_VIEWS)/,tpr_port.lef tpr_port_slow.lib tpr_port_typ.lib tpr_port_fast.lib)
 HANDOFF_TOP_INPUTS := $(addprefix $(TOP)/,final.odb final.v final.gds final.spef final_slow.spef final_fast.spef)
 
-# The typical SPEF is the extraction itself; the slow and fast copies carry
+# The typical SPEF is the extraction itself, and the slow and fast copies carry
 # sign-off's capacitance scaling in their C_UNIT.
 corner_spef = $(if $(filter typ,$(2)),$(1)/final.spef,$(1)/final_$(2).spef)
 

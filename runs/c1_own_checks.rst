@@ -58,6 +58,19 @@ trusted. What was planted and what the check said:
    * - ``flow/check/clock_tree.tcl`` (``make clock-tree``)
      - ``clk_p3`` defined on an unused port
      - the clock reaches no sink, exit 1
+   * - ``flow/handoff/reset_timing.tcl`` and ``reset_table.py``
+       (``make reset-timing``)
+     - a missing SPEF; the top's SPEF read for the partition; a final folder
+       without its fast SPEF; a missing corner; a slack that is not a
+       number; a row with one field too many; a section without its closing
+       line
+     - exit 1 (exit 2 from make at the stamp), naming the file or line
+   * - hand-off read-back (``make handoff``)
+     - a slow SPEF replaced by the typical one; the partition's LEF asked
+       for TopMetal2 supply pins; the partition's GDS read as the top and
+       against the top's outline; the top's SDC read on the partition
+     - ``*C_UNIT is not 1.12 PF``; no pin on TopMetal2; wrong top cell and
+       outline not covered; STA-0130 stops the read, each exit 1
 
 The scan shift found two faults in the design that the bench and the command
 had not (the top's core reset synchronizer on a chain with no test-mode
