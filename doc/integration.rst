@@ -494,8 +494,15 @@ chain on P10's and T11's final netlists.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels into ``build/handoff/``,
-with a manifest of every file.
+``make handoff`` builds the views of both levels into
+``build/handoff/tpr_port`` and ``build/handoff/tpr_top`` and lists every file
+in ``build/handoff/manifest.csv`` with its run, commit and checksum. The files
+are ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_CORNER.lib``, ``LEVEL.v`` and
+``LEVEL_pg.v`` (without and with supply pins), ``LEVEL_CORNER.spef`` and
+``LEVEL_MODE.sdc``. Each file is read back before the manifest is written.
+The SDC files are written by ``write_sdc`` after each mode is read on the
+final database, so they need no variable of the flow, and their port delays
+refer to a register at the mean clock arrival of that netlist.
 
 .. list-table::
    :header-rows: 1
