@@ -2,12 +2,21 @@
 #
 # Run as: klayout -zz -r flow/common/gds.py -rd def_file=F -rd lef_files="A B" \
 #   -rd gds_files="C D" -rd map_file=M -rd top=NAME -rd output=OUT
+import sys
+
 import klayout.db as db
+
+
+# KLayout exits with 0 on SystemExit with a message, so a failure exits by number.
+def fail(message):
+    print(f"gds.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
 
 names = {"def_file", "lef_files", "gds_files", "map_file", "top", "output"}
 missing = [name for name in sorted(names) if name not in globals()]
 if missing:
-    raise SystemExit(f"gds.py: missing -rd {', '.join(missing)}")
+    fail(f"missing -rd {', '.join(missing)}")
 
 # cell and macro layouts
 # A partition's GDS holds the kit's cells again, so a cell already read is
@@ -72,14 +81,14 @@ mirrors = {"N": (0, False, 0, 0), "FS": (0, True, 0, 1), "FN": (2, True, 1, 0), 
 moved = []
 top_cell = layout.cell(top)
 if top_cell is None:
-    raise SystemExit(f"gds.py: {def_file} has no cell {top}")
+    fail(f"{def_file} has no cell {top}")
 for instance in top_cell.each_inst():
     name = instance.property("instance")
     if name not in placements:
         continue
     master, x, y, orient = placements.pop(name)
     if orient not in mirrors:
-        raise SystemExit(f"gds.py: {name} has orientation {orient}, which this script does not place")
+        fail(f"{name} has orientation {orient}, which this script does not place")
     rotation, mirror, shift_x, shift_y = mirrors[orient]
     width, height = sizes[master]
     wanted = db.Trans(rotation, mirror, round((x + shift_x * width) / layout.dbu),
@@ -88,7 +97,7 @@ for instance in top_cell.each_inst():
         moved.append(f"{name} from {instance.trans} to {wanted}")
         instance.trans = wanted
 if placements:
-    raise SystemExit(f"gds.py: macros not found in the layout: {' '.join(sorted(placements)[:10])}")
+    fail(f"macros not found in the layout: {' '.join(sorted(placements)[:10])}")
 for line in moved:
     print(f"gds.py: placed again {line}")
 
@@ -104,7 +113,7 @@ for index in top_cell.each_child_cell():
     used.add(layout.cell(index).name)
 holes = sorted(set(empty) & used)
 if holes:
-    raise SystemExit(f"gds.py: no layout for {' '.join(holes[:20])}")
+    fail(f"no layout for {' '.join(holes[:20])}")
 
 # No timestamps, so that the same database always streams the same file.
 save = db.SaveLayoutOptions()

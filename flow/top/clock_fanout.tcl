@@ -80,9 +80,10 @@ proc split_clock_fanout {block max_fanout} {
 # rounds on the extracted wires' violators.
 proc buffer_bank_clocks {block macro buffer violators} {
   set violating [dict create]
+  # Ports among the violators are not bank pins and are passed over.
   foreach object $violators {
-    if {[get_pins -quiet $object] eq ""} continue
-    dict set violating [[sta::sta_to_db_pin $object] getId] 1
+    if {[catch {sta::sta_to_db_pin $object} iterm] || $iterm eq "NULL"} continue
+    dict set violating [$iterm getId] 1
   }
 
   set groups [dict create]
