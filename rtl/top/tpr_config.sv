@@ -147,10 +147,16 @@ module tpr_config (
     end
   end
 
+  // Only the address and data of a response are registered: bits 63:48 of a
+  // status beat are fixed (10, then zeros) and are driven as constants.
+  logic [47:0] sts_body;
+
   always_ff @(posedge clk) begin
     if (command_read) begin
-      sts_tdata <= {OP_READ, 14'd0, command_addr, read_value};
+      sts_body <= {command_addr, read_value};
     end
   end
+
+  assign sts_tdata = {OP_READ, 14'd0, sts_body};
 
 endmodule

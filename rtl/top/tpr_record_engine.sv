@@ -489,7 +489,8 @@ module tpr_record_engine (
   logic [63:0] flush_vector;
   logic        group_valid;
   logic [1:0]  group_port;
-  logic [3:0]  group_count [8];
+  // Packed, so that synthesis names its bits as the RTL does (group_count[0..31]).
+  logic [7:0][3:0] group_count;
 
   function automatic logic [3:0] ones_of_byte(input logic [7:0] bits);
     logic [3:0] total;

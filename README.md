@@ -95,6 +95,12 @@ from a report, a review or a failing test, recorded in its commit and in
   register at COMMIT: P8's global route missed setup by 1.11 ns on the CAM
   gates and row-valid clears, all from `unit_end` (record P8 and P9; a bound
   assertion in `make reset-check` checks the registered completion).
+- `u_engine.group_count` packed, and only the address and data of a status
+  beat registered (bits 63:48 driven as constants): the top's `rtl` item
+  failed on 11 registers and `sts_tdata[63]` in runs T6 to T11, because
+  synthesis named the unpacked array's bits otherwise and tied the
+  constant-loaded bit 63 (record R1; `rtl` passes on the new synthesized
+  netlist, the layout is still T11's).
 
 The changes of the pass before the freeze, each with the report that asked
 for it:
@@ -142,10 +148,10 @@ for it:
 ### Open
 
 - Top RTL comparison (T6, T9, T10, T11): 11 registers and sts_tdata[63]
-  differ from the RTL. Traced to synthesis: the array u_engine.group_count is named
-  differently in the netlist, and the constant-loaded bit 63 of the
-  unreset sts_tdata became a tie cell. equiv passes; the fix belongs to the
-  next synthesis of the top.
+  differed from the RTL, through the names of the array u_engine.group_count
+  and the constant-loaded bit 63 of sts_tdata. Fixed in the RTL (record R1):
+  `rtl` passes on the new synthesized netlist; it stays open until the next
+  top layout.
 - A clean `make top` places against the partition's final views; T6, T8 and T9
   came from the views written after the partition's tree, with the ECO rounds on
   the final views. The clean rebuild has not run. It reruns all four ECO
