@@ -414,6 +414,11 @@ module tpr_tb;
     cfg_response(address, value);
   endtask
 
+  // A PORT_CFG write whose change at the port the streams follow edge by edge:
+  // go is set to limit at the core edge that passes the new value and its
+  // toggle to the port.
+  localparam logic [7:0] CMD_WRITE_GO = 8'd21;
+
   // Script player
   logic [127:0] script [0:SCRIPT_DEPTH-1];
   logic [31:0] base [16];
@@ -683,6 +688,13 @@ module tpr_tb;
         CMD_READ_SHOW: begin
           cfg_read(address, data);
           $display("register %04h reads %0d", address, data);
+        end
+        CMD_WRITE_GO: begin
+          // Taken at edge H (cfg_write returns 1 ns after it), executed in the
+          // next cycle and passed to the port at edge H + 2.
+          cfg_write(address, value);
+          repeat (2) @(posedge clk_core);
+          go = limit[15:0];
         end
         default: begin
           fail($sformatf("unknown script entry %0d: %h", index - 1, entry));

@@ -48,6 +48,7 @@ CMD_STS_READY = 16
 CMD_READ_RECEIVED = 17
 CMD_READ_SHOW = 18
 CMD_TEST_MODE = 19
+CMD_WRITE_GO = 21
 
 PORT_PERIOD_NS = 7.999
 MAX_PAYLOAD = 1440
@@ -1767,7 +1768,42 @@ def build_e2e():
     run.sync()
     run.check_counters()
     run.check_e2e()
+    settings_toggle_edge(run, data_ids)
     return run
+
+
+# Settings toggle. A PORT_CFG value reaches the port as a held bus with a
+# toggle; the port takes the bus only once the toggle has crossed its two-flop
+# synchronizer. The core passes bus and toggle at core edge H + 2 of a write
+# taken at edge H. Port edges 1 and 2 after that edge move the toggle through
+# the synchronizer, and edge 3 loads the new value. A frame whose first word
+# is registered at edge 2 is therefore walked at edge 3 with the old value.
+# Each trial turns a port off with a falling toggle in front of such a frame,
+# which is still taken, and the next frame is ignored. A port that took the
+# bus before its toggle had crossed would ignore the first frame too.
+def settings_toggle_edge(run, data_ids):
+    assert all(entry >> 120 != CMD_RESET for entry in run.script), "a reset would clear the toggles"
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        writes = sum(1 for entry in run.script
+                     if entry >> 120 in (CMD_WRITE, CMD_WRITE_GO) and (entry >> 80) & 0xFFFF == port)
+        if writes % 2 == 0:
+            run.write(port, port_cfg())
+        run.command(CMD_WAIT, value=20)
+        run.go += 1
+        stream.wait_go(run.go)
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40)))
+        stream.idle(60)
+        run.command(CMD_WRITE_GO, port, port_cfg(enable=0), limit=run.go)
+        run.top.write(port, port_cfg(enable=0))
+        run.ports[port].configure(port_cfg(enable=0))
+        run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40)))
+        stream.idle(60)
+        run.sync([port])
+        run.write(port, port_cfg())
+        run.command(CMD_WAIT, value=20)
+    run.check_counters()
+    run.check_e2e()
 
 
 def build_bitmap():
