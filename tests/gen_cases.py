@@ -1952,8 +1952,41 @@ def build_bitmap():
             stream.idle(4)
     run.sync()
     run.check_counters()
+    shortest_segments(run, data_ids)
     run.check_e2e()
     return run
+
+
+def shortest_segments(run, data_ids):
+    """Same-session segments in the shortest frames, back to back."""
+    # Each message ends in one-unit segments (20-word frames) with no idle
+    # word between them and a last segment of two bytes (16 words, the
+    # shortest segment), so that each commit meets the next segment's check
+    # as early as the ports allow, one bitmap update every 16 to 20 port
+    # cycles. The units lie in one row (0 to 6) and across rows 0 and 1 (61
+    # to 66, after units 0 to 60 in one segment), in frame order and
+    # reversed. Every message must complete, so every merge must keep the
+    # units of the commits before it. The forward check of make reset-check
+    # reports how close the next command comes to each commit.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        for first, units, order in ((0, 6, "forward"), (0, 6, "reverse"), (61, 5, "forward"), (61, 5, "reverse")):
+            end = 16 * (first + units)
+            data = run.message(data_ids[port], end + 2)
+            key = run.key(port)
+            if first:
+                paced_send(run, port, tp_frame(key, 0, 1, data[:16 * first]))
+            segments = [(16 * unit, data[16 * unit:16 * unit + 16], 1) for unit in range(first, first + units)]
+            segments.append((end, data[end:], 0))
+            if order == "reverse":
+                segments.reverse()
+            frames = [tp_frame(key, offset, more, payload) for offset, payload, more in segments]
+            for frame in frames:
+                run.send(port, frame)
+            stream.idle(rate_gap(sum(len(f) for f in frames), sum(words_of(f) for f in frames)))
+    run.sync()
+    run.check_counters()
 
 
 # Core cycles that the readout needs for four 4 KiB messages, in port cycles.
