@@ -16,6 +16,8 @@ R14 is a fault of the RTL that a test written during that reading showed.
 Rows R15 to R18 come from a review of the changes that the first layout runs
 made to the plan (partition floorplan, clk_core trunk, bank clocks, write
 FIFO staging, test-mode resets), done from the documents and scripts alone.
+R20 is a fault of the RTL that a bench case written for the bitmap's
+forwarding showed.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,16 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
      - None yet; the estimated drop without them is a few tens of uV
        against 18 mV. Listed as open in the README.
      - partition IR drop in P10's full sign-off run (0.098% VDD)
+   * - R20
+     - A last segment of 16 words (two payload bytes) followed without a gap
+       by the next frame: the walker restarted both tags with the next
+       frame's first word at edge 17, before the segment's decision at edge
+       18, so a new session went into the CAM under a wrong lookup tag (its
+       next segment opened a second context) and a segment of an open
+       session was dropped with ``NOCONTEXT``.
+     - high
+     - The CRCs restart at the first key word (position 6), so the tags hold
+       through a decision at edge 23. Found on the RTL by a bench case written
+       for the bitmap's forwarding, not in the plan.
+     - bench ``bitmap`` (section ``shortest_segments``: every port lost both
+       reversed messages and counted one ``NOCONTEXT`` before the fix)

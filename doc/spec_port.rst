@@ -273,6 +273,18 @@ CRCs over these bytes, each byte most significant bit first, starting from
 * the lookup tag uses the Castagnoli polynomial 0x1EDC_6F41 (CRC-32C),
 * the check tag uses the Ethernet polynomial 0x04C1_1DB7 (CRC-32).
 
+Both CRCs restart at the first key word (position 6), not at the first word
+of the frame, so a frame's tags hold until position 6 of the next frame. The
+decision writes the lookup tag into the CAM for a new session and compares
+the check tag with the context's, both from the walker's registers. A
+segment of 16 words (the shortest) followed without a gap keeps its tags
+through the decision registered at edge 23, five edges after the nominal one
+at edge 18, while the previous segment's item delays a decision by one edge
+at most (section Cycle budget per segment). Restarted at the first word of
+the next frame, they changed at edge 17, before the decision, and such a
+segment opened a session under a wrong lookup tag or was dropped with
+``NOCONTEXT``.
+
 The lookup tag goes to the CAM, and the check tag is kept in the context word.
 A segment belongs to a context only when both match. The port never stores
 one lookup tag twice, so at most one CAM entry can match and its index is a

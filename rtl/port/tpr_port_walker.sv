@@ -2,7 +2,9 @@
 //
 // The position counter indexes a frame as if it had no 802.1Q tag, because on a tag it stays
 // at 3 for one more word. Both tags are CRCs over the key half-words as they pass and are final
-// one edge after word 13, and the header result follows one edge after word 15. Payload leaves as
+// one edge after word 13, and the header result follows one edge after word 15. The CRCs restart
+// at the first key word (position 6), not at the start of frame, so a segment's tags hold until
+// the next frame's position 6, after its decision even when the next frame follows without a gap. Payload leaves as
 // 32-bit words realigned to the first payload byte and paired into 64-bit records, and the end
 // of a segment is reported once its last record has left.
 module tpr_port_walker (
@@ -208,15 +210,13 @@ module tpr_port_walker (
           vlan <= 1'b0;
           tp <= 1'b0;
           decided <= 1'b0;
-          lookup_tag <= 32'hFFFF_FFFF;
-          check_tag <= 32'hFFFF_FFFF;
         end
         in_frame <= !in_eof;
 
         // session key
         if (key_step) begin
-          lookup_tag <= crc_half(lookup_tag, key_half, LOOKUP_POLY);
-          check_tag <= crc_half(check_tag, key_half, CHECK_POLY);
+          lookup_tag <= crc_half(position == 11'd6 ? 32'hFFFF_FFFF : lookup_tag, key_half, LOOKUP_POLY);
+          check_tag <= crc_half(position == 11'd6 ? 32'hFFFF_FFFF : check_tag, key_half, CHECK_POLY);
         end
 
         // Ethernet, IPv4 and UDP checks

@@ -99,6 +99,12 @@ from a report, a review or a failing test, recorded in its commit and in
   of one flag: counter 12 undercounted, found by a probe and shown by a new
   section of the bench's `drops` run, which failed on all four ports (record
   `runs/rtl1_ignored_count.rst`).
+- the walker's tag CRCs restarted at the first key word instead of at the
+  start of frame: a 16-word segment followed without a gap lost its tags
+  before its decision (a second context for a new session, `NOCONTEXT` for
+  an open one), shown by a new section of the bench's `bitmap` run, which
+  failed on all four ports (record `runs/rtl2_walker_tags.rst`, review row
+  R20).
 
 The changes of the pass before the freeze, each with the report that asked
 for it:
@@ -163,8 +169,9 @@ for it:
   six survivors show nothing at the ports within a bench run (listed in
   `signoff/pending`).
 - P10 signed off the partition's RTL before the counter 12 change (five
-  flops and a 5-bit incrementer in `tpr_port_session.sv`); the partition
-  needs a new run from synthesis.
+  flops and a 5-bit incrementer in `tpr_port_session.sv`) and the walker's
+  tag restart (one gate level more at the CRC input); the partition needs a
+  new run from synthesis.
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
   from the ports.
