@@ -250,8 +250,9 @@ signoff:
 	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim || status=1; \
 	exit $$status
 
-# The session-reset assertion, bound into every partition over all bench
-# runs; the sign-off bench may not reach inside the design.
+# The bound assertions (session reset, registered completion at COMMIT, no
+# bitmap forwarding), bound into every partition over all bench runs; the
+# sign-off bench may not reach inside the design.
 reset-check:
 	$(PYTHON) tests/reset_check.py --cpus $(CPUS) --work build/reset_check
 

@@ -16,8 +16,8 @@ R14 is a fault of the RTL that a test written during that reading showed.
 Rows R15 to R18 come from a review of the changes that the first layout runs
 made to the plan (partition floorplan, clk_core trunk, bank clocks, write
 FIFO staging, test-mode resets), done from the documents and scripts alone.
-R20 is a fault of the RTL that a bench case written for the bitmap's
-forwarding showed.
+R19 compares the bitmap's forwarding, which the requirements ask for, with
+the sequencer's schedule; the bench case written for it also found R20.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +230,26 @@ forwarding showed.
      - None yet; the estimated drop without them is a few tens of uV
        against 18 mV. Listed as open in the README.
      - partition IR drop in P10's full sign-off run (0.098% VDD)
+   * - R19
+     - The requirements ask for the bitmap read-merge-write with forwarding
+       in one cycle. Forwarding needs a read in the cycle after a commit
+       read of the same row, but the controller starts a commit in COMMIT,
+       then spends at least seven cycles in DRAIN before it can decide
+       again, so the next command's first read comes at *c* + 9 at the
+       earliest against a commit's last read at *c* + 1 to *c* + 6. The
+       forward path is never taken from the ports, at any rate.
+     - low
+     - None to the design: the forward path stays, and the merge from the
+       registered read data to the bank write runs in every commit. The
+       cycle-by-cycle argument is in the Port partition specification
+       (section Offset check and bitmap).
+     - ``tests/reset_check.py``, which binds ``tb/tpr_port_forward_check.sv``
+       into every bitmap engine over all twelve bench runs: the select never
+       rises, and the next command starts at least 10 cycles after a
+       commit's start (the shortest same-session segments back to back in
+       ``bitmap``); a copy that checks the committed rows again in the cycle
+       after the commit fails it. No partition mutant of the last draw sits
+       on the path.
    * - R20
      - A last segment of 16 words (two payload bytes) followed without a gap
        by the next frame: the walker restarted both tags with the next
@@ -239,7 +259,7 @@ forwarding showed.
        session was dropped with ``NOCONTEXT``.
      - high
      - The CRCs restart at the first key word (position 6), so the tags hold
-       through a decision at edge 23. Found on the RTL by a bench case written
-       for the bitmap's forwarding, not in the plan.
+       through a decision at edge 23. Found on the RTL by the bench case of
+       R19, not in the plan.
      - bench ``bitmap`` (section ``shortest_segments``: every port lost both
        reversed messages and counted one ``NOCONTEXT`` before the fix)

@@ -390,11 +390,62 @@ known in the cycle that handles its last row.
 A read issued in the cycle after a commit read of the same row would sample
 the bank before that row is written. The data register then takes the merged
 word being written instead of the bank output, which is the only cell between
-the bank and its register, with its select from a flop. Note that with the
-present sequencer this path is never taken. A command's first read comes one
-cycle after its start, the previous command's write has been sampled by then,
-and the sequencer never starts a check less than 13 cycles after the start of
-a commit.
+the bank and its register, with its select from a flop (``s1_forward``). The
+path is part of the design, but the sequencer never takes it, whatever the
+ports send. The cycles below count from the cycle *c* in which the
+controller is in COMMIT and starts a commit of one to four rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Bitmap engine
+     - Controller
+   * - *c*
+     - command registered at the end of the cycle
+     - COMMIT
+   * - *c* + 1
+     - read of row 1
+     - DRAIN, step 0
+   * - *c* + 2
+     - read of row 2 (two rows or more)
+     - DRAIN, step 1
+   * - *c* + 3, *c* + 4
+     - writes of rows 1 and 2, reads paused
+     - DRAIN, steps 2 and 3
+   * - *c* + 5, *c* + 6
+     - reads of rows 3 and 4 (three or four rows)
+     - DRAIN, steps 4 and 5
+   * - *c* + 7, *c* + 8
+     - writes of rows 3 and 4
+     - DRAIN, step 6 from *c* + 7, the first cycle in which DRAIN can end
+   * - *c* + 8
+     -
+     - IDLE at the earliest: the earliest decision, and so the earliest
+       check start
+   * - *c* + 9
+     - earliest first read of the next command
+     -
+
+A command reads each of its rows once, in increasing order, so no read
+follows a read of the same row within a command. Forwarding therefore needs
+the next command's first read in the cycle after the commit's last read, in
+*c* + 2 (one row), *c* + 3 (two), *c* + 6 (three) or *c* + 7 (four), and
+the earliest is *c* + 9. A check starts only at a decision in IDLE, the next
+commit only after a decision, and the DRAIN steps count one per cycle with
+no input that skips them, so no rate and no sequence of frames brings the
+next read closer. A check followed by a commit does not forward either,
+because a check writes nothing.
+
+At the ports the closest case is a 16-word segment followed without a gap by
+a one-unit segment of the same session, which the section
+``shortest_segments`` of the bench run ``bitmap`` sends on every port. Over
+all twelve bench runs the next command starts at least 10 cycles after a
+commit's start, and the next read of a committed row comes at least 10
+cycles after its commit read, against 1 for forwarding.
+``tb/tpr_port_forward_check.sv``, bound into every bitmap engine by
+``tests/reset_check.py`` over all bench runs (``make reset-check``), asserts
+that the select never rises and reports both distances.
 
 The check happens at the decision, and the commit happens once the frame has
 ended without error, so a dropped segment leaves no bit set. The commit is
@@ -403,8 +454,8 @@ segment's last records are still in the delay line. This is safe because
 every record in the line was admitted with its room in the FIFO reserved, so
 no later event can drop the segment. It also means that the next segment's
 check always reads rows that are already written. Its first read comes at
-least six edges after the last write of a four-row commit, so no check read
-waits for a commit write.
+the earliest in the cycle after the last write of a four-row commit (*c* + 9
+against *c* + 8 above), so no check read waits for a commit write.
 
 
 Blocks and credits

@@ -36,6 +36,11 @@ trusted. What was planted and what the check said:
        writes are not qualified by ``session_active``
      - fails in ``sweep`` on port 2 at 11,844 ns (a write with no item in
        progress); the bench alone passes that copy
+   * - ``tb/tpr_port_forward_check.sv`` in ``tests/reset_check.py``
+     - a copy of the RTL whose controller checks the committed rows again in
+       the cycle after each commit starts (record C2)
+     - every run fails at its first commit (a read forwarded from the
+       commit write in flight); the bench alone fails only ``bitmap``
    * - ``flow/check/scan_shift.py`` (``make scan-shift``)
      - a partition netlist with one ``SCD`` tied to 0; one with five flops
        bypassed; the P6 netlist with its ``scan_out[0]`` tie-net short; a

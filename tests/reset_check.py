@@ -2,9 +2,11 @@
 """Runs the bench with the checkers in tb/ bound into every partition.
 
 tpr_port_reset_check.sv holds the session reset against the FIFO and credit
-pointers, and tpr_port_commit_check.sv the registered completion at COMMIT.
-The checkers reach inside the design, which the sign-off bench must not, so
-they are built here as a second bench from the same sources and runs.
+pointers, tpr_port_commit_check.sv the registered completion at COMMIT, and
+tpr_port_forward_check.sv the bitmap engine's forwarding select, which the
+sequencer's schedule never raises. The checkers reach inside the design,
+which the sign-off bench must not, so they are built here as a second bench
+from the same sources and runs.
 """
 
 import argparse
@@ -14,7 +16,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHECKERS = ["tb/tpr_port_reset_check.sv", "tb/tpr_port_commit_check.sv"]
+CHECKERS = ["tb/tpr_port_reset_check.sv", "tb/tpr_port_commit_check.sv", "tb/tpr_port_forward_check.sv"]
 # The kit's clock gate, with its enable latch open while the clock is low
 CLOCK_GATE = """`timescale 1ns / 1ps
 module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
@@ -66,6 +68,9 @@ def main():
     # runs
     passed = 0
     failed = 0
+    closest_start = None
+    closest_read = None
+    forwards_total = 0
     for plusargs in bench["plusargs"]:
         words = plusargs.split()
         test = words[0].split("=", 1)[1]
@@ -78,19 +83,38 @@ def main():
         lines = open(log_path).read().splitlines()
         checks = [line for line in lines if line.startswith("RESET CHECK")]
         commits = [line for line in lines if line.startswith("COMMIT CHECK")]
+        forwards = [line for line in lines if line.startswith("FORWARD CHECK")]
         errors = [line for line in lines if "%Error" in line or "BENCH FAIL" in line]
         if errors or "BENCH PASS" not in lines:
             failed += 1
             print(f"FAIL {plusargs}: {errors[0] if errors else 'no BENCH PASS'}")
-        elif len(checks) != 4 or len(commits) != 4:
+        elif len(checks) != 4 or len(commits) != 4 or len(forwards) != 4:
             failed += 1
-            print(f"FAIL {plusargs}: {len(checks)} reset and {len(commits)} commit checkers reported, 4 each expected")
+            print(f"FAIL {plusargs}: {len(checks)} reset, {len(commits)} commit and {len(forwards)} forward checkers"
+                  " reported, 4 each expected")
         else:
+            # FORWARD CHECK NAME: C commits, K checks, F forwards, closest start S, closest read R cycles ...
+            figures = [line.split(": ", 1)[1].replace(",", "").split() for line in forwards]
+            run_forwards = sum(int(words[4]) for words in figures)
+            run_start = min(int(words[8]) for words in figures)
+            run_read = min(int(words[11]) for words in figures)
+            forwards_total += run_forwards
+            closest_start = run_start if closest_start is None else min(closest_start, run_start)
+            closest_read = run_read if closest_read is None else min(closest_read, run_read)
+            if run_forwards:
+                failed += 1
+                print(f"FAIL {plusargs}: {run_forwards} bitmap reads forwarded")
+                continue
             passed += 1
             cycles = sum(int(line.split(": ")[1].split()[0]) for line in checks)
             committed = sum(int(line.split(": ")[1].split()[0]) for line in commits)
-            print(f"ok   {plusargs}: {cycles} port cycles in session reset and {committed} commits checked on {len(checks)} ports")
+            print(f"ok   {plusargs}: {cycles} port cycles in session reset and {committed} commits checked on {len(checks)} ports;"
+                  f" bitmap: {sum(int(words[0]) for words in figures)} commits, no forward, next command"
+                  f" {run_start} and next read of a committed row {run_read} cycles after a commit at the closest")
     print(f"reset_check: {passed} passed, {failed} failed")
+    if closest_start is not None:
+        print(f"forward_check: {forwards_total} bitmap reads forwarded; closest command start {closest_start} and"
+              f" closest read of a committed row {closest_read} cycles after a commit (forwarding needs 1)")
     return 0 if failed == 0 and passed > 0 else 1
 
 

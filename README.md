@@ -174,7 +174,14 @@ for it:
   new run from synthesis.
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
-  from the ports.
+  from the ports: the controller's DRAIN puts the next command's first read
+  at least 3 cycles after a commit's last read (8 after a one-row commit),
+  and forwarding needs 1 (cycle by
+  cycle in the specification, section Offset check and bitmap; review row
+  R19). `make reset-check` binds a checker into every bitmap engine that
+  asserts the forward select never rises over all twelve bench runs (closest
+  approach 10 cycles, in `bitmap`), and a copy of the RTL that re-checks the
+  committed rows fails it in every run (record `runs/c2_bitmap_forward.rst`).
 - The partition grid has no Metal5 straps over the rows, because pdngen leaves
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
@@ -196,7 +203,7 @@ kit with the flow platform's files, read in place.
 
 ## Use
 
-    make ci          # the test command: bench, coverage and mutants, reset assertion, partition flow gates, early checks
+    make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), partition flow gates, early checks
     make port        # tpr_port to GDS, views and pictures
     make top         # tpr_top to GDS, against the partition's views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
