@@ -105,6 +105,12 @@ from a report, a review or a failing test, recorded in its commit and in
   synthesis named the unpacked array's bits otherwise and tied the
   constant-loaded bit 63 (record R1; `rtl` passes on the new synthesized
   netlist, the layout is still T11's).
+- the walker's tag CRCs restarted at the first key word instead of at the
+  start of frame: a 16-word segment followed without a gap lost its tags
+  before its decision (a second context for a new session, `NOCONTEXT` for
+  an open one), shown by a new section of the bench's `bitmap` run, which
+  failed on all four ports (record `runs/rtl2_walker_tags.rst`, review row
+  R20).
 
 The changes of the pass before the freeze, each with the report that asked
 for it:
@@ -169,11 +175,19 @@ for it:
   six survivors show nothing at the ports within a bench run (listed in
   `signoff/pending`).
 - P10 signed off the partition's RTL before the counter 12 change (five
-  flops and a 5-bit incrementer in `tpr_port_session.sv`); the partition
-  needs a new run from synthesis.
+  flops and a 5-bit incrementer in `tpr_port_session.sv`) and the walker's
+  tag restart (one gate level more at the CRC input); the partition needs a
+  new run from synthesis.
 - The bitmap's forwarding path can never be taken with the present
   sequencer, so the required read-merge-write with forwarding cannot be shown
-  from the ports.
+  from the ports: the controller's DRAIN puts the next command's first read
+  at least 3 cycles after a commit's last read (8 after a one-row commit),
+  and forwarding needs 1 (cycle by
+  cycle in the specification, section Offset check and bitmap; review row
+  R19). `make reset-check` binds a checker into every bitmap engine that
+  asserts the forward select never rises over all twelve bench runs (closest
+  approach 10 cycles, in `bitmap`), and a copy of the RTL that re-checks the
+  committed rows fails it in every run (record `runs/c2_bitmap_forward.rst`).
 - The partition grid has no Metal5 straps over the rows, because pdngen leaves
   the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
   the SRAMs only.
@@ -195,7 +209,7 @@ kit with the flow platform's files, read in place.
 
 ## Use
 
-    make ci          # the test command: bench, coverage and mutants, reset assertion, partition flow gates, early checks
+    make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), partition flow gates, early checks
     make port        # tpr_port to GDS, views and pictures
     make top         # tpr_top to GDS, against the partition's views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
