@@ -121,5 +121,9 @@ invisible at the ports; none was dropped.
 Not checked
 -----------
 
-- Coverage and gate-level runs with the longer ``e2e`` run.
-- CI time from a clean clone (the bench's runs grow by about 0.7 s).
+- Gate-level runs with the longer ``e2e`` run. Coverage was run on
+  bdb2208 in the worktree (``--only lock,design,bench,coverage``): lines
+  97.8% (1,573 of 1,608), branches 96.7% (676 of 699); bench 12 of 12 runs;
+  lock fails there on the new locked limits.
+- CI time from a clean clone (the bench's runs grow by about 0.7 s; the
+  mutants took 48 min here on two CPUs).
