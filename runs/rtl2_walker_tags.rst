@@ -83,6 +83,12 @@ Figures
    * - ``make reset-check CPUS=8-10``
      - not run
      - 12 of 12, with the forward check of record C2
+   * - top, as ``make ci`` runs it (``--only
+       lock,design,bench,coverage,mutants``, at 252c970)
+     - not run
+     - bench 12 of 12, 97.8% lines, 96.8% branches, mutants 24 of 30 (the
+       six survivors of ``signoff/pending``, open) and 18 of 20 in control
+       logic
 
 Not checked
 -----------
@@ -92,4 +98,4 @@ Not checked
 - A decision later than edge 23 after a 16-word segment followed by a frame
   of seven words or more, which the cycle budget excludes, would still read
   the next frame's tags.
-- Gate-level runs and the top's mutants on the changed partition.
+- Gate-level runs on the changed partition.
