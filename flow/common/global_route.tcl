@@ -16,7 +16,11 @@ if {$edge_diode_script ne ""} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route_iterations -congestion_report_file $reports/route_congestion.rpt -verbose
+set route_options [list -congestion_iterations $route_iterations -congestion_report_file $reports/route_congestion.rpt]
+if {$route_allow_congestion} {
+  lappend route_options -allow_congestion
+}
+global_route {*}$route_options -verbose
 
 # antennas
 # Diodes go in while the global routes can still move round them.

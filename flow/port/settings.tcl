@@ -105,6 +105,7 @@ set delay_relief_buffer sg13g2_buf_2
 # routing keeps more of it in reserve.
 set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set route_iterations 100
+set route_allow_congestion 0
 set edge_diode_script ""
 set antenna_margin 30
 set antenna_iterations 5

@@ -80,10 +80,13 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
 set clock_min_layer Metal3
-# The margins are kept for the extracted wires and the ECO's last
-# violations: T11 reached sign-off with +0.055 ns of setup and +0.052 ns of
-# fast hold after four ECO rounds that started from 0.05 ns.
-set hold_margin 0.1
+# Setup keeps a margin for the extracted wires and the ECO's last
+# violations: T11 reached sign-off with +0.055 ns after four ECO rounds that
+# started from 0.05 ns. A hold margin of 0.1 ns doubled the hold cells (2,032
+# in run T12, 480 of them among the banks) and left one global-route
+# overflow in the northern pin channel, so hold keeps 0.05 ns here and the
+# ECO adds the rest on extracted wires.
+set hold_margin 0.05
 set setup_margin 0.2
 
 # timing repair
@@ -96,8 +99,16 @@ set repair_design_options [list -max_wire_length $repeater_distance -slew_margin
 set delay_relief_buffer sg13g2_buf_2
 
 # global routing and antennas
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Run T12's global route ended with one overflow in each of two gcells over
+# bank 6's east end, where the bank's Metal5 straps leave six tracks, and the
+# router asked for 12% on Metal5 (GRT-0704).
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.12 TopMetal1 0.15}
+# Run T12's global route left one overflow of 194 (T6) after the read select
+# was split by bank column: one gcell at the west end of the northern pin
+# channel, where wires that come down the channel beside u_port1 enter it.
+# The route is saved with it and the detailed router takes it from there.
 set route_iterations 30
+set route_allow_congestion 1
 set edge_diode_script [file dirname [info script]]/edge_diodes.tcl
 set antenna_margin 30
 set antenna_iterations 5

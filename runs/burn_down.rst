@@ -1,0 +1,109 @@
+Burn-down by class
+==================
+
+Each class of sign-off miss with its figure before and after each fix, and
+the run that measured it. Figures are the sign-off command's own unless a row
+says otherwise. T6 was the top's first full sign-off run; T8 to T11 are its
+four ECO rounds on T6's routed database. P9 and P10 are the partition's.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Class
+     - First figure (run)
+     - Latest figure (run)
+     - Fixes, in order, with the run that showed each
+   * - Setup
+     - -0.975 ns (T6)
+     - +0.055 ns (T11)
+     - -0.326 ns after the first ECO round on extracted wires (T8);
+       -0.078 ns with the wires scaled per corner as sign-off scales them
+       (T9); -0.021 ns with extracted electrical repair and bank clock
+       buffers (T10); +0.055 ns with hold delay cells swapped off
+       setup-critical paths (T11)
+   * - Hold, fast corner
+     - -0.299 ns (T6)
+     - +0.052 ns (T11)
+     - -0.132 ns (T8); -0.039 ns (T9); +0.005 ns (T10); +0.052 ns with the
+       early gated clocks delayed (T11)
+   * - Recovery and removal
+     - not recorded before T11
+     - +3.450 ns recovery, +0.422 ns removal (T11)
+     - none needed
+   * - Slew and capacitance
+     - 232 slew and 25 capacitance misses (T6)
+     - none (T11, worst slew slack +0.003 ns at bank 1's A_DIN[18])
+     - ECO electrical repair (T8); repair on the extracted violators with
+       a strong buffer (T10); far loads buffered at their centre (T11)
+   * - Antennas, sign-off
+     - 277 diodes' reroute stopped (T6)
+     - clean (T8 to T11)
+     - antenna rounds in the ECO stage (T8)
+   * - Antennas, strict deck (own check)
+     - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
+     - unchanged (T11)
+     - diodes beside every partition input and every top gate a partition
+       drives, before global routing: in the flow since 301b346, first run
+       T12
+   * - DRC
+     - not finished, 28,836 latch-up markers (T6)
+     - 0 (T11, the kit's deck with its extra rules)
+     - partitions placed from their LEF size and DEF placement in the GDS
+       (T8: 0); 9 markers (6 Act.b, 3 M1.b) at three overlapping registers
+       after the second ECO (T9), cleared by legalizing with the
+       overlapping cells left free (T10, T11)
+   * - LVS
+     - u_port2 and u_port3 a partition width west (T6)
+     - clean (T8, T11)
+     - mirrored partitions placed from their LEF size (T8)
+   * - RTL comparison
+     - 11 registers and sts_tdata[63] (T6)
+     - unchanged (T11)
+     - needs a new top synthesis; see the top's RTL records
+   * - Mutants
+     - 23 of 30 (T9)
+     - 24 of 30 (T11)
+     - new bench cases for the survivors
+   * - Size
+     - 49,024 cells against 45,000 (T6 to T11)
+     - passes: the locked planned size is now 102,400 cells
+     - the limit was corrected, not the design
+   * - Global-route overflow
+     - 194, 154 of them at the west mouth of the northern bank group's pin
+       channel (T6)
+     - unchanged (T6 is the last top global route)
+     - each column's pair of banks selected in its part of the channel, so
+       64 read bits leave it instead of 128 (ce5034e), first run T12
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Class
+     - First figure (run)
+     - Latest figure (run)
+     - Fixes, in order, with the run that showed each
+   * - Setup
+     - -0.052 ns, 2 endpoints (P9)
+     - +0.109 ns (P10)
+     - second ECO round on wires scaled per corner (P10)
+   * - Hold, fast corner
+     - +0.026 ns (P9)
+     - +0.050 ns (P10)
+     - none needed
+   * - Mutants
+     - 23 of 30 (P9)
+     - 26 of 30 (P10)
+     - three new bench cases (P10)
+   * - Metal5 grid over the rows
+     - none: pdngen stopped with PDN-0179 (P6 to P10)
+     - straps in place (P11)
+     - the row straps as a grid of their own, centred on rails of their own
+       net (97d5598)
