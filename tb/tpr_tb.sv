@@ -29,6 +29,7 @@ module tpr_tb;
   localparam logic [7:0] CMD_READ_RECEIVED = 8'd17;
   localparam logic [7:0] CMD_READ_SHOW = 8'd18;
   localparam logic [7:0] CMD_TEST_MODE = 8'd19;
+  localparam logic [7:0] CMD_POWER_UP = 8'd20;
 
   // Random numbers, seeded by +seed
   function automatic int unsigned seeded(int unsigned salt);
@@ -514,6 +515,7 @@ module tpr_tb;
     int edges;
     int first_edge;
     bit all_marked;
+    real powerup_ns;
     string path;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -548,7 +550,9 @@ module tpr_tb;
     // falls, so that every reset net in the design falls with it.
     #64.0;
     rst_n = 1'b0;
-    #(200.0 + (random_number() % 1000) / 100.0);
+    powerup_ns = 200.0 + (random_number() % 1000) / 100.0;
+    if (script[0][127:120] == CMD_POWER_UP) powerup_ns = script[0][63:32] / 1000.0;
+    #(powerup_ns);
     rst_n = 1'b1;
     repeat (4) @(posedge clk_core);
 
@@ -616,9 +620,14 @@ module tpr_tb;
         end
         CMD_RESET: begin
           // value: length in ps; limit: delay after a core edge in ps;
-          // slot bit 0: offer a read of PORT_CFG[0] for the first edge after release
+          // slot bit 0: offer a read of PORT_CFG[0] for the first edge after release;
+          // slot bit 1: offer it from the start of the reset
           @(posedge clk_core);
           #(limit / 1000.0);
+          if (slot[1]) begin
+            cfg_tdata = {2'b10, 14'd0, 16'h0000, 32'h0};
+            cfg_tvalid = 1'b1;
+          end
           rst_n = 1'b0;
           #(value / 1000.0);
           if (slot[0]) begin
@@ -679,6 +688,9 @@ module tpr_tb;
           @(posedge clk_core);
           #1;
           test_mode = value[0];
+        end
+        CMD_POWER_UP: begin
+          // applied before the script starts
         end
         CMD_READ_SHOW: begin
           cfg_read(address, data);

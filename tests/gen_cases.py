@@ -48,6 +48,7 @@ CMD_STS_READY = 16
 CMD_READ_RECEIVED = 17
 CMD_READ_SHOW = 18
 CMD_TEST_MODE = 19
+CMD_POWER_UP = 20
 
 PORT_PERIOD_NS = 7.999
 MAX_PAYLOAD = 1440
@@ -252,10 +253,10 @@ class Run:
     def test_mode(self, on):
         self.command(CMD_TEST_MODE, value=int(on))
 
-    def reset(self, length_ps=150000, delay_ps=None, first_read=True):
+    def reset(self, length_ps=150000, delay_ps=None, first_read=True, held_read=False):
         if delay_ps is None:
             delay_ps = self.rng.randrange(100, 8000)
-        self.command(CMD_RESET, value=length_ps, limit=delay_ps, slot=int(first_read))
+        self.command(CMD_RESET, value=length_ps, limit=delay_ps, slot=int(first_read) | int(held_read) << 1)
         self.resets += 1
         self.top.reset()
         for port in self.ports:
@@ -674,6 +675,7 @@ def build_resets():
 def build_minreset():
     run = Run("minreset", 15)
     data_ids = [0x5E000050 + port for port in range(model.PORTS)]
+    powerup_minimum(run, data_ids)
     run.restart_base()
 
     # rst_n of 100 ns alone, in mid-traffic
@@ -816,7 +818,203 @@ def build_minreset():
     run.sync()
     run.check_counters()
     run.check_e2e()
+    minimum_resets(run, data_ids)
     return run
+
+
+# Minimum lengths of the Morlaix-TPR specification (section Minimum lengths):
+# 100 ns of rst_n, and two port cycles of a port request
+RST_MIN_PS = 100000
+REQUEST_MIN_CYCLES = 2
+OTHER_UDP_PORT = 45000
+
+
+def powerup_minimum(run, data_ids):
+    """Power-up rst_n of exactly 100 ns from the simulator's random start."""
+    assert not run.script and not any(stream.entries for stream in run.streams)
+    run.command(CMD_POWER_UP, value=RST_MIN_PS)
+    shared = run.rng
+    run.rng = random.Random(150)
+
+    # The pin falls at 64 ns and rises at 164 ns. Port requests start at
+    # 70 ns, after the reset nets have fallen: in a two-state simulation a
+    # request held from time 0 would leave the session reset net without a
+    # falling edge, and gated registers with their random start values.
+    # Port 0 plays a runt during the reset (edges 10 to 20, whatever the
+    # clock's phase), port 2's request ends inside the reset, and ports 1 and
+    # 3 hold theirs past its end.
+    stream = run.streams[0]
+    stream.idle(9)
+    stream.frame(bytes(range(44)))
+    for port, sleep in ((1, 0), (2, 1), (3, 1)):
+        stream = run.streams[port]
+        stream.delay(70000)
+        stream.levels(sleep=sleep, link_up=int(port == 2))
+        run.down(port)
+    run.streams[2].delay(50000)
+    run.streams[2].levels()
+
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        stream.wait_reset(1)
+        if port in (1, 3):
+            stream.idle(REQUEST_MIN_CYCLES if port == 1 else run.rng.randrange(3, 40))
+            stream.levels()
+        stream.idle(4)
+        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+    run.rng = shared
+
+
+def words_in_reset(run, data_ids):
+    # Receive words while rst_n is low and on the first four port edges after
+    # it, with a configuration read offered from the reset's first edge. The
+    # pin falls 8.4 to 16.3 ns after the GO edge, and each port's first edge
+    # comes up to 8 ns after it, so the nine words on port edges 5 to 13 all
+    # fall inside the reset. Each port then sends a whole message on an edge
+    # from 1 to 4 after the release, which must be ignored.
+    for trial in range(2):
+        run.phase()
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            stream.idle(3)
+            stream.frame(bytes(range(36)))
+        run.reset(length_ps=RST_MIN_PS, held_read=True)
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            edge = port + 1 if trial == 0 else 4 - port
+            stream.wait_reset(run.resets)
+            stream.idle(edge - 1)
+            run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 64)), accepted=False)
+            stream.idle(20)
+            paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+        run.sync()
+        counters_after_reset(run)
+
+
+def requests_together(run, data_ids):
+    # Port requests of two cycles on all four ports in the same core cycle,
+    # each port in the middle of a segment of an open session
+    for words in (4, 21, 40):
+        run.phase()
+        second = []
+        for port in range(model.PORTS):
+            key = run.key(port)
+            segments = split(run.message(data_ids[port], 200), [64])
+            run.send_segment(port, key, segments[0])
+            second.append(tp_frame(key, segments[1][0], segments[1][2], segments[1][1]))
+        run.sync(quiet=100)
+        run.phase()
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            run.send(port, second[port], words=words)
+            port_request(run, port, hold=REQUEST_MIN_CYCLES)
+            stream.idle(4)
+            paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+        run.sync()
+    run.check_counters()
+
+
+def request_probes(run, data_ids):
+    # A whole message whose first word meets each edge of a two-cycle port
+    # request (edges -1 and 0) or one of the four edges after it, each with a
+    # session open. None may be taken. The word on the fifth edge is.
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        edges = [-1, 0, 1, 2, 3, 4]
+        run.rng.shuffle(edges)
+        for edge in edges:
+            key = run.key(port)
+            segments = split(run.message(data_ids[port], 200), [64])
+            run.send_segment(port, key, segments[0])
+            stream.idle(60)
+            probe = tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 64))
+            sleep = run.rng.randrange(2)
+            stream.levels(sleep=sleep, link_up=sleep)
+            run.down(port)
+            if edge <= 0:
+                stream.idle(edge + 1)
+                stream.frame(probe, words=1 - edge)
+                stream.levels()
+                stream.frame(probe, first=1 - edge)
+            else:
+                stream.idle(REQUEST_MIN_CYCLES)
+                stream.levels()
+                stream.idle(edge - 1)
+                stream.frame(probe)
+            run.restart(port)
+            stream.idle(40)
+        port_request(run, port, hold=REQUEST_MIN_CYCLES)
+        stream.idle(4)
+        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+    run.sync()
+    run.check_counters()
+
+
+def settings_with_reset(run, data_ids):
+    # rst_n in each core cycle of the settings crossing. Every port gets a
+    # new UDP port in consecutive cycles, and the reset follows the last
+    # write by 1 to 17 cycles, so the ports see it 1 to 20 cycles after their
+    # own write, from the bus copy to the register load. The reset value must
+    # hold afterwards.
+    for wait in (0, 4, 8, 12, 16):
+        for port in range(model.PORTS):
+            run.write(port, port_cfg(udp_port=OTHER_UDP_PORT))
+        run.command(CMD_WAIT, value=wait)
+        run.reset(length_ps=RST_MIN_PS)
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            stream.wait_reset(run.resets)
+            stream.idle(4)
+            run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 64), udp_port=OTHER_UDP_PORT))
+            stream.idle(30)
+            paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 200)))
+        run.sync()
+        counters_after_reset(run)
+        for port in range(model.PORTS):
+            run.read(port)
+
+
+def settings_with_request(run, data_ids):
+    # A new UDP port written in each core cycle from 21 before to 19 after a
+    # two-cycle port request, one port after the other, so that the toggle
+    # meets the request chain at every distance. Both frames come after the
+    # write must be in force (12 core and 4 port cycles), and only the one
+    # to the new UDP port is taken.
+    udp_ports = (OTHER_UDP_PORT, UDP_PORT)
+    for trial, wait in enumerate(range(0, 40, 4)):
+        new = udp_ports[trial % 2]
+        old = udp_ports[(trial + 1) % 2]
+        run.phase()
+        run.command(CMD_WAIT, value=wait)
+        for port in range(model.PORTS):
+            run.write(port, port_cfg(udp_port=new))
+        for port in range(model.PORTS):
+            stream = run.streams[port]
+            stream.idle(23)
+            port_request(run, port, hold=REQUEST_MIN_CYCLES)
+            stream.idle(40)
+            for udp_port in (old, new):
+                run.send(port, tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 16), udp_port=udp_port))
+                stream.idle(8)
+        run.sync(quiet=200, settle=40)
+    run.check_counters()
+
+
+def counters_after_reset(run):
+    """Messages completed and frames ignored, the counters that a word taken in reset would move."""
+    for port in range(model.PORTS):
+        for index in (model.COUNT_COMPLETED, model.COUNT_IGNORED):
+            run.read(counter_address(port, index))
+
+
+def minimum_resets(run, data_ids):
+    words_in_reset(run, data_ids)
+    requests_together(run, data_ids)
+    request_probes(run, data_ids)
+    settings_with_reset(run, data_ids)
+    settings_with_request(run, data_ids)
+    run.check_e2e()
 
 
 def build_sweep():
