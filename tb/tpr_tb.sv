@@ -30,6 +30,7 @@ module tpr_tb;
   localparam logic [7:0] CMD_READ_SHOW = 8'd18;
   localparam logic [7:0] CMD_TEST_MODE = 8'd19;
   localparam logic [7:0] CMD_POWER_UP = 8'd20;
+  localparam logic [7:0] CMD_POLL_FLUSHED = 8'd21;
 
   // Random numbers, seeded by +seed
   function automatic int unsigned seeded(int unsigned salt);
@@ -192,6 +193,17 @@ module tpr_tb;
   int tag_offered [PORTS][TAGS];
   int quiet_cycles = 0;
 
+  // Lost and corrupted messages with their times, for the restart lines
+  realtime fault_time [$];
+  int fault_port [$];
+  bit fault_corrupted [$];
+
+  function automatic void note_fault(int port, bit corrupted);
+    fault_time.push_back($realtime);
+    fault_port.push_back(port);
+    fault_corrupted.push_back(corrupted);
+  endfunction
+
   function automatic int entry_words(logic [63:0] header);
     return 1 + (int'(header[15:0]) + 7) / 8;
   endfunction
@@ -205,6 +217,7 @@ module tpr_tb;
     header = expected[port * EXPECT_DEPTH + expect_word[port]];
     if (count_lost && !header[48]) begin
       lost_messages++;
+      note_fault(port, 1'b0);
       fail($sformatf("port %0d message %0d (length %0d, tag %0d) never arrived",
                      port, expect_entries[port], header[15:0], header[47:40]));
     end
@@ -259,6 +272,7 @@ module tpr_tb;
     if (!entry_present(port)) begin
       fail($sformatf("port %0d: unexpected message %0d of %0d bytes, status %0d",
                      port, received[port], message_length, status));
+      note_fault(port, 1'b1);
       received[port]++;
       return;
     end
@@ -291,6 +305,7 @@ module tpr_tb;
                          expected[port * EXPECT_DEPTH + expect_word[port] + 1 + result / 8][8 * (result % 8) +: 8]));
         skip_entry(port, 1'b0);
       end
+      note_fault(port, 1'b1);
     end
     received[port]++;
   endfunction
@@ -430,6 +445,88 @@ module tpr_tb;
     $finish;
   end
 
+  // Restart events, copied from each port player after its clock returns
+  localparam int EVENTS = 64;
+  int restart_count [PORTS] = '{default: 0};
+  realtime restart_down [PORTS][EVENTS];
+  realtime restart_stop [PORTS][EVENTS];
+  realtime restart_resume [PORTS][EVENTS];
+  int restart_cycle [PORTS][EVENTS];
+  int restart_open [PORTS][EVENTS];
+  int restart_probe [PORTS][EVENTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_restart
+    always @(g_port[p].u_port.events) begin
+      if (g_port[p].u_port.events > restart_count[p]) begin
+        if (restart_count[p] < EVENTS) begin
+          restart_down[p][restart_count[p]] = g_port[p].u_port.event_down;
+          restart_stop[p][restart_count[p]] = g_port[p].u_port.event_stop;
+          restart_resume[p][restart_count[p]] = g_port[p].u_port.event_resume;
+          restart_cycle[p][restart_count[p]] = g_port[p].u_port.event_cycle;
+          restart_open[p][restart_count[p]] = g_port[p].u_port.event_open;
+          restart_probe[p][restart_count[p]] = g_port[p].u_port.event_probe;
+        end
+        restart_count[p]++;
+      end
+    end
+  end
+
+  // Counter 10 as polled while ports stop, with the core edge of each read.
+  // The count after a restart is read 50 core cycles after the clock
+  // returns, when a flush taken at RESTART has been counted too.
+  realtime poll_time [PORTS][$];
+  int poll_value [PORTS][$];
+
+  function automatic int flushed_during(int port, realtime start, realtime resume);
+    int earlier;
+    int later;
+    earlier = -1;
+    later = -1;
+    foreach (poll_time[port][i]) begin
+      if (poll_time[port][i] < start) earlier = poll_value[port][i];
+      else if (poll_time[port][i] > resume + 50.0 * core_period_ns && later < 0) later = poll_value[port][i];
+    end
+    return (earlier < 0 || later < 0) ? -1 : later - earlier;
+  endfunction
+
+  // One line per clock stop. Faults on the other ports count from the port
+  // request or the stop, whichever came first, until the port's next stop.
+  function automatic void report_restarts();
+    realtime start;
+    realtime window_end;
+    int order;
+    int lost;
+    int corrupted;
+    bit taken;
+    for (int p = 0; p < PORTS; p++) begin
+      if (restart_count[p] > EVENTS) fail($sformatf("port %0d: %0d restarts, only %0d kept", p, restart_count[p], EVENTS));
+      for (int n = 0; n < restart_count[p] && n < EVENTS; n++) begin
+        start = restart_down[p][n] >= 0 && restart_down[p][n] < restart_stop[p][n] ? restart_down[p][n] : restart_stop[p][n];
+        window_end = n + 1 < restart_count[p] && n + 1 < EVENTS ? restart_stop[p][n + 1] : $realtime;
+        order = 1;
+        for (int q = 0; q < PORTS; q++) begin
+          for (int m = 0; m < restart_count[q] && m < EVENTS; m++) begin
+            if (restart_stop[q][m] < restart_stop[p][n]) order++;
+          end
+        end
+        lost = 0;
+        corrupted = 0;
+        foreach (fault_time[i]) begin
+          if (fault_port[i] != p && fault_time[i] >= start && fault_time[i] < window_end) begin
+            if (fault_corrupted[i]) corrupted++;
+            else lost++;
+          end
+        end
+        taken = restart_probe[p][n] > 0 && tag_offered[p][restart_probe[p][n]] > 0 &&
+                tag_seen[p][restart_probe[p][n]] == tag_offered[p][restart_probe[p][n]];
+        $display("RESTART port %0d order %0d stop_ns %0.1f stopped_ns %0.1f cycle %0d probe %0d taken %0d lost %0d corrupted %0d flushed %0d open %0d",
+                 p, order, restart_stop[p][n], restart_resume[p][n] - restart_stop[p][n], restart_cycle[p][n],
+                 restart_probe[p][n], taken, lost, corrupted,
+                 flushed_during(p, start, restart_resume[p][n]), restart_open[p][n]);
+      end
+    end
+  endfunction
+
   task automatic wait_messages(int port, int entries, int quiet_limit);
     quiet_cycles = 0;
     while (expect_entries[port] < entries) begin
@@ -497,6 +594,7 @@ module tpr_tb;
       if (earliest > restart_cycles) restart_cycles = earliest;
     end
     if (probes) $display("FIGURE restart_cycles %0d", restart_cycles);
+    report_restarts();
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -691,6 +789,21 @@ module tpr_tb;
         end
         CMD_POWER_UP: begin
           // applied before the script starts
+        end
+        CMD_POLL_FLUSHED: begin
+          // Counter 10 of every port in turn until the ports reach their
+          // marks. A read executes one core edge after its handshake.
+          do begin
+            for (int p = 0; p < PORTS; p++) begin
+              cfg_read(16'h0200 + 16'(16 * p + 10), data);
+              poll_time[p].push_back(command_slot - 1.0 + core_period_ns);
+              poll_value[p].push_back(int'(data));
+            end
+            all_marked = 1'b1;
+            for (int p = 0; p < PORTS; p++) begin
+              if (limit[p] && mark[p] < value[15:0]) all_marked = 1'b0;
+            end
+          end while (!all_marked);
         end
         CMD_READ_SHOW: begin
           cfg_read(address, data);

@@ -36,6 +36,7 @@ module tpr_tb_port #(
   localparam logic [7:0] OP_MEASURE = 8'd10;
   localparam logic [7:0] OP_PERIOD = 8'd11;
   localparam logic [7:0] OP_ABORT = 8'd12;
+  localparam logic [7:0] OP_EVENT = 8'd13;
 
   logic [63:0] stream [0:DEPTH-1];
   real period_ns = 7.999;
@@ -63,6 +64,57 @@ module tpr_tb_port #(
   endfunction
 
   always @(posedge rst_n) resets_released++;
+
+  // Restart events, one per clock stop, read by the top at the end of a run.
+  // A port request may come before the stop or while the clock is stopped.
+  int events = 0;
+  realtime event_down = 0;
+  realtime event_stop = 0;
+  realtime event_resume = 0;
+  int event_cycle = -1;
+  int event_open = -1;
+  int event_probe = 0;
+  int next_open = -1;
+  int next_probe = 0;
+  int frame_edge = 0;
+  bit frame_open = 1'b0;
+  bit port_down = 1'b0;
+  realtime down_time = 0;
+
+  always @(posedge clk) begin
+    if (rx_valid && rx_sof) begin
+      frame_edge = 0;
+      frame_open = 1'b1;
+    end else if (frame_open) begin
+      frame_edge++;
+    end
+    if (rx_valid && rx_eof) frame_open = 1'b0;
+  end
+
+  always @(link_up or sleep) begin
+    if ((!link_up || sleep) && !port_down) begin
+      port_down = 1'b1;
+      down_time = $realtime;
+    end else if (link_up && !sleep) begin
+      port_down = 1'b0;
+    end
+  end
+
+  always @(posedge stopped) begin
+    event_stop = $realtime;
+    event_down = port_down ? down_time : -1.0;
+    event_cycle = frame_open ? frame_edge : -1;
+    event_open = next_open;
+    event_probe = next_probe;
+  end
+
+  always @(negedge stopped) begin
+    event_resume = $realtime;
+    if (event_down < 0 && down_time > event_stop) event_down = down_time;
+    next_open = -1;
+    next_probe = 0;
+    events++;
+  end
 
   // Inputs change half a nanosecond after the port edge, inside the input
   // budget, so that flops on gated clocks never race the stream.
@@ -206,6 +258,10 @@ module tpr_tb_port #(
         end
         OP_ABORT: begin
           abort_armed = entry[0];
+        end
+        OP_EVENT: begin
+          next_open = int'(entry[7:0]);
+          next_probe = int'(entry[15:8]);
         end
         default: begin
           $error("port %0d: unknown stream entry %0d: %h", PORT, index - 1, entry);

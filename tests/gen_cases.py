@@ -26,6 +26,7 @@ OP_WAIT_RESET = 9
 OP_MEASURE = 10
 OP_PERIOD = 11
 OP_ABORT = 12
+OP_EVENT = 13
 
 # Script entries
 CMD_END = 0
@@ -49,6 +50,7 @@ CMD_READ_RECEIVED = 17
 CMD_READ_SHOW = 18
 CMD_TEST_MODE = 19
 CMD_POWER_UP = 20
+CMD_POLL_FLUSHED = 21
 
 PORT_PERIOD_NS = 7.999
 MAX_PAYLOAD = 1440
@@ -173,6 +175,10 @@ class Stream:
 
     def abort(self, armed):
         self.add(OP_ABORT, int(armed))
+
+    def event(self, open_sessions, probe=0):
+        """Describes the next clock stop for the restart lines: sessions open and the probe's edge."""
+        self.add(OP_EVENT, open_sessions | probe << 8)
 
 
 class Run:
@@ -501,6 +507,7 @@ def build_restart():
             key, segments = open_sessions[0]
             frame = tp_frame(key, segments[1][0], segments[1][2], segments[1][1])
             run.send(port, frame, words=run.rng.randrange(2, words_of(frame)))
+            stream.event(len(run.ports[port].sessions), edge)
             sleep = run.rng.randrange(2)
             if run.rng.randrange(3):
                 run.streams[port].levels(sleep=sleep, link_up=sleep)
@@ -531,6 +538,7 @@ def build_restart():
                 tagged.optional = True
                 run.expected[port].append(tagged)
             stream.idle(rate_gap(len(probe), words_of(probe)))
+    poll_flushed(run)
     run.sync(quiet=1500)
 
     # Each port stops with two sessions open, ports 0 and 2 on a link loss
@@ -549,6 +557,7 @@ def build_restart():
         sleep = port % 2
         stream.levels(sleep=sleep, link_up=sleep)
         stream.idle(3)
+        stream.event(len(run.ports[port].sessions))
         stream.stop()
         flushed[port] = run.down(port)
         stream.mark(run.go)
@@ -571,10 +580,18 @@ def build_restart():
         for _ in range(3):
             paced_message(run, port, run.message(data_ids[port], run.rng.randrange(100, 1200)),
                           sizes=[256], order="shuffle")
+    poll_flushed(run)
     run.sync()
     run.check_counters()
     run.check_e2e()
     return run
+
+
+def poll_flushed(run):
+    """Reads counter 10 of every port over and over until the ports reach their next mark."""
+    for stream in run.streams:
+        stream.mark(run.go)
+    run.command(CMD_POLL_FLUSHED, value=run.go, limit=(1 << model.PORTS) - 1)
 
 
 def port_request(run, port, hold, sleep=None, words=None):
