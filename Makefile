@@ -270,3 +270,4 @@ FORCE:
 include flow/top.mk
 include flow/check/checks.mk
 include flow/check/timing.mk
+include flow/check/restart.mk
