@@ -527,6 +527,13 @@ module tpr_tb;
     end
   endfunction
 
+  function automatic bit marked(logic [15:0] number, logic [PORTS-1:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && mark[p] < number) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic wait_messages(int port, int entries, int quiet_limit);
     quiet_cycles = 0;
     while (expect_entries[port] < entries) begin
@@ -612,7 +619,6 @@ module tpr_tb;
     int index;
     int edges;
     int first_edge;
-    bit all_marked;
     real powerup_ns;
     string path;
 
@@ -698,13 +704,7 @@ module tpr_tb;
           go = value[15:0];
         end
         CMD_WAIT_MARKS: begin
-          do begin
-            @(posedge clk_core);
-            all_marked = 1'b1;
-            for (int p = 0; p < PORTS; p++) begin
-              if (limit[p] && mark[p] < value[15:0]) all_marked = 1'b0;
-            end
-          end while (!all_marked);
+          do @(posedge clk_core); while (!marked(value[15:0], limit[PORTS-1:0]));
         end
         CMD_WAIT_MESSAGES: begin
           wait_messages(int'(slot), int'(value), int'(limit));
@@ -799,11 +799,7 @@ module tpr_tb;
               poll_time[p].push_back(command_slot - 1.0 + core_period_ns);
               poll_value[p].push_back(int'(data));
             end
-            all_marked = 1'b1;
-            for (int p = 0; p < PORTS; p++) begin
-              if (limit[p] && mark[p] < value[15:0]) all_marked = 1'b0;
-            end
-          end while (!all_marked);
+          end while (!marked(value[15:0], limit[PORTS-1:0]));
         end
         CMD_READ_SHOW: begin
           cfg_read(address, data);

@@ -65,8 +65,8 @@ module tpr_tb_port #(
 
   always @(posedge rst_n) resets_released++;
 
-  // Restart events, one per clock stop, read by the top at the end of a run.
-  // A port request may come before the stop or while the clock is stopped.
+  // Restart events, one per clock stop, copied by the top when the clock
+  // returns. A port request may come before the stop or while it lasts.
   int events = 0;
   realtime event_down = 0;
   realtime event_stop = 0;

@@ -839,9 +839,9 @@ def build_minreset():
     return run
 
 
-# Minimum lengths of the Morlaix-TPR specification (section Minimum lengths):
-# 100 ns of rst_n, and two port cycles of a port request
-RST_MIN_PS = 100000
+# Minimum lengths of rst_n and of a port request with its clock running, from
+# the Morlaix-TPR specification, section Minimum lengths
+RESET_MIN_PS = 100000
 REQUEST_MIN_CYCLES = 2
 OTHER_UDP_PORT = 45000
 
@@ -849,14 +849,14 @@ OTHER_UDP_PORT = 45000
 def powerup_minimum(run, data_ids):
     """Power-up rst_n of exactly 100 ns from the simulator's random start."""
     assert not run.script and not any(stream.entries for stream in run.streams)
-    run.command(CMD_POWER_UP, value=RST_MIN_PS)
+    run.command(CMD_POWER_UP, value=RESET_MIN_PS)
     shared = run.rng
     run.rng = random.Random(150)
 
     # The pin falls at 64 ns and rises at 164 ns. Port requests start at
-    # 70 ns, after the reset nets have fallen: in a two-state simulation a
-    # request held from time 0 would leave the session reset net without a
-    # falling edge, and gated registers with their random start values.
+    # 70 ns, after the reset nets have fallen, because in a two-state
+    # simulation a request held from time 0 would leave the session reset net
+    # without a falling edge and the gated registers with their start values.
     # Port 0 plays a runt during the reset (edges 10 to 20, whatever the
     # clock's phase), port 2's request ends inside the reset, and ports 1 and
     # 3 hold theirs past its end.
@@ -895,7 +895,7 @@ def words_in_reset(run, data_ids):
             stream = run.streams[port]
             stream.idle(3)
             stream.frame(bytes(range(36)))
-        run.reset(length_ps=RST_MIN_PS, held_read=True)
+        run.reset(length_ps=RESET_MIN_PS, held_read=True)
         for port in range(model.PORTS):
             stream = run.streams[port]
             edge = port + 1 if trial == 0 else 4 - port
@@ -906,6 +906,13 @@ def words_in_reset(run, data_ids):
             paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
         run.sync()
         counters_after_reset(run)
+
+
+def shortest_request(run, port, data_id):
+    """A two-cycle port request, then a message whose first word meets the fifth edge after it."""
+    port_request(run, port, hold=REQUEST_MIN_CYCLES)
+    run.streams[port].idle(4)
+    paced_message(run, port, run.message(data_id, run.rng.randrange(40, 300)))
 
 
 def requests_together(run, data_ids):
@@ -922,11 +929,8 @@ def requests_together(run, data_ids):
         run.sync(quiet=100)
         run.phase()
         for port in range(model.PORTS):
-            stream = run.streams[port]
             run.send(port, second[port], words=words)
-            port_request(run, port, hold=REQUEST_MIN_CYCLES)
-            stream.idle(4)
-            paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+            shortest_request(run, port, data_ids[port])
         run.sync()
     run.check_counters()
 
@@ -961,9 +965,7 @@ def request_probes(run, data_ids):
                 stream.frame(probe)
             run.restart(port)
             stream.idle(40)
-        port_request(run, port, hold=REQUEST_MIN_CYCLES)
-        stream.idle(4)
-        paced_message(run, port, run.message(data_ids[port], run.rng.randrange(40, 300)))
+        shortest_request(run, port, data_ids[port])
     run.sync()
     run.check_counters()
 
@@ -978,7 +980,7 @@ def settings_with_reset(run, data_ids):
         for port in range(model.PORTS):
             run.write(port, port_cfg(udp_port=OTHER_UDP_PORT))
         run.command(CMD_WAIT, value=wait)
-        run.reset(length_ps=RST_MIN_PS)
+        run.reset(length_ps=RESET_MIN_PS)
         for port in range(model.PORTS):
             stream = run.streams[port]
             stream.wait_reset(run.resets)
@@ -996,8 +998,8 @@ def settings_with_request(run, data_ids):
     # A new UDP port written in each core cycle from 21 before to 19 after a
     # two-cycle port request, one port after the other, so that the toggle
     # meets the request chain at every distance. Both frames come after the
-    # write must be in force (12 core and 4 port cycles), and only the one
-    # to the new UDP port is taken.
+    # time by which the write must be in force (12 core and 4 port cycles),
+    # and only the one to the new UDP port is taken.
     udp_ports = (OTHER_UDP_PORT, UDP_PORT)
     for trial, wait in enumerate(range(0, 40, 4)):
         new = udp_ports[trial % 2]
