@@ -58,6 +58,12 @@ trusted. What was planted and what the check said:
    * - ``flow/check/clock_tree.tcl`` (``make clock-tree``)
      - ``clk_p3`` defined on an unused port
      - the clock reaches no sink, exit 1
+   * - ``flow/check/restart_table.py`` (``make restart-table``)
+     - a missing log folder; a RESTART line with a letter in its order; the
+       ``restart`` log without its RESTART lines; a run log without its
+       BENCH PASS line
+     - no bench run logs; cannot parse, with file and line; no RESTART
+       line; the run did not finish, each exit 1 and no table written
 
 The scan shift found two faults in the design that the bench and the command
 had not (the top's core reset synchronizer on a chain with no test-mode

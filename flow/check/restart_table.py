@@ -113,7 +113,8 @@ def main():
              "whose first word meets a chosen port edge, counted from the first edge of the returning clock. "
              f"A word must be ignored up to edge {FIRST_ACCEPTED - 1} and taken from edge {FIRST_ACCEPTED}, "
              f"within the bound of {RESTART_BOUND}. Lost and corrupted messages are those of the other ports, "
-             "counted from the port request or the stop until the same port stops again. The flushed sessions "
+             "counted as the bench finds them, from the port request or the stop until the same port stops "
+             "again. The flushed sessions "
              "are the rise of the port's counter 10 across the stop, against the sessions that the reference "
              f"model holds open. The run ended with {verdict}.", width=78) + [""]
     rows = []

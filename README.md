@@ -191,6 +191,7 @@ kit with the flow platform's files, read in place.
     make top         # tpr_top to GDS, against the partition's views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
     make model       # the Murphi models (outside CI, about five minutes)
+    make restart-table  # the bench, then the restart results table from its restart lines
 
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
