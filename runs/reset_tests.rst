@@ -102,13 +102,13 @@ does not follow give ``port 1 message 49: byte 3 is 5e, expected 5d``.
 Results
 -------
 
-All twelve runs pass at ae581dc (``make restart-table``, which runs
+All twelve runs pass at c7325b8 (``make restart-table``, which runs
 ``signoff run signoff/tpr_top.toml --only design,bench``, on a machine at a
 load average of 14)::
 
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  bench        19 of 19 items passed, 209 s
-            note: the runs took 83 s in all; over 40 s makes gatesim and mutants slow
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        19 of 19 items passed, 202 s
+            note: the runs took 78 s in all; over 40 s makes gatesim and mutants slow
     figures: bench_lost_messages=0 bench_port_mbps=1003 bench_restart_cycles=5
 
 With ``lock`` added (c0aeee8) the lock check fails, before and after this
@@ -132,7 +132,7 @@ bench now prints give the Restart results document.
      - 1,164 us
    * - all twelve runs, wall time on one CPU
      - 63 s (769086d)
-     - 61 s (c0aeee8), 83 s (ae581dc, loaded machine)
+     - 61 s (c0aeee8), 78 s (c7325b8, loaded machine)
    * - ``make reset-check``, one CPU
      - not measured
      - 2 min 10 s
