@@ -272,3 +272,4 @@ include flow/top.mk
 include flow/check/checks.mk
 include flow/check/timing.mk
 include flow/handoff.mk
+include flow/check/restart.mk

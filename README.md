@@ -220,6 +220,7 @@ kit with the flow platform's files, read in place.
     make model       # the Murphi models (outside CI, about five minutes)
     make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into build/handoff, with a manifest
     make reset-timing # recovery and removal slack per reset net, both levels, slow and fast
+    make restart-table  # the bench, then the restart results table from its restart lines
 
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing` and
