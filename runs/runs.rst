@@ -252,3 +252,36 @@ at floorplan with scan flops, macros aside.
      - routing 0; antennas 0; DRC 0 (3 of 3 items, extra rules)
      - 1,179,057 (51.9%)
      - :doc:`t11_fourth_eco`
+   * - P11
+     - ``tpr_port`` from synthesis: counter 12's count, Metal5 row straps, shared stage scripts
+     - 8af7d1c
+     - detailed route (stopped in its first pass for the walker's fix)
+     - -
+     - -
+     - -
+     - 0
+     - 17,700 after the first pass (P10: 18,272)
+     - -
+     - :doc:`p12_port_rebuild`
+   * - T12
+     - ``tpr_top`` from synthesis on P10's views: read select split by bank column, ECO lessons in the stages, edge diodes
+     - ce5034e and 1c042f5
+     - global route (trial, not routed further)
+     - after repair clk_core -0.112 (estimates)
+     - -0.491
+     - +0.031 after repair; 1,063 hold buffers
+     - 2, then 1 with Metal5 at 12% (T6: 194)
+     - -
+     - 51.9%
+     - :doc:`t12_top_rebuild_trial`
+   * - T12b
+     - T12's tree, repaired again with 0.05 ns of hold margin
+     - 1c042f5 and working tree
+     - global route (trial)
+     - after repair clk_core -0.048 (estimates)
+     - -0.184
+     - +0.019 after repair; 1,221 hold buffers
+     - 1
+     - -
+     - 51.9%
+     - :doc:`t12_top_rebuild_trial`
