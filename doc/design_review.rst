@@ -138,8 +138,10 @@ the sequencer's schedule; the bench case written for it also found R20.
      - no overflow at placement, with Metal2 39.6%, Metal3 45.3% and
        TopMetal1 1.0% used (T1); after the clock tree about 157
        overflows remain at the northern bank group's pin-channel mouths (T6),
-       and detailed routing ends with no violation (T6 to T11). The crossing
-       of the bank row is shown, the pin-channel mouths are open
+       and detailed routing ends with no violation (T6 to T11). With each
+       column's pair of banks selected inside its part of the channel, the
+       global route keeps 1 overflow (T12, not routed further). The crossing
+       of the bank row is shown; the last overflow is open
    * - R9
      - Counting the band and channels, the top's cells fill about 28% of 1.62
        mm2, so 52% cannot be reached.

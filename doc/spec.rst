@@ -293,8 +293,8 @@ partition's core-side corner faces the middle. A band of 120 um runs along
 the north of the partitions and carries the outer partitions' buses with
 their repeaters and the clk_core trunk. The eight banks fill the southern part
 of the top region in two groups of four, each group two rows (R0 and MX)
-facing a shared 50 um pin channel with the read registers and the 4:1
-select. The rest of the top's logic is in the northern part by the north
+facing a shared 50 um pin channel with the read registers and the first
+step of the 4:1 select, which picks one word of each column's pair of banks. The rest of the top's logic is in the northern part by the north
 pins. The top region is sized for 52% by the same definition; the flow
 derives its width from the top's synthesized area and the partitions'
 outline (run T1: 1,969.92 x 1,617.84 um with the 64-context partition, 51.8%).

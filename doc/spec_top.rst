@@ -276,9 +276,12 @@ blocked read falls out of step with the write stream at once.
 
 Read data takes four registered steps to the checker. Each bank's output is registered
 beside the bank with no logic in between, and the register is clock-gated by the read
-that fired there. The 4:1 select of each bank group of four (banks 0 to 3, 4 to 7) is
-registered in the group's pin channel, and the 2:1 select loads the beat register
-beside the checker. A tag (valid, bank, beat flags, port) runs alongside.
+that fired there. Each bank group of four (banks 0 to 3, 4 to 7) stands two banks in
+each bank column (even banks west, odd banks east), so its 4:1 select is a 2:1 select
+of each column's pair, made of kit cells inside that column's part of the pin channel,
+and a 2:1 select into the group register. Only 64 bits then leave each part of the
+channel. The 2:1 select between the groups loads the beat register beside the
+checker. A tag (valid, bank, beat flags, port) runs alongside.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +293,7 @@ beside the checker. A tag (valid, bank, beat flags, port) runs alongside.
    * - 2
      - bank read register
    * - 3
-     - group register (4:1)
+     - group register (2:1 per column, then 2:1)
    * - 4
      - beat register (2:1), CRC step
    * - 5
