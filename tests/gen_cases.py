@@ -470,7 +470,52 @@ def build_overrate():
     # Completed messages of the lossy ports against what the bench saw
     for port in frames:
         run.command(CMD_READ_RECEIVED, counter_address(port, 0), slot=port + 4)
+    decision_behind_runts(run, data_ids)
     return run
+
+
+def decision_behind_runts(run, data_ids, groups=3, runts=20):
+    """A header-bad segment decided behind EVENT 12s that wait on a full write FIFO."""
+    # Segments back to back hold the write FIFO at its admission limit, so
+    # the EVENT 12s of a burst of runts after them wait for free rows, about
+    # four port cycles each. The segment behind the runts (16 words, protocol
+    # version 2) is then decided only after the 60-byte frame that follows it
+    # has passed its message type, and it must still count HEADER. A group's
+    # 21 ignored frames stay under the 31 that the port can hold, and the
+    # idle time after it lets the waiting EVENTs out before the next
+    # segment's key words arrive.
+    for port in range(model.PORTS):
+        run.command(CMD_READ_BASE, counter_address(port, 0), slot=port + 4)
+    run.phase()
+    for port in range(model.PORTS):
+        stream = run.streams[port]
+        run.send_message(port, run.message(data_ids[port], MAX_PAYLOAD), gap=2, optional=True)
+        for _ in range(groups):
+            for _ in range(10):
+                run.send_message(port, run.message(data_ids[port], 64), gap=2, optional=True)
+            for _ in range(runts):
+                run.send(port, runt(run, 1))
+            run.send(port, tp_frame(run.key(port), 0, 0, bytes(2), version=2))
+            run.send(port, tp_frame(run.key(port), 0, 0, bytes(64), ethertype=0x86DD)[:60])
+            stream.idle(80)
+
+        # A full write FIFO drains in about 530 port cycles (128 records, one
+        # per four core cycles), so the streams end once every message is out
+        # and a short quiet time is enough for the dropped ones.
+        stream.idle(560)
+    run.sync(quiet=100)
+
+    # Every segment is completed or dropped with OVERFLOW, the rest as the model has it
+    for port in range(model.PORTS):
+        counters = run.ports[port].counters
+        run.ports[port].finish(run.streams[port].cycle)
+        run.command(CMD_READ_SUM, counter_address(port, 0))
+        run.command(CMD_READ_SUM, counter_address(port, model.OVERFLOW))
+        run.command(CMD_CHECK_SUM, value=counters[model.COUNT_COMPLETED] + counters[model.OVERFLOW])
+        for index in range(1, model.COUNT_RESTARTS):
+            if index != model.OVERFLOW:
+                run.read(counter_address(port, index))
+        run.command(CMD_READ_RECEIVED, counter_address(port, 0), slot=port + 4)
 
 
 def build_restart():
