@@ -45,9 +45,9 @@ check pass on T11 with P10 (clk_core skew 0.512 ns).
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
 | Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 25 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at f983952; P10 |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at d32020c; P10 |
 | Partition gate-level runs | 24 of 24 | 24 of 24 | P10, 8dc8311 |
-| Mutants caught, control logic | 14 of 20 | 19 of 20 (top) | signoff mutants, R2 at f983952 |
+| Mutants caught, control logic | 14 of 20 | 19 of 20 (top) | signoff mutants, R2 at d32020c |
 | Partition setup, slow corner, sign-off | >= 0 | +0.109 ns | P10, 8dc8311 |
 | Partition hold, sign-off | >= 0 | +0.050 ns (fast) | P10, 8dc8311 |
 | Partition recovery and removal, all corners | >= 0 | +1.207 ns recovery (slow), +0.166 ns removal (fast) | P10, 8dc8311 |
@@ -171,13 +171,13 @@ for it:
 - The top's global route keeps about 157 overflows at the northern bank
   group's pin-channel mouths; 80 um channels were tried (T7) and stopped
   before global route.
-- Mutants: 25 of 30 at the top against 26 (record R2 at f983952; T11 had
-  24). Run e2e now catches the settings toggle. Of the five survivors, two
-  flops without reset are proved invisible at the ports under the
-  interface's 100 ns reset, and the other three (counter bit 16, the
-  walker's header code, a counter's gate clock) show only past 65,535
-  events, after a decision delay that no run reaches, or to a read in the
-  very cycle of an increment (listed in `signoff/pending`).
+- Mutants: 26 of 30 at the top, the goal (record R2 at d32020c; T11 had
+  24). Run e2e now catches the settings toggle, and run overrate a header
+  code lost while a decision waits behind runt EVENTs on a full write FIFO.
+  Of the four survivors, two flops without reset are proved invisible at
+  the ports under the interface's 100 ns reset, and the other two (counter
+  bit 16, a counter's gate clock) show only past 65,535 events or to a read
+  in the very cycle of an increment.
 - P10 signed off the partition's RTL before the counter 12 change (five
   flops and a 5-bit incrementer in `tpr_port_session.sv`) and the walker's
   tag restart (one gate level more at the CRC input); the partition needs a
