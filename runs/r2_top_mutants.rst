@@ -67,7 +67,9 @@ aside where 28 was before. The final run ends with::
             fail pending/all: nothing fails under the pending row tpr_top:mutants:all: remove the row
 
 and ``report.json`` gives ``all``: 86.667 % (at least 85), 26 of 30 caught.
-The row is therefore removed from ``signoff/pending``.
+The row is therefore removed from ``signoff/pending``. The same run on
+07a4475, with the row gone, gives
+``PASS  mutants      2 of 2 items passed, 1317 s`` with the same survivors.
 
 The new test (mutant 17)
 ------------------------
@@ -214,3 +216,9 @@ Not checked
 - CI time from a clean clone (the bench's runs grow by about 0.7 s and
   then 2 s; the mutants took 48 min on two CPUs, 25 min on five).
 - Gate-level runs and coverage with the longer ``overrate`` run.
+- ``make reset-check`` does not build on f9d0acb: ``tests/reset_check.py``
+  has no model of ``sg13g2_mux2_1``, which the pool's word select uses
+  (``%Error-MODMISSING``). A private copy with a two-line model of that cell
+  (not kept) ran the bound checkers over all twelve runs: 12 passed,
+  ``overrate`` with 144 commits checked and no forward, the closest command
+  34 cycles after a commit.
