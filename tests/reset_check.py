@@ -25,6 +25,12 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
   assign GCLK = CLK & enable;
 endmodule
 """
+# The kit's 2:1 multiplexer behind the pool's word select
+MULTIPLEXER = """`timescale 1ns / 1ps
+module sg13g2_mux2_1 (output logic X, input logic A0, input logic A1, input logic S);
+  assign X = S ? A1 : A0;
+endmodule
+"""
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
          "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
          "RM_IHPSG13_1P_core_behavioral_bm_bist"]
@@ -53,6 +59,7 @@ def main():
     cells = os.path.join(arguments.work, "cells.sv")
     with open(cells, "w") as handle:
         handle.write(CLOCK_GATE)
+        handle.write(MULTIPLEXER)
     command = prefix + ["verilator", "--binary", "--timing", "--assert", "-j", "3", "--timescale", "1ns/1ps",
                         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--output-groups", "4",
                         "--output-split-cfuncs", "1000",
