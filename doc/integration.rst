@@ -4,10 +4,13 @@ Morlaix-TPR integration notes
 Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
-row, with the top's own logic and the eight pool banks in the middle. The
-partition is signed off (run P10, SIGNOFF PASS). The top is not (run T11,
-SIGNOFF OPEN, with the RTL comparison, the cell count and the mutants open),
-and the limits that the chip has to live with are listed at the end.
+row, with the top's own logic and the eight pool banks in the middle.
+Neither level is signed off on the present RTL. The figures here come from
+the last runs that reached each stage: P10 (SIGNOFF PASS on the RTL before
+the counter 12 and walker changes), T11 (SIGNOFF OPEN on the top's RTL
+before its register-name and read-select changes) and the rebuilds P12 and
+T12 where they say so. The limits that the chip has to live with are listed
+at the end.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.
@@ -429,6 +432,11 @@ The macro has one supply pair, VDD and VSS, and every SRAM supply pin
      - TopMetal1, vertical
      - 2.2, pitch 75.6, offset 13.6
      - the partition's supply pins, joined to the top's TopMetal2 by vias
+   * - ``tpr_port``
+     - Metal5, horizontal, a VDD and a VSS strap centred on rails of their
+       own net (from run P12)
+     - 1.0, one row apart, pitch 75.6
+     - joined to the TopMetal1 straps only
 
 The first TopMetal2 pair lies over the buffer rows under the partitions. The
 chip's grid must join the TopMetal2 straps. The static IR-drop limit of 3%
@@ -554,8 +562,9 @@ a partition pin, or from a partition output to a top gate, can break the
 antenna rule in the GDS while the flow's and sign-off's antenna checks
 pass. The top flow
 therefore places an ``sg13g2_antennanp`` beside each partition input and
-beside each top gate that a partition drives, before global routing. T11
-predates these diodes. The stricter copy of the kit's antenna deck marked 49
+beside each top gate that a partition drives, before global routing (790
+in run T12: 392 at partition inputs, 398 at top gates). T11 predates these
+diodes. The stricter copy of the kit's antenna deck marked 49
 gates over the ratio of 200 on T11's GDS, up to 705 and 30 of them over
 220, most at the core-side pins of ``u_port0`` and ``u_port3``.
 
@@ -569,45 +578,33 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off.
-     - SIGNOFF OPEN, 27 checks passed
-     - T11
-   * - The top's netlist differs from its RTL in register names and one
-       constant output, traced to synthesis. Equivalence with the
-       synthesized netlist passes.
-     - 11 of 12,025 registers and ``sts_tdata[63]``
-     - T6, T9, T10, T11
-   * - The top's cell count is over its ceiling.
-     - 49,024 cells against at most 45,000
-     - T6, T9, T10, T11
-   * - Mutants caught at the top are under the goal. The six survivors show
-       nothing at the ports within a bench run.
-     - 24 of 30 (80%) against at least 85%
-     - T11
-   * - T11's setup and slew margins are thin, and a clean ``make top`` with
-       the present scripts has not run, so its result can differ.
+   * - Neither level is signed off on the present RTL; the top has not
+       been routed on it.
+     - P10 SIGNOFF PASS and T11 SIGNOFF OPEN on earlier RTL
+     - P10, T11, P12, T12
+   * - The top's last full sign-off run had thin setup and slew margins.
+       The present stages start from 0.2 ns of setup margin and place the
+       bank-clock and early-gate edits in the tree stage.
      - setup +0.055 ns at ``next_block[4]``, slew slack +0.003 ns at bank 1's
        ``A_DIN[18]``
      - T11
-   * - Global routing leaves overflow at the mouths of the northern bank
-       group's pin channel. Detailed routing ends clean.
-     - about 157 overflows
-     - T6
-   * - Antenna ratios at the partitions' pins, before the diodes above.
-     - 49 gates over 200, up to 705
+   * - Global routing leaves one overflow at the west end of the northern
+       pin channel, which the detailed router is left to clear.
+     - 1 (194 in T6)
+     - T12
+   * - Antenna ratios at the partitions' pins in the strict deck. The edge
+       diodes above are placed from T12 on and have not reached a routed GDS.
+     - 49 gates over 200, 30 over 220, up to 705
      - T11
-   * - The partition grid has no Metal5 straps over the rows (pdngen leaves
-       the rails near each strap unconnected, PDN-0178 and PDN-0179).
-     - IR drop 0.098% against 1.5%
-     - P10
-   * - Counter 12 (ignored frames) can undercount, and the bitmap's
-       forwarding path is never taken with the present sequencer, so it
-       cannot be shown from the ports.
-     - no figure
-     - probes after the RTL freeze
+   * - The bitmap's forwarding path is never taken from the ports (cycle
+       argument in the specification; a bound checker shows it over every
+       bench run).
+     - closest approach 10 cycles, against the 1 that forwarding needs
+     - ``make reset-check``
    * - Cell counts far above the requirements' estimates.
-     - 28,524 per partition and 51,195 at the top against 17,000 and 15,000
-     - synthesis at freeze
+     - 28,859 per partition (P12) and 48,669 at the top (T12) against 17,000
+       and 15,000
+     - synthesis
    * - The open points of the interface document: a session can outlive its
        timeout by up to one scan of the contexts, and counter 10 counts only
        sessions that hold a block.
