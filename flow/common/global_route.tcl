@@ -22,6 +22,14 @@ if {$route_allow_congestion} {
 }
 global_route {*}$route_options -verbose
 
+# global-route timing, for the run table
+# Read before the antenna repair: on a route saved with congestion,
+# estimate_parasitics after repair_antennas found no global routes (EST-0005
+# in run T12b, also with no repair iteration).
+estimate_parasitics -global_routing
+report_group_slack $reports/global_route_slack.txt
+report_worst_slack -min -digits 3 > $reports/global_route_hold.txt
+
 # antennas
 # Diodes go in while the global routes can still move round them.
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -30,10 +38,5 @@ check_placement -verbose
 # Fill goes in before detailed routing, so the router sees every cell.
 filler_placement $fill_cells
 global_connect
-
-# global-route timing, for the run table
-estimate_parasitics -global_routing
-report_group_slack $reports/global_route_slack.txt
-report_worst_slack -min -digits 3 > $reports/global_route_hold.txt
 
 write_db $::env(OUTPUT)

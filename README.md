@@ -15,75 +15,63 @@ The routed partition of run P10: the pointer and context banks along the north
 edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
 straps (brown) and Metal5 wiring (green). The routed strip, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png` (run T11).
+`doc/images/tpr_top_routed.png` (run T11). Both pictures predate the
+present RTL.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. The
-partition's full `signoff run` in both modes at all three corners gave
-**SIGNOFF PASS tpr_port** (run P10: P9's routed database with a second ECO
-round on the wires scaled as sign-off scales them, scripts of 7151f2f and
-the bench of 8dc8311; record `runs/p10_port_signoff.rst`). Every check
-passed, with 26 of 30 mutants caught after three new bench cases.
+The design is **not signed off**, and release 1.0 has not been made. The
+RTL changed after the last sign-off runs of both levels (counter 12, the
+walker's tag restart, the top's register names and the pool's read select,
+listed under RTL freeze), so P10's **SIGNOFF PASS tpr_port** and T11's
+**SIGNOFF OPEN tpr_top** describe the RTL of 769086d and earlier, not the
+present one. The figures below name the run and commit that gave them.
 
-The top's ECO stage has run four rounds on its routed database: T8 on T6, T9
-on T8, T10 on T9 and T11 on T10 (record `runs/t11_fourth_eco.rst`, scripts
-of 1fcd1c6). T11 moves the bank clock buffers beside their feed, delays the
-clock gates whose registers came earliest, takes hold delay cells off the
-setup-critical paths and buffers far loads at their centre. Its full
-`signoff run` in both modes at all three corners (8d25f37) passes slack
-(setup +0.055 ns, fast hold +0.052 ns), electrical, placement, routing, LVS,
-levels, gate-level runs, power and IR drop. The RTL comparison, the cell
-count and the mutants (24 of 30) are open (SIGNOFF OPEN, 27 checks passed).
-DRC passes (the kit's deck with its extra rules, the partitions as black
-boxes, 2 h 16 min). Flat timing across the hierarchy and the clock-tree
-check pass on T11 with P10 (clk_core skew 0.512 ns).
+- The partition was rebuilt from synthesis on the present RTL with the
+  shared stage scripts and the Metal5 row straps (run P12).
+  @P12_STATUS@
+- The top has not been routed on the present RTL. Run T12 took its new
+  stages to global route on P10's views: the read select split by bank
+  column took the global-route overflow from 194 to 1, and the tree and
+  repair stages now make the bank-clock and early-gate edits that T8 to T11
+  made as ECO rounds. The next top run is T13 on P12's views.
+- `make signoff` from a clean checkout has not run. At the times measured
+  here (partition to its views in about 2.5 hours on 9 threads, the top
+  about 5 hours to route plus two ECO rounds, the sign-off runs 1.5 and
+  2.5 hours) it does not fit one working session, so it is resumed from the
+  stages that `build/` keeps.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, e73fa2e |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 | bench `restart`, e73fa2e |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e73fa2e |
-| Line and branch coverage of the RTL | 90% | 97.6%, 96.1% | signoff coverage, d4ee708 |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at d32020c; P10 |
-| Partition gate-level runs | 24 of 24 | 24 of 24 | P10, 8dc8311 |
-| Mutants caught, control logic | 14 of 20 | 19 of 20 (top) | signoff mutants, R2 at d32020c |
-| Partition setup, slow corner, sign-off | >= 0 | +0.109 ns | P10, 8dc8311 |
-| Partition hold, sign-off | >= 0 | +0.050 ns (fast) | P10, 8dc8311 |
-| Partition recovery and removal, all corners | >= 0 | +1.207 ns recovery (slow), +0.166 ns removal (fast) | P10, 8dc8311 |
-| Partition clock skew at port registers (sign-off) | 0.5 ns | 0.130 ns clk_core, 0.098 ns clk_port | P10, 8dc8311 |
-| Partition routing, LVS, DRC, antennas | clean | clean | P10, 8dc8311 |
-| Partition slew, capacitance, fanout | Liberty limits | none over | P10, 8dc8311 |
-| Partition static IR drop | 1.5% | 0.098% VDD, 0.081% VSS | P10, 8dc8311 |
-| Partition power, workload, typical corner | - | 31.0 mW | P10, 8dc8311 |
-| Partition utilization at floorplan | 53% | 53.9% | P9, ae98b2a |
-| Top utilization at floorplan | 52% | 51.9% | T6, ae98b2a |
-| Top setup after the tree (flow, estimates) | >= 0 | clk_core -0.085 ns | T6, ae98b2a |
-| Top setup and hold, routed (flow, nominal RC) | >= 0 | clk_core -0.502 ns (22 endpoints), hold -0.037 ns | T6, e73fa2e |
-| Top detailed route | no violation | 0 after 15 passes | T6, e73fa2e |
-| Top setup, hold (full sign-off run, Liberty views of P9) | >= 0 | -0.975 ns, -0.365 ns | T6, 12d56d0 |
-| Top setup, hold after the first ECO round (sign-off) | >= 0 | -0.326 ns (33 endpoints), -0.132 ns (fast, 4 endpoints) | T8, 0674a74 |
-| Top setup, hold after the second ECO round (full sign-off run) | >= 0 | -0.078 ns (3 endpoints), -0.039 ns (fast, 1 endpoint) | T9, 8985538 |
-| Top setup, hold after the third ECO round (sign-off, all but drc) | >= 0 | -0.021 ns (1 endpoint), +0.005 ns (fast) | T10, 7151f2f |
-| Top setup, hold after the fourth ECO round (full sign-off run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 |
-| Top recovery and removal, all corners (sign-off) | >= 0 | +3.450 ns recovery (slow), +0.422 ns removal (fast) | T11, 8d25f37 |
-| Top slew, capacitance, fanout (sign-off, all corners) | Liberty limits, fanout 8 | none over | T11, 8d25f37 |
-| Top placement (sign-off) | legal | legal | T11, 8d25f37 |
-| Top antennas, routing, equivalence, crossings, structure (sign-off) | clean | clean | T11, 8d25f37 |
-| Top gate-level runs (sign-off) | 24 of 24 | 24 of 24 | T11, 8d25f37 |
-| Top LVS, DRC (partitions as black boxes) | clean | clean (DRC 3 of 3 items with the extra rules, LVS 11 of 11) | T11, 8d25f37 |
-| Top static IR drop, power (workload, typical corner) | 1.5% | 0.116% VDD, 0.114% VSS; 178.1 mW with the four partitions | T11, 8d25f37 |
-| Flat timing across the hierarchy, slow and fast (own script) | >= 0 | setup +0.055 ns (clk_core), +0.117 ns (port clocks); hold +0.053 ns (fast); both shift corners pass | T11 with P10, 8d25f37 |
-| Top clock skew, latency (own registers, sign-off) | 0.6 ns, 4.6 ns | 0.543 ns, 2.665 ns | T6, e73fa2e |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.512 ns, 3.110 ns; port clocks 0.306 ns, 2.286 ns | T11 with P10, 8d25f37 |
-| Partition cells (requirements' estimate 17,000) | 34,000 planned | 28,604 | synthesis, ae98b2a |
-| Top cells (requirements' estimate 15,000) | 30,000 planned | 51,195 | synthesis at freeze |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 5f62662 |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, 5f62662 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 5f62662 |
+| Line and branch coverage of the RTL | 90% | 97.8%, 96.7% | signoff coverage, R2 at adc51c2 |
+| Mutants caught, all modules | 26 of 30 | 26 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at 07a4475; RTL record 2 at 894182e |
+| Mutants caught, control logic | 14 of 20 | 19 of 20 (top), 20 of 20 (partition) | as above |
+| Partition setup, hold (sign-off) | >= 0 | @P12_SLACK@ | @P12_RUN@ |
+| Partition recovery, removal (sign-off) | >= 0 | @P12_RECOVERY@ | @P12_RUN@ |
+| Partition static IR drop | 1.5% | @P12_IR@ | @P12_RUN@ |
+| Partition routing, LVS, DRC, antennas | clean | @P12_LAYOUT@ | @P12_RUN@ |
+| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P12 |
+| Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
+| Top global-route overflow | 0 | 1 (T6: 194) | T12, 5f62662 |
+| Top setup after repair (estimates) | >= 0 | clk_core -0.048 ns | T12b |
+| Top setup, hold (sign-off, last full run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 (RTL of 769086d) |
+| Top recovery, removal (sign-off) | >= 0 | +3.450 ns, +0.422 ns | T11, 8d25f37 |
+| Top slew, capacitance, DRC, LVS, IR drop | clean, 1.5% | clean; 0.116% VDD | T11, 8d25f37 |
+| Top RTL comparison | clean | passes on the present synthesized netlist; T11's layout failed | R1 at 3dfa2d2; T11 |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,651 um2 | outline at freeze |
+| Top cells (planned 102,400) | <= 153,600 | 48,669 | synthesis, T12 |
+| Flat timing across the hierarchy (own script) | >= 0 | +0.055 ns setup, +0.053 ns fast hold | T11 with P10, 8d25f37 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.512 ns, 3.110 ns | T11 with P10, 8d25f37 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 30 (largest 704.9) | T11's GDS; the edge diodes come in from T12 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
-5.29:1), with partitions of 1,395.36 x 1,394.82 um (1.95 mm2 each, 53.9%, run
-P9), a top region of 2,389.44 x 1,534.68 um (51.9%, run T6) and channels of
-36.48 um between partitions. The run table and the records behind each figure
-are in `runs/`.
+5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
+region of 2,389.44 x 1,534.68 um (51.9%, run T6) and channels of 36.48 um
+between partitions. The burn-down by class, with each fix and its run, is in
+`runs/burn_down.rst`; the run table and records are in `runs/`.
 
 ### RTL freeze
 
@@ -111,6 +99,11 @@ from a report, a review or a failing test, recorded in its commit and in
   an open one), shown by a new section of the bench's `bitmap` run, which
   failed on all four ports (record `runs/rtl2_walker_tags.rst`, review row
   R20).
+- each bank group's 4:1 read select split into a 2:1 select of each bank
+  column's pair, in kit cells behind `tpr_word_select`, then 2:1: run T6's
+  global route left 154 of its 194 overflows at the west mouth of the
+  northern pin channel, where 128 read bits left it (T12: 1 overflow; record
+  `runs/t12_top_rebuild_trial.rst`).
 
 The changes of the pass before the freeze, each with the report that asked
 for it:
@@ -127,82 +120,55 @@ for it:
 
 ### Closed
 
-- Both levels synthesize at full size with all 20 SRAMs.
-- The partition is signed off: SIGNOFF PASS tpr_port on run P10.
-- The twelve testbench runs pass, with the three locked bench goals met, and
-  the directed cases of the second plan review are in them.
-- Coverage is in CI, above 90% of lines and branches.
+- Both levels synthesize at full size with all 20 SRAMs, inside the locked
+  planned sizes and the die-area goals at the outline of freeze.
+- The twelve testbench runs pass with the three locked bench goals met,
+  including the directed cases of the plan reviews, the counter 12 and
+  shortest-segment cases, the reset tests of `runs/reset_tests.rst` and the
+  restart runs tabled in `doc/restart_results.rst` (`make restart-table`).
+- Coverage and mutants meet their bars at both levels: the top's last
+  survivors are listed with their reasons in `runs/r2_top_mutants.rst`.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
-- The scan shift simulations (8 chains of the partition, 38 chains and
-  58,114 flops with the partitions at the top) and the four-state reset
-  simulations pass at both levels on P10's and T11's final netlists
-  (`make scan-shift reset-sim`).
-- Gate-level runs pass at both levels (24 of 24 on P9's, P10's, T8's, T9's,
-  T10's and T11's netlists); the bench now holds `rst_n` high until every reset
-  synchronizer reads 1, since a two-state simulator from a random start
-  clears a register behind a closed clock gate only on its reset's falling
-  edge.
-- The top's GDS places the mirrored partitions from their LEF size and DEF
-  placement (T6's LVS found u_port2 and u_port3 a partition width west).
-- The top's DRC and LVS are clean on T11 (and T8) with the partitions as
-  black boxes, after the partition's own run passed both on its GDS as
-  streamed now. The 28,836 latch-up markers of T6 lay where T6's GDS had
-  misplaced u_port2.
-- The top's ECO reads the extracted wires as sign-off scales them per corner,
-  so the flow's final setup and sign-off's agree (+0.055 ns on T11).
-- Top timing: T11's full sign-off run passes slack and electrical in both
-  modes at all three corners.
-- Flat timing across the hierarchy and the clock-tree check pass on T11
-  with P10 (clk_core skew 0.512 ns against 0.6 ns).
+- `make reset-check` binds the session-reset, commit and bitmap-forwarding
+  checkers into every partition over all twelve runs.
+- The top's RTL comparison passes on the synthesized netlist of the present
+  RTL (record R1).
+- The stage scripts that both levels share are one script each (repair,
+  global route, detailed route, ECO extraction, ECO, finishing), and the
+  ECO lessons of T8 to T11 are in the top's tree and repair stages.
+- The partition grid has Metal5 straps over the rows (P12).
+- The top's global-route overflow at the bank pin channels is down from 194
+  to 1 (T12).
+- `make handoff` builds GDS, LEF, Liberty per corner, netlists, SPEF per
+  corner and SDC per mode of both levels with a manifest, and `make
+  reset-timing` tables recovery and removal per reset net; both were run on
+  P10 and T11 (`runs/handoff_views.rst`).
+- The integration notes (`doc/integration.rst`) and the interface's table of
+  meeting requests are written.
 
 ### Open
 
-- Top RTL comparison (T6, T9, T10, T11): 11 registers and sts_tdata[63]
-  differed from the RTL, through the names of the array u_engine.group_count
-  and the constant-loaded bit 63 of sts_tdata. Fixed in the RTL (record R1):
-  `rtl` passes on the new synthesized netlist; it stays open until the next
-  top layout.
-- A clean `make top` places against the partition's final views; T6, T8 and T9
-  came from the views written after the partition's tree, with the ECO rounds on
-  the final views. The clean rebuild has not run. It reruns all four ECO
-  rounds with the present scripts, so its result can differ from T11, whose
-  setup margin is thin (+0.055 ns at next_block[4]; the worst slew slack is
-  +0.003 ns at bank 1's A_DIN[18]).
-- The top's global route keeps about 157 overflows at the northern bank
-  group's pin-channel mouths; 80 um channels were tried (T7) and stopped
-  before global route.
-- Mutants: 26 of 30 at the top, the goal (record R2 at d32020c; T11 had
-  24). Run e2e now catches the settings toggle, and run overrate a header
-  code lost while a decision waits behind runt EVENTs on a full write FIFO.
-  Of the four survivors, two flops without reset are proved invisible at
-  the ports under the interface's 100 ns reset, and the other two (counter
-  bit 16, a counter's gate clock) show only past 65,535 events or to a read
-  in the very cycle of an increment.
-- P10 signed off the partition's RTL before the counter 12 change (five
-  flops and a 5-bit incrementer in `tpr_port_session.sv`) and the walker's
-  tag restart (one gate level more at the CRC input); the partition needs a
-  new run from synthesis.
-- The bitmap's forwarding path can never be taken with the present
-  sequencer, so the required read-merge-write with forwarding cannot be shown
-  from the ports: the controller's DRAIN puts the next command's first read
-  at least 3 cycles after a commit's last read (8 after a one-row commit),
-  and forwarding needs 1 (cycle by
-  cycle in the specification, section Offset check and bitmap; review row
-  R19). `make reset-check` binds a checker into every bitmap engine that
-  asserts the forward select never rises over all twelve bench runs (closest
-  approach 10 cycles, in `bitmap`), and a copy of the RTL that re-checks the
-  committed rows fails it in every run (record `runs/c2_bitmap_forward.rst`).
-- The partition grid has no Metal5 straps over the rows, because pdngen leaves
-  the rails near each strap unconnected (PDN-0178, PDN-0179); Metal5 crosses
-  the SRAMs only.
-- The top's antenna diodes at the partitions' pins, which signoff does not
-  see, are not placed. The stricter copy of the kit's antenna deck from
-  `signoff help closing` (section ihp-sg13g2) marks 49 gates over a ratio of
-  200 on T11's GDS, as on T10's (up to 705, 30 of them over 220), most at
-  the core-side pins of u_port0 and u_port3.
-- The cell counts are far above the requirements' estimates.
-- Items in `signoff/pending`, and the open points at the end of the
-  interface document.
+- Neither level is signed off on the present RTL (see Status). The top needs
+  run T13 on P12's views, its ECO rounds and a full sign-off run; then flat
+  timing, the clock-tree check, scan shift, reset simulation and the strict
+  antenna deck across the hierarchy, and `make handoff` on those databases.
+- The top's global route keeps one overflow at the west end of the northern
+  pin channel (T12), which the detailed router is left to clear.
+- The edge antenna diodes (790 in T12) have not reached a routed GDS, so the
+  strict antenna deck's 30 gates over 220 (T11) are not shown cleared.
+- The top's repair inserted 1,221 hold buffers in T12b against 528 in T6;
+  not traced.
+- The bitmap's forwarding path is never taken from the ports: the
+  controller's DRAIN puts the next command's first read at least 3 cycles
+  after a commit's last read, and forwarding needs 1 (specification, section
+  Offset check and bitmap; review row R19). `make reset-check` shows over
+  every bench run that the forward select never rises (closest approach 10
+  cycles).
+- The cell counts are far above the requirements' estimates (17,000 and
+  15,000).
+- Release 1.0 waits for a clean `make signoff` with SIGNOFF PASS at both
+  levels; `signoff run --release` has not been run.
+- The open points at the end of the interface document.
 
 ## Tools
 
@@ -221,13 +187,16 @@ kit with the flow platform's files, read in place.
     make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into build/handoff, with a manifest
     make reset-timing # recovery and removal slack per reset net, both levels, slow and fast
     make restart-table  # the bench, then the restart results table from its restart lines
+    make strict-antenna # the top's GDS in a stricter copy of the kit's antenna deck (fails over a ratio of 220)
 
 The own checks outside the command are `make scan-shift`, `make reset-sim`
-(four-state reset simulation in Icarus), `make flat-timing` and
-`make clock-tree`; each fails when it can't run. `build/` holds every result
-and is rebuilt from the committed files. `make ci` took 23 min 14 s from a
-clean clone at 0fab7de on an otherwise idle machine (32 min 28 s at 6f7efab
-beside the top's DRC); the commits after it change only doc/ and README.
+(four-state reset simulation in Icarus), `make flat-timing`,
+`make clock-tree` and `make strict-antenna`; each fails when it can't run,
+and `make signoff` runs them all after the command. `build/` holds every
+result and is rebuilt from the committed files. `make ci` took 36 min 57 s
+from a clean clone at 82f8c4c on five cores beside a partition run (23 min
+14 s at 0fab7de on an idle machine); the commits after it change only doc/,
+runs/ and README.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11.
