@@ -263,9 +263,9 @@ the sequencer's schedule; the bench case written for it also found R20.
      - Row straps on Metal5, each centred on a rail of its own net and
        joined to TopMetal1 only, built as a grid of their own (the core grid
        finds no crossing between rails and parallel straps).
-     - partition IR drop in the full sign-off run
-     - not covered: the straps are still missing. The drop without them is
-       0.098% of VDD against 1.5% (P10)
+     - partition grid and IR drop in the full sign-off run
+     - the straps are in place and sign-off's grid check passes; IR drop
+       0.10% of VDD against 1.5% (P12; 0.098% without the straps in P10)
    * - R19
      - The requirements ask for the bitmap read-merge-write with forwarding
        in one cycle. Forwarding needs a read in the cycle after a commit

@@ -5,11 +5,10 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-Neither level is signed off on the present RTL. The figures here come from
-the last runs that reached each stage: P10 (SIGNOFF PASS on the RTL before
-the counter 12 and walker changes), T11 (SIGNOFF OPEN on the top's RTL
-before its register-name and read-select changes) and the rebuilds P12 and
-T12 where they say so. The limits that the chip has to live with are listed
+The partition is signed off on the present RTL (run P12, SIGNOFF PASS); the
+top is not. The top's figures here come from T11 (SIGNOFF OPEN on the top's
+RTL before its register-name and read-select changes) and from the trial
+T12 where they say so; the partition's from P10 unless they name P12. The limits that the chip has to live with are listed
 at the end.
 
 The ports, the registers and their timing in cycles are given in the
@@ -458,6 +457,11 @@ chip's own.
      - 0.098%, 0.081%
      - 31.0 mW
      - P10
+   * - ``tpr_port`` with the Metal5 row straps
+     - 1.5%
+     - 0.10% (1.16 mV)
+     - -
+     - P12
    * - ``tpr_top``
      - 1.5%
      - 0.116%, 0.114%
@@ -578,10 +582,10 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - Neither level is signed off on the present RTL; the top has not
-       been routed on it.
-     - P10 SIGNOFF PASS and T11 SIGNOFF OPEN on earlier RTL
-     - P10, T11, P12, T12
+   * - The top is not signed off on the present RTL and has not been
+       routed on it.
+     - T11 SIGNOFF OPEN on earlier RTL
+     - T11, T12
    * - The top's last full sign-off run had thin setup and slew margins.
        The present stages start from 0.2 ns of setup margin and place the
        bank-clock and early-gate edits in the tree stage.

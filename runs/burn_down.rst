@@ -62,12 +62,13 @@ Top level
      - mirrored partitions placed from their LEF size (T8)
    * - RTL comparison
      - 11 registers and sts_tdata[63] (T6)
-     - unchanged (T11)
-     - needs a new top synthesis; see the top's RTL records
+     - passes on the synthesized netlist (R1); no layout yet
+     - group_count packed and sts_tdata[63:48] constant in the RTL (R1)
    * - Mutants
      - 23 of 30 (T9)
-     - 24 of 30 (T11)
-     - new bench cases for the survivors
+     - 26 of 30 (bench only, R2 at 07a4475)
+     - a settings-toggle case in e2e (25) and header-bad segments decided
+       behind runt EVENTs in overrate (26)
    * - Size
      - 49,024 cells against 45,000 (T6 to T11)
      - passes: the locked planned size is now 102,400 cells
@@ -75,7 +76,7 @@ Top level
    * - Global-route overflow
      - 194, 154 of them at the west mouth of the northern bank group's pin
        channel (T6)
-     - unchanged (T6 is the last top global route)
+     - 1 (T12, T12b)
      - each column's pair of banks selected in its part of the channel, so
        64 read bits leave it instead of 128 (ce5034e), first run T12
 
@@ -92,18 +93,19 @@ Partition
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.052 ns, 2 endpoints (P9)
-     - +0.109 ns (P10)
-     - second ECO round on wires scaled per corner (P10)
+     - +0.077 ns (P12, present RTL)
+     - second ECO round on wires scaled per corner (P10: +0.109 ns); P12
+       rebuilt with the walker's extra gate level at the CRC input
    * - Hold, fast corner
      - +0.026 ns (P9)
      - +0.050 ns (P10)
      - none needed
    * - Mutants
      - 23 of 30 (P9)
-     - 26 of 30 (P10)
-     - three new bench cases (P10)
+     - passes (P12)
+     - three new bench cases (P10); 26 of 30 after the walker's fix
    * - Metal5 grid over the rows
      - none: pdngen stopped with PDN-0179 (P6 to P10)
-     - straps in place (P11)
+     - straps in place, IR drop 0.10% (P12)
      - the row straps as a grid of their own, centred on rails of their own
        net (97d5598)

@@ -285,3 +285,14 @@ at floorplan with scan flops, macros aside.
      - -
      - 51.9%
      - :doc:`t12_top_rebuild_trial`
+   * - P12
+     - ``tpr_port`` from synthesis on the present RTL (counter 12, walker tags) and scripts, Metal5 row straps
+     - 82f8c4c (flow), 53ac7cd (sign-off)
+     - GDS, views; full sign-off run, SIGNOFF PASS
+     - sign-off +0.077
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 53.9% (P9's outline)
+     - :doc:`p12_port_rebuild`

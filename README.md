@@ -9,35 +9,38 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed partition, run P10](doc/images/tpr_port_routed.png)
+![Routed partition, run P12](doc/images/tpr_port_routed.png)
 
-The routed partition of run P10: the pointer and context banks along the north
-edge, the bitmap bank mirrored in the south-west corner, TopMetal1 supply
-straps (brown) and Metal5 wiring (green). The routed strip, with
+The routed partition of run P12 on the present RTL: the pointer and context
+banks along the north edge, the bitmap bank mirrored in the south-west
+corner, TopMetal1 supply straps (brown) and Metal5 (green), with the Metal5
+row straps every 75.6 um across the rows. The routed strip of run T11, with
 the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png` (run T11). Both pictures predate the
-present RTL.
+`doc/images/tpr_top_routed.png`; it predates the present RTL.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-RTL changed after the last sign-off runs of both levels (counter 12, the
-walker's tag restart, the top's register names and the pool's read select,
-listed under RTL freeze), so P10's **SIGNOFF PASS tpr_port** and T11's
-**SIGNOFF OPEN tpr_top** describe the RTL of 769086d and earlier, not the
-present one. The figures below name the run and commit that gave them.
+The design is **not signed off**: the partition is, the top is not, and
+release 1.0 has not been made. The partition's full `signoff run` on the
+present RTL gave **SIGNOFF PASS tpr_port** (run P12, at 53ac7cd; record
+`runs/p12_port_rebuild.rst`). The top's last full run, T11 (**SIGNOFF
+OPEN**, at 8d25f37), describes the top's RTL before its register-name and
+read-select changes, listed under RTL freeze. The figures below name the
+run and commit that gave them.
 
 - The partition was rebuilt from synthesis on the present RTL with the
   shared stage scripts and the Metal5 row straps (run P12).
-  @P12_STATUS@
+  Its full `signoff run` in both modes at all three corners (at 53ac7cd, recorded) gave **SIGNOFF PASS tpr_port**.
 - The top has not been routed on the present RTL. Run T12 took its new
   stages to global route on P10's views: the read select split by bank
   column took the global-route overflow from 194 to 1, and the tree and
   repair stages now make the bank-clock and early-gate edits that T8 to T11
-  made as ECO rounds. The next top run is T13 on P12's views.
+  made as ECO rounds. T13, the top on P12's views, was started beside
+  P12's sign-off run and had reached its clock-tree stage when this was
+  written; it is not recorded further.
 - `make signoff` from a clean checkout has not run. At the times measured
   here (partition to its views in about 2.5 hours on 9 threads, the top
-  about 5 hours to route plus two ECO rounds, the sign-off runs 1.5 and
+  about 5 hours to route plus two ECO rounds, the sign-off runs 1 and
   2.5 hours) it does not fit one working session, so it is resumed from the
   stages that `build/` keeps.
 
@@ -49,10 +52,10 @@ present one. The figures below name the run and commit that gave them.
 | Line and branch coverage of the RTL | 90% | 97.8%, 96.7% | signoff coverage, R2 at adc51c2 |
 | Mutants caught, all modules | 26 of 30 | 26 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at 07a4475; RTL record 2 at 894182e |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (top), 20 of 20 (partition) | as above |
-| Partition setup, hold (sign-off) | >= 0 | @P12_SLACK@ | @P12_RUN@ |
-| Partition recovery, removal (sign-off) | >= 0 | @P12_RECOVERY@ | @P12_RUN@ |
-| Partition static IR drop | 1.5% | @P12_IR@ | @P12_RUN@ |
-| Partition routing, LVS, DRC, antennas | clean | @P12_LAYOUT@ | @P12_RUN@ |
+| Partition setup, hold (sign-off) | >= 0 | +0.077 ns (slow), +0.050 ns (fast hold); flow's own +0.110 ns | P12, 53ac7cd |
+| Partition recovery, removal (sign-off) | >= 0 | +0.426 ns recovery (slow), +0.124 ns removal (fast) | P12, 53ac7cd |
+| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps | P12, 53ac7cd |
+| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P12, 53ac7cd |
 | Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P12 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
 | Top global-route overflow | 0 | 1 (T6: 194) | T12, 5f62662 |
@@ -120,6 +123,8 @@ for it:
 
 ### Closed
 
+- The partition is signed off on the present RTL: SIGNOFF PASS tpr_port on
+  run P12, with the Metal5 row straps (IR drop 0.097%).
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
 - The twelve testbench runs pass with the three locked bench goals met,
@@ -136,7 +141,6 @@ for it:
 - The stage scripts that both levels share are one script each (repair,
   global route, detailed route, ECO extraction, ECO, finishing), and the
   ECO lessons of T8 to T11 are in the top's tree and repair stages.
-- The partition grid has Metal5 straps over the rows (P12).
 - The top's global-route overflow at the bank pin channels is down from 194
   to 1 (T12).
 - `make handoff` builds GDS, LEF, Liberty per corner, netlists, SPEF per
@@ -148,8 +152,8 @@ for it:
 
 ### Open
 
-- Neither level is signed off on the present RTL (see Status). The top needs
-  run T13 on P12's views, its ECO rounds and a full sign-off run; then flat
+- The top is not signed off on the present RTL (see Status). It needs run
+  T13 on P12's views, its ECO rounds and a full sign-off run; then flat
   timing, the clock-tree check, scan shift, reset simulation and the strict
   antenna deck across the hierarchy, and `make handoff` on those databases.
 - The top's global route keeps one overflow at the west end of the northern
