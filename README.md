@@ -199,8 +199,9 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 and `make signoff` runs them all after the command. `build/` holds every
 result and is rebuilt from the committed files. `make ci` took 36 min 57 s
 from a clean clone at 82f8c4c on five cores beside a partition run (23 min
-14 s at 0fab7de on an idle machine); the commits after it change only doc/,
-runs/ and README.
+14 s at 0fab7de on an idle machine); the commits after it change doc/,
+runs/, README and the global-route script, which CI's flow (partition to
+global placement) does not run.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11.
