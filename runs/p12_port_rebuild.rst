@@ -116,7 +116,14 @@ The IR drop barely moves, because the TopMetal1 straps already reach every
 rail by their own via stacks; the row straps add the grid on Metal5 that the
 requirements ask for. The recovery slack fell from +1.207 ns to +0.426 ns on
 the write FIFO's core-side pointers (``u_record_fifo.fetch_ahead``,
-``write_pointer_core``), which ``core_rst_n`` reaches; not traced further.
+``write_pointer_core``), which ``core_rst_n`` reaches. Sign-off's worst
+recovery path shows why. In P12 the net from ``core_rst_n`` is buffered by the
+repair stage's fanout repair, a chain of four ``sg13g2_buf_1`` cells whose
+first one (``fanout5154``) drives 203 fF at a slew of 1.28 ns and takes
+0.98 ns. In P10 the placer's buffering had put an ``sg13g2_buf_8`` there
+(``place15709``, 0.18 ns). The arrival at ``fetch_ahead[0]`` is 8.32 ns
+against 7.61 ns in P10, and the slack stays positive, so the stage was not
+changed for it.
 The partition's own checks pass on P12's netlist: the scan shift through all
 eight chains and the four-state reset simulation
 (``make scan-shift-port reset-sim-port``).
@@ -127,5 +134,7 @@ Not run
 - Nothing at the top uses P12 yet: flat timing, the clock-tree check and the
   top's own checks across the hierarchy wait for a top run on P12's views.
 - The global-route script changed after P12 (its timing report now comes
-  before the antenna repair), so the next ``make port`` runs P12's stages
-  again from global route.
+  before the antenna repair). ``make port-global-route`` was run again at 9
+  threads on the next day's checkout and wrote a database with the same
+  checksum as P12's (658923a5), so the later stages' stamps stand and P12 is
+  the present script's result.

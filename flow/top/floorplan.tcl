@@ -1,6 +1,7 @@
 # tpr_top floorplan: the strip, west to east P0, P1, the top region, P2, P3.
 # The top region's width follows from the partition's height, the banks and
-# the synthesized cell area at the target utilization. Partitions, banks,
+# the synthesized cell area at the target utilization, within the strip's
+# width at freeze. Partitions, banks,
 # read registers and pins are found by master, connection and port name;
 # only a bank's index comes from its instance name.
 source [file dirname [info script]]/load.tcl
@@ -99,14 +100,24 @@ set fixed_area [expr {$bank_area + $halo_area + $pin_channel_area}]
 set width_for_cells [expr {($cell_area / $target_utilization + $fixed_area) / $strip_height}]
 set width_for_banks [expr {2 * $bank_width + $vertical_channel_min}]
 set top_width [snap [expr {max($width_for_cells, $width_for_banks)}] $partition_grid]
-set placeable_area [expr {$top_width * $strip_height - $fixed_area}]
-set utilization [expr {$cell_area / $placeable_area}]
 
 set pitch [snap_down [expr {$port_width + $partition_channel}] $partition_grid]
 set top_west [expr {2 * $pitch}]
+proc strip_width_for {top_width} {
+  upvar pitch pitch top_west top_west partition_channel partition_channel port_width port_width partition_grid grid
+  set east_start [snap_down [expr {$top_west + $top_width + $partition_channel}] $grid]
+  return [snap [expr {$east_start + $pitch + $port_width}] $grid]
+}
+
+# Cells that grew after freeze raise the top's utilization, not the outline.
+while {[strip_width_for $top_width] > $strip_width_max + 0.001 && $top_width > $width_for_banks} {
+  set top_width [expr {$top_width - $partition_grid}]
+}
+set placeable_area [expr {$top_width * $strip_height - $fixed_area}]
+set utilization [expr {$cell_area / $placeable_area}]
 set top_east [expr {$top_west + $top_width}]
 set east_start [snap_down [expr {$top_east + $partition_channel}] $partition_grid]
-set strip_width [snap [expr {$east_start + $pitch + $port_width}] $partition_grid]
+set strip_width [strip_width_for $top_width]
 
 # The core is inset by a row and ten sites, so that the rails and straps
 # stay inside the die.
@@ -303,6 +314,7 @@ puts $handle [format "top region            %8.2f x %7.2f um, x %.2f to %.2f" \
   $top_width $strip_height $top_west $top_east]
 puts $handle [format "  width for cells     %8.2f um" $width_for_cells]
 puts $handle [format "  width for banks     %8.2f um" $width_for_banks]
+puts $handle [format "  strip at most       %8.2f um" $strip_width_max]
 puts $handle [format "  logic part from y   %8.2f um" $logic_bottom]
 puts $handle [format "cells, scan included  %8.0f um2 (%d scan flops)" $cell_area $scan_flops]
 puts $handle [format "read registers        %8d placed under the bank pins" $read_registers]

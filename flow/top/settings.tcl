@@ -16,6 +16,8 @@ set partition_channel 40.0
 set port_buffer_rows 5
 set band_height 120.0
 set target_utilization 0.52
+# The strip keeps the outline of RTL freeze, which the die-area goal holds.
+set strip_width_max 8116.80
 
 # Banks of one group face a shared pin channel, and the two bank columns
 # leave a vertical channel between them.
