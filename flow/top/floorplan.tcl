@@ -174,10 +174,13 @@ foreach row [$block getRows] {
   dict lappend rows_by_y [[$row getBBox] yMin] $row
 }
 set read_registers 0
+set channel_parts {}
+set part_registers {}
 for {set index 0} {$index < 8} {incr index} {
   set bank [lindex $banks $index]
   set bank_box [$bank getBBox]
   set upper [expr {($index / 2) % 2}]
+  set part [list [expr {$index / 4}] [expr {$index % 2}]]
   if {$upper} {
     set channel_top [$bank_box yMin]
     set channel_bottom [expr {$channel_top - round($bank_pin_channel * $dbu)}]
@@ -195,9 +198,11 @@ for {set index 0} {$index < 8} {incr index} {
       }
     }
   }
-  if {[llength $channel_rows] < 4} {
+  if {[llength $channel_rows] < 6} {
     error "bank [$bank getName]: only [llength $channel_rows] rows in its pin channel"
   }
+  dict set channel_parts $part rows $channel_rows
+  dict set channel_parts $part box [list [$bank_box xMin] $channel_bottom [$bank_box xMax] $channel_top]
   set near_rows [expr {$upper ? [lrange $channel_rows end-1 end] : [lrange $channel_rows 0 1]}]
 
   set keyed {}
@@ -232,8 +237,66 @@ for {set index 0} {$index < 8} {incr index} {
     $flop setPlacementStatus LOCKED
     dict set next_free $slot [expr {$x + $width}]
     set slot [expr {1 - $slot}]
+    dict lappend part_registers $part $flop
     incr read_registers
   }
+}
+
+# word selects
+# Each bank column's pair of read registers meets in a 2:1 select, placed by
+# script in the middle rows of that column's part of the channel, between
+# its two registers, and locked. The rest of the channel is soft-blocked.
+# Left to the placer, the channel took engine logic whose nets to the logic
+# part had to leave through a mouth: 230 um apart, they were routed as
+# 163 fF (run T13a, -0.78 ns at global route).
+set word_selects 0
+dict for {part content} $channel_parts {
+  set rows [dict get $content rows]
+  set middle [expr {[llength $rows] / 2}]
+  set mid_rows [lrange $rows [expr {$middle - 1}] $middle]
+
+  set input_x {}
+  foreach flop [dict get $part_registers $part] {
+    foreach load [[[$flop findITerm Q] getNet] getITerms] {
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] ne $word_select_master} continue
+      dict lappend input_x [$inst getName] [[$flop getBBox] xMin]
+    }
+  }
+
+  set keyed {}
+  dict for {name xs} $input_x {
+    if {[llength $xs] != 2} {
+      error "word select $name takes [llength $xs] read registers, not two"
+    }
+    lappend keyed [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [$block findInst $name]]
+  }
+  if {[llength $keyed] != 64} {
+    error "channel part $part: [llength $keyed] word selects, not 64"
+  }
+
+  set next_free [dict create 0 0 1 0]
+  set slot 0
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lassign $pair center select
+    set width [[$select getMaster] getWidth]
+    set x [expr {max($center, [dict get $next_free $slot])}]
+    set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+    set row [lindex $mid_rows $slot]
+    if {$x + $width > [[$row getBBox] xMax]} {
+      error "word select [$select getName] does not fit in channel part $part"
+    }
+    $select setOrient [$row getOrient]
+    $select setLocation $x [[$row getBBox] yMin]
+    $select setPlacementStatus LOCKED
+    dict set next_free $slot [expr {$x + $width}]
+    set slot [expr {1 - $slot}]
+    incr word_selects
+  }
+
+  lassign [dict get $content box] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
 }
 
 # Row pieces left in the channels between partitions, and the partial row
@@ -318,6 +381,7 @@ puts $handle [format "  strip at most       %8.2f um" $strip_width_max]
 puts $handle [format "  logic part from y   %8.2f um" $logic_bottom]
 puts $handle [format "cells, scan included  %8.0f um2 (%d scan flops)" $cell_area $scan_flops]
 puts $handle [format "read registers        %8d placed under the bank pins" $read_registers]
+puts $handle [format "word selects          %8d placed between them" $word_selects]
 puts $handle [format "banks                 %8.0f um2" $bank_area]
 puts $handle [format "halos                 %8.0f um2" $halo_area]
 puts $handle [format "pin channels          %8.0f um2" $pin_channel_area]

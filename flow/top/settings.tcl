@@ -26,6 +26,7 @@ set bank_group_gap 8.0
 set vertical_channel_min 60.0
 set macro_halo 4.0
 set bank_name_index {\[([0-9]+)}
+set word_select_master sg13g2_mux2_1
 
 # pins
 # North pins as fractions of the top region's width, west to east.
