@@ -306,6 +306,21 @@ partition step up, and a strip 36.48 um longer; the step now rounds down.
 The strip is longer than planned because the top holds 51,195 cells, not
 15,000.
 
+The strip keeps this outline after freeze, because the die-area goal of the
+limits is set at it. The RTL changes since freeze (the read select in kit
+cells among them) grew the top's cell area to 1,190,515 um2, which at 52%
+would need a top region 2,401.00 um wide and a strip 8,135.04 um long (run
+T13a). The flow therefore takes the widest top region that keeps the strip
+within 8,116.80 um, and the top's utilization rises to 52.4% (run T13).
+
+The pin channels hold only the read registers and the word selects of the
+first select step. Both are placed by script, the registers under their
+banks' output pins and each column's 64 selects in the middle rows between
+its two registers, and the rest of each channel is soft-blocked. A bank
+blocks Metal1 to Metal4, so a net from a cell in a channel to the logic part
+must leave through a mouth: in run T13a the placer had put engine logic
+there, and one such net of 230 um became 0.16 pF of wire.
+
 The clk_core tree of the top builds the top's own sinks, and a trunk of
 equal-length chains of ``sg13g2_buf_16`` runs along the band to each
 partition's clock pin, so the partitions are not balanced against the 568

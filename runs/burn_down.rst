@@ -76,9 +76,21 @@ Top level
    * - Global-route overflow
      - 194, 154 of them at the west mouth of the northern bank group's pin
        channel (T6)
-     - 1 (T12, T12b)
+     - 0 (T13a, T13)
      - each column's pair of banks selected in its part of the channel, so
-       64 read bits leave it instead of 128 (ce5034e), first run T12
+       64 read bits leave it instead of 128 (ce5034e), first run T12: 1;
+       P12's views and the present scripts (T13a): 0; word selects placed
+       by script and the channels soft-blocked (T13): 0
+   * - Die area (goal)
+     - 12,484,676 um2 against 12,456,700 (T13a, strip 8,135.04 um)
+     - 12,456,691 um2 (T13)
+     - the strip's width at freeze is a floorplan setting, and the cells
+       added since freeze raise the top's utilization to 52.4% (542b268)
+   * - Setup at global route (estimates)
+     - -1.014 ns (T13a)
+     - -0.369 ns (T13)
+     - engine logic kept out of the bank pin channels, whose nets left
+       through a mouth (cad18fa)
 
 Partition
 ---------
@@ -98,8 +110,14 @@ Partition
        rebuilt with the walker's extra gate level at the CRC input
    * - Hold, fast corner
      - +0.026 ns (P9)
-     - +0.050 ns (P10)
+     - +0.050 ns (P10, P12)
      - none needed
+   * - Recovery, slow corner
+     - +1.207 ns (P10)
+     - +0.426 ns (P12)
+     - none: the fall is the reset net's fanout buffers, a chain of
+       ``sg13g2_buf_1`` from ``core_rst_n`` where P10's placer had an
+       ``sg13g2_buf_8`` (record P12)
    * - Mutants
      - 23 of 30 (P9)
      - passes (P12)

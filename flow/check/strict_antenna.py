@@ -85,7 +85,8 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    report = args.report or os.path.join(args.work, "antenna.lyrdb")
+    # The deck resolves a relative report path against the GDS's folder.
+    report = os.path.abspath(args.report or os.path.join(args.work, "antenna.lyrdb"))
     start = time.time()
     if not args.report:
         if not os.path.exists(args.gds):
@@ -95,7 +96,7 @@ def main():
         strict_deck(kit_deck, deck)
         if os.path.exists(report):
             os.remove(report)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                    "-rd", f"report={report}"]
         if args.cpus:
             command = ["taskset", "-c", args.cpus] + command
