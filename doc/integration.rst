@@ -567,10 +567,12 @@ antenna rule in the GDS while the flow's and sign-off's antenna checks
 pass. The top flow
 therefore places an ``sg13g2_antennanp`` beside each partition input and
 beside each top gate that a partition drives, before global routing (790
-in run T12: 392 at partition inputs, 398 at top gates). T11 predates these
-diodes. The stricter copy of the kit's antenna deck marked 49
-gates over the ratio of 200 on T11's GDS, up to 705 and 30 of them over
-220, most at the core-side pins of ``u_port0`` and ``u_port3``.
+in run T13: 392 at partition inputs, 398 at top gates). The stricter copy of
+the kit's antenna deck marked 49 gates over the ratio of 200 on T11's GDS,
+which had no such diodes, up to 705 and 30 of them over 220. On T13's
+routed GDS, before its ECO round, it marked 95, 67 of them over 220 and up
+to 660, most in the northern pin channel and at the lower edge of the logic
+part, so the diodes have not cleared them.
 
 
 Known limits
@@ -582,31 +584,34 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off on the present RTL and has not been
-       routed on it.
-     - T11 SIGNOFF OPEN on earlier RTL
-     - T11, T12
+   * - The top is not signed off on the present RTL. It was routed on it
+       with one ECO round, and has had sign-off's timing and layout checks
+       but no full sign-off run.
+     - T11 SIGNOFF OPEN on earlier RTL; T13's figures in the README
+     - T11, T13
    * - The top's last full sign-off run had thin setup and slew margins.
        The present stages start from 0.2 ns of setup margin and place the
        bank-clock and early-gate edits in the tree stage.
      - setup +0.055 ns at ``next_block[4]``, slew slack +0.003 ns at bank 1's
        ``A_DIN[18]``
      - T11
-   * - Global routing leaves one overflow at the west end of the northern
-       pin channel, which the detailed router is left to clear.
-     - 1 (194 in T6)
-     - T12
-   * - Antenna ratios at the partitions' pins in the strict deck. The edge
-       diodes above are placed from T12 on and have not reached a routed GDS.
-     - 49 gates over 200, 30 over 220, up to 705
-     - T11
+   * - The repair stage's placement estimates miss the extracted load of
+       long nets, so the routed database starts the ECO round far from
+       closure.
+     - clk_core -1.483 ns extracted before the ECO round, -0.369 ns at
+       global route
+     - T13
+   * - Antenna ratios over the limit in the strict deck, with the edge
+       diodes in place.
+     - 95 gates over 200, 67 over 220, up to 660 (T11: 30 over 220)
+     - T13, routed database before its ECO round
    * - The bitmap's forwarding path is never taken from the ports (cycle
        argument in the specification; a bound checker shows it over every
        bench run).
      - closest approach 10 cycles, against the 1 that forwarding needs
      - ``make reset-check``
    * - Cell counts far above the requirements' estimates.
-     - 28,859 per partition (P12) and 48,669 at the top (T12) against 17,000
+     - 28,859 per partition (P12) and 48,969 at the top (T13) against 17,000
        and 15,000
      - synthesis
    * - The open points of the interface document: a session can outlive its

@@ -45,10 +45,17 @@ Top level
      - antenna rounds in the ECO stage (T8)
    * - Antennas, strict deck (own check)
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
-     - unchanged (T11)
+     - 95 over 200, 67 over 220, largest 659.9 (T13's routed database,
+       before the ECO round's antenna rounds)
      - diodes beside every partition input and every top gate a partition
-       drives, before global routing: in the flow since 301b346, first run
-       T12
+       drives, before global routing: in the flow since 301b346, first
+       routed in T13, which they did not clear; the deck's report path
+       made absolute (d800ff8)
+   * - Antennas, sign-off check on the routed database
+     - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
+       routed)
+     - 2 nets after two ECO antenna rounds (T13)
+     - the ECO stage's antenna rounds (T8)
    * - DRC
      - not finished, 28,836 latch-up markers (T6)
      - 0 (T11, the kit's deck with its extra rules)

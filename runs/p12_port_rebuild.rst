@@ -131,8 +131,9 @@ eight chains and the four-state reset simulation
 Not run
 -------
 
-- Nothing at the top uses P12 yet: flat timing, the clock-tree check and the
-  top's own checks across the hierarchy wait for a top run on P12's views.
+- The top run on P12's views is T13 (record T13). Flat timing, the
+  clock-tree check and the top's own checks across the hierarchy were not
+  run on it.
 - The global-route script changed after P12 (its timing report now comes
   before the antenna repair). ``make port-global-route`` was run again at 9
   threads on the next day's checkout and wrote a database with the same
