@@ -54,7 +54,7 @@ Top level
    * - Antennas, sign-off check on the routed database
      - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
        routed)
-     - 2 nets after two ECO antenna rounds (T13)
+     - 1 net (ratio 278) after the ECO round's three antenna rounds (T13)
      - the ECO stage's antenna rounds (T8)
    * - DRC
      - not finished, 28,836 latch-up markers (T6)

@@ -296,3 +296,25 @@ at floorplan with scan flops, macros aside.
      - 0
      - 53.9% (P9's outline)
      - :doc:`p12_port_rebuild`
+   * - T13a
+     - ``tpr_top`` from synthesis on the present RTL and P12's views
+     - 7b80443
+     - detailed route, stopped: strip 8,135.04 um, over the die-area goal
+     - global route clk_core -1.014 (estimates)
+     - -19.228
+     - -0.326 at global route (slow); 555 hold buffers
+     - 0
+     - -
+     - 51.8%
+     - :doc:`t13_top_rebuild`
+   * - T13
+     - ``tpr_top`` on P12's views, outline of freeze kept, pin channels kept clear
+     - cad18fa
+     - one ECO round with three antenna rounds; sign-off routing, LVS and antenna checks on the routed database
+     - routed -1.483 (flow's extraction); -0.082 after ECO round 1 (finish report, slow)
+     - -42.265 (routed)
+     - +0.034 routed, +0.242 after ECO round 1 (slow); 1,029 hold buffers at repair
+     - 0
+     - 0 router violations; sign-off DRC not finished
+     - 52.4%
+     - :doc:`t13_top_rebuild`

@@ -180,3 +180,46 @@ marks lie in the northern pin channel's western part at y 674 um (x 3,347
 to 3,370 um), where the word selects stand, and at the logic part's lower
 edge (x 2,986 and 4,028 um, y 890 to 898 um). They were not traced to their
 nets in this session.
+
+After three antenna rounds one net was left over the ratio (``net31935``
+at ``_102652_/A``, 278 against 200). The finish stage's extraction of the
+ECO'd database, at the slow corner::
+
+    group                wns_ns       tns_ns    failing  endpoints
+    asynchronous          3.572        0.000          0       5507
+    path delay            2.850        0.000          0        147
+    clk_core             -0.082       -0.471          9      25330
+    worst slack min 0.242
+
+All nine failing endpoints start at ``u_counters.flushed_add[2]``. The
+second ECO round, which ``make`` runs by default, was not run for lack of
+time, and neither was a full sign-off run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T13
+     - clk_core WNS (ns)
+     - TNS (ns)
+     - Hold, slow (ns)
+     - Sign-off antenna nets
+   * - after repair (placement estimates)
+     - -0.256
+     - -2.478
+     - 
+     - 
+   * - global route (estimates)
+     - -0.369
+     - -4.317
+     - -0.036
+     - 
+   * - routed, extracted
+     - -1.483
+     - -42.265
+     - +0.034
+     - 32
+   * - ECO round 1, extracted
+     - -0.082
+     - -0.471
+     - +0.242
+     - 1 (flow's check)

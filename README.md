@@ -14,35 +14,37 @@ independently.
 The routed partition of run P12 on the present RTL: the pointer and context
 banks along the north edge, the bitmap bank mirrored in the south-west
 corner, TopMetal1 supply straps (brown) and Metal5 (green), with the Metal5
-row straps every 75.6 um across the rows. The routed strip of run T11, with
-the four partitions as abstracts and the eight banks in the middle, is in
-`doc/images/tpr_top_routed.png`; it predates the present RTL.
+row straps every 75.6 um across the rows. The routed strip of run T13 on the present RTL, before its ECO round, with
+the four partitions as abstracts, the eight banks in the middle and only the
+read registers and word selects in the bank pin channels, is in
+`doc/images/tpr_top_routed.png`.
 
 ## Status
 
 The design is **not signed off**: the partition is, the top is not, and
 release 1.0 has not been made. The partition's full `signoff run` on the
 present RTL gave **SIGNOFF PASS tpr_port** (run P12, at 53ac7cd; record
-`runs/p12_port_rebuild.rst`). The top's last full run, T11 (**SIGNOFF
-OPEN**, at 8d25f37), describes the top's RTL before its register-name and
-read-select changes, listed under RTL freeze. The figures below name the
-run and commit that gave them.
+`runs/p12_port_rebuild.rst`). The top was routed on the present RTL for the
+first time in run T13 (at cad18fa, record `runs/t13_top_rebuild.rst`), but
+it has had no full `signoff run`: the sign-off checks that fitted the time
+left were run on it, and are listed below with their results. The figures
+name the run and commit that gave them.
 
-- The partition was rebuilt from synthesis on the present RTL with the
-  shared stage scripts and the Metal5 row straps (run P12).
-  Its full `signoff run` in both modes at all three corners (at 53ac7cd, recorded) gave **SIGNOFF PASS tpr_port**.
-- The top has not been routed on the present RTL. Run T12 took its new
-  stages to global route on P10's views: the read select split by bank
-  column took the global-route overflow from 194 to 1, and the tree and
-  repair stages now make the bank-clock and early-gate edits that T8 to T11
-  made as ECO rounds. T13, the top on P12's views, was started beside
-  P12's sign-off run and had reached its clock-tree stage when this was
-  written; it is not recorded further.
+- P12 rebuilt the partition from synthesis on the present RTL with the
+  shared stage scripts and the Metal5 row straps, and its full sign-off run
+  passed in both modes at all three corners.
+- T13 built the top from synthesis on P12's views. It keeps the die outline
+  of freeze (the first attempt, T13a, came out 18.24 um too long for the
+  die-area goal), keeps the bank pin channels to the read registers and the
+  word selects, and reached detailed routing with no global-route overflow
+  and no router violation. One ECO round took setup from -1.483 ns to
+  -0.082 ns on the flow's own extraction. The second round that `make`
+  runs by default was left out for time.
 - `make signoff` from a clean checkout has not run. At the times measured
   here (partition to its views in about 2.5 hours on 9 threads, the top
-  about 5 hours to route plus two ECO rounds, the sign-off runs 1 and
-  2.5 hours) it does not fit one working session, so it is resumed from the
-  stages that `build/` keeps.
+  about 3.5 hours to an ECO'd database on 10 threads, the top's sign-off
+  run about 2.5 hours, most of it DRC) it does not fit one working session,
+  so it is resumed from the stages that `build/` keeps.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -58,17 +60,23 @@ run and commit that gave them.
 | Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P12, 53ac7cd |
 | Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P12 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 1 (T6: 194) | T12, 5f62662 |
-| Top setup after repair (estimates) | >= 0 | clk_core -0.048 ns | T12b |
+| Top global-route overflow | 0 | 0 (T6: 194) | T13, cad18fa |
+| Top router violations after detailed routing | 0 | 0 | T13, cad18fa |
+| Top setup, hold on the routed database, before the ECO round (flow's extraction) | >= 0 | clk_core -1.483 ns (104 endpoints), hold +0.034 ns (slow) | T13, cad18fa |
+| Top setup, hold after one ECO round (flow's finish report) | >= 0 | clk_core -0.082 ns (9 endpoints, all from `u_counters.flushed_add[2]`), hold +0.242 ns (slow) | T13, cad18fa |
 | Top setup, hold (sign-off, last full run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 (RTL of 769086d) |
-| Top recovery, removal (sign-off) | >= 0 | +3.450 ns, +0.422 ns | T11, 8d25f37 |
-| Top slew, capacitance, DRC, LVS, IR drop | clean, 1.5% | clean; 0.116% VDD | T11, 8d25f37 |
-| Top RTL comparison | clean | passes on the present synthesized netlist; T11's layout failed | R1 at 3dfa2d2; T11 |
-| Top die area (goal) | <= 12,456,700 um2 | 12,456,651 um2 | outline at freeze |
-| Top cells (planned 102,400) | <= 153,600 | 48,669 | synthesis, T12 |
-| Flat timing across the hierarchy (own script) | >= 0 | +0.055 ns setup, +0.053 ns fast hold | T11 with P10, 8d25f37 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.512 ns, 3.110 ns | T11 with P10, 8d25f37 |
-| Strict antenna deck, ratio over 220 (own check) | 0 | 30 (largest 704.9) | T11's GDS; the edge diodes come in from T12 |
+| Top recovery, removal (sign-off, last full run) | >= 0 | +3.450 ns, +0.422 ns | T11, 8d25f37 |
+| Top slew, capacitance, IR drop (sign-off, last full run) | clean, 1.5% | clean; 0.116% VDD | T11, 8d25f37 |
+| Top RTL comparison | clean | passes on the present synthesized netlist; not run on T13's layout | R1 at 3dfa2d2 |
+| Top routing and LVS, before the ECO round (sign-off checks) | clean | routing 6 of 6; LVS 11 of 12, the 12th needs the partition's sign-off folder, which that run's copy lacked | T13 routed database, cad18fa |
+| Top antennas (sign-off check) | clean | 32 nets on the routed database; 1 after the ECO round's three antenna rounds (flow's check, ratio 278) | T13, cad18fa |
+| Top DRC | clean | not run on T13 (T11: clean) | T11, 8d25f37 |
+| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T13, cad18fa |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T13 (T13a: 12,484,676) |
+| Top cells (planned 102,400) | <= 153,600 | 100,739 (48,969 without buffers and ties) | synthesis, T13 |
+| Flat timing across the hierarchy (own script) | >= 0 | not run on T13; T11 with P10: +0.055 ns setup, +0.053 ns fast hold | T11, 8d25f37 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | not run on T13; T11 with P10: clk_core 0.512 ns, 3.110 ns | T11, 8d25f37 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 67 (largest 659.9), with the edge diodes | T13's routed GDS before the ECO round, d800ff8 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -142,7 +150,8 @@ for it:
   global route, detailed route, ECO extraction, ECO, finishing), and the
   ECO lessons of T8 to T11 are in the top's tree and repair stages.
 - The top's global-route overflow at the bank pin channels is down from 194
-  to 1 (T12).
+  to 0, and the top routes with no router violation inside the outline of
+  freeze (T13).
 - `make handoff` builds GDS, LEF, Liberty per corner, netlists, SPEF per
   corner and SDC per mode of both levels with a manifest, and `make
   reset-timing` tables recovery and removal per reset net; both were run on
@@ -152,16 +161,24 @@ for it:
 
 ### Open
 
-- The top is not signed off on the present RTL (see Status). It needs run
-  T13 on P12's views, its ECO rounds and a full sign-off run; then flat
-  timing, the clock-tree check, scan shift, reset simulation and the strict
-  antenna deck across the hierarchy, and `make handoff` on those databases.
-- The top's global route keeps one overflow at the west end of the northern
-  pin channel (T12), which the detailed router is left to clear.
-- The edge antenna diodes (790 in T12) have not reached a routed GDS, so the
-  strict antenna deck's 30 gates over 220 (T11) are not shown cleared.
-- The top's repair inserted 1,221 hold buffers in T12b against 528 in T6;
-  not traced.
+- The top is not signed off on the present RTL (see Status). T13 needs its
+  second ECO round, a full sign-off run with DRC on the ECO'd GDS, and then
+  flat timing, the clock-tree check and the strict antenna deck on that
+  database, and `make handoff` on the final databases of both levels.
+- The strict antenna deck marks 67 gates over a ratio of 220 on T13's
+  routed GDS with the edge diodes in place (T11: 30), most in the northern
+  pin channel and at the lower edge of the logic part; not traced.
+- The repair stage's placement estimates miss the extracted load of long
+  nets: on T13's routed database the worst setup paths run through
+  `sg13g2_buf_1` chains that drive 100 to 230 fF, and clk_core read
+  -1.483 ns before the ECO round against -0.256 ns after repair and
+  -0.369 ns at global route.
+- The word selects are locked where the floorplan places them, so repair
+  can buffer their outputs but not size them; the ECO round left four
+  capacitance misses of up to 0.06 pF on its own estimate, one of them a
+  word select's output.
+- The top's repair inserted 1,029 hold buffers in T13 (555 in T13a, 1,221
+  in T12b on P10's views, 528 in T6); the differences are not traced.
 - The bitmap's forwarding path is never taken from the ports: the
   controller's DRAIN puts the next command's first read at least 3 cycles
   after a commit's last read, and forwarding needs 1 (specification, section
@@ -197,11 +214,11 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing`,
 `make clock-tree` and `make strict-antenna`; each fails when it can't run,
 and `make signoff` runs them all after the command. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 36 min 57 s
-from a clean clone at 82f8c4c on five cores beside a partition run (23 min
-14 s at 0fab7de on an idle machine); the commits after it change doc/,
-runs/, README and the global-route script, which CI's flow (partition to
-global placement) does not run.
+result and is rebuilt from the committed files. `make ci` took 37 min 0 s
+from a clean clone at cad18fa on five cores beside the top's detailed
+routing (23 min 14 s at 0fab7de on an idle machine); the commits after it
+change the strict antenna script, doc/, runs/ and README, none of which CI
+runs.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11.
