@@ -70,7 +70,7 @@ name the run and commit that gave them.
 | Top RTL comparison | clean | passes on the present synthesized netlist; not run on T13's layout | R1 at 3dfa2d2 |
 | Top routing and LVS, before the ECO round (sign-off checks) | clean | routing 6 of 6; LVS 11 of 12, the 12th needs the partition's sign-off folder, which that run's copy lacked | T13 routed database, cad18fa |
 | Top antennas (sign-off check) | clean | 32 nets on the routed database; 1 after the ECO round's three antenna rounds (flow's check, ratio 278) | T13, cad18fa |
-| Top DRC | clean | not run on T13 (T11: clean) | T11, 8d25f37 |
+| Top DRC | clean | started on T13's routed GDS, not finished in the session (T11: clean) | T11, 8d25f37 |
 | Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T13, cad18fa |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T13 (T13a: 12,484,676) |
 | Top cells (planned 102,400) | <= 153,600 | 100,739 (48,969 without buffers and ties) | synthesis, T13 |
