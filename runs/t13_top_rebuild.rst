@@ -223,3 +223,24 @@ time, and neither was a full sign-off run on this database.
      - -0.471
      - +0.242
      - 1 (flow's check)
+
+Sign-off's timing checks on the ECO'd database
+----------------------------------------------
+
+``signoff run signoff/tpr_top.toml --only
+lock,corners,parasitics,slack,electrical,clocks,placement,goals`` was started
+on the finished database; the lines below had been printed when the session
+ended (clocks and goals had not)::
+
+    PASS  placement    3 of 3 items passed, 34 s
+    PASS  parasitics   3 of 3 items passed, 443 s
+    FAIL  electrical   13 of 19 items passed, 443 s
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_pool.g_bank[4].u_ram.u_macro/A_DIN[40] 1.111 ns (at most 0.5952), ...
+    FAIL  slack        35 of 36 items passed, 445 s
+            fail setup/func/slow_1p08V_125C: -0.082407 ns (at least 0), u_counters.flushed_add[2]$_DFF_P_/Q to port_count_flat[799]$_DFF_PN0_/D; 9 of 25520 endpoints miss, by 0.4706 ns in all
+    PASS  corners      12 of 12 items passed, 445 s
+
+Sign-off's setup slack equals the finish report's to the picosecond, and
+hold is met in both modes at all three corners. The slew misses are on the
+write data into the banks, a class that T11 had closed with ECO far-load
+buffering; the second ECO round is where they would be repaired.

@@ -64,6 +64,8 @@ name the run and commit that gave them.
 | Top router violations after detailed routing | 0 | 0 | T13, cad18fa |
 | Top setup, hold on the routed database, before the ECO round (flow's extraction) | >= 0 | clk_core -1.483 ns (104 endpoints), hold +0.034 ns (slow) | T13, cad18fa |
 | Top setup, hold after one ECO round (flow's finish report) | >= 0 | clk_core -0.082 ns (9 endpoints, all from `u_counters.flushed_add[2]`), hold +0.242 ns (slow) | T13, cad18fa |
+| Top setup, hold (sign-off's slack check alone, after one ECO round) | >= 0 | setup -0.082 ns (func, slow; 9 of 25,520 endpoints), hold met in both modes at all three corners (35 of 36 items) | T13, cad18fa |
+| Top slew (sign-off's electrical check alone, after one ECO round) | clean | 5 pins over at the slow corner, worst bank 4's `A_DIN[40]` 1.111 ns against 0.595 | T13, cad18fa |
 | Top setup, hold (sign-off, last full run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 (RTL of 769086d) |
 | Top recovery, removal (sign-off, last full run) | >= 0 | +3.450 ns, +0.422 ns | T11, 8d25f37 |
 | Top slew, capacitance, IR drop (sign-off, last full run) | clean, 1.5% | clean; 0.116% VDD | T11, 8d25f37 |
