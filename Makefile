@@ -238,15 +238,16 @@ ci:
 	$(MAKE) top-early
 
 # Sign-off: every level from its RTL to GDS, the command on each, then the
-# project's own checks across the hierarchy. Hours, so outside CI.
+# project's own checks across the hierarchy. Hours, so outside CI. Each run
+# writes its figures to runs/signoff.csv, to be committed with the run.
 # A failing check does not stop the ones after it; the target fails at the
 # end if any did.
 signoff:
 	$(MAKE) port
 	$(MAKE) top
 	status=0; \
-	signoff run signoff/tpr_port.toml --out build/signoff/tpr_port || status=1; \
-	signoff run signoff/tpr_top.toml --out build/signoff/tpr_top || status=1; \
+	signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port || status=1; \
+	signoff run signoff/tpr_top.toml --record --out build/signoff/tpr_top || status=1; \
 	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim strict-antenna || status=1; \
 	exit $$status
 

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0)
     parser.add_argument("--bound", type=float, default=220.0)
     parser.add_argument("--report", help="summarize this report instead of running the deck")
+    parser.add_argument("--marks", help="write the centre (um) and ratio of each gate over the limit to this file")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -120,6 +121,17 @@ def main():
         place = f"{float(corner.group(1)):.1f} {float(corner.group(2)):.1f}" if corner else polygon
         lines.append(f"  {gate['ratio']:8.1f} at {place}  {' '.join(sorted(gate['categories']))}")
     summary = "\n".join(lines) + "\n"
+    if args.marks:
+        with open(args.marks, "w") as handle:
+            for polygon, gate in gates.items():
+                if gate["ratio"] <= args.limit:
+                    continue
+                points = [tuple(map(float, pair.split(","))) for pair in re.findall(r"[-\d.]+,[-\d.]+", polygon)]
+                if not points:
+                    raise CheckError(f"a marker has no points: {polygon}")
+                centre_x = sum(point[0] for point in points) / len(points)
+                centre_y = sum(point[1] for point in points) / len(points)
+                handle.write(f"{centre_x:.3f} {centre_y:.3f} {gate['ratio']:.1f}\n")
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")
