@@ -202,6 +202,8 @@ $(PORT)/views_cts/tpr_port.lef: $(STAMPS)/views_cts.md5
 	$(call port_stage,views_cts_typ,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=typ $(PORT_OPENROAD) flow/port/views.tcl)
 	$(call port_stage,views_cts_fast,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=fast $(PORT_OPENROAD) flow/port/views.tcl)
 
+$(PORT)/views_cts/tpr_port_slow.lib $(PORT)/views_cts/tpr_port_typ.lib $(PORT)/views_cts/tpr_port_fast.lib: $(PORT)/views_cts/tpr_port.lef
+
 # layout picture
 $(PORT)/tpr_port.png: $(PORT)/final.def flow/port/picture.py
 	$(call port_stage,picture,taskset -c $(CPUS) klayout -zz -r flow/port/picture.py \
@@ -242,11 +244,18 @@ ci:
 # writes its figures to runs/signoff.csv, to be committed with the run.
 # A failing check does not stop the ones after it; the target fails at the
 # end if any did.
+# The top is placed and routed while the partition routes, on the
+# partition's clock-tree views, and takes its hand-off views at the ECO,
+# while the partition's own sign-off runs.
 signoff:
-	$(MAKE) port
-	$(MAKE) top
+	$(MAKE) port-views-cts
+	$(MAKE) port & partition=$$!; \
+	$(MAKE) top-route || { wait $$partition; exit 1; }; \
+	wait $$partition
 	status=0; \
-	signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port || status=1; \
+	taskset -c $(CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
+	$(MAKE) top || status=1; \
+	wait $$partition || status=1; \
 	signoff run signoff/tpr_top.toml --record --out build/signoff/tpr_top || status=1; \
 	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim strict-antenna || status=1; \
 	exit $$status

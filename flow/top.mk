@@ -12,16 +12,25 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
 
 # The partition's abstract and timing views come from its own flow. They
-# are read, never remade from here: the floorplan stamp fails if one is
-# missing, so a top run cannot start the partition's stages.
+# are read, never remade from here: a stamp fails if one is missing, so a
+# top run cannot start the partition's stages. The top is placed, given its
+# trees and routed against the views of the partition's clock-tree stage,
+# so that it can start while the partition routes; its ECO rounds, finish
+# and sign-off time it against the hand-off views of the routed partition.
+# Both abstracts come from the partition's floorplan and carry the same pins
+# and obstructions.
 PORT_VIEWS ?= $(PORT)/views
-TOP_PORT_VIEWS := $(PORT_VIEWS)/tpr_port.lef $(PORT_VIEWS)/tpr_port_slow.lib
+TOP_PLAN_VIEWS ?= $(PORT)/views_cts
+TOP_PORT_VIEWS := $(TOP_PLAN_VIEWS)/tpr_port.lef $(TOP_PLAN_VIEWS)/tpr_port_slow.lib
 # Every stage that times or places by timing follows the partition's slow
 # view, since the floorplan alone does not change with it.
+TOP_PLAN_TIMING := $(TOP_PLAN_VIEWS)/tpr_port_slow.lib
 TOP_PORT_TIMING := $(PORT_VIEWS)/tpr_port_slow.lib
 
-TOP_OPENROAD = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports PORT_VIEWS=$(PORT_VIEWS) LEVEL=flow/top \
+TOP_SESSION = THREADS=$(TOP_THREADS) SDC=$(TOP_SDC) REPORTS=$(TOP)/reports LEVEL=flow/top \
   taskset -c $(TOP_CPUS) openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_PLAN_OPENROAD = PORT_VIEWS=$(TOP_PLAN_VIEWS) $(TOP_SESSION)
+TOP_OPENROAD = PORT_VIEWS=$(PORT_VIEWS) $(TOP_SESSION)
 
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -66,29 +75,29 @@ $(TOP_STAMPS)/floorplan.md5: $(TOP)/synth.v FORCE
 	$(call stamp,$< $(TOP_PORT_VIEWS) flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan.md5
-	$(call top_stage,floorplan,NETLIST=$(TOP)/synth.v OUTPUT=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl)
+	$(call top_stage,floorplan,NETLIST=$(TOP)/synth.v OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/top/floorplan.tcl)
 
 # power grid
 $(TOP_STAMPS)/pdn.md5: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$< flow/top/pdn.tcl $(TOP_COMMON))
 
 $(TOP)/pdn.odb: $(TOP_STAMPS)/pdn.md5
-	$(call top_stage,pdn,INPUT=$(TOP)/floorplan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/pdn.tcl)
+	$(call top_stage,pdn,INPUT=$(TOP)/floorplan.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/top/pdn.tcl)
 
 # global placement and the top's scan chains
 $(TOP_STAMPS)/global_place.md5: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/global_place.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PLAN_TIMING) flow/top/global_place.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/global_place.odb: $(TOP_STAMPS)/global_place.md5
-	$(call top_stage,global_place,INPUT=$(TOP)/pdn.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
+	$(call top_stage,global_place,INPUT=$(TOP)/pdn.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/top/global_place.tcl)
 
 # repair and detailed placement
 $(TOP_STAMPS)/detail_place.md5: $(TOP)/global_place.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PLAN_TIMING) flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/placed.odb: $(TOP_STAMPS)/detail_place.md5
 	$(call top_stage,detail_place,INPUT=$(TOP)/global_place.odb OUTPUT=$@ DEF=$(TOP)/placed.def \
-	  $(TOP_OPENROAD) flow/top/detail_place.tcl)
+	  $(TOP_PLAN_OPENROAD) flow/top/detail_place.tcl)
 
 # The top's scan chains, stitched by location once the cells are legal.
 # Stitching adds no cells, so the database stays legal.
@@ -96,35 +105,35 @@ $(TOP_STAMPS)/scan.md5: $(TOP)/placed.odb FORCE
 	$(call stamp,$< flow/top/scan.tcl flow/common/scan_chains.tcl $(TOP_COMMON))
 
 $(TOP)/scan.odb: $(TOP_STAMPS)/scan.md5
-	$(call top_stage,scan,INPUT=$(TOP)/placed.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/scan.tcl)
+	$(call top_stage,scan,INPUT=$(TOP)/placed.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/top/scan.tcl)
 
 # clock trees
 $(TOP_STAMPS)/cts.md5: $(TOP)/scan.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/top/cts.tcl flow/top/trunk.tcl flow/top/clock_fanout.tcl flow/common/electrical.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PLAN_TIMING) flow/top/cts.tcl flow/top/trunk.tcl flow/top/clock_fanout.tcl flow/common/electrical.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/cts.odb: $(TOP_STAMPS)/cts.md5
-	$(call top_stage,cts,INPUT=$(TOP)/scan.odb OUTPUT=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
+	$(call top_stage,cts,INPUT=$(TOP)/scan.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/top/cts.tcl)
 
 # timing repair on the trees, both corners
-$(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(PORT_VIEWS)/tpr_port_fast.lib FORCE
+$(TOP_STAMPS)/repair.md5: $(TOP)/cts.odb $(TOP_PLAN_VIEWS)/tpr_port_fast.lib FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/common/repair.tcl flow/common/delay_cells.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/repaired.odb: $(TOP_STAMPS)/repair.md5
-	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/repair.tcl)
+	$(call top_stage,repair,INPUT=$(TOP)/cts.odb OUTPUT=$@ CORNERS="slow fast" $(TOP_PLAN_OPENROAD) flow/common/repair.tcl)
 
 # global route, antennas and fill
 $(TOP_STAMPS)/global_route.md5: $(TOP)/repaired.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/common/global_route.tcl flow/top/edge_diodes.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PLAN_TIMING) flow/common/global_route.tcl flow/top/edge_diodes.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/global_route.odb: $(TOP_STAMPS)/global_route.md5
-	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_OPENROAD) flow/common/global_route.tcl)
+	$(call top_stage,global_route,INPUT=$(TOP)/repaired.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/common/global_route.tcl)
 
 # detailed route
 $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) flow/common/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(TOP_PLAN_TIMING) flow/common/detail_route.tcl $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
-	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_OPENROAD) flow/common/detail_route.tcl)
+	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/common/detail_route.tcl)
 
 # timing ECO on the routed database, both corners, in two rounds: the second
 # repairs on the wires of the first, whose new nets it saw only as estimates
@@ -132,18 +141,40 @@ TOP_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/top/eco_
   flow/common/delay_cells.tcl flow/common/electrical.tcl flow/common/eco_place.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
 
 $(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
+	$(call stamp,$< $(PORT_VIEWS)/tpr_port.lef $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.md5
 	$(call top_stage,eco_extract,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef $(TOP_OPENROAD) flow/common/eco_extract.tcl)
 	$(call top_stage,eco,INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
 
-$(TOP_STAMPS)/eco2.md5: $(TOP)/eco.odb FORCE
-	$(call stamp,$< $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
+# The strict antenna deck reads the routed database's GDS while the first
+# round runs, and the second round places a diode at each pin it marks.
+STRICT_MARKS := $(TOP)/strict_marks
+STRICT_MARKS_CPUS ?= $(CHECK_CPUS)
+
+$(STRICT_MARKS)/routed.def: $(TOP)/routed.odb flow/common/write_def.tcl
+	$(call top_stage,routed_def,INPUT=$< OUTPUT=$@ $(TOP_OPENROAD) flow/common/write_def.tcl)
+
+$(STRICT_MARKS)/routed.gds: $(STRICT_MARKS)/routed.def $(PORT)/final.gds flow/common/gds.py
+	$(call top_stage,routed_gds,taskset -c $(STRICT_MARKS_CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< \
+	  -rd lef_files="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS)" -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd top=tpr_top -rd output=$@)
+
+$(STRICT_MARKS)/marks.txt: $(STRICT_MARKS)/routed.gds flow/check/strict_antenna.py
+	$(PYTHON) flow/check/strict_antenna.py --gds $< --top tpr_top --work $(STRICT_MARKS)/deck \
+	  --cpus "$(STRICT_MARKS_CPUS)" --marks $@.new --marks-only
+	mv $@.new $@
+
+$(TOP)/strict_pins.txt: $(STRICT_MARKS)/marks.txt $(TOP)/routed.odb flow/common/strict_pins.tcl flow/common/strict_diodes.tcl
+	$(call top_stage,strict_pins,INPUT=$(TOP)/routed.odb MARKS=$< OUTPUT=$@ $(TOP_OPENROAD) flow/common/strict_pins.tcl)
+
+$(TOP_STAMPS)/eco2.md5: $(TOP)/eco.odb $(TOP)/strict_pins.txt FORCE
+	$(call stamp,$< $(TOP)/strict_pins.txt flow/common/strict_diodes.tcl $(PORT_VIEWS)/tpr_port.lef $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
 
 $(TOP)/eco2.odb: $(TOP_STAMPS)/eco2.md5
 	$(call top_stage,eco2_extract,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef $(TOP_OPENROAD) flow/common/eco_extract.tcl)
-	$(call top_stage,eco2,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
+	$(call top_stage,eco2,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef STRICT_PINS=$(TOP)/strict_pins.txt OUTPUT=$@ \
+	  CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 # TOP_FINISH_FROM=routed finishes the routed database without the ECO stages.

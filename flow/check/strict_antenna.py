@@ -83,7 +83,11 @@ def main():
     parser.add_argument("--bound", type=float, default=220.0)
     parser.add_argument("--report", help="summarize this report instead of running the deck")
     parser.add_argument("--marks", help="write the centre (um) and ratio of each gate over the limit to this file")
+    parser.add_argument("--marks-only", action="store_true",
+                        help="end with 0 once the marks are written; the verdict is the final GDS's")
     args = parser.parse_args()
+    if args.marks_only and not args.marks:
+        raise CheckError("--marks-only without --marks")
 
     os.makedirs(args.work, exist_ok=True)
     # The deck resolves a relative report path against the GDS's folder.
@@ -135,6 +139,9 @@ def main():
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")
+    if args.marks_only:
+        print(f"strict antenna: marks written to {args.marks}, no verdict on this GDS")
+        return
     if over_bound:
         raise CheckError(f"{len(over_bound)} gates over a ratio of {args.bound:.0f}")
 

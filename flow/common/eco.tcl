@@ -40,6 +40,10 @@ remove_fillers
 set block [ord::get_db_block]
 set placed_before [eco_snapshot $block]
 global_route -start_incremental
+if {[info exists ::env(STRICT_PINS)] && $::env(STRICT_PINS) ne ""} {
+  source [file dirname [info script]]/strict_diodes.tcl
+  place_strict_diodes $block $::env(STRICT_PINS) $antenna_diode
+}
 set_dont_use sg13g2_buf_1
 if {$eco_clock_script ne ""} {
   source $eco_clock_script
