@@ -7,8 +7,9 @@
 # and each named pin gets an sg13g2_antennanp in the ECO round after, before
 # its repair and routing.
 
-# The gate's pin is the signal input nearest the mark, in a macro as well as
-# in a cell. Clock and supply nets are left to the clock steps.
+# The gate's pin is the signal input whose pin shapes come nearest the mark,
+# in a macro as well as in a cell. Clock and supply nets are left to the
+# clock steps.
 proc nearest_input {inst x y} {
   set best ""
   set best_distance ""
@@ -16,9 +17,10 @@ proc nearest_input {inst x y} {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {!$found} continue
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    set box [$iterm getBBox]
+    set distance_x [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set distance_y [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {$distance_x + $distance_y}]
     if {$best eq "" || $distance < $best_distance} {
       set best $iterm
       set best_distance $distance
@@ -51,7 +53,7 @@ proc strict_mark_pins {block marks_file} {
         lappend unnamed "[$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
         continue
       }
-      set key "[$inst getName] [[$iterm getMTerm] getName]"
+      set key [list [$inst getName] [[$iterm getMTerm] getName]]
       if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
         dict set pins $key $ratio
       }
@@ -62,7 +64,7 @@ proc strict_mark_pins {block marks_file} {
   return $pins
 }
 
-# Pins are lines of "instance pin ratio". A cell that an earlier ECO round
+# Pins are Tcl lists of instance, pin and ratio, one to a line. A cell that an earlier ECO round
 # replaced is listed and skipped, so that the check on the final GDS judges
 # its successor.
 proc place_strict_diodes {block pins_file diode_name} {

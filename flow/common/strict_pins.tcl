@@ -7,7 +7,7 @@ set pins [strict_mark_pins [ord::get_db_block] $::env(MARKS)]
 
 set handle [open $::env(OUTPUT).new w]
 dict for {key ratio} $pins {
-  puts $handle "$key $ratio"
+  puts $handle [list {*}$key $ratio]
 }
 close $handle
 file rename -force $::env(OUTPUT).new $::env(OUTPUT)
