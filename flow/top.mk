@@ -153,6 +153,7 @@ STRICT_MARKS := $(TOP)/strict_marks
 STRICT_MARKS_CPUS ?= $(CHECK_CPUS)
 
 $(STRICT_MARKS)/routed.def: $(TOP)/routed.odb flow/common/write_def.tcl
+	@mkdir -p $(@D)
 	$(call top_stage,routed_def,INPUT=$< OUTPUT=$@ $(TOP_OPENROAD) flow/common/write_def.tcl)
 
 $(STRICT_MARKS)/routed.gds: $(STRICT_MARKS)/routed.def $(PORT)/final.gds flow/common/gds.py

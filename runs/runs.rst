@@ -318,3 +318,14 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; sign-off DRC not finished
      - 52.4%
      - :doc:`t13_top_rebuild`
+   * - P13
+     - ``tpr_port`` from a clean build folder, present RTL and scripts
+     - c1f6dee
+     - GDS, views; full sign-off run, SIGNOFF PASS
+     - sign-off +0.094
+     - 0
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 53.9% (P9's outline)
+     - :doc:`p13_port_rebuild`

@@ -2,19 +2,19 @@ name,figure,value
 tpr_port,bench_lost_messages,0
 tpr_port,bench_port_mbps,1003
 tpr_port,bench_restart_cycles,5
-tpr_port,cell_area_um2,1.19189e+06
+tpr_port,cell_area_um2,1.19179e+06
 tpr_port,core_area_um2,1.92241e+06
 tpr_port,die_area_um2,1.94628e+06
 tpr_port,excepted_endpoints,696
 tpr_port,exceptions,18
-tpr_port,hold_slack_ns,0.050372
+tpr_port,hold_slack_ns,0.053219
 tpr_port,max_delays_ns,7.5
 tpr_port,period_ns,8.333
-tpr_port,power_mw,31.7015
-tpr_port,setup_slack_ns,0.076814
+tpr_port,power_mw,31.6993
+tpr_port,setup_slack_ns,0.094181
 tpr_port,synth_cells,31283
 tpr_port,timed_endpoints,48811
-tpr_port,wire_length_um,3.22106e+06
+tpr_port,wire_length_um,3.22058e+06
 tpr_top,bench_lost_messages,0
 tpr_top,bench_port_mbps,1003
 tpr_top,bench_restart_cycles,5
