@@ -39,7 +39,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-repair \
-  top-global-route top-route top-eco top-eco2 top-finish top-gds top-picture top-early clean-top
+  top-global-route top-route top-eco top-eco2 top-eco3 top-finish top-gds top-picture top-early clean-top
 
 top: top-gds top-picture
 top-synth: $(TOP)/synth.v
@@ -54,6 +54,7 @@ top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
 top-eco2: $(TOP)/eco2.odb
+top-eco3: $(TOP)/eco3.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/tpr_top.png
@@ -135,8 +136,10 @@ $(TOP_STAMPS)/detail_route.md5: $(TOP)/global_route.odb FORCE
 $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 	$(call top_stage,detail_route,INPUT=$(TOP)/global_route.odb OUTPUT=$@ $(TOP_PLAN_OPENROAD) flow/common/detail_route.tcl)
 
-# timing ECO on the routed database, both corners, in two rounds: the second
-# repairs on the wires of the first, whose new nets it saw only as estimates
+# timing ECO on the routed database, both corners, in three rounds: each
+# repairs on the wires of the one before, whose new nets it saw only as
+# estimates. In T14 the second round's own fanout buffer left one path at
+# -0.247 ns, so a third round follows it.
 TOP_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/top/eco_clock.tcl flow/top/clock_fanout.tcl \
   flow/common/delay_cells.tcl flow/common/electrical.tcl flow/common/eco_place.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
 
@@ -177,9 +180,16 @@ $(TOP)/eco2.odb: $(TOP_STAMPS)/eco2.md5
 	$(call top_stage,eco2,INPUT=$(TOP)/eco.odb SPEF=$(TOP)/eco.spef STRICT_PINS=$(TOP)/strict_pins.txt OUTPUT=$@ \
 	  CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
 
+$(TOP_STAMPS)/eco3.md5: $(TOP)/eco2.odb FORCE
+	$(call stamp,$< $(PORT_VIEWS)/tpr_port.lef $(TOP_PORT_TIMING) $(PORT_VIEWS)/tpr_port_fast.lib $(TOP_ECO_SCRIPTS) $(TOP_COMMON) $(TOP_SDC))
+
+$(TOP)/eco3.odb: $(TOP_STAMPS)/eco3.md5
+	$(call top_stage,eco3_extract,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef $(TOP_OPENROAD) flow/common/eco_extract.tcl)
+	$(call top_stage,eco3,INPUT=$(TOP)/eco2.odb SPEF=$(TOP)/eco2.spef OUTPUT=$@ CORNERS="slow fast" $(TOP_OPENROAD) flow/common/eco.tcl)
+
 # final database, netlist, DEF and parasitics
 # TOP_FINISH_FROM=routed finishes the routed database without the ECO stages.
-TOP_FINISH_FROM ?= eco2
+TOP_FINISH_FROM ?= eco3
 TOP_FINISH_INPUT := $(TOP)/$(TOP_FINISH_FROM).odb
 
 $(TOP_STAMPS)/finish.md5: $(TOP_FINISH_INPUT) FORCE
