@@ -246,7 +246,8 @@ ci:
 # end if any did.
 # The top is placed and routed while the partition routes, on the
 # partition's clock-tree views, and takes its hand-off views at the ECO,
-# while the partition's own sign-off runs.
+# while the partition's own sign-off runs. Two jobs let the strict antenna
+# deck read the routed GDS while the first ECO round runs.
 signoff:
 	$(MAKE) port-views-cts
 	$(MAKE) port & partition=$$!; \
@@ -254,7 +255,7 @@ signoff:
 	wait $$partition
 	status=0; \
 	taskset -c $(CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
-	$(MAKE) top || status=1; \
+	$(MAKE) -j2 top || status=1; \
 	wait $$partition || status=1; \
 	signoff run signoff/tpr_top.toml --record --out build/signoff/tpr_top || status=1; \
 	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim strict-antenna || status=1; \

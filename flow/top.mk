@@ -17,8 +17,8 @@ TOP_CPUS ?= 8-11
 # trees and routed against the views of the partition's clock-tree stage,
 # so that it can start while the partition routes; its ECO rounds, finish
 # and sign-off time it against the hand-off views of the routed partition.
-# Both abstracts come from the partition's floorplan and carry the same pins
-# and obstructions.
+# Both abstracts carry the partition's pins and obstruct its whole outline,
+# so they are the same file.
 PORT_VIEWS ?= $(PORT)/views
 TOP_PLAN_VIEWS ?= $(PORT)/views_cts
 TOP_PORT_VIEWS := $(TOP_PLAN_VIEWS)/tpr_port.lef $(TOP_PLAN_VIEWS)/tpr_port_slow.lib

@@ -37,5 +37,36 @@ set views $::env(VIEWS)
 file mkdir $views
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # whole outline as obstruction
+  # The routed partition's wires can run west of its rows (two Metal3 wires
+  # at x = 4.32 um in P13), which moved the routed abstract's obstructions
+  # 0.6 um past the clock-tree stage's, and the top then carried the wrong
+  # abstract into sign-off. Both abstracts therefore obstruct the outline.
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+    [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  set handle [open $views/$design.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set inside 0
+  set widened 0
+  set text {}
+  foreach line $lines {
+    regexp {^\s*(\S*)} $line -> word
+    if {$word eq "OBS"} { set inside 1 }
+    if {$inside && $word eq "END"} { set inside 0 }
+    if {$inside && $word eq "RECT"} {
+      regsub {RECT.*$} $line $outline line
+      incr widened
+    }
+    lappend text $line
+  }
+  if {$widened == 0} { error "$views/$design.lef has no obstruction to widen" }
+  set handle [open $views/$design.lef w]
+  puts -nonewline $handle [join $text "\n"]
+  close $handle
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
