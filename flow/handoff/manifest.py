@@ -25,7 +25,7 @@ def entries(level, build, views):
     ]
     if level == "tpr_port":
         rows.append((f"{level}.lef", "lef", "", "", f"{views}/tpr_port.lef",
-                     "hard link of the view the top was placed against"))
+                     "hard link of the view the top was finished and signed off against"))
     else:
         rows.append((f"{level}.lef", "lef", "", "", f"{build}/final.odb", "write_abstract_lef"))
     for corner in CORNERS:
