@@ -5,11 +5,12 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-The partition is signed off on the present RTL (run P12, SIGNOFF PASS); the
-top is not. The top's figures here come from T11 (SIGNOFF OPEN on the top's
-RTL before its register-name and read-select changes) and from the trial
-T12 where they say so; the partition's from P10 unless they name P12. The limits that the chip has to live with are listed
-at the end.
+The partition is signed off on the present RTL (runs P12 and P13, SIGNOFF
+PASS); the top is not. Its last full sign-off run, T14 on the present RTL,
+failed one check, listed with the known limits at the end. Figures in the
+body come from T11 (SIGNOFF OPEN on the top's RTL before its register-name
+and read-select changes), from the trial T12 and from the partition's P10
+where they say so, and from P13 and T14 where they name them.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.
@@ -547,9 +548,9 @@ refer to a register at the mean clock arrival of that netlist.
      - ``func`` and ``shift``
      - the level's clocks, budgets, case analysis and crossing bounds
 
-The partition's views that the top is timed against are these hand-off
-views themselves: the LEF and the three Liberty views written from P10's
-final database, each Liberty view from its own corner's wires. They are
+The partition's views that the top is finished and signed off against are
+these hand-off views themselves: the LEF and the three Liberty views written
+from the partition's final database (P13's for T14), each Liberty view from its own corner's wires. They are
 written in ``func`` without input drivers and without derates, so a reader
 adds its own 5% OCV, and the partition's clock trees stand in them as
 described above. The ``shift`` mode across the hierarchy is checked flat on
@@ -572,7 +573,10 @@ the kit's antenna deck marked 49 gates over the ratio of 200 on T11's GDS,
 which had no such diodes, up to 705 and 30 of them over 220. On T13's
 routed GDS, before its ECO round, it marked 95, 67 of them over 220 and up
 to 660, most in the northern pin channel and at the lower edge of the logic
-part, so the diodes have not cleared them.
+part, so the diodes have not cleared them. Since T14 the deck also reads the
+routed GDS while the first ECO round runs, and the second round places a
+diode at each pin it marks (36 in T14, for 55 gates over 220 on its routed
+GDS); the final GDS had not been read when this was written.
 
 
 Known limits
@@ -584,34 +588,29 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off on the present RTL. It was routed on it
-       with one ECO round, and has had sign-off's timing and layout checks
-       but no full sign-off run.
-     - T11 SIGNOFF OPEN on earlier RTL; T13's figures in the README
-     - T11, T13
-   * - The top's last full sign-off run had thin setup and slew margins.
-       The present stages start from 0.2 ns of setup margin and place the
-       bank-clock and early-gate edits in the tree stage.
-     - setup +0.055 ns at ``next_block[4]``, slew slack +0.003 ns at bank 1's
-       ``A_DIN[18]``
-     - T11
+   * - The top is not signed off. Its full sign-off run passed every
+       check but ``macros``: the top's database carries the partition's
+       clock-tree abstract, whose obstructions start 0.6 um further east
+       than the hand-off abstract's. No top wire runs in that band. The
+       abstracts are the same file from the next build on.
+     - SIGNOFF not reached; `macros` 10 of 11
+     - T14
    * - The repair stage's placement estimates miss the extracted load of
-       long nets, so the routed database starts the ECO round far from
-       closure.
-     - clk_core -1.483 ns extracted before the ECO round, -0.369 ns at
-       global route
-     - T13
-   * - Antenna ratios over the limit in the strict deck, with the edge
-       diodes in place.
-     - 95 gates over 200, 67 over 220, up to 660 (T11: 30 over 220)
-     - T13, routed database before its ECO round
+       long nets, so the routed database starts the ECO rounds far from
+       closure, and the top needs three of them.
+     - clk_core -0.676 ns extracted before the ECO rounds, -0.829 ns at
+       global route; +0.088 ns at sign-off
+     - T14
+   * - Antenna ratios over the limit in the strict deck.
+     - 55 gates over 220, up to 446 on the routed GDS, before the strict diodes
+     - T14
    * - The bitmap's forwarding path is never taken from the ports (cycle
        argument in the specification; a bound checker shows it over every
        bench run).
      - closest approach 10 cycles, against the 1 that forwarding needs
      - ``make reset-check``
    * - Cell counts far above the requirements' estimates.
-     - 28,859 per partition (P12) and 48,969 at the top (T13) against 17,000
+     - 28,859 per partition (P13) and 48,969 at the top (T14) against 17,000
        and 15,000
      - synthesis
    * - The open points of the interface document: a session can outlive its

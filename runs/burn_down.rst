@@ -19,38 +19,43 @@ Top level
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.975 ns (T6)
-     - +0.055 ns (T11)
+     - +0.088 ns (T14, present RTL)
      - -0.326 ns after the first ECO round on extracted wires (T8);
        -0.078 ns with the wires scaled per corner as sign-off scales them
        (T9); -0.021 ns with extracted electrical repair and bank clock
        buffers (T10); +0.055 ns with hold delay cells swapped off
-       setup-critical paths (T11)
+       setup-critical paths (T11); on the present RTL, -0.082 ns after one
+       round (T13), +0.088 ns after three, the third for a path behind the
+       second round's own buffer (T14)
    * - Hold, fast corner
      - -0.299 ns (T6)
-     - +0.052 ns (T11)
+     - +0.070 ns (T14)
      - -0.132 ns (T8); -0.039 ns (T9); +0.005 ns (T10); +0.052 ns with the
        early gated clocks delayed (T11)
    * - Recovery and removal
      - not recorded before T11
-     - +3.450 ns recovery, +0.422 ns removal (T11)
+     - +3.660 ns recovery, +0.390 ns removal (T14)
      - none needed
    * - Slew and capacitance
      - 232 slew and 25 capacitance misses (T6)
-     - none (T11, worst slew slack +0.003 ns at bank 1's A_DIN[18])
+     - none (T14)
      - ECO electrical repair (T8); repair on the extracted violators with
-       a strong buffer (T10); far loads buffered at their centre (T11)
+       a strong buffer (T10); far loads buffered at their centre (T11);
+       on the present RTL 5 slew misses after one round (T13), 10 after
+       one and none after two (T14)
    * - Antennas, sign-off
      - 277 diodes' reroute stopped (T6)
      - clean (T8 to T11)
      - antenna rounds in the ECO stage (T8)
    * - Antennas, strict deck (own check)
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
-     - 95 over 200, 67 over 220, largest 659.9 (T13's routed database,
-       before the ECO round's antenna rounds)
+     - 55 over 220, largest 446.2 (T14's routed GDS, before its strict diodes); the final GDS not yet read
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path
-       made absolute (d800ff8)
+       made absolute (d800ff8); T14's routed GDS 55 over 220, largest
+       446.2; an sg13g2_antennanp at each pin that the deck marks on the
+       routed GDS, placed by the second ECO round (36 diodes, T14)
    * - Antennas, sign-off check on the routed database
      - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
        routed)
@@ -65,17 +70,22 @@ Top level
        overlapping cells left free (T10, T11)
    * - LVS
      - u_port2 and u_port3 a partition width west (T6)
-     - clean (T8, T11)
+     - clean (T8, T11, T14)
      - mirrored partitions placed from their LEF size (T8)
    * - RTL comparison
      - 11 registers and sts_tdata[63] (T6)
-     - passes on the synthesized netlist (R1); no layout yet
+     - passes on T14's layout (7 of 7)
      - group_count packed and sts_tdata[63:48] constant in the RTL (R1)
    * - Mutants
      - 23 of 30 (T9)
      - 26 of 30 (bench only, R2 at 07a4475)
      - a settings-toggle case in e2e (25) and header-bad segments decided
        behind runt EVENTs in overrate (26)
+   * - Macros (abstract)
+     - ``lef/tpr_port``: the top's database carries the clock-tree stage's
+       abstract, obstructions from 4.8 um against 4.175 um (T14)
+     - open (T14)
+     - both abstracts obstruct the whole outline (18c74e2); not yet built
    * - Size
      - 49,024 cells against 45,000 (T6 to T11)
      - passes: the locked planned size is now 102,400 cells
@@ -112,7 +122,7 @@ Partition
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.052 ns, 2 endpoints (P9)
-     - +0.077 ns (P12, present RTL)
+     - +0.094 ns (P13, present RTL, rebuilt from an empty build folder)
      - second ECO round on wires scaled per corner (P10: +0.109 ns); P12
        rebuilt with the walker's extra gate level at the CRC input
    * - Hold, fast corner

@@ -179,3 +179,21 @@ KLayout ends with exit status 0 when a script raises ``SystemExit`` with a
 message, so the GDS read-back exits by number. ``flow/common/gds.py`` stops
 that way when an argument is missing, and so cannot fail the GDS stage
 then; it was left as it is, because the GDS stages follow its date.
+
+P13 and T14
+-----------
+
+Both targets were run again on the final files of P13 and T14, with four
+jobs on cores 0 to 5::
+
+    make -j4 handoff reset-timing HANDOFF_CPUS=0-5 HANDOFF_PORT_RUN=P13 HANDOFF_TOP_RUN=T14
+
+They ended in about 11 minutes with every file read back and 24 files in
+the manifest, which names commit 18c74e2 with uncommitted changes in the
+working tree (the README and run records of this run, no flow file). The
+manifest of that run still called the partition's LEF and Liberty files
+the views that the top was placed against. T14 was placed on the clock-tree
+stage's views and finished on these, so the wording now says so. Every
+reset net met recovery and removal at both corners
+(``runs/reports/recovery_removal.txt``), the worst being the partition's
+``core_rst_n`` at +0.121 ns of removal at the fast corner.

@@ -329,3 +329,14 @@ at floorplan with scan flops, macros aside.
      - 0
      - 53.9% (P9's outline)
      - :doc:`p13_port_rebuild`
+   * - T14
+     - ``tpr_top`` on P13's clock-tree views, finished on its hand-off views
+     - 9fea51e to 65f943a
+     - three ECO rounds with strict diodes; full sign-off run
+     - routed -0.676 (flow's extraction); sign-off +0.088
+     - 0 (sign-off)
+     - +0.070 (sign-off, fast); 1,335 hold buffers at repair
+     - 0
+     - 0 router violations; sign-off DRC running
+     - 52.4%
+     - :doc:`t14_top_rebuild`

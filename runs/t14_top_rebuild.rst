@@ -102,3 +102,47 @@ slew, capacitance or fanout line::
     asynchronous          3.660        0.000          0       5507
     path delay            2.948        0.000          0        147
     clk_core              0.088        0.000          0      25330
+
+Strict antenna diodes
+---------------------
+
+The strict copy of the kit's antenna deck read the routed database's GDS
+in 33 minutes on 8 cores while the first round ran
+(``make build/tpr_top/strict_pins.txt``)::
+
+    gates marked          73
+    over 200              73
+    over 220              55
+    largest ratio         446.2
+
+T13's routed GDS had 95, 67 over 220 and a largest ratio of 659.9. The 73
+marks name 36 pins on the routed database: 12 bank inputs (ten write-data
+bits, one address bit and one memory enable), 9 scan-data or enable inputs
+of flops and clock gates, and the inputs of 15 buffers, hold delay cells and
+logic gates. The second round found every one of them and
+placed an ``sg13g2_antennanp`` at each; the legalizer moved the diodes off
+the cells they were dropped on. The deck on the final GDS:
+not finished when this was written.
+
+Sign-off
+--------
+
+``signoff run signoff/tpr_top.toml --record -j 10`` on cores 0 to 10, on the
+third round's finish, with P13's sign-off folder in place:
+DRC was still running when this was written. Every other check had passed except ``macros`` (10 of 11 items, see the pending row), among them slack 36 of 36 (setup +0.088 ns in ``func`` at the slow corner, hold +0.070 ns at the fast), electrical 19 of 19, ir 2 of 2, rtl 7 of 7, lvs 11 of 11, routing 6 of 6, antenna 1 of 1 and mutants 2 of 2.
+
+While it ran, the project's own checks read its netlists and parasitics and
+the final files: scan shift through all 38 chains of the top (58,134 flops,
+2,584 shift cycles) and the four-state reset simulation passed, as they did
+on P13; flat timing and the clock-tree check across the hierarchy:
+``func`` met at both corners (setup +0.025 ns at ``u_port1``'s walker input, hold +0.111 ns at the partitions' bitmap banks); ``shift`` and the clock-tree check had not finished when this was written.
+
+Not run
+-------
+
+``make signoff`` was not run as one command: the stages ran by hand in its
+order, the partition on 9 threads and the top on 6, and the first ECO
+round's finish was given sign-off's DRC, LVS, routing and antenna checks
+alone while the second round ran (DRC 3 of 3 in 75 minutes, the others
+passed). The band check of the abstracts was a probe on the routed DEF, not
+a committed check.

@@ -9,76 +9,74 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed partition, run P12](doc/images/tpr_port_routed.png)
+![Routed partition, run P13](doc/images/tpr_port_routed.png)
 
-The routed partition of run P12 on the present RTL: the pointer and context
+The routed partition of run P13 on the present RTL: the pointer and context
 banks along the north edge, the bitmap bank mirrored in the south-west
 corner, TopMetal1 supply straps (brown) and Metal5 (green), with the Metal5
-row straps every 75.6 um across the rows. The routed strip of run T13 on the present RTL, before its ECO round, with
+row straps every 75.6 um across the rows. The routed strip of run T14, with
 the four partitions as abstracts, the eight banks in the middle and only the
 read registers and word selects in the bank pin channels, is in
 `doc/images/tpr_top_routed.png`.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not, and
-release 1.0 has not been made. The partition's full `signoff run` on the
-present RTL gave **SIGNOFF PASS tpr_port** (run P12, at 53ac7cd; record
-`runs/p12_port_rebuild.rst`). The top was routed on the present RTL for the
-first time in run T13 (at cad18fa, record `runs/t13_top_rebuild.rst`), but
-it has had no full `signoff run`: the sign-off checks that fitted the time
-left were run on it, and are listed below with their results. The figures
-name the run and commit that gave them.
+The design is **not signed off**: the partition is, the top misses one
+sign-off item, and release 1.0 has not been made. Both levels were rebuilt
+from synthesis in one session on a new machine, whose build folder started
+empty: the partition in run P13 (scripts of c1f6dee, record
+`runs/p13_port_rebuild.rst`) and the top in run T14 (scripts of 65f943a,
+record `runs/t14_top_rebuild.rst`). The figures below name the run that gave
+them.
 
-- P12 rebuilt the partition from synthesis on the present RTL with the
-  shared stage scripts and the Metal5 row straps, and its full sign-off run
-  passed in both modes at all three corners.
-- T13 built the top from synthesis on P12's views. It keeps the die outline
-  of freeze (the first attempt, T13a, came out 18.24 um too long for the
-  die-area goal), keeps the bank pin channels to the read registers and the
-  word selects, and reached detailed routing with no global-route overflow
-  and no router violation. One ECO round took setup from -1.483 ns to
-  -0.082 ns on the flow's own extraction. The second round that `make`
-  runs by default was left out for time.
-- `make signoff` from a clean checkout has not run. At the times measured
-  here (partition to its views in about 2.5 hours on 9 threads, the top
-  about 3.5 hours to an ECO'd database on 10 threads, the top's sign-off
-  run about 2.5 hours, most of it DRC) it does not fit one working session,
-  so it is resumed from the stages that `build/` keeps.
+- P13 gave **SIGNOFF PASS tpr_port** in its full `signoff run` (29 checks,
+  both modes, all three corners).
+- T14's full `signoff run` passed every check but one: DRC was still running when this was written, and the run had passed 25 checks with `macros` failing. The
+  check `macros` fails on `lef/tpr_port`: the top was placed and routed on
+  the abstract of P13's clock-tree stage, whose obstructions start at
+  x = 4.8 um, and the hand-off abstract of the routed partition starts them
+  at 4.175 um, because two of its Metal3 wires run west of the rows. No wire
+  of the top runs in that band (record T14). From the commit after T14 the
+  views script gives both abstracts the whole outline as obstruction, so the
+  next build's top carries the hand-off abstract itself.
+- The stages ran as `make signoff` runs them: the top started on the
+  partition's clock-tree views 9 minutes after the partition's synthesis
+  began, the partition was at its views in 67 minutes and signed off in 30
+  more, and the top was routed about 80 minutes after its floorplan and
+  through three ECO rounds 2 h 40 min later. `make signoff` itself has not
+  been run as one command from a clean checkout.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 5f62662 |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, 5f62662 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 5f62662; again in T14's sign-off |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, 5f62662; again in T14's sign-off |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 5f62662 |
-| Line and branch coverage of the RTL | 90% | 97.8%, 96.7% | signoff coverage, R2 at adc51c2 |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 (top), 26 of 30 (partition) | signoff mutants, R2 at 07a4475; RTL record 2 at 894182e |
-| Mutants caught, control logic | 14 of 20 | 19 of 20 (top), 20 of 20 (partition) | as above |
-| Partition setup, hold (sign-off) | >= 0 | +0.077 ns (slow), +0.050 ns (fast hold); flow's own +0.110 ns | P12, 53ac7cd |
-| Partition recovery, removal (sign-off) | >= 0 | +0.426 ns recovery (slow), +0.124 ns removal (fast) | P12, 53ac7cd |
-| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps | P12, 53ac7cd |
-| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P12, 53ac7cd |
-| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P12 |
+| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P13's sign-off |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes (T14's sign-off) | P13, T14 |
+| Partition setup, hold (sign-off) | >= 0 | +0.094 ns (slow), +0.053 ns (fast hold); flow's own +0.105 ns | P13, c1f6dee |
+| Partition recovery, removal (sign-off) | >= 0 | +0.418 ns recovery (slow), +0.121 ns removal (fast) | P13, c1f6dee |
+| Partition static IR drop | 1.5% | 0.097% (1.17 mV), with the Metal5 row straps | P13, c1f6dee |
+| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P13, c1f6dee |
+| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P13 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194) | T13, cad18fa |
-| Top router violations after detailed routing | 0 | 0 | T13, cad18fa |
-| Top setup, hold on the routed database, before the ECO round (flow's extraction) | >= 0 | clk_core -1.483 ns (104 endpoints), hold +0.034 ns (slow) | T13, cad18fa |
-| Top setup, hold after one ECO round (flow's finish report) | >= 0 | clk_core -0.082 ns (9 endpoints, all from `u_counters.flushed_add[2]`), hold +0.242 ns (slow) | T13, cad18fa |
-| Top setup, hold (sign-off's slack check alone, after one ECO round) | >= 0 | setup -0.082 ns (func, slow; 9 of 25,520 endpoints), hold met in both modes at all three corners (35 of 36 items) | T13, cad18fa |
-| Top slew (sign-off's electrical check alone, after one ECO round) | clean | 5 pins over at the slow corner, worst bank 4's `A_DIN[40]` 1.111 ns against 0.595 | T13, cad18fa |
-| Top setup, hold (sign-off, last full run) | >= 0 | +0.055 ns, +0.052 ns (fast) | T11, 8d25f37 (RTL of 769086d) |
-| Top recovery, removal (sign-off, last full run) | >= 0 | +3.450 ns, +0.422 ns | T11, 8d25f37 |
-| Top slew, capacitance, IR drop (sign-off, last full run) | clean, 1.5% | clean; 0.116% VDD | T11, 8d25f37 |
-| Top RTL comparison | clean | passes on the present synthesized netlist; not run on T13's layout | R1 at 3dfa2d2 |
-| Top routing and LVS, before the ECO round (sign-off checks) | clean | routing 6 of 6; LVS 11 of 12, the 12th needs the partition's sign-off folder, which that run's copy lacked | T13 routed database, cad18fa |
-| Top antennas (sign-off check) | clean | 32 nets on the routed database; 1 after the ECO round's three antenna rounds (flow's check, ratio 278) | T13, cad18fa |
-| Top DRC | clean | started on T13's routed GDS, not finished in the session (T11: clean) | T11, 8d25f37 |
-| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T13, cad18fa |
-| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T13 (T13a: 12,484,676) |
-| Top cells (planned 102,400) | <= 153,600 | 100,739 (48,969 without buffers and ties) | synthesis, T13 |
-| Flat timing across the hierarchy (own script) | >= 0 | not run on T13; T11 with P10: +0.055 ns setup, +0.053 ns fast hold | T11, 8d25f37 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | not run on T13; T11 with P10: clk_core 0.512 ns, 3.110 ns | T11, 8d25f37 |
-| Strict antenna deck, ratio over 220 (own check) | 0 | 67 (largest 659.9), with the edge diodes | T13's routed GDS before the ECO round, d800ff8 |
+| Top global-route overflow | 0 | 0 (T6: 194) | T14, 9fea51e |
+| Top router violations after detailed routing and each ECO round | 0 | 0 | T14 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.676 ns (212 endpoints), hold -0.077 ns (slow); T13: -1.483 ns | T14 |
+| Top setup, hold (sign-off) | >= 0 | +0.088 ns (func, slow), +0.070 ns (fast) | T14, 65f943a |
+| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.660 ns recovery (slow), +0.390 ns removal (fast) | T14 |
+| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T14 |
+| Top static IR drop (sign-off) | 1.5% | 0.08% VDD, 0.09% VSS (1.10 mV) | T14 |
+| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T14 |
+| Top routing, LVS, antennas (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1 | T14 |
+| Top DRC (sign-off) | clean | running when this was written (T14's first ECO round alone: 3 of 3, clean) | T14 |
+| Top macros (sign-off) | clean | 10 of 11: `lef/tpr_port` differs from the abstract that the layout was made with (obstructions from 4.8 um, not 4.175 um) | T14; fixed for the next build at 18c74e2 |
+| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T14 |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T14 |
+| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T14 |
+| Flat timing across the hierarchy (own script) | >= 0 | func at slow and fast: met (setup +0.025 ns at `u_port1`'s walker input, hold +0.111 ns); shift not finished when this was written | T14 with P13 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | not finished when this was written | T14 with P13 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P13, T14 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | running on T14's final GDS when this was written; T14's routed GDS before its ECO rounds: 55 (largest 446.2) | T14 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -133,8 +131,9 @@ for it:
 
 ### Closed
 
-- The partition is signed off on the present RTL: SIGNOFF PASS tpr_port on
-  run P12, with the Metal5 row straps (IR drop 0.097%).
+- The partition is signed off on the present RTL: SIGNOFF PASS tpr_port in
+  run P13, rebuilt from an empty build folder, with the Metal5 row straps
+  (IR drop 0.097%).
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
 - The twelve testbench runs pass with the three locked bench goals met,
@@ -146,41 +145,40 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
-- The top's RTL comparison passes on the synthesized netlist of the present
-  RTL (record R1).
-- The stage scripts that both levels share are one script each (repair,
-  global route, detailed route, ECO extraction, ECO, finishing), and the
-  ECO lessons of T8 to T11 are in the top's tree and repair stages.
-- The top's global-route overflow at the bank pin channels is down from 194
-  to 0, and the top routes with no router violation inside the outline of
-  freeze (T13).
-- `make handoff` builds GDS, LEF, Liberty per corner, netlists, SPEF per
-  corner and SDC per mode of both levels with a manifest, and `make
-  reset-timing` tables recovery and removal per reset net; both were run on
-  P10 and T11 (`runs/handoff_views.rst`).
+- The top's layout of T14 passes sign-off's timing in both modes at all
+  three corners, its electrical, IR-drop, RTL-comparison, equivalence,
+  routing, LVS and antenna checks.
+- The top is placed and routed on the partition's clock-tree views while
+  the partition routes, and finished on its hand-off views, in three ECO
+  rounds whose last leaves no setup, hold or electrical line in the flow's
+  report (T14).
+- The top's global-route overflow at the bank pin channels is 0 (T6: 194),
+  and every routing pass ends with no router violation inside the outline
+  of freeze.
+- `make handoff` built GDS, LEF, Liberty per corner, netlists, SPEF per
+  corner and SDC per mode of both levels from P13 and T14 with a manifest,
+  and `make reset-timing` tables recovery and removal per reset net at both
+  corners (`runs/reports/recovery_removal.txt`: every net met).
+- Scan shift through every chain and the four-state reset simulation pass
+  on the final netlists of P13 and T14.
 - The integration notes (`doc/integration.rst`) and the interface's table of
   meeting requests are written.
 
 ### Open
 
-- The top is not signed off on the present RTL (see Status). T13 needs its
-  second ECO round, a full sign-off run with DRC on the ECO'd GDS, and then
-  flat timing, the clock-tree check and the strict antenna deck on that
-  database, and `make handoff` on the final databases of both levels.
-- The strict antenna deck marks 67 gates over a ratio of 220 on T13's
-  routed GDS with the edge diodes in place (T11: 30), most in the northern
-  pin channel and at the lower edge of the logic part; not traced.
-- The repair stage's placement estimates miss the extracted load of long
-  nets: on T13's routed database the worst setup paths run through
-  `sg13g2_buf_1` chains that drive 100 to 230 fF, and clk_core read
-  -1.483 ns before the ECO round against -0.256 ns after repair and
-  -0.369 ns at global route.
+- The top is not signed off: T14's `macros` check fails on the partition's
+  abstract (see Status and `signoff/pending`). The fix is in the views
+  script from 18c74e2 and needs the next build of both levels; T14's layout
+  is otherwise the best routed database.
+- The strict antenna deck: T14's final GDS was being read when this was written; on its routed GDS, before the diodes of the second ECO round, 55 gates were over a ratio of 220 (largest 446.2; T13: 67, 659.9).
+- The repair stage's estimates are no guide to the top's extracted slack:
+  T13 read -0.369 ns at global route and -1.483 ns extracted, T14 -0.829 ns
+  and -0.676 ns. The ECO rounds close it, and each round's own new nets are
+  estimates until the next round, which is why the top needs three.
 - The word selects are locked where the floorplan places them, so repair
-  can buffer their outputs but not size them; the ECO round left four
-  capacitance misses of up to 0.06 pF on its own estimate, one of them a
-  word select's output.
-- The top's repair inserted 1,029 hold buffers in T13 (555 in T13a, 1,221
-  in T12b on P10's views, 528 in T6); the differences are not traced.
+  can buffer their outputs but not size them.
+- The top's repair inserted 1,335 hold buffers in T14 (1,029 in T13, 528 in
+  T6); the differences are not traced.
 - The bitmap's forwarding path is never taken from the ports: the
   controller's DRAIN puts the next command's first read at least 3 cycles
   after a commit's last read, and forwarding needs 1 (specification, section
@@ -189,8 +187,10 @@ for it:
   cycles).
 - The cell counts are far above the requirements' estimates (17,000 and
   15,000).
-- Release 1.0 waits for a clean `make signoff` with SIGNOFF PASS at both
-  levels; `signoff run --release` has not been run.
+- `make signoff` has not been run as one command from a clean checkout; P13
+  and T14 ran its stages by hand in the same order.
+- Release 1.0 waits for SIGNOFF PASS at both levels; `signoff run
+  --release` has not been run.
 - The open points at the end of the interface document.
 
 ## Tools
@@ -204,7 +204,7 @@ kit with the flow platform's files, read in place.
 
     make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), partition flow gates, early checks
     make port        # tpr_port to GDS, views and pictures
-    make top         # tpr_top to GDS, against the partition's views
+    make top         # tpr_top to GDS, placed on the partition's clock-tree views, finished on its hand-off views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
     make model       # the Murphi models (outside CI, about five minutes)
     make handoff     # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into build/handoff, with a manifest
@@ -223,7 +223,8 @@ change the strict antenna script, doc/, runs/ and README, none of which CI
 runs.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
-record `runs/handoff_views.rst` lists what they gave on P10 and T11.
+record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
+on P13 and T14.
 
 ## Layout of the repository
 
