@@ -576,7 +576,7 @@ to 660, most in the northern pin channel and at the lower edge of the logic
 part, so the diodes have not cleared them. Since T14 the deck also reads the
 routed GDS while the first ECO round runs, and the second round places a
 diode at each pin it marks (36 in T14, for 55 gates over 220 on its routed
-GDS); the final GDS had not been read when this was written.
+GDS); on T14's final GDS no gate is over 220 and two are at 201.9.
 
 
 Known limits
@@ -593,7 +593,7 @@ Known limits
        clock-tree abstract, whose obstructions start 0.6 um further east
        than the hand-off abstract's. No top wire runs in that band. The
        abstracts are the same file from the next build on.
-     - SIGNOFF not reached; `macros` 10 of 11
+     - `macros` 10 of 11; DRC unfinished when written, every other check passed
      - T14
    * - The repair stage's placement estimates miss the extracted load of
        long nets, so the routed database starts the ECO rounds far from
@@ -602,7 +602,7 @@ Known limits
        global route; +0.088 ns at sign-off
      - T14
    * - Antenna ratios over the limit in the strict deck.
-     - 55 gates over 220, up to 446 on the routed GDS, before the strict diodes
+     - 2 gates over 200 at 201.9, none over the project's bound of 220 (T14's final GDS)
      - T14
    * - The bitmap's forwarding path is never taken from the ports (cycle
        argument in the specification; a bound checker shows it over every

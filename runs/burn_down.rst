@@ -49,7 +49,7 @@ Top level
      - antenna rounds in the ECO stage (T8)
    * - Antennas, strict deck (own check)
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
-     - 55 over 220, largest 446.2 (T14's routed GDS, before its strict diodes); the final GDS not yet read
+     - 0 over 220, 2 over 200, largest 201.9 (T14's final GDS)
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path

@@ -337,6 +337,6 @@ at floorplan with scan flops, macros aside.
      - 0 (sign-off)
      - +0.070 (sign-off, fast); 1,335 hold buffers at repair
      - 0
-     - 0 router violations; sign-off DRC running
+     - 0 router violations; sign-off DRC 8 of 9 deck parts clean, the last unfinished
      - 52.4%
      - :doc:`t14_top_rebuild`

@@ -122,20 +122,27 @@ of flops and clock gates, and the inputs of 15 buffers, hold delay cells and
 logic gates. The second round found every one of them and
 placed an ``sg13g2_antennanp`` at each; the legalizer moved the diodes off
 the cells they were dropped on. The deck on the final GDS:
-not finished when this was written.
+no gate over 220, two at 201.9 (``runs/reports/strict_antenna_t14_final.txt``, 45 minutes on 4 cores)::
+
+    gates marked          2
+    over 200              2
+    over 220              0
+    largest ratio         201.9
+
+The two marks left lie 2 um apart at (4752.7, 187.2 um), by the southern bank row, where the routed GDS had no mark.
 
 Sign-off
 --------
 
 ``signoff run signoff/tpr_top.toml --record -j 10`` on cores 0 to 10, on the
 third round's finish, with P13's sign-off folder in place:
-DRC was still running when this was written. Every other check had passed except ``macros`` (10 of 11 items, see the pending row), among them slack 36 of 36 (setup +0.088 ns in ``func`` at the slow corner, hold +0.070 ns at the fast), electrical 19 of 19, ir 2 of 2, rtl 7 of 7, lvs 11 of 11, routing 6 of 6, antenna 1 of 1 and mutants 2 of 2.
+when this was written, DRC was in the last of its nine deck parts, after 80 minutes, with no marker in the eight that had ended. Every other check had passed except ``macros`` (10 of 11 items, see the pending row), among them slack 36 of 36 (setup +0.088 ns in ``func`` at the slow corner, hold +0.070 ns at the fast), electrical 19 of 19, ir 2 of 2 (VDD 0.08%, VSS 0.09%), rtl 7 of 7, equiv 6 of 6, lvs 11 of 11, routing 6 of 6, antenna 1 of 1 and mutants 2 of 2. The first ECO round's layout had been given DRC alone while the later rounds ran, and passed it (3 of 3 in 75 minutes).
 
 While it ran, the project's own checks read its netlists and parasitics and
 the final files: scan shift through all 38 chains of the top (58,134 flops,
 2,584 shift cycles) and the four-state reset simulation passed, as they did
 on P13; flat timing and the clock-tree check across the hierarchy:
-``func`` met at both corners (setup +0.025 ns at ``u_port1``'s walker input, hold +0.111 ns at the partitions' bitmap banks); ``shift`` and the clock-tree check had not finished when this was written.
+both modes met at both corners, with setup +0.025 ns in ``func`` at the slow corner (``u_port1``'s walker input, where the partition alone reads +0.094 ns) and hold +0.053 ns at the fast corner (the partitions' pointer banks); the clock-tree check was still running after 30 minutes when this was written.
 
 Not run
 -------

@@ -31,7 +31,12 @@ them.
 
 - P13 gave **SIGNOFF PASS tpr_port** in its full `signoff run` (29 checks,
   both modes, all three corners).
-- T14's full `signoff run` passed every check but one: DRC was still running when this was written, and the run had passed 25 checks with `macros` failing. The
+- T14's full `signoff run` fails one check. Every other check that had
+  ended when this was written passed (slack, electrical, IR drop, RTL
+  comparison, equivalence, LVS, routing, antennas, mutants and 17 more). Of
+  DRC, 8 of the kit deck's 9 parts had ended with no marker, and the ninth
+  was still running after 80 minutes; on the first ECO round's layout the
+  same part ran 68 minutes and found nothing. The
   check `macros` fails on `lef/tpr_port`: the top was placed and routed on
   the abstract of P13's clock-tree stage, whose obstructions start at
   x = 4.8 um, and the hand-off abstract of the routed partition starts them
@@ -68,15 +73,15 @@ them.
 | Top static IR drop (sign-off) | 1.5% | 0.08% VDD, 0.09% VSS (1.10 mV) | T14 |
 | Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T14 |
 | Top routing, LVS, antennas (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1 | T14 |
-| Top DRC (sign-off) | clean | running when this was written (T14's first ECO round alone: 3 of 3, clean) | T14 |
+| Top DRC (sign-off) | clean | 8 of 9 deck parts ended with no marker; the last was still running when this was written (the first ECO round's layout: 3 of 3, clean) | T14 |
 | Top macros (sign-off) | clean | 10 of 11: `lef/tpr_port` differs from the abstract that the layout was made with (obstructions from 4.8 um, not 4.175 um) | T14; fixed for the next build at 18c74e2 |
 | Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T14 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T14 |
 | Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T14 |
-| Flat timing across the hierarchy (own script) | >= 0 | func at slow and fast: met (setup +0.025 ns at `u_port1`'s walker input, hold +0.111 ns); shift not finished when this was written | T14 with P13 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | not finished when this was written | T14 with P13 |
+| Flat timing across the hierarchy (own script) | >= 0 | met in `func` and `shift` at both corners: setup +0.025 ns (`func`, slow, `u_port1`'s walker input), hold +0.053 ns (fast, the partitions' pointer banks) | T14 with P13 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | still running when this was written | T14 with P13 |
 | Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P13, T14 |
-| Strict antenna deck, ratio over 220 (own check) | 0 | running on T14's final GDS when this was written; T14's routed GDS before its ECO rounds: 55 (largest 446.2) | T14 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 0 (2 gates over 200, largest 201.9), with the 36 strict diodes of the second ECO round; T14's routed GDS before its ECO rounds: 55 (largest 446.2) | T14 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -170,7 +175,7 @@ for it:
   abstract (see Status and `signoff/pending`). The fix is in the views
   script from 18c74e2 and needs the next build of both levels; T14's layout
   is otherwise the best routed database.
-- The strict antenna deck: T14's final GDS was being read when this was written; on its routed GDS, before the diodes of the second ECO round, 55 gates were over a ratio of 220 (largest 446.2; T13: 67, 659.9).
+- The strict antenna deck: closed on T14's final GDS (0 over 220, 2 over 200 at 201.9, `runs/reports/strict_antenna_t14_final.txt`), with the diodes that the second ECO round placed at the pins the deck marked on the routed GDS (55 over 220 there). It has not yet run inside one `make signoff`.
 - The repair stage's estimates are no guide to the top's extracted slack:
   T13 read -0.369 ns at global route and -1.483 ns extracted, T14 -0.829 ns
   and -0.676 ns. The ECO rounds close it, and each round's own new nets are
@@ -216,11 +221,10 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing`,
 `make clock-tree` and `make strict-antenna`; each fails when it can't run,
 and `make signoff` runs them all after the command. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 37 min 0 s
-from a clean clone at cad18fa on five cores beside the top's detailed
-routing (23 min 14 s at 0fab7de on an idle machine); the commits after it
-change the strict antenna script, doc/, runs/ and README, none of which CI
-runs.
+result and is rebuilt from the committed files. `make ci` took 31 min 19 s from a clean clone at
+4fb4f5b with an empty HOME on six cores, beside the top's sign-off run
+(23 min 14 s at 0fab7de on an idle machine); the commits after it change
+doc/, runs/, signoff/pending and README, none of which CI runs.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
