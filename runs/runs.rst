@@ -331,7 +331,7 @@ at floorplan with scan flops, macros aside.
      - :doc:`p13_port_rebuild`
    * - T14
      - ``tpr_top`` on P13's clock-tree views, finished on its hand-off views
-     - 9fea51e to 65f943a
+     - f978054 to 65f943a
      - three ECO rounds with strict diodes; full sign-off run
      - routed -0.676 (flow's extraction); sign-off +0.088
      - 0 (sign-off)

@@ -64,7 +64,7 @@ them.
 | Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P13, c1f6dee |
 | Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P13 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194) | T14, 9fea51e |
+| Top global-route overflow | 0 | 0 (T6: 194) | T14, f978054 |
 | Top router violations after detailed routing and each ECO round | 0 | 0 | T14 |
 | Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.676 ns (212 endpoints), hold -0.077 ns (slow); T13: -1.483 ns | T14 |
 | Top setup, hold (sign-off) | >= 0 | +0.088 ns (func, slow), +0.070 ns (fast) | T14, 65f943a |
