@@ -247,7 +247,14 @@ ci:
 # The top is placed and routed while the partition routes, on the
 # partition's clock-tree views, and takes its hand-off views at the ECO,
 # while the partition's own sign-off runs. Two jobs let the strict antenna
-# deck read the routed GDS while the first ECO round runs.
+# deck read the routed GDS while the first ECO round runs. The checks that
+# read only the flow's netlists and GDS run beside the top's sign-off on
+# cores of their own; flat timing and the clock trees read the parasitics
+# that the sign-off run extracts, so they come after it.
+SIGNOFF_CPUS ?= 0-10
+SIGNOFF_JOBS ?= 11
+SIGNOFF_CHECK_CPUS ?= 11-14
+
 signoff:
 	$(MAKE) port-views-cts
 	$(MAKE) port & partition=$$!; \
@@ -257,8 +264,11 @@ signoff:
 	taskset -c $(CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
 	$(MAKE) -j2 top || status=1; \
 	wait $$partition || status=1; \
-	signoff run signoff/tpr_top.toml --record --out build/signoff/tpr_top || status=1; \
-	$(MAKE) -k flat-timing clock-tree scan-shift reset-sim strict-antenna || status=1; \
+	$(MAKE) -k scan-shift reset-sim strict-antenna CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) & checks=$$!; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tpr_top.toml --record -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/tpr_top || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) -k flat-timing clock-tree || status=1; \
 	exit $$status
 
 # The bound assertions (session reset, registered completion at COMMIT, no
