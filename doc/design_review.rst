@@ -6,8 +6,13 @@ plan alone. Each finding below came with a worked failing case. The plan was
 fixed before any RTL was written. The last two columns name the test or run
 that covers each fix and what it gave as far as the run records show, and say
 so where a fix is not yet shown. Test names are the testbench's runs
-(``+test=NAME``). A bench run named as passing in P10 and T11 passed in the
-full sign-off runs of both (bench of 8dc8311 at P10, 8d25f37 at T11).
+(``+test=NAME``). A bench run named as passing in P13 and T14 passed in the
+sign-off runs of both, which ran the RTL and bench of c1f6dee. P13's run
+ended with SIGNOFF PASS. T14's run is not complete. The last part of its DRC
+deck did not finish, and its ``macros`` check fails on the partition's
+abstract. Every other check of T14 that finished passed (record T14), the
+bench and the gate-level runs among them. A row whose figure has no result
+of the same kind in P13 or T14 keeps the older run and says so.
 
 Rows R11 to R13 come from a second reading of the plan after the RTL existed,
 and their fixes went into the RTL and the documents together. Two more cases
@@ -45,8 +50,9 @@ the sequencer's schedule; the bench case written for it also found R20.
        (reuse after a timeout with the old rows left in the bank),
        ``restart`` (reuse after restart); gate-level runs from random SRAM
        and flop contents (signoff gatesim)
-     - ``drops``, ``bitmap`` and ``restart`` pass in the full sign-off runs
-       of P10 and T11; gate-level runs 24 of 24 on P10 and on T11
+     - ``drops``, ``bitmap`` and ``restart`` pass (P13, T14). Every
+       gate-level run passes on the synthesized and the final netlist from
+       three random starts and from all ones, 24 of 24 (P13, T14)
    * - R2
      - ``pN_sleep`` rises 1.5 ns before a ``clk_pN`` edge. Half the record
        path is already reset, so a DATA record goes out with block 0, or a
@@ -60,9 +66,9 @@ the sequencer's schedule; the bench case written for it also found R20.
      - bench ``sweep`` (sleep and link loss at every cycle offset of DATA,
        ALLOC and DESC writes), ``minreset``; record-protocol model; ``FIGURE
        restart_cycles`` in ``restart``
-     - ``sweep`` and ``minreset`` pass (P10, T11); the record model passes
+     - ``sweep`` and ``minreset`` pass (P13, T14). The record model passes
        with liveness proved (*Morlaix-TPR specification*, section Protocol
-       models); first word at edge 5 against at most 6 (P10, T11)
+       models). First word at edge 5 against at most 6 (P13, T14)
    * - R3
      - Port 0 holds sessions A (blocks 20 and 21) and B (block 22) and
        sleeps. The core sees three FILLING blocks but no record names a
@@ -73,8 +79,8 @@ the sequencer's schedule; the bench case written for it also found R20.
        the flush adds its population count to counter 10.
      - bench ``restart``, flushed-session counters against the reference
        model
-     - passes, with counter 10 read on every port against the expected
-       count (P10, T11)
+     - passes, with counter 10 read across all 36 clock stops against the
+       sessions open, 54 of 54 flushed (P13, T14)
    * - R4
      - ``pN_sleep`` rises just after the edge that writes ALLOC for block 17.
        The core sees the port down before the Gray pointer moves, flushes,
@@ -89,8 +95,8 @@ the sequencer's schedule; the bench case written for it also found R20.
        flushed; bench ``sweep`` (sleep in the cycle of an ALLOC and of each
        DESC record) and ``late_alloc``
      - the record model passes, and its variant without the drop fails on a
-       DATA into a block not FILLING; ``sweep`` and ``late_alloc`` pass (P10,
-       T11)
+       DATA into a block not FILLING. ``sweep`` and ``late_alloc`` pass (P13,
+       T14)
    * - R5
      - Two ``PORT_CFG`` writes while port 2 sleeps flip the settings toggle
        back to its old value, so nothing loads on wake and the port keeps its
@@ -102,7 +108,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        six core cycles.
      - bench ``e2e`` (one and two ``PORT_CFG`` writes while a port is
        stopped, then restart)
-     - passes (P10, T11)
+     - passes (P13, T14)
    * - R6
      - Four ports burst 1,440-byte segments together: 180 records each at
        62.5 M/s against 30 M/s of drain leaves about 104 records with the
@@ -115,7 +121,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        ``FIGURE port_mbps`` and ``FIGURE lost_messages``), ``overrate``
        (overflow dropped and counted)
      - lowest port rate 1,003 Mb/s, no message lost, ``overrate`` passes
-       (P10, T11)
+       (P13, T14)
    * - R7
      - 620,000 um2 of cells at 53% plus 193,160 um2 of SRAM and 59,570 um2 of
        pin channels need 1.42 mm2, against a 1,200 x 1,200 um partition,
@@ -125,7 +131,9 @@ the sequencer's schedule; the bench case written for it also found R20.
        the specification, "Floorplan").
      - own floorplan and target check (``make port-check``); placement run
        records P1 and P2
-     - 53.6% (P2); the present outline gives 53.9% (P9, kept by P10)
+     - 53.6% (P2). The present outline gives 53.9% at floorplan (P9), and
+       the target check of P13's placed partition passes at 54.1% (900,570
+       um2 of cells over 1,665,813 um2 of rows less channels)
    * - R8
      - With the banks between the north pins and the logic, 562 wires must
        cross a 512 x 64 bank on 630 free TopMetal1 tracks (89%).
@@ -135,13 +143,12 @@ the sequencer's schedule; the bench case written for it also found R20.
        select; a vertical channel between the bank columns.
      - global route and congestion of the placed top, and of the top after
        its clock tree
-     - no overflow at placement, with Metal2 39.6%, Metal3 45.3% and
-       TopMetal1 1.0% used (T1); after the clock tree about 157
-       overflows remain at the northern bank group's pin-channel mouths (T6),
-       and detailed routing ends with no violation (T6 to T11). With each
-       column's pair of banks selected inside its part of the channel, the
-       global route keeps 1 overflow (T12, not routed further). The crossing
-       of the bank row is shown; the last overflow is open
+     - After the clock tree about 157 overflows remained at the northern
+       bank group's pin-channel mouths (T6), and 1 with each column's pair of
+       banks selected inside its part of the channel (T12). The global route
+       after T14's clock tree and repair ends with no overflow on any layer,
+       with Metal2 49.8%, Metal3 52.1% and TopMetal1 1.0% used, and its
+       detailed routing ends with no violation (T14)
    * - R9
      - Counting the band and channels, the top's cells fill about 28% of 1.62
        mm2, so 52% cannot be reached.
@@ -150,7 +157,9 @@ the sequencer's schedule; the bench case written for it also found R20.
        channels; the band and channels carry placement blockages except for
        repeaters and pipeline flops.
      - the top's floorplan report
-     - 51.8% (T1); 51.9% on the floorplan that T6 to T11 share
+     - 51.8% (T1). The floorplan report of T13, which T14 shares, gives
+       52.4%, because the strip keeps its width at freeze and the cells
+       added since then raise the figure
    * - R10
      - Four credit FIFOs of 8 park 32 of the 128 blocks, so three sleeping
        ports keep 24 from the running one.
@@ -160,7 +169,7 @@ the sequencer's schedule; the bench case written for it also found R20.
      - bench ``pool`` and ``late_alloc`` (pool exhaustion with three ports
        stopped, then all 128 blocks taken again); refill latency in
        ``workload``
-     - ``pool`` and ``late_alloc`` pass (P10, T11). The refill latency is not
+     - ``pool`` and ``late_alloc`` pass (P13, T14). The refill latency is not
        reported as a figure of its own, and ``workload`` passes at 1,003 Mb/s
    * - R11
      - Port 2 holds Request ID 4 (1,024 bytes) open when the last segment of
@@ -178,7 +187,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        then all 128 blocks taken with one session holding an errored frame's
        blocks; without the free past the end the fill counts 6 ``POOL`` drops
        instead of 3)
-     - passes (P10, T11)
+     - passes (P13, T14)
    * - R12
      - All four ports complete a 4,096-byte message together, which the
        readout needs 2,048 cycles for. Meanwhile every port completes short
@@ -191,7 +200,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        never full while a DESC waits.
      - bench ``queue`` (at most 41 entries waiting; with 32 entries every
        port loses its 1,440-byte message with ``OVERFLOW``)
-     - passes (P10, T11)
+     - passes (P13, T14)
    * - R13
      - Sleep rises on port 1 and flop 4 of the request chain falls. The
        session flops clear through their reset pins late in the next cycle, a
@@ -207,7 +216,11 @@ the sequencer's schedule; the bench case written for it also found R20.
        flops clear one cycle late and whose write is not gated fails it in
        ``sweep``, which the bench alone passes
      - all twelve bench runs pass the assertion on the RTL of ae98b2a (record
-       P8). It runs in ``make ci``, and no later run has recorded its result
+       P8). The latest recorded run, on the RTL that P13 and T14 were built
+       from, passes all twelve too (record of the top's mutants, R2, with a
+       model of the pool's mux cell that the script has since gained). It
+       runs in ``make ci``, and the sign-off runs P13 and T14 do not include
+       it
    * - R14
      - A frame on port 0 carries 32 bytes more than its SOME/IP Length field
        says, into a session that already holds units 1 and 2. Its extra DATA
@@ -221,7 +234,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        during the second reading, not in the plan.
      - bench ``drops`` (over-length frames on all four ports, one past byte
        4,096; with the old admission every port delivers a corrupted message)
-     - passes (P10, T11)
+     - passes (P13, T14)
    * - R15
      - The banks hang on register-tree branches 0.5 ns ahead of the mean
        register edge. Every other clk_core sink would then have to lie within
@@ -232,7 +245,10 @@ the sequencer's schedule; the bench case written for it also found R20.
      - No lead; hold repair pads the write data and address, whose setup has
        about 5 ns to spare.
      - own check ``make clock-tree`` across the hierarchy
-     - passes, ``clk_core`` skew 0.512 ns against 0.6 ns (T11 with P10)
+     - passes with ``clk_core`` skew 0.599 ns against 0.6 ns (T14 with
+       P13), which leaves 0.001 ns. The earliest sink is a write FIFO
+       register of ``u_port0`` at 2.453 ns and the latest a pool register at
+       3.052 ns
    * - R16
      - The trunk's stage count follows the longest distance only. With P1's
        pin at 1.61 ns and the partition's own 2.0 ns, its core-side flops sit
@@ -245,16 +261,22 @@ the sequencer's schedule; the bench case written for it also found R20.
        insertion from their views, and pad the near chains to the far ones.
      - own checks ``make clock-tree`` and ``make flat-timing`` across the
        hierarchy
-     - pass: the partitions' ``clk_core`` sinks at 2.598 to 2.954 ns and the
-       top's at 2.613 to 3.110 ns, hold +0.053 ns at the fast corner (T11
-       with P10)
+     - both pass (T14 with P13). The partitions' ``clk_core`` sinks lie at
+       2.453 to 2.859 ns and the top's at 2.503 to 3.052 ns. Flat timing
+       meets both modes at both corners, with ``clk_core`` hold +0.062 ns
+       and the worst hold +0.053 ns (the partitions' pointer banks) at the
+       fast corner, and the worst setup +0.025 ns at the slow corner
+       (``u_port1``'s walker input)
    * - R17
      - The partition step was rounded up onto the 9.12 um grid, which made
        the channels between partitions 45.6 um against at most 40.
      - medium
      - The step rounds down: 36.48 um channels, the strip 36.48 um shorter.
      - the top's floorplan report
-     - 36.48 um channels (T6, kept by T8 to T11)
+     - 36.48 um channels (T6). In T14's final layout the partitions, 1,395.36
+       um wide (P13), are placed at x = 0, 1,431.84, 5,289.60 and 6,721.44
+       um. With the top region of T13's floorplan (x = 2,863.68 to 5,253.12
+       um), which T14 shares, that leaves four channels of 36.48 um
    * - R18
      - The partition grid has no Metal5 straps over the rows, which the
        requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the
@@ -264,8 +286,9 @@ the sequencer's schedule; the bench case written for it also found R20.
        joined to TopMetal1 only, built as a grid of their own (the core grid
        finds no crossing between rails and parallel straps).
      - partition grid and IR drop in the full sign-off run
-     - the straps are in place and sign-off's grid check passes; IR drop
-       0.10% of VDD against 1.5% (P12; 0.098% without the straps in P10)
+     - the straps are in place and sign-off's grid check passes (P13). IR
+       drop is 0.096% on VDD and 0.097% on VSS (1.15 and 1.17 mV) against
+       1.5% (P13), where P10 gave 0.098% without the straps
    * - R19
      - The requirements ask for the bitmap read-merge-write with forwarding
        in one cycle. Forwarding needs a read in the cycle after a commit
@@ -283,9 +306,11 @@ the sequencer's schedule; the bench case written for it also found R20.
        into every bitmap engine over all twelve bench runs
      - the select never rises, and the next command starts at least 10
        cycles after a commit's start (the shortest same-session segments
-       back to back in ``bitmap``); a copy that checks the committed rows
-       again in the cycle after the commit fails it. No partition mutant of
-       the last draw sits on the path.
+       back to back in ``bitmap``, record C2). A copy that checks the
+       committed rows again in the cycle after the commit fails it. The
+       sign-off runs P13 and T14 do not include the check. No mutant of
+       P13's partition draw sits on the path (none on ``s1_forward`` or on
+       the select of ``s2_data``)
    * - R20
      - A last segment of 16 words (two payload bytes) followed without a gap
        by the next frame: the walker restarted both tags with the next
@@ -298,5 +323,5 @@ the sequencer's schedule; the bench case written for it also found R20.
        through a decision at edge 23. Found on the RTL by the bench case of
        R19, not in the plan.
      - bench ``bitmap``, section ``shortest_segments``
-     - passes after the fix; before it every port lost both reversed
-       messages and counted one ``NOCONTEXT``
+     - passes after the fix (P13, T14). Before it every port lost both
+       reversed messages and counted one ``NOCONTEXT`` (record RTL 2)

@@ -5,12 +5,12 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-The partition is signed off on the present RTL (runs P12 and P13, SIGNOFF
-PASS); the top is not. Its last full sign-off run, T14 on the present RTL,
-failed one check, listed with the known limits at the end. Figures in the
-body come from T11 (SIGNOFF OPEN on the top's RTL before its register-name
-and read-select changes), from the trial T12 and from the partition's P10
-where they say so, and from P13 and T14 where they name them.
+The partition is signed off on the present RTL (run P13, SIGNOFF PASS); the
+top is not. Its last full sign-off run, T14 on the present RTL with P13's
+views, failed one check and was stopped before DRC had finished, as the
+known limits at the end describe. The figures in the body come from P13 and
+from T14 with P13's views. Where neither run gave a figure of some kind, the
+older figure is kept and its run is named beside it.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.
@@ -19,8 +19,8 @@ interface document (*Morlaix-TPR interface*) and are not repeated here.
 Outline and pins
 ----------------
 
-The outlines come from run T6's floorplan, which the ECO rounds of T8 to T11
-left as it was.
+The outlines and pin regions are those of T14's floorplan, which kept the
+outline of freeze.
 
 .. list-table::
    :header-rows: 1
@@ -197,22 +197,26 @@ Each view gives the partition's clock trees differently:
    * - Liberty view of the partition, per corner
      - a minimum and a maximum clock tree path from each clock pin to the
        partition's registers
-     - ``clk_core`` 0.79 to 0.99 ns (mean 0.922 ns), slow corner
-     - P9's views after its tree, read by T6
+     - ``clk_core`` 0.703 to 0.876 ns, ``clk_port`` 1.563 to 1.883 ns
+       (rising edge, slow corner)
+     - P13's hand-off views, read by T14's ECO rounds and sign-off
    * - LEF abstract
      - none
      -
      -
    * - netlists with SPEF, read flat
      - every tree in full, pin to register
-     - ``clk_core`` 2.598 to 3.110 ns, port clocks up to 2.286 ns, slow corner
-     - T11 with P10
+     - ``clk_core`` 2.453 to 3.052 ns, port clocks 1.919 to 2.252 ns, slow
+       corner
+     - T14 with P13
 
-The Liberty figures of P10's hand-off views are not in the run records and
-are read from the views themselves (``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin). Across the hierarchy the targets
-are 0.6 ns of skew and 4.6 ns of insertion delay per domain. The flat check
-gives:
+The Liberty figures are not in the run records and are read from P13's
+views themselves (``min_clock_tree_path`` and ``max_clock_tree_path`` of
+each clock pin). Across the hierarchy the targets are 0.6 ns of skew and
+4.6 ns of insertion delay per domain. The flat clock-tree check of T14 with
+P13 passes both. Note that ``clk_core`` meets the skew target by 1 ps,
+with the earliest sink in ``u_port0`` and the latest at the pool's
+``bank_q`` registers:
 
 .. list-table::
    :header-rows: 1
@@ -222,30 +226,34 @@ gives:
      - Skew (ns)
      - Run
    * - ``clk_core``, partitions' sinks
-     - 2.598 to 2.954
+     - 2.453 to 2.859 (``u_port0`` 2.453 to 2.642, ``u_port1`` 2.625 to
+       2.813, ``u_port2`` 2.671 to 2.859, ``u_port3`` 2.509 to 2.698)
      -
-     - T11 with P10
+     - T14 with P13
    * - ``clk_core``, the top's own sinks
-     - 2.613 to 3.110
+     - 2.503 to 3.052
      -
-     - T11 with P10
+     - T14 with P13
    * - ``clk_core``, whole domain
-     - 2.598 to 3.110
-     - 0.512
-     - T11 with P10
-   * - port clocks
-     - up to 2.286
-     - 0.306
-     - T11 with P10
+     - 2.453 to 3.052
+     - 0.599
+     - T14 with P13
+   * - port clocks, each of ``clk_p0`` to ``clk_p3``
+     - 1.919 to 2.252
+     - 0.331
+     - T14 with P13
    * - partition alone, at its port registers
      -
-     - 0.130 ``clk_core``, 0.098 ``clk_port``
-     - P10
+     - 0.041 ``clk_core``, 0.141 ``clk_port``
+     - P13
 
 The chip has to balance its own ``clk_core`` sinks against these figures.
 The port budgets below count from the mean register arrival of each level,
-not from the pin, and the last recorded mean of the top's own registers is
-2.665 ns at the slow corner (run T6, before the ECO rounds).
+not from the pin. At the slow corner that mean is 1.050 ns for the
+partition's ``clk_core`` registers and 2.009 ns for its ``clk_port``
+registers (P13's sign-off), and 2.616 ns for the top's own registers (T14's
+sign-off, which times the top's budgets from ``did_value_flat[411]``, the
+register nearest that mean).
 
 Balancing clk_core across the hierarchy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,12 +275,18 @@ stage builds it in four steps:
    latest partition's, and the nearer partitions' pins are padded by whole
    stages up to that mean.
 
-In run T6 this delayed the top's tree by two stages and padded ``u_port0`` to
-``u_port3`` by 2, 4, 4 and 1 stages against a pin target of 1.836 ns. The ECO
-rounds then moved what the extracted wires showed out of place, and T11's
-fourth round took the last 0.17 ns of skew by moving the bank clock buffers
-beside their feed and delaying the clock gates whose registers came
-earliest.
+The stage then gives each bank that shares a leaf net with registers a clock
+buffer of its own beside the feed, and delays the clock gates whose
+registers come earliest. T11's fourth ECO round did these two steps on
+extracted wires, and the stage now does them on placement estimates.
+
+In run T14 the stage read the clock-tree stage's view of P13, whose
+internal latency is 0.907 ns. It delayed the top's tree by two stages to a
+register mean of 2.695 ns, padded ``u_port0`` to ``u_port3`` by 1, 4, 4 and
+1 stages, which brought their pins to 1.696, 1.782, 1.808 and 1.735 ns, and
+delayed every clock gate with a register earlier than 2.675 ns. These
+figures are placement estimates, and the flat check above gives the
+extracted result.
 
 
 Resets
@@ -322,22 +336,21 @@ flop:
      - Removal, fast (ns)
      - Run
    * - ``tpr_port``
-     - +1.207 (``core_rst_n`` to ``u_record_fifo.select1[6]``)
-     - +0.166 (``core_rst_n`` to ``rec_addr[11]``)
-     - P9 (P10's sign-off passes every recovery and removal item at all three
+     - +0.418 (``core_rst_n`` to ``u_record_fifo.fetch_ahead[0]``)
+     - +0.121 (``core_rst_n`` to ``rec_req``)
+     - P13 (its sign-off passes every recovery and removal item at all three
        corners)
    * - ``tpr_top``
-     - +3.450
-     - +0.422
-     - T11
+     - +3.660 (``core_sync_n`` to ``port_count_flat[332]``)
+     - +0.390 (``core_sync_n`` to ``u_engine.open_context[98]``)
+     - T14
 
 ``make reset-timing`` writes this report for the hand-off: the worst
 recovery and removal check of each level at each corner, with its path. The
 hand-off also has the restart results as a table, which make builds from the
-bench's output of its ``restart`` run. The bench's figures behind it, from
-the full sign-off runs: the first word after a port clock returns is taken
-at edge 5 (at most 6), and no message is lost on the running ports
-(runs P10 and T11).
+bench's output of its ``restart`` run. In the sign-off runs of P13 and T14
+that run takes the first word after a port clock returns at edge 5 (at
+most 6) and loses no message on the running ports.
 
 
 Port budgets
@@ -455,19 +468,15 @@ chip's own.
      - Run
    * - ``tpr_port``
      - 1.5%
-     - 0.098%, 0.081%
-     - 31.0 mW
-     - P10
-   * - ``tpr_port`` with the Metal5 row straps
-     - 1.5%
-     - 0.10% (1.16 mV)
-     - -
-     - P12
+     - 0.096% (1.15 mV), 0.097% (1.17 mV)
+     - 31.7 mW
+     - P13
    * - ``tpr_top``
      - 1.5%
-     - 0.116%, 0.114%
+     - 0.08% (0.99 mV), 0.09% (1.10 mV)
      - 178.1 mW with the four partitions
-     - T11
+     - T14 for the IR drop, T11 with P10 for the power, because T14's
+       sign-off was stopped before it wrote its summary
 
 
 Scan
@@ -491,8 +500,8 @@ Scan
 
 Each chain has at most 2,000 flops and ends on its own ``scan_out`` pin. No
 chain mixes clock domains, so there are no lockup latches, and none ends on a
-synchronizer's first stage. The 38 chains hold 58,114 flops with the
-partitions (T11 with P10), 11,532 of them in each partition (P10).
+synchronizer's first stage. The 38 chains hold 58,134 flops with the
+partitions (T14 with P13), 11,537 of them in each partition (P13).
 
 In shift every clock pin carries the 25 MHz scan clock (40 ns), ``scan_en``
 and ``test_mode`` are 1, ``rst_n`` and every ``pN_link_up`` are held at 1 and
@@ -501,7 +510,7 @@ flop and is the test enable of every clock gate. ``test_mode`` makes the
 core, port and session resets follow ``rst_n`` and masks the port requests,
 so no synchronizer on a chain can reset the domain while it shifts. Both must
 be 0 in functional operation. The scan shift simulation passes through every
-chain on P10's and T11's final netlists.
+chain on P13's and T14's final netlists (2,584 shift cycles).
 
 
 Hand-off views
@@ -550,13 +559,17 @@ refer to a register at the mean clock arrival of that netlist.
 
 The partition's views that the top is finished and signed off against are
 these hand-off views themselves: the LEF and the three Liberty views written
-from the partition's final database (P13's for T14), each Liberty view from its own corner's wires. They are
-written in ``func`` without input drivers and without derates, so a reader
-adds its own 5% OCV, and the partition's clock trees stand in them as
-described above. The ``shift`` mode across the hierarchy is checked flat on
-the netlists with their SPEF. A chip timing run that reads both netlists
-flat must read the top's SDC with ``SDC_FLAT`` set to 1, which adds the
-bounds of the crossings inside the partitions.
+from the partition's final database (P13's for T14), each Liberty view from
+its own corner's wires. They are written in ``func`` without input drivers
+and without derates, so a reader adds its own 5% OCV, and the partition's
+clock trees stand in them as described above. The ``shift`` mode across the
+hierarchy is checked flat on the netlists with their SPEF. A chip timing run
+that reads both netlists flat must read the top's SDC with ``SDC_FLAT`` set
+to 1, which adds the bounds of the crossings inside the partitions. Read
+flat, T14 with P13 meets both modes at both corners. The closest paths are
+``u_port1``'s walker input in ``func`` at the slow corner (+0.025 ns of
+setup, where the partition alone has +0.094 ns) and the partitions' pointer
+banks at the fast corner (+0.053 ns of hold).
 
 
 Antenna diodes at the partition edges
@@ -565,18 +578,17 @@ Antenna diodes at the partition edges
 The partition's abstract carries no antenna values, so a top-level wire into
 a partition pin, or from a partition output to a top gate, can break the
 antenna rule in the GDS while the flow's and sign-off's antenna checks
-pass. The top flow
-therefore places an ``sg13g2_antennanp`` beside each partition input and
-beside each top gate that a partition drives, before global routing (790
-in run T13: 392 at partition inputs, 398 at top gates). The stricter copy of
-the kit's antenna deck marked 49 gates over the ratio of 200 on T11's GDS,
-which had no such diodes, up to 705 and 30 of them over 220. On T13's
-routed GDS, before its ECO round, it marked 95, 67 of them over 220 and up
-to 660, most in the northern pin channel and at the lower edge of the logic
-part, so the diodes have not cleared them. Since T14 the deck also reads the
-routed GDS while the first ECO round runs, and the second round places a
-diode at each pin it marks (36 in T14, for 55 gates over 220 on its routed
-GDS); on T14's final GDS no gate is over 220 and two are at 201.9.
+pass. The top flow therefore places an ``sg13g2_antennanp`` beside each
+partition input and beside each top gate that a partition drives, before
+global routing (790 in run T14: 392 at partition inputs, 398 at top gates).
+The stricter copy of the kit's antenna deck marked 49 gates over the ratio
+of 200 on T11's GDS, which had no such diodes, up to 705 and 30 of them
+over 220. The edge diodes alone do not clear them. On T14's routed GDS,
+before its ECO rounds, the deck still marked 73 gates, 55 of them over 220
+and up to 446.2. The deck therefore reads the routed GDS while the first
+ECO round runs, and the second round places a diode at each pin that it
+marks (36 pins in T14). On T14's final GDS no gate is over 220, and two are
+at 201.9.
 
 
 Known limits
@@ -588,13 +600,20 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off. Its full sign-off run passed every
-       check but ``macros``: the top's database carries the partition's
-       clock-tree abstract, whose obstructions start 0.6 um further east
-       than the hand-off abstract's. No top wire runs in that band. The
-       abstracts are the same file from the next build on.
-     - `macros` 10 of 11; DRC unfinished when written, every other check passed
+   * - The top is not signed off. Its full sign-off run fails ``macros``,
+       because the top's database carries the partition's clock-tree
+       abstract, whose obstructions start at x = 4.8 um, where the hand-off
+       abstract's start at 4.175 um. No top wire runs in that band, and the
+       two abstracts are the same file from the next build on. The run was
+       stopped before DRC had finished.
+     - ``macros`` 10 of 11 items. DRC 8 of 9 deck parts ended with no
+       marker, and the ninth did not finish. Every other check passed.
      - T14
+   * - ``clk_core`` across the hierarchy meets the skew target by 1 ps.
+       The earliest sink is in ``u_port0`` and the latest at the pool's
+       ``bank_q`` registers.
+     - 0.599 ns against 0.6 ns, sinks 2.453 to 3.052 ns (slow corner)
+     - T14 with P13 (flat clock-tree check)
    * - The repair stage's placement estimates miss the extracted load of
        long nets, so the routed database starts the ECO rounds far from
        closure, and the top needs three of them.
@@ -602,7 +621,8 @@ Known limits
        global route; +0.088 ns at sign-off
      - T14
    * - Antenna ratios over the limit in the strict deck.
-     - 2 gates over 200 at 201.9, none over the project's bound of 220 (T14's final GDS)
+     - 2 gates over 200 at 201.9, none over the project's bound of 220
+       (final GDS)
      - T14
    * - The bitmap's forwarding path is never taken from the ports (cycle
        argument in the specification; a bound checker shows it over every
