@@ -250,10 +250,11 @@ ci:
 # deck read the routed GDS while the first ECO round runs. The checks that
 # read only the flow's netlists and GDS run beside the top's sign-off on
 # cores of their own; flat timing and the clock trees read the parasitics
-# that the sign-off run extracts, so they come after it.
+# that the sign-off run extracts, so they come after it, five sessions at once.
 SIGNOFF_CPUS ?= 0-10
 SIGNOFF_JOBS ?= 11
 SIGNOFF_CHECK_CPUS ?= 11-14
+SIGNOFF_FLAT_JOBS ?= 5
 
 signoff:
 	$(MAKE) port-views-cts
@@ -268,7 +269,8 @@ signoff:
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tpr_top.toml --record -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/tpr_top || status=1; \
 	wait $$checks || status=1; \
-	$(MAKE) -k flat-timing clock-tree || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_FLAT_JOBS) flat-timing clock-tree FLAT_CPUS=$(SIGNOFF_CPUS),$(SIGNOFF_CHECK_CPUS) \
+	  FLAT_THREADS=3 || status=1; \
 	exit $$status
 
 # The bound assertions (session reset, registered completion at COMMIT, no
