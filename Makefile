@@ -243,7 +243,8 @@ ci:
 # project's own checks across the hierarchy. Hours, so outside CI. Each run
 # writes its figures to runs/signoff.csv, to be committed with the run.
 # A failing check does not stop the ones after it; the target fails at the
-# end if any did.
+# end if any did. A failed top stage stops it, since the top's sign-off would
+# then read the last build's files.
 # The top is placed and routed while the partition routes, on the
 # partition's clock-tree views, and takes its hand-off views at the ECO,
 # while the partition's own sign-off runs. Two jobs let the strict antenna
@@ -263,12 +264,12 @@ signoff:
 	wait $$partition
 	status=0; \
 	taskset -c $(CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
-	$(MAKE) -j2 top || status=1; \
-	wait $$partition || status=1; \
+	$(MAKE) -j2 top || { wait $$partition; exit 1; }; \
 	$(MAKE) -k scan-shift reset-sim strict-antenna CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) & checks=$$!; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tpr_top.toml --record -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/tpr_top || status=1; \
 	wait $$checks || status=1; \
+	wait $$partition || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_FLAT_JOBS) flat-timing clock-tree FLAT_CPUS=$(SIGNOFF_CPUS),$(SIGNOFF_CHECK_CPUS) \
 	  FLAT_THREADS=3 || status=1; \
 	exit $$status

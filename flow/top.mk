@@ -140,7 +140,7 @@ $(TOP)/routed.odb: $(TOP_STAMPS)/detail_route.md5
 # repairs on the wires of the one before, whose new nets it saw only as
 # estimates. In T14 the second round's own fanout buffer left one path at
 # -0.247 ns, so a third round follows it.
-TOP_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/top/eco_clock.tcl flow/top/clock_fanout.tcl \
+TOP_ECO_SCRIPTS := flow/common/eco_extract.tcl flow/common/eco.tcl flow/top/eco_clock.tcl flow/top/clock_fanout.tcl flow/top/drivers.tcl \
   flow/common/delay_cells.tcl flow/common/electrical.tcl flow/common/eco_place.tcl flow/common/fill.tcl flow/common/corner_spef.tcl
 
 $(TOP_STAMPS)/eco.md5: $(TOP)/routed.odb FORCE

@@ -219,8 +219,10 @@ kit with the flow platform's files, read in place.
 
 The own checks outside the command are `make scan-shift`, `make reset-sim`
 (four-state reset simulation in Icarus), `make flat-timing`,
-`make clock-tree` and `make strict-antenna`; each fails when it can't run,
-and `make signoff` runs them all after the command. `build/` holds every
+`make clock-tree` and `make strict-antenna`; each fails when it can't run.
+`make signoff` runs the scan, reset and antenna checks beside the top's
+sign-off, and flat timing and the clock-tree check, which read the
+parasitics that sign-off extracts, after it. `build/` holds every
 result and is rebuilt from the committed files. `make ci` took 31 min 19 s from a clean clone at
 4fb4f5b with an empty HOME on six cores, beside the top's sign-off run
 (23 min 14 s at 0fab7de on an idle machine); the commits after it change
