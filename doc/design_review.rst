@@ -11,8 +11,12 @@ sign-off runs of both, which ran the RTL and bench of c1f6dee. P13's run
 ended with SIGNOFF PASS. T14's run is not complete. The last part of its DRC
 deck did not finish, and its ``macros`` check fails on the partition's
 abstract. Every other check of T14 that finished passed (record T14), the
-bench and the gate-level runs among them. A row whose figure has no result
-of the same kind in P13 or T14 keeps the older run and says so.
+bench and the gate-level runs among them. T15 rebuilt the top on P13's
+views, with the hand-off abstract in the top's database. Its sign-off run
+passed every check that had ended, ``macros`` among them, and DRC's last
+deck part was still running when this was written. A row gives T15's
+figure where T15 has one of the same kind, and otherwise keeps T14 or the
+older run and says so.
 
 Rows R11 to R13 come from a second reading of the plan after the RTL existed,
 and their fixes went into the RTL and the documents together. Two more cases
@@ -157,7 +161,7 @@ the sequencer's schedule; the bench case written for it also found R20.
        channels; the band and channels carry placement blockages except for
        repeaters and pipeline flops.
      - the top's floorplan report
-     - 51.8% (T1). The floorplan report of T13, which T14 shares, gives
+     - 51.8% (T1). The floorplan report of T13, which T14 and T15 share, gives
        52.4%, because the strip keeps its width at freeze and the cells
        added since then raise the figure
    * - R10
@@ -245,10 +249,11 @@ the sequencer's schedule; the bench case written for it also found R20.
      - No lead; hold repair pads the write data and address, whose setup has
        about 5 ns to spare.
      - own check ``make clock-tree`` across the hierarchy
-     - passes with ``clk_core`` skew 0.599 ns against 0.6 ns (T14 with
-       P13), which leaves 0.001 ns. The earliest sink is a write FIFO
-       register of ``u_port0`` at 2.453 ns and the latest a pool register at
-       3.052 ns
+     - passes with ``clk_core`` skew 0.546 ns against 0.6 ns (T15 with
+       P13), which leaves 0.054 ns. The earliest sink is a write FIFO
+       register of ``u_port0`` (``u_port0/u_record_fifo.head[38]``) at
+       2.477 ns and the latest ``u_table.g_entry[72].entry_state[3]`` at
+       3.023 ns
    * - R16
      - The trunk's stage count follows the longest distance only. With P1's
        pin at 1.61 ns and the partition's own 2.0 ns, its core-side flops sit
@@ -261,12 +266,12 @@ the sequencer's schedule; the bench case written for it also found R20.
        insertion from their views, and pad the near chains to the far ones.
      - own checks ``make clock-tree`` and ``make flat-timing`` across the
        hierarchy
-     - both pass (T14 with P13). The partitions' ``clk_core`` sinks lie at
-       2.453 to 2.859 ns and the top's at 2.503 to 3.052 ns. Flat timing
-       meets both modes at both corners, with ``clk_core`` hold +0.062 ns
-       and the worst hold +0.053 ns (the partitions' pointer banks) at the
-       fast corner, and the worst setup +0.025 ns at the slow corner
-       (``u_port1``'s walker input)
+     - both pass (T15 with P13). The partitions' ``clk_core`` sinks lie at
+       2.477 to 2.859 ns and the top's at 2.541 to 3.023 ns. Flat timing
+       meets both modes at both corners. At the fast corner the worst hold
+       is +0.051 ns on ``clk_core`` (``port_count_flat[224]``) and +0.053 ns
+       on the partitions' port clocks (their pointer banks), and the worst
+       setup is +0.025 ns at the slow corner (``u_port1``'s walker input)
    * - R17
      - The partition step was rounded up onto the 9.12 um grid, which made
        the channels between partitions 45.6 um against at most 40.
@@ -276,7 +281,7 @@ the sequencer's schedule; the bench case written for it also found R20.
      - 36.48 um channels (T6). In T14's final layout the partitions, 1,395.36
        um wide (P13), are placed at x = 0, 1,431.84, 5,289.60 and 6,721.44
        um. With the top region of T13's floorplan (x = 2,863.68 to 5,253.12
-       um), which T14 shares, that leaves four channels of 36.48 um
+       um), which T14 and T15 share, that leaves four channels of 36.48 um
    * - R18
      - The partition grid has no Metal5 straps over the rows, which the
        requirements' grid on Metal5 and TopMetal1 asks for (pdngen leaves the

@@ -5,12 +5,17 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-The partition is signed off on the present RTL (run P13, SIGNOFF PASS); the
-top is not. Its last full sign-off run, T14 on the present RTL with P13's
-views, failed one check and was stopped before DRC had finished, as the
-known limits at the end describe. The figures in the body come from P13 and
-from T14 with P13's views. Where neither run gave a figure of some kind, the
-older figure is kept and its run is named beside it.
+The partition is signed off on the present RTL (run P13, SIGNOFF PASS). The
+top is not signed off yet. Its latest sign-off run, T15 on the present RTL
+with P13's views, passed every check that had ended, and DRC's last deck
+part was still running when this was written. A release run of T15 passed
+30 checks, DRC among them, and failed only ``record``, because it ran before
+the sign-off run had written T15's figures to ``runs/signoff.csv``. The top
+will be signed off when DRC's last part has ended and the release has been
+run again after those figures are recorded. The figures in the body come
+from P13 and from T15 with P13's views. Where T15 gave no figure of some
+kind, the figure of T14 or of an older run is kept and its run is named
+beside it.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.
@@ -19,8 +24,8 @@ interface document (*Morlaix-TPR interface*) and are not repeated here.
 Outline and pins
 ----------------
 
-The outlines and pin regions are those of T14's floorplan, which kept the
-outline of freeze.
+The outlines and pin regions are those of the floorplan of T14 and T15,
+which kept the outline of freeze.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +204,26 @@ Each view gives the partition's clock trees differently:
        partition's registers
      - ``clk_core`` 0.703 to 0.876 ns, ``clk_port`` 1.563 to 1.883 ns
        (rising edge, slow corner)
-     - P13's hand-off views, read by T14's ECO rounds and sign-off
+     - P13's hand-off views, read by T15's ECO rounds and sign-off
    * - LEF abstract
      - none
      -
      -
    * - netlists with SPEF, read flat
      - every tree in full, pin to register
-     - ``clk_core`` 2.453 to 3.052 ns, port clocks 1.919 to 2.252 ns, slow
+     - ``clk_core`` 2.477 to 3.023 ns, port clocks 1.919 to 2.252 ns, slow
        corner
-     - T14 with P13
+     - T15 with P13
 
 The Liberty figures are not in the run records and are read from P13's
 views themselves (``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin). Across the hierarchy the targets are 0.6 ns of skew and
-4.6 ns of insertion delay per domain. The flat clock-tree check of T14 with
-P13 passes both. Note that ``clk_core`` meets the skew target by 1 ps,
-with the earliest sink in ``u_port0`` and the latest at the pool's
-``bank_q`` registers:
+4.6 ns of insertion delay per domain. The flat clock-tree check of T15 with
+P13 passes both. It counts 13,066 ``clk_core`` sinks, eight of them SRAM
+macros, and 11,272 on each port clock. The earliest ``clk_core`` sink is in
+``u_port0`` (``u_port0/u_record_fifo.head[38]``) and the latest in the top
+(``u_table.g_entry[72].entry_state[3]``), which leaves 54 ps of the skew
+target:
 
 .. list-table::
    :header-rows: 1
@@ -225,23 +232,23 @@ with the earliest sink in ``u_port0`` and the latest at the pool's
      - Sinks (ns)
      - Skew (ns)
      - Run
-   * - ``clk_core``, partitions' sinks
-     - 2.453 to 2.859 (``u_port0`` 2.453 to 2.642, ``u_port1`` 2.625 to
-       2.813, ``u_port2`` 2.671 to 2.859, ``u_port3`` 2.509 to 2.698)
+   * - ``clk_core``, partitions' sinks (268 in each)
+     - 2.477 to 2.859 (``u_port0`` 2.477 to 2.665, ``u_port1`` 2.636 to
+       2.825, ``u_port2`` 2.671 to 2.859, ``u_port3`` 2.516 to 2.704)
      -
-     - T14 with P13
-   * - ``clk_core``, the top's own sinks
-     - 2.503 to 3.052
+     - T15 with P13
+   * - ``clk_core``, the top's own sinks (11,994)
+     - 2.541 to 3.023
      -
-     - T14 with P13
+     - T15 with P13
    * - ``clk_core``, whole domain
-     - 2.453 to 3.052
-     - 0.599
-     - T14 with P13
+     - 2.477 to 3.023
+     - 0.546
+     - T15 with P13
    * - port clocks, each of ``clk_p0`` to ``clk_p3``
      - 1.919 to 2.252
      - 0.331
-     - T14 with P13
+     - T15 with P13
    * - partition alone, at its port registers
      -
      - 0.041 ``clk_core``, 0.141 ``clk_port``
@@ -280,8 +287,8 @@ buffer of its own beside the feed, and delays the clock gates whose
 registers come earliest. T11's fourth ECO round did these two steps on
 extracted wires, and the stage now does them on placement estimates.
 
-In run T14 the stage read the clock-tree stage's view of P13, whose
-internal latency is 0.907 ns. It delayed the top's tree by two stages to a
+In runs T14 and T15, whose clock-tree stages are the same line for line,
+the stage read P13's view with an internal latency of 0.907 ns. It delayed the top's tree by two stages to a
 register mean of 2.695 ns, padded ``u_port0`` to ``u_port3`` by 1, 4, 4 and
 1 stages, which brought their pins to 1.696, 1.782, 1.808 and 1.735 ns, and
 delayed every clock gate with a register earlier than 2.675 ns. These
@@ -341,9 +348,9 @@ flop:
      - P13 (its sign-off passes every recovery and removal item at all three
        corners)
    * - ``tpr_top``
-     - +3.660 (``core_sync_n`` to ``port_count_flat[332]``)
-     - +0.390 (``core_sync_n`` to ``u_engine.open_context[98]``)
-     - T14
+     - +3.734 (``core_sync_n``, 5,507 flops)
+     - +0.369 (``core_sync_n``)
+     - T15 with P13
 
 ``make reset-timing`` writes this report for the hand-off: the worst
 recovery and removal check of each level at each corner, with its path. The
@@ -473,10 +480,9 @@ chip's own.
      - P13
    * - ``tpr_top``
      - 1.5%
-     - 0.08% (0.99 mV), 0.09% (1.10 mV)
-     - 178.1 mW with the four partitions
-     - T14 for the IR drop, T11 with P10 for the power, because T14's
-       sign-off was stopped before it wrote its summary
+     - 0.08% (0.98 mV), 0.09% (1.10 mV)
+     - 181.2 mW with the four partitions
+     - T15
 
 
 Scan
@@ -501,7 +507,7 @@ Scan
 Each chain has at most 2,000 flops and ends on its own ``scan_out`` pin. No
 chain mixes clock domains, so there are no lockup latches, and none ends on a
 synchronizer's first stage. The 38 chains hold 58,134 flops with the
-partitions (T14 with P13), 11,537 of them in each partition (P13).
+partitions (T15 with P13), 11,537 of them in each partition (P13).
 
 In shift every clock pin carries the 25 MHz scan clock (40 ns), ``scan_en``
 and ``test_mode`` are 1, ``rst_n`` and every ``pN_link_up`` are held at 1 and
@@ -510,7 +516,7 @@ flop and is the test enable of every clock gate. ``test_mode`` makes the
 core, port and session resets follow ``rst_n`` and masks the port requests,
 so no synchronizer on a chain can reset the domain while it shifts. Both must
 be 0 in functional operation. The scan shift simulation passes through every
-chain on P13's and T14's final netlists (2,584 shift cycles).
+chain on P13's and T15's final netlists (2,584 shift cycles).
 
 
 Hand-off views
@@ -559,17 +565,19 @@ refer to a register at the mean clock arrival of that netlist.
 
 The partition's views that the top is finished and signed off against are
 these hand-off views themselves: the LEF and the three Liberty views written
-from the partition's final database (P13's for T14), each Liberty view from
+from the partition's final database (P13's for T15), each Liberty view from
 its own corner's wires. They are written in ``func`` without input drivers
 and without derates, so a reader adds its own 5% OCV, and the partition's
 clock trees stand in them as described above. The ``shift`` mode across the
 hierarchy is checked flat on the netlists with their SPEF. A chip timing run
 that reads both netlists flat must read the top's SDC with ``SDC_FLAT`` set
 to 1, which adds the bounds of the crossings inside the partitions. Read
-flat, T14 with P13 meets both modes at both corners. The closest paths are
-``u_port1``'s walker input in ``func`` at the slow corner (+0.025 ns of
-setup, where the partition alone has +0.094 ns) and the partitions' pointer
-banks at the fast corner (+0.053 ns of hold).
+flat, T15 with P13 meets both modes at both corners. The closest setup path
+is ``u_port1``'s walker input (``u_port1/u_walker.in_valid``) in ``func`` at
+the slow corner, with +0.025 ns where the partition alone has +0.094 ns
+(P13). At the fast corner the closest hold paths end at the top's
+``port_count_flat[224]`` on ``clk_core`` (+0.051 ns) and at the partitions'
+pointer banks on their port clocks (+0.053 ns).
 
 
 Antenna diodes at the partition edges
@@ -583,12 +591,12 @@ partition input and beside each top gate that a partition drives, before
 global routing (790 in run T14: 392 at partition inputs, 398 at top gates).
 The stricter copy of the kit's antenna deck marked 49 gates over the ratio
 of 200 on T11's GDS, which had no such diodes, up to 705 and 30 of them
-over 220. The edge diodes alone do not clear them. On T14's routed GDS,
-before its ECO rounds, the deck still marked 73 gates, 55 of them over 220
-and up to 446.2. The deck therefore reads the routed GDS while the first
+over 220. The edge diodes alone do not clear them. On T15's routed GDS,
+before its ECO rounds, the deck still marked 88 gates, 59 of them over 220
+and up to 571.7. The deck therefore reads the routed GDS while the first
 ECO round runs, and the second round places a diode at each pin that it
-marks (36 pins in T14). On T14's final GDS no gate is over 220, and two are
-at 201.9.
+marks (43 pins in T15). On T15's final GDS no gate is over 220, and two are
+over 200, the larger at 204.4.
 
 
 Known limits
@@ -600,30 +608,28 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off. Its full sign-off run fails ``macros``,
-       because the top's database carries the partition's clock-tree
-       abstract, whose obstructions start at x = 4.8 um, where the hand-off
-       abstract's start at 4.175 um. No top wire runs in that band, and the
-       two abstracts are the same file from the next build on. The run was
-       stopped before DRC had finished.
-     - ``macros`` 10 of 11 items. DRC 8 of 9 deck parts ended with no
-       marker, and the ninth did not finish. Every other check passed.
-     - T14
-   * - ``clk_core`` across the hierarchy meets the skew target by 1 ps.
-       The earliest sink is in ``u_port0`` and the latest at the pool's
-       ``bank_q`` registers.
-     - 0.599 ns against 0.6 ns, sinks 2.453 to 3.052 ns (slow corner)
-     - T14 with P13 (flat clock-tree check)
+   * - The top is not signed off yet. Every check of its sign-off run that
+       had ended passed, and DRC's last deck part was still running when
+       this was written. The release run failed only ``record``, because it
+       ran before the sign-off run had written the figures to
+       ``runs/signoff.csv``. The top is signed off when DRC's last part has
+       ended and the release has been run again after the figures are
+       recorded.
+     - Slack 36 of 36 and ``macros`` 11 of 11 in the sign-off run, and
+       every other finished check passed. The release passed 30 checks with
+       DRC (without the kit's extra rules) and failed ``record``.
+     - T15
    * - The repair stage's placement estimates miss the extracted load of
        long nets, so the routed database starts the ECO rounds far from
        closure, and the top needs three of them.
-     - clk_core -0.676 ns extracted before the ECO rounds, -0.829 ns at
-       global route; +0.088 ns at sign-off
-     - T14
+     - clk_core -0.736 ns (214 endpoints) extracted before the ECO rounds
+       and +0.145 ns at sign-off, three rounds in 1 h 30 min (T15). At
+       global route -0.829 ns (T14).
+     - T15, T14
    * - Antenna ratios over the limit in the strict deck.
-     - 2 gates over 200 at 201.9, none over the project's bound of 220
-       (final GDS)
-     - T14
+     - 2 gates over 200, the larger at 204.4, none over the project's bound
+       of 220 (final GDS)
+     - T15
    * - The bitmap's forwarding path is never taken from the ports (cycle
        argument in the specification; a bound checker shows it over every
        bench run).

@@ -19,26 +19,29 @@ Top level
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.975 ns (T6)
-     - +0.088 ns (T14, present RTL)
+     - +0.145 ns (T15, present RTL)
      - -0.326 ns after the first ECO round on extracted wires (T8);
        -0.078 ns with the wires scaled per corner as sign-off scales them
        (T9); -0.021 ns with extracted electrical repair and bank clock
        buffers (T10); +0.055 ns with hold delay cells swapped off
        setup-critical paths (T11); on the present RTL, -0.082 ns after one
        round (T13), +0.088 ns after three, the third for a path behind the
-       second round's own buffer (T14)
+       second round's own buffer (T14); the third round stopped on RSZ-0074
+       after pin swaps, with -0.068 ns left on a chain of 1x gates (T15,
+       first attempt); slow drivers sized up one step in every round and no
+       pin swaps: +0.145 ns (T15)
    * - Hold, fast corner
      - -0.299 ns (T6)
-     - +0.070 ns (T14)
+     - +0.049 ns (T15; T14 +0.070 ns)
      - -0.132 ns (T8); -0.039 ns (T9); +0.005 ns (T10); +0.052 ns with the
        early gated clocks delayed (T11)
    * - Recovery and removal
      - not recorded before T11
-     - +3.660 ns recovery, +0.390 ns removal (T14)
+     - +3.734 ns recovery, +0.369 ns removal (T15)
      - none needed
    * - Slew and capacitance
      - 232 slew and 25 capacitance misses (T6)
-     - none (T14)
+     - none (T14, T15)
      - ECO electrical repair (T8); repair on the extracted violators with
        a strong buffer (T10); far loads buffered at their centre (T11);
        on the present RTL 5 slew misses after one round (T13), 10 after
@@ -49,13 +52,15 @@ Top level
      - antenna rounds in the ECO stage (T8)
    * - Antennas, strict deck (own check)
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
-     - 0 over 220, 2 over 200, largest 201.9 (T14's final GDS)
+     - 0 over 220, 2 over 200, largest 204.4 (T15's final GDS, inside
+       ``make signoff``)
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path
        made absolute (d800ff8); T14's routed GDS 55 over 220, largest
        446.2; an sg13g2_antennanp at each pin that the deck marks on the
-       routed GDS, placed by the second ECO round (36 diodes, T14)
+       routed GDS, placed by the second ECO round (36 diodes, T14; 43 for
+       59 over 220 and a largest 571.7 on T15's routed GDS)
    * - Antennas, sign-off check on the routed database
      - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
        routed)
@@ -70,11 +75,11 @@ Top level
        overlapping cells left free (T10, T11)
    * - LVS
      - u_port2 and u_port3 a partition width west (T6)
-     - clean (T8, T11, T14)
+     - clean (T8, T11, T14, T15)
      - mirrored partitions placed from their LEF size (T8)
    * - RTL comparison
      - 11 registers and sts_tdata[63] (T6)
-     - passes on T14's layout (7 of 7)
+     - passes on T14's and T15's layouts (7 of 7)
      - group_count packed and sts_tdata[63:48] constant in the RTL (R1)
    * - Mutants
      - 23 of 30 (T9)
@@ -84,8 +89,9 @@ Top level
    * - Macros (abstract)
      - ``lef/tpr_port``: the top's database carries the clock-tree stage's
        abstract, obstructions from 4.8 um against 4.175 um (T14)
-     - open (T14)
-     - both abstracts obstruct the whole outline (18c74e2); not yet built
+     - 11 of 11 (T15)
+     - both abstracts obstruct the whole outline (18c74e2), first built in
+       T15
    * - Size
      - 49,024 cells against 45,000 (T6 to T11)
      - passes: the locked planned size is now 102,400 cells

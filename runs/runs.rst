@@ -340,3 +340,16 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; sign-off DRC 8 of 9 deck parts clean, the last unfinished
      - 52.4%
      - :doc:`t14_top_rebuild`
+   * - T15
+     - ``tpr_top`` on P13's views, abstracts obstructing the whole outline
+     - c979a04 to e7f73ca
+     - three ECO rounds (the first attempt's third stopped on RSZ-0074 and
+       was redone with slow-driver sizing and no pin swaps); ``make
+       signoff`` with sign-off, release and own checks
+     - routed -0.736 (flow's extraction); sign-off +0.145
+     - 0 (sign-off)
+     - +0.049 (sign-off, fast); 1,335 hold buffers at repair
+     - 0
+     - 0 router violations; sign-off DRC 8 of 9 deck parts clean, the last running when written; release DRC 3 of 3
+     - 52.4%
+     - :doc:`t15_top_rebuild`

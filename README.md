@@ -9,79 +9,73 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed partition, run P13](doc/images/tpr_port_routed.png)
+![Routed strip, run T15](doc/images/tpr_top_routed.png)
 
-The routed partition of run P13 on the present RTL: the pointer and context
-banks along the north edge, the bitmap bank mirrored in the south-west
-corner, TopMetal1 supply straps (brown) and Metal5 (green), with the Metal5
-row straps every 75.6 um across the rows. The routed strip of run T14, with
-the four partitions as abstracts, the eight banks in the middle and only the
-read registers and word selects in the bank pin channels, is in
-`doc/images/tpr_top_routed.png`.
+The routed strip of run T15: the four partitions as abstracts (grey), the
+eight pool banks (yellow) in two groups in the middle, and the top's cells
+(blue) in the top region, in the bank pin channels and along the band
+above the partitions. The routed partition of run P13, with its banks and
+the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top misses one
-sign-off item, and release 1.0 has not been made. Both levels were rebuilt
-from synthesis in one session on a new machine, whose build folder started
-empty: the partition in run P13 (scripts of c1f6dee, record
-`runs/p13_port_rebuild.rst`) and the top in run T14 (scripts of 65f943a,
-record `runs/t14_top_rebuild.rst`). The figures below name the run that gave
-them.
+The partition is signed off and the top passes every check of its
+sign-off; release 1.0 has not been made. One `make signoff` at e7f73ca
+carried both levels through their ECO rounds, sign-off and own checks,
+resuming from the stages that were already built. The partition's database
+is P13's (scripts of c1f6dee, record `runs/p13_port_rebuild.rst`), whose
+stages did not change; only its views were written again. The top is run
+T15 (record `runs/t15_top_rebuild.rst`), rebuilt from its floorplan on
+those views, whose abstracts obstruct the whole outline.
 
-- P13 gave **SIGNOFF PASS tpr_port** in its full `signoff run` (29 checks,
-  both modes, all three corners).
-- T14's full `signoff run` fails one check. Every other check that had
-  ended when this was written passed (slack, electrical, IR drop, RTL
-  comparison, equivalence, LVS, routing, antennas, mutants and 17 more). Of
-  DRC, 8 of the kit deck's 9 parts had ended with no marker, and the ninth
-  was still running after 80 minutes; on the first ECO round's layout the
-  same part ran 68 minutes and found nothing. The
-  check `macros` fails on `lef/tpr_port`: the top was placed and routed on
-  the abstract of P13's clock-tree stage, whose obstructions start at
-  x = 4.8 um, and the hand-off abstract of the routed partition starts them
-  at 4.175 um, because two of its Metal3 wires run west of the rows. No wire
-  of the top runs in that band (record T14). From the commit after T14 the
-  views script gives both abstracts the whole outline as obstruction, so the
-  next build's top carries the hand-off abstract itself.
-- The stages ran as `make signoff` runs them: the top started on the
-  partition's clock-tree views 9 minutes after the partition's synthesis
-  began, the partition was at its views in 67 minutes and signed off in 30
-  more, and the top was routed about 80 minutes after its floorplan and
-  through three ECO rounds 2 h 40 min later. `make signoff` itself has not
-  been run as one command from a clean checkout.
+- **SIGNOFF PASS tpr_port** in `make signoff` (29 checks, `--record`), and
+  in `signoff run --release` at e7f73ca (30 checks).
+- tpr_top (run T15): every check of the sign-off run inside `make signoff`
+  that had ended when this was written passed, `macros` among them (30 of
+  31). DRC's last deck part (the kit's extra rules) was still running after
+  an hour, with no marker in the eight parts that had ended, so the run has
+  not yet printed its verdict or recorded its figures.
+- tpr_top `signoff run --release` at e7f73ca: 30 checks passed and
+  `record` failed, because it ran before the sign-off run had written
+  T15's figures to `runs/signoff.csv` (it compared T15's wire length and
+  excepted endpoints with T11's). The release has to be run again on the
+  commit that holds T15's figures.
+- The build folder was not empty: the partition's stages through its views,
+  and the top's through detailed routing, came from earlier invocations at
+  the same scripts. `make signoff` has not run from an empty build folder
+  in one go; the stages it ran are listed in the record of T15.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload`, 5f62662; again in T14's sign-off |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, 5f62662; again in T14's sign-off |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, 5f62662 |
-| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P13's sign-off |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes (T14's sign-off) | P13, T14 |
-| Partition setup, hold (sign-off) | >= 0 | +0.094 ns (slow), +0.053 ns (fast hold); flow's own +0.105 ns | P13, c1f6dee |
-| Partition recovery, removal (sign-off) | >= 0 | +0.418 ns recovery (slow), +0.121 ns removal (fast) | P13, c1f6dee |
-| Partition static IR drop | 1.5% | 0.097% (1.17 mV), with the Metal5 row straps | P13, c1f6dee |
-| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P13, c1f6dee |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in the sign-off of both levels, e7f73ca |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, both levels, e7f73ca |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e7f73ca |
+| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P13's sign-off, e7f73ca |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes | P13, T15, e7f73ca |
+| Partition setup, hold (sign-off) | >= 0 | +0.094 ns (slow), +0.053 ns (fast hold) | P13 |
+| Partition recovery, removal (sign-off) | >= 0 | +0.418 ns recovery (slow), +0.121 ns removal (fast) | P13 |
+| Partition static IR drop | 1.5% | 0.097% (1.17 mV), with the Metal5 row straps | P13 |
+| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P13 |
 | Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P13 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194) | T14, f978054 |
-| Top router violations after detailed routing and each ECO round | 0 | 0 | T14 |
-| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.676 ns (212 endpoints), hold -0.077 ns (slow); T13: -1.483 ns | T14 |
-| Top setup, hold (sign-off) | >= 0 | +0.088 ns (func, slow), +0.070 ns (fast) | T14, 65f943a |
-| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.660 ns recovery (slow), +0.390 ns removal (fast) | T14 |
-| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T14 |
-| Top static IR drop (sign-off) | 1.5% | 0.08% VDD, 0.09% VSS (1.10 mV) | T14 |
-| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T14 |
-| Top routing, LVS, antennas (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1 | T14 |
-| Top DRC (sign-off) | clean | 8 of 9 deck parts ended with no marker; the last was still running when this was written (the first ECO round's layout: 3 of 3, clean) | T14 |
-| Top macros (sign-off) | clean | 10 of 11: `lef/tpr_port` differs from the abstract that the layout was made with (obstructions from 4.8 um, not 4.175 um) | T14; fixed for the next build at 18c74e2 |
-| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T14 |
-| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T14 |
-| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T14 |
-| Flat timing across the hierarchy (own script) | >= 0 | met in `func` and `shift` at both corners: setup +0.025 ns (`func`, slow, `u_port1`'s walker input), hold +0.053 ns (fast, the partitions' pointer banks) | T14 with P13 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | still running when this was written | T14 with P13 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P13, T14 |
-| Strict antenna deck, ratio over 220 (own check) | 0 | 0 (2 gates over 200, largest 201.9), with the 36 strict diodes of the second ECO round; T14's routed GDS before its ECO rounds: 55 (largest 446.2) | T14 |
+| Top global-route overflow | 0 | 0 (T6: 194) | T15 |
+| Top router violations after detailed routing and each ECO round | 0 | 0 | T15 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.060 ns (slow) | T15 |
+| Top setup, hold (sign-off) | >= 0 | +0.145 ns (func, slow), +0.049 ns (fast) | T15, e7f73ca |
+| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.734 ns recovery (slow), +0.369 ns removal (fast); table in `runs/reports/recovery_removal.txt` | T15 |
+| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T15 |
+| Top static IR drop (sign-off) | 1.5% | 0.08% VDD (0.98 mV), 0.09% VSS (1.10 mV) | T15 |
+| Top power, sustained workload, typical corner (sign-off) | figure | 181.2 mW with the four partitions | T15 |
+| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T15 |
+| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T15 |
+| Top DRC (sign-off) | clean | sign-off run: 8 of 9 deck parts ended with no marker, the last (extra rules) still running when this was written; release run (main rules): 3 of 3, clean | T15 |
+| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T15 |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T15 |
+| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T15 |
+| Flat timing across the hierarchy (own script) | >= 0 | met in `func` and `shift` at both corners: setup +0.025 ns (`func`, slow, `u_port1`'s walker input), hold +0.051 ns (fast, `port_count_flat[224]`) | T15 with P13 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.546 ns of skew, 2.477 to 3.023 ns of insertion (13,066 sinks); port clocks 0.331 ns, up to 2.252 ns | T15 with P13 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P13, T15, in `make signoff` |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 0 (2 gates over 200, largest 204.4), with the 43 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 59 (largest 571.7) | T15, in `make signoff` |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -137,8 +131,14 @@ for it:
 ### Closed
 
 - The partition is signed off on the present RTL: SIGNOFF PASS tpr_port in
-  run P13, rebuilt from an empty build folder, with the Metal5 row straps
-  (IR drop 0.097%).
+  run P13, again inside `make signoff` at e7f73ca and in `signoff run
+  --release` at e7f73ca, with the Metal5 row straps (IR drop 0.097%).
+- The top's `macros` miss of T14 is fixed at its cause: both of the
+  partition's abstracts obstruct its whole outline and are one file, and
+  T15 passes `macros` 11 of 11.
+- Every check of T15's sign-off that has ended passes, among them slack in
+  both modes at all three corners, electrical, IR drop, RTL comparison,
+  equivalence, LVS, routing, antennas, macros and mutants.
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
 - The twelve testbench runs pass with the three locked bench goals met,
@@ -150,40 +150,41 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
-- The top's layout of T14 passes sign-off's timing in both modes at all
-  three corners, its electrical, IR-drop, RTL-comparison, equivalence,
-  routing, LVS and antenna checks.
-- The top is placed and routed on the partition's clock-tree views while
-  the partition routes, and finished on its hand-off views, in three ECO
-  rounds whose last leaves no setup, hold or electrical line in the flow's
-  report (T14).
+- The top's ECO rounds size up slow drivers on near-critical paths and make
+  no pin swaps, so T15's three rounds took 1 h 30 min and left no setup,
+  hold or electrical line in the flow's finish report.
 - The top's global-route overflow at the bank pin channels is 0 (T6: 194),
   and every routing pass ends with no router violation inside the outline
   of freeze.
+- The project's own checks pass on P13 and T15 inside `make signoff`: flat
+  timing in both modes at both corners, the clock trees across the
+  hierarchy (clk_core skew 0.546 ns), scan shift through every chain, the
+  four-state reset simulation and the strict antenna deck (none over 220).
 - `make handoff` built GDS, LEF, Liberty per corner, netlists, SPEF per
-  corner and SDC per mode of both levels from P13 and T14 with a manifest,
+  corner and SDC per mode of both levels from P13 and T15 with a manifest,
   and `make reset-timing` tables recovery and removal per reset net at both
   corners (`runs/reports/recovery_removal.txt`: every net met).
-- Scan shift through every chain and the four-state reset simulation pass
-  on the final netlists of P13 and T14.
 - The integration notes (`doc/integration.rst`) and the interface's table of
   meeting requests are written.
 
 ### Open
 
-- The top is not signed off: T14's `macros` check fails on the partition's
-  abstract (see Status and `signoff/pending`). The fix is in the views
-  script from 18c74e2 and needs the next build of both levels; T14's layout
-  is otherwise the best routed database.
-- The strict antenna deck: closed on T14's final GDS (0 over 220, 2 over 200 at 201.9, `runs/reports/strict_antenna_t14_final.txt`), with the diodes that the second ECO round placed at the pins the deck marked on the routed GDS (55 over 220 there). It has not yet run inside one `make signoff`.
+- The top is not yet signed off: the sign-off run's last DRC part was still
+  running when this was written, and its verdict and figures are not in.
+- Release 1.0 has not been made. The top's release run at e7f73ca failed
+  only `record`, since it ran before T15's figures were recorded; it has to
+  be run again on the commit that holds them.
+- `make signoff` resumed from stages built earlier at the same scripts; it
+  has not run from an empty build folder in one go.
 - The repair stage's estimates are no guide to the top's extracted slack:
-  T13 read -0.369 ns at global route and -1.483 ns extracted, T14 -0.829 ns
-  and -0.676 ns. The ECO rounds close it, and each round's own new nets are
-  estimates until the next round, which is why the top needs three.
+  T14 read -0.829 ns at global route and -0.676 ns extracted, T15 -0.827 ns
+  and -0.736 ns. Each ECO round's own estimate also reads 0.1 ns better
+  than the next extraction (T15: -0.085 ns against -0.199 ns after the
+  first round), which is why the top needs three.
 - The word selects are locked where the floorplan places them, so repair
   can buffer their outputs but not size them.
-- The top's repair inserted 1,335 hold buffers in T14 (1,029 in T13, 528 in
-  T6); the differences are not traced.
+- The top's repair inserted 1,335 hold buffers in T14 and T15 (1,029 in
+  T13, 528 in T6); the differences are not traced.
 - The bitmap's forwarding path is never taken from the ports: the
   controller's DRAIN puts the next command's first read at least 3 cycles
   after a commit's last read, and forwarding needs 1 (specification, section
@@ -192,10 +193,6 @@ for it:
   cycles).
 - The cell counts are far above the requirements' estimates (17,000 and
   15,000).
-- `make signoff` has not been run as one command from a clean checkout; P13
-  and T14 ran its stages by hand in the same order.
-- Release 1.0 waits for SIGNOFF PASS at both levels; `signoff run
-  --release` has not been run.
 - The open points at the end of the interface document.
 
 ## Tools
