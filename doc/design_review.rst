@@ -13,8 +13,8 @@ deck did not finish, and its ``macros`` check fails on the partition's
 abstract. Every other check of T14 that finished passed (record T14), the
 bench and the gate-level runs among them. T15 rebuilt the top on P13's
 views, with the hand-off abstract in the top's database. Its sign-off run
-passed every check that had ended, ``macros`` among them, and DRC's last
-deck part was still running when this was written. A row gives T15's
+ended with SIGNOFF PASS, ``macros`` and DRC with the kit's extra rules
+among its 30 checks. A row gives T15's
 figure where T15 has one of the same kind, and otherwise keeps T14 or the
 older run and says so.
 

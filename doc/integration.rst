@@ -5,14 +5,9 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-The partition is signed off on the present RTL (run P13, SIGNOFF PASS). The
-top is not signed off yet. Its latest sign-off run, T15 on the present RTL
-with P13's views, passed every check that had ended, and DRC's last deck
-part was still running when this was written. A release run of T15 passed
-30 checks, DRC among them, and failed only ``record``, because it ran before
-the sign-off run had written T15's figures to ``runs/signoff.csv``. The top
-will be signed off when DRC's last part has ended and the release has been
-run again after those figures are recorded. The figures in the body come
+Both levels are signed off on the present RTL: the partition in run P13 and
+the top in run T15, each with SIGNOFF PASS in one ``make signoff``. Release 1.0 is that design, and
+``signoff run --release`` passed on both levels. The figures in the body come
 from P13 and from T15 with P13's views. Where T15 gave no figure of some
 kind, the figure of T14 or of an older run is kept and its run is named
 beside it.
@@ -608,17 +603,6 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The top is not signed off yet. Every check of its sign-off run that
-       had ended passed, and DRC's last deck part was still running when
-       this was written. The release run failed only ``record``, because it
-       ran before the sign-off run had written the figures to
-       ``runs/signoff.csv``. The top is signed off when DRC's last part has
-       ended and the release has been run again after the figures are
-       recorded.
-     - Slack 36 of 36 and ``macros`` 11 of 11 in the sign-off run, and
-       every other finished check passed. The release passed 30 checks with
-       DRC (without the kit's extra rules) and failed ``record``.
-     - T15
    * - The repair stage's placement estimates miss the extracted load of
        long nets, so the routed database starts the ECO rounds far from
        closure, and the top needs three of them.

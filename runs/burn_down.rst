@@ -68,7 +68,7 @@ Top level
      - the ECO stage's antenna rounds (T8)
    * - DRC
      - not finished, 28,836 latch-up markers (T6)
-     - 0 (T11, the kit's deck with its extra rules)
+     - 0 (T11, T15, the kit's deck with its extra rules)
      - partitions placed from their LEF size and DEF placement in the GDS
        (T8: 0); 9 markers (6 Act.b, 3 M1.b) at three overlapping registers
        after the second ECO (T9), cleared by legalizing with the

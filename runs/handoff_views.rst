@@ -197,3 +197,20 @@ stage's views and finished on these, so the wording now says so. Every
 reset net met recovery and removal at both corners
 (``runs/reports/recovery_removal.txt``), the worst being the partition's
 ``core_rst_n`` at +0.121 ns of removal at the fast corner.
+
+P13 and T15
+-----------
+
+Both targets were run on the final files of P13 and T15, after T15's
+sign-off had passed its timing checks, with four jobs on cores 5 to 10::
+
+    make -j4 handoff reset-timing HANDOFF_CPUS=5-10
+
+They ended in about 5 minutes with every file read back and 24 files in
+the manifest, which names commit e7f73ca with the run records of T15
+uncommitted and no run name, since the run variables were left unset. The
+partition's LEF is the one abstract that the top was placed, routed and
+signed off against (``2518889…``). Every reset net met recovery and
+removal at both corners (``runs/reports/recovery_removal.txt``); the top's
+core reset reads +3.734 ns of recovery and +0.369 ns of removal, and the
+partition's figures are P13's.

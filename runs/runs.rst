@@ -350,6 +350,6 @@ at floorplan with scan flops, macros aside.
      - 0 (sign-off)
      - +0.049 (sign-off, fast); 1,335 hold buffers at repair
      - 0
-     - 0 router violations; sign-off DRC 8 of 9 deck parts clean, the last running when written; release DRC 3 of 3
+     - 0 router violations; 0 (sign-off, extra rules included; release 3 of 3); SIGNOFF PASS
      - 52.4%
      - :doc:`t15_top_rebuild`

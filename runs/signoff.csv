@@ -18,16 +18,16 @@ tpr_port,wire_length_um,3.22058e+06
 tpr_top,bench_lost_messages,0
 tpr_top,bench_port_mbps,1003
 tpr_top,bench_restart_cycles,5
-tpr_top,cell_area_um2,1.51911e+06
+tpr_top,cell_area_um2,1.527e+06
 tpr_top,core_area_um2,1.23807e+07
 tpr_top,die_area_um2,1.24567e+07
-tpr_top,excepted_endpoints,510
+tpr_top,excepted_endpoints,534
 tpr_top,exceptions,13
-tpr_top,hold_slack_ns,0.052349
+tpr_top,hold_slack_ns,0.049008
 tpr_top,max_delays_ns,7.5
 tpr_top,period_ns,8.333
-tpr_top,power_mw,178.068
-tpr_top,setup_slack_ns,0.05514
-tpr_top,synth_cells,101370
-tpr_top,timed_endpoints,56842
-tpr_top,wire_length_um,6.38468e+06
+tpr_top,power_mw,181.156
+tpr_top,setup_slack_ns,0.145476
+tpr_top,synth_cells,100731
+tpr_top,timed_endpoints,56854
+tpr_top,wire_length_um,6.01501e+06

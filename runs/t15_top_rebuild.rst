@@ -143,8 +143,7 @@ Sign-off and own checks
 checks, with P13's figures recorded again unchanged), then the top's
 (``signoff run signoff/tpr_top.toml --record -j 11`` on cores 0 to 10)
 beside scan shift, the reset simulation and the strict antenna deck on cores
-11 to 14. Every item of the top's run that had ended when this was written
-passed::
+11 to 14. The top's run ended with SIGNOFF PASS::
 
     PASS  macros       11 of 11 items passed, 218 s
     PASS  electrical   19 of 19 items passed, 269 s
@@ -153,13 +152,16 @@ passed::
     PASS  rtl          7 of 7 items passed, 1051 s
     PASS  lvs          11 of 11 items passed, 1105 s
     PASS  mutants      2 of 2 items passed, 1521 s
+    PASS  drc          3 of 3 items passed, 4336 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tpr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Setup is +0.145 ns in ``func`` at the slow corner (``event_code[3]`` to
 ``u_counters.event_base[16]``) and hold +0.049 ns at the fast corner
 (``scan_in[36]`` to ``port_count_flat[224]``). The IR drop is 0.08% on VDD
-(0.98 mV) and 0.09% on VSS (1.10 mV). Of DRC, the kit's main deck (its parts front, back and wells) and five
-of its six extra-rule parts had ended with no marker; the part ``extra0`` had
-run for over an hour, as it did in T14.
+(0.98 mV) and 0.09% on VSS (1.10 mV), and the workload's power 181.2 mW.
+DRC ran the kit's main deck and its extra rules in nine parts with no
+marker; the part ``extra0`` took 3,703 s, and the whole check 4,336 s.
 
 A release run (``signoff run --release``, which leaves out the extra rules
 on a die of this size) started on the same layout while the sign-off ran.
@@ -170,8 +172,15 @@ It passed 30 checks, DRC among them, and failed ``record``::
             fail wire_length_um: 6.015e+06, recorded as 6.3847e+06 (within 1.28e+05)
 
 because ``runs/signoff.csv`` still held T11's top figures: the sign-off
-run writes T15's at its end. The release has to be run again on the
-commit that holds them.
+run writes T15's at its end. A second release run, started while the
+sign-off's last DRC part ran, reached its ``record`` item after the
+figures had been written, and passed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tpr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release at e7f73ca passed too (30 checks). Both are
+release 1.0 (``runs/reports/release_1.0.txt``).
 
 The own checks, on the sign-off run's netlists and parasitics:
 
@@ -209,5 +218,8 @@ Not run
 stages through its views and the top's through detailed routing came from
 earlier invocations at the same scripts (``make port-views-cts``, ``make
 top-route``, and the first ``make signoff`` at dd12736, stopped after the
-third ECO round failed). The release of tpr_top has not been run on the
-recorded figures.
+third ECO round failed). The top ran on 10 threads to detailed routing
+and 12 through the ECO rounds, not at the Makefile's default of 4, so a
+run from an empty build folder at the defaults would give another routed
+database, whose closure has not been shown. The top's release read the
+recorded figures from the working tree before they were committed.

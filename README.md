@@ -19,31 +19,26 @@ the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-The partition is signed off and the top passes every check of its
-sign-off; release 1.0 has not been made. One `make signoff` at e7f73ca
-carried both levels through their ECO rounds, sign-off and own checks,
-resuming from the stages that were already built. The partition's database
-is P13's (scripts of c1f6dee, record `runs/p13_port_rebuild.rst`), whose
-stages did not change; only its views were written again. The top is run
-T15 (record `runs/t15_top_rebuild.rst`), rebuilt from its floorplan on
-those views, whose abstracts obstruct the whole outline.
+Both levels are signed off: one `make signoff` at e7f73ca gave SIGNOFF PASS
+tpr_port and SIGNOFF PASS tpr_top, recorded with `--record`, and the
+project's own checks passed after them. The invocation resumed from stages
+that were already built at the same scripts, so it is not yet a run from an
+empty build folder (record `runs/t15_top_rebuild.rst`). The partition's
+database is P13's (scripts of c1f6dee, record `runs/p13_port_rebuild.rst`),
+whose stages did not change; only its views were written again. The top is
+run T15, rebuilt from its floorplan on those views, whose abstracts obstruct
+the whole outline. The figures below come from that invocation unless a row
+names another run.
 
-- **SIGNOFF PASS tpr_port** in `make signoff` (29 checks, `--record`), and
-  in `signoff run --release` at e7f73ca (30 checks).
-- tpr_top (run T15): every check of the sign-off run inside `make signoff`
-  that had ended when this was written passed, `macros` among them (30 of
-  31). DRC's last deck part (the kit's extra rules) was still running after
-  an hour, with no marker in the eight parts that had ended, so the run has
-  not yet printed its verdict or recorded its figures.
-- tpr_top `signoff run --release` at e7f73ca: 30 checks passed and
-  `record` failed, because it ran before the sign-off run had written
-  T15's figures to `runs/signoff.csv` (it compared T15's wire length and
-  excepted endpoints with T11's). The release has to be run again on the
-  commit that holds T15's figures.
-- The build folder was not empty: the partition's stages through its views,
-  and the top's through detailed routing, came from earlier invocations at
-  the same scripts. `make signoff` has not run from an empty build folder
-  in one go; the stages it ran are listed in the record of T15.
+- **SIGNOFF PASS tpr_port**: 29 checks in `make signoff`, and 30 in
+  `signoff run --release` at e7f73ca.
+- **SIGNOFF PASS tpr_top** (run T15): 30 checks in `make signoff`, DRC with
+  the kit's extra rules included (no marker in any of the nine deck parts;
+  the last took 62 minutes).
+- **Release 1.0**: `signoff run --release` gave SIGNOFF PASS tpr_port (30
+  checks) and SIGNOFF PASS tpr_top (31 checks, its `record` item holding
+  T15's layout to the figures that `make signoff` wrote), both at e7f73ca
+  with no pending item (`runs/reports/release_1.0.txt`).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -68,7 +63,7 @@ those views, whose abstracts obstruct the whole outline.
 | Top power, sustained workload, typical corner (sign-off) | figure | 181.2 mW with the four partitions | T15 |
 | Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T15 |
 | Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T15 |
-| Top DRC (sign-off) | clean | sign-off run: 8 of 9 deck parts ended with no marker, the last (extra rules) still running when this was written; release run (main rules): 3 of 3, clean | T15 |
+| Top DRC (sign-off) | clean | clean: 9 of 9 deck parts with the extra rules, no marker (sign-off); 3 of 3 (release, main rules) | T15 |
 | Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T15 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T15 |
 | Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T15 |
@@ -136,9 +131,10 @@ for it:
 - The top's `macros` miss of T14 is fixed at its cause: both of the
   partition's abstracts obstruct its whole outline and are one file, and
   T15 passes `macros` 11 of 11.
-- Every check of T15's sign-off that has ended passes, among them slack in
-  both modes at all three corners, electrical, IR drop, RTL comparison,
-  equivalence, LVS, routing, antennas, macros and mutants.
+- The top is signed off: SIGNOFF PASS tpr_top in `make signoff` at
+  e7f73ca (run T15), slack in both modes at all three corners, electrical,
+  IR drop, RTL comparison, equivalence, LVS, DRC with the extra rules,
+  routing, antennas, macros and mutants among its 30 checks.
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
 - The twelve testbench runs pass with the three locked bench goals met,
@@ -169,13 +165,11 @@ for it:
 
 ### Open
 
-- The top is not yet signed off: the sign-off run's last DRC part was still
-  running when this was written, and its verdict and figures are not in.
-- Release 1.0 has not been made. The top's release run at e7f73ca failed
-  only `record`, since it ran before T15's figures were recorded; it has to
-  be run again on the commit that holds them.
 - `make signoff` resumed from stages built earlier at the same scripts; it
-  has not run from an empty build folder in one go.
+  has not run from an empty build folder in one go. The top's stages ran on
+  10 threads through detailed routing and 12 through the ECO rounds, while
+  the Makefile's defaults are 4, so a run at the defaults gives another
+  routed database whose closure has not been shown.
 - The repair stage's estimates are no guide to the top's extracted slack:
   T14 read -0.829 ns at global route and -0.676 ns extracted, T15 -0.827 ns
   and -0.736 ns. Each ECO round's own estimate also reads 0.1 ns better
@@ -194,6 +188,29 @@ for it:
 - The cell counts are far above the requirements' estimates (17,000 and
   15,000).
 - The open points at the end of the interface document.
+
+## Release 1.0
+
+Release 1.0 is the design at e7f73ca: its RTL, constraints, flow scripts
+and sign-off configuration, with the figures that its `make signoff` wrote
+to `runs/signoff.csv`, which are committed after it together with the
+records and this README, none of which the build reads. Its databases are
+P13 (partition) and T15 (top). `signoff run --release` passed on both
+levels with nothing pending (the top's leaves out the kit's extra DRC
+rules, as the command does at a release of this size; the sign-off run
+before it included them, with no marker). `make handoff` builds the views
+of both levels from these databases into `build/handoff`.
+
+| Release figure | tpr_port (P13) | tpr_top (T15) |
+|---|---|---|
+| Setup slack, slow corner | +0.094 ns | +0.145 ns |
+| Hold slack, fast corner | +0.053 ns | +0.049 ns |
+| Power, sustained workload, typical corner | 31.7 mW | 181.2 mW, four partitions included |
+| Cells at synthesis (sign-off count) | 31,283 | 100,731 |
+| Cell area | 1.192 mm2 | 1.527 mm2 |
+| Die area | 1.946 mm2 | 12.457 mm2 |
+| Wire length | 3.22 m | 6.02 m |
+| Timed endpoints | 48,811 | 56,854 |
 
 ## Tools
 
