@@ -5,8 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := port
 
-THREADS ?= 8
-CPUS ?= 0-7
+# Runs repeat exactly only at one thread count, so these are the counts
+# that make signoff is run at: the partition beside the top on 15 cores.
+THREADS ?= 9
+CPUS ?= 0-8
 PYTHON ?= python3
 
 PORT := build/tpr_port
@@ -256,6 +258,8 @@ SIGNOFF_CPUS ?= 0-10
 SIGNOFF_JOBS ?= 11
 SIGNOFF_CHECK_CPUS ?= 11-14
 SIGNOFF_FLAT_JOBS ?= 5
+SIGNOFF_PORT_CPUS ?= 0-4
+SIGNOFF_MARKS_CPUS ?= 5-8
 
 signoff:
 	$(MAKE) port-views-cts
@@ -263,8 +267,8 @@ signoff:
 	$(MAKE) top-route || { wait $$partition; exit 1; }; \
 	wait $$partition
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
-	$(MAKE) -j2 top || { wait $$partition; exit 1; }; \
+	taskset -c $(SIGNOFF_PORT_CPUS) signoff run signoff/tpr_port.toml --record --out build/signoff/tpr_port & partition=$$!; \
+	$(MAKE) -j2 top STRICT_MARKS_CPUS=$(SIGNOFF_MARKS_CPUS) || { wait $$partition; exit 1; }; \
 	$(MAKE) -k scan-shift reset-sim strict-antenna CHECK_CPUS=$(SIGNOFF_CHECK_CPUS) & checks=$$!; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/tpr_top.toml --record -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/tpr_top || status=1; \

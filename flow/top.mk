@@ -8,8 +8,8 @@ TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SYNTH_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist $(PORT_MACROS)
 TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl flow/top/load.tcl
 TOP_STAMPS := $(TOP)/stamps
-TOP_THREADS ?= 4
-TOP_CPUS ?= 8-11
+TOP_THREADS ?= 6
+TOP_CPUS ?= 9-14
 
 # The partition's abstract and timing views come from its own flow. They
 # are read, never remade from here: a stamp fails if one is missing, so a
