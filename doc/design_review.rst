@@ -16,7 +16,11 @@ views, with the hand-off abstract in the top's database. Its sign-off run
 ended with SIGNOFF PASS, ``macros`` and DRC with the kit's extra rules
 among its 30 checks. A row gives T15's
 figure where T15 has one of the same kind, and otherwise keeps T14 or the
-older run and says so.
+older run and says so. P14 and T16 rebuilt both levels in one ``make
+signoff`` at f3932d3 from an empty build folder. Both sign-off runs ended
+with SIGNOFF PASS, their bench runs among their checks, and the rows keep
+the figures of the earlier runs. Two own checks failed on that build (flat
+timing at the walker inputs and the strict antenna deck; record T16).
 
 Rows R11 to R13 come from a second reading of the plan after the RTL existed,
 and their fixes went into the RTL and the documents together. Two more cases

@@ -10,7 +10,13 @@ the top in run T15, each with SIGNOFF PASS in one ``make signoff``. Release 1.0 
 ``signoff run --release`` passed on both levels. The figures in the body come
 from P13 and from T15 with P13's views. Where T15 gave no figure of some
 kind, the figure of T14 or of an older run is kept and its run is named
-beside it.
+beside it. Run P14 and T16, one ``make signoff`` at f3932d3 from an empty
+build folder, rebuilt the same design with only the flow's thread counts
+changed and also ended with SIGNOFF PASS at both levels, but two own
+checks failed on it: flat timing misses setup by up to 0.039 ns at each
+partition's walker input, and the final GDS has 2 gates over the strict
+antenna deck's ratio of 220, inside the partitions' bitmap bank. Its figures are in the README and its run record,
+and these notes stay on release 1.0.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.
@@ -583,7 +589,7 @@ a partition pin, or from a partition output to a top gate, can break the
 antenna rule in the GDS while the flow's and sign-off's antenna checks
 pass. The top flow therefore places an ``sg13g2_antennanp`` beside each
 partition input and beside each top gate that a partition drives, before
-global routing (790 in run T14: 392 at partition inputs, 398 at top gates).
+global routing (790 in runs T14 to T16: 392 at partition inputs, 398 at top gates).
 The stricter copy of the kit's antenna deck marked 49 gates over the ratio
 of 200 on T11's GDS, which had no such diodes, up to 705 and 30 of them
 over 220. The edge diodes alone do not clear them. On T15's routed GDS,
@@ -620,7 +626,7 @@ Known limits
      - closest approach 10 cycles, against the 1 that forwarding needs
      - ``make reset-check``
    * - Cell counts far above the requirements' estimates.
-     - 28,859 per partition (P13) and 48,969 at the top (T14) against 17,000
+     - 28,859 per partition (P13) and 48,969 at the top (T14 to T16) against 17,000
        and 15,000
      - synthesis
    * - The open points of the interface document: a session can outlive its

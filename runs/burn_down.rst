@@ -19,7 +19,8 @@ Top level
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.975 ns (T6)
-     - +0.145 ns (T15, present RTL)
+     - +0.102 ns (T16, one ``make signoff`` from an empty build folder;
+       T15 +0.145 ns)
      - -0.326 ns after the first ECO round on extracted wires (T8);
        -0.078 ns with the wires scaled per corner as sign-off scales them
        (T9); -0.021 ns with extracted electrical repair and bank clock
@@ -29,10 +30,11 @@ Top level
        second round's own buffer (T14); the third round stopped on RSZ-0074
        after pin swaps, with -0.068 ns left on a chain of 1x gates (T15,
        first attempt); slow drivers sized up one step in every round and no
-       pin swaps: +0.145 ns (T15)
+       pin swaps: +0.145 ns (T15); the same scripts from an empty build
+       folder on 6 threads and P14's views: +0.102 ns (T16)
    * - Hold, fast corner
      - -0.299 ns (T6)
-     - +0.049 ns (T15; T14 +0.070 ns)
+     - +0.049 ns (T15, T16; T14 +0.070 ns)
      - -0.132 ns (T8); -0.039 ns (T9); +0.005 ns (T10); +0.052 ns with the
        early gated clocks delayed (T11)
    * - Recovery and removal
@@ -41,7 +43,7 @@ Top level
      - none needed
    * - Slew and capacitance
      - 232 slew and 25 capacitance misses (T6)
-     - none (T14, T15)
+     - none (T14, T15, T16)
      - ECO electrical repair (T8); repair on the extracted violators with
        a strong buffer (T10); far loads buffered at their centre (T11);
        on the present RTL 5 slew misses after one round (T13), 10 after
@@ -53,14 +55,16 @@ Top level
    * - Antennas, strict deck (own check)
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
      - 0 over 220, 2 over 200, largest 204.4 (T15's final GDS, inside
-       ``make signoff``)
+       ``make signoff``); 2 over 220, largest 228.6, inside the
+       partitions' bitmap bank (T16 with P14, open)
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path
        made absolute (d800ff8); T14's routed GDS 55 over 220, largest
        446.2; an sg13g2_antennanp at each pin that the deck marks on the
        routed GDS, placed by the second ECO round (36 diodes, T14; 43 for
-       59 over 220 and a largest 571.7 on T15's routed GDS)
+       59 over 220 and a largest 571.7 on T15's routed GDS; 44 for 61 in
+       T16, which leave two gates of the partition over 220)
    * - Antennas, sign-off check on the routed database
      - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
        routed)
@@ -75,11 +79,11 @@ Top level
        overlapping cells left free (T10, T11)
    * - LVS
      - u_port2 and u_port3 a partition width west (T6)
-     - clean (T8, T11, T14, T15)
+     - clean (T8, T11, T14, T15, T16)
      - mirrored partitions placed from their LEF size (T8)
    * - RTL comparison
      - 11 registers and sts_tdata[63] (T6)
-     - passes on T14's and T15's layouts (7 of 7)
+     - passes on the layouts of T14, T15 and T16 (7 of 7)
      - group_count packed and sts_tdata[63:48] constant in the RTL (R1)
    * - Mutants
      - 23 of 30 (T9)
@@ -89,7 +93,7 @@ Top level
    * - Macros (abstract)
      - ``lef/tpr_port``: the top's database carries the clock-tree stage's
        abstract, obstructions from 4.8 um against 4.175 um (T14)
-     - 11 of 11 (T15)
+     - 11 of 11 (T15, T16)
      - both abstracts obstruct the whole outline (18c74e2), first built in
        T15
    * - Size
@@ -128,16 +132,19 @@ Partition
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.052 ns, 2 endpoints (P9)
-     - +0.094 ns (P13, present RTL, rebuilt from an empty build folder)
+     - +0.025 ns (P14, in one ``make signoff`` from an empty build folder;
+       P13 +0.094 ns)
      - second ECO round on wires scaled per corner (P10: +0.109 ns); P12
-       rebuilt with the walker's extra gate level at the CRC input
+       rebuilt with the walker's extra gate level at the CRC input; P14's
+       clock tree differs from P13's in its last digits, and its worst
+       path is another (``u_session.pointer_raw_valid``)
    * - Hold, fast corner
      - +0.026 ns (P9)
-     - +0.050 ns (P10, P12)
+     - +0.050 ns (P10, P12), +0.053 ns (P13, P14)
      - none needed
    * - Recovery, slow corner
      - +1.207 ns (P10)
-     - +0.426 ns (P12)
+     - +0.426 ns (P12), +0.211 ns (P14)
      - none: the fall is the reset net's fanout buffers, a chain of
        ``sg13g2_buf_1`` from ``core_rst_n`` where P10's placer had an
        ``sg13g2_buf_8`` (record P12)

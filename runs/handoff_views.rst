@@ -214,3 +214,21 @@ signed off against (``2518889…``). Every reset net met recovery and
 removal at both corners (``runs/reports/recovery_removal.txt``); the top's
 core reset reads +3.734 ns of recovery and +0.369 ns of removal, and the
 partition's figures are P13's.
+
+P14 and T16
+-----------
+
+Both targets were run on the final files of P14 and T16 in the fresh
+clone of f3932d3 that ``make signoff`` built them in, while the top's DRC
+ran, with four jobs on cores 11 to 14::
+
+    make -j4 handoff reset-timing HANDOFF_CPUS=11-14 HANDOFF_PORT_RUN=P14 HANDOFF_TOP_RUN=T16
+
+They ended in 8 minutes with 24 files in the manifest, which names the runs
+P14 and T16 and commit f3932d3, marked dirty: the only change in the clone
+was ``runs/signoff.csv``, which the partition's ``--record`` had written.
+The partition's LEF is the same file as P13's (``2518889…``). Every reset
+net met recovery and removal at both corners
+(``runs/reports/recovery_removal_t16.txt``); the top's own flops read
++3.298 ns of recovery and +0.375 ns of removal, and the partition's
+``core_rst_n`` +0.211 ns and +0.132 ns.

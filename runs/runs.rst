@@ -353,3 +353,25 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; 0 (sign-off, extra rules included; release 3 of 3); SIGNOFF PASS
      - 52.4%
      - :doc:`t15_top_rebuild`
+   * - P14
+     - ``tpr_port`` in one ``make signoff`` from an empty build folder, 9 threads
+     - f3932d3
+     - GDS, views; full sign-off run, SIGNOFF PASS
+     - routed -0.014 (flow's extraction); sign-off +0.025
+     - 0
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 53.9% (P9's outline)
+     - :doc:`t16_clean_signoff`
+   * - T16
+     - ``tpr_top`` in the same ``make signoff``, 6 threads, on P14's views
+     - f3932d3
+     - three ECO rounds; full sign-off run and own checks
+     - routed -0.736 (flow's extraction); sign-off +0.102
+     - 0 (sign-off)
+     - +0.049 (sign-off, fast); 1,335 hold buffers at repair
+     - 0
+     - 0 router violations; 0 (sign-off, extra rules included); SIGNOFF PASS
+     - 52.4%
+     - :doc:`t16_clean_signoff`

@@ -2,32 +2,32 @@ name,figure,value
 tpr_port,bench_lost_messages,0
 tpr_port,bench_port_mbps,1003
 tpr_port,bench_restart_cycles,5
-tpr_port,cell_area_um2,1.19179e+06
+tpr_port,cell_area_um2,1.19213e+06
 tpr_port,core_area_um2,1.92241e+06
 tpr_port,die_area_um2,1.94628e+06
-tpr_port,excepted_endpoints,696
+tpr_port,excepted_endpoints,694
 tpr_port,exceptions,18
-tpr_port,hold_slack_ns,0.053219
+tpr_port,hold_slack_ns,0.052545
 tpr_port,max_delays_ns,7.5
 tpr_port,period_ns,8.333
-tpr_port,power_mw,31.6993
-tpr_port,setup_slack_ns,0.094181
+tpr_port,power_mw,31.6847
+tpr_port,setup_slack_ns,0.024713
 tpr_port,synth_cells,31283
-tpr_port,timed_endpoints,48811
-tpr_port,wire_length_um,3.22058e+06
+tpr_port,timed_endpoints,48810
+tpr_port,wire_length_um,3.22757e+06
 tpr_top,bench_lost_messages,0
 tpr_top,bench_port_mbps,1003
 tpr_top,bench_restart_cycles,5
-tpr_top,cell_area_um2,1.527e+06
+tpr_top,cell_area_um2,1.52699e+06
 tpr_top,core_area_um2,1.23807e+07
 tpr_top,die_area_um2,1.24567e+07
 tpr_top,excepted_endpoints,534
 tpr_top,exceptions,13
-tpr_top,hold_slack_ns,0.049008
+tpr_top,hold_slack_ns,0.049051
 tpr_top,max_delays_ns,7.5
 tpr_top,period_ns,8.333
-tpr_top,power_mw,181.156
-tpr_top,setup_slack_ns,0.145476
+tpr_top,power_mw,181.11
+tpr_top,setup_slack_ns,0.101456
 tpr_top,synth_cells,100731
 tpr_top,timed_endpoints,56854
-tpr_top,wire_length_um,6.01501e+06
+tpr_top,wire_length_um,6.01808e+06

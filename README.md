@@ -19,58 +19,62 @@ the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-Both levels are signed off: one `make signoff` at e7f73ca gave SIGNOFF PASS
-tpr_port and SIGNOFF PASS tpr_top, recorded with `--record`, and the
-project's own checks passed after them. The invocation resumed from stages
-that were already built at the same scripts, so it is not yet a run from an
-empty build folder (record `runs/t15_top_rebuild.rst`). The partition's
-database is P13's (scripts of c1f6dee, record `runs/p13_port_rebuild.rst`),
-whose stages did not change; only its views were written again. The top is
-run T15, rebuilt from its floorplan on those views, whose abstracts obstruct
-the whole outline. The figures below come from that invocation unless a row
-names another run.
+One `make signoff` at f3932d3, run from a fresh clone with an empty build
+folder and no setting on the command line, at the Makefile's pinned thread
+counts, gave SIGNOFF PASS tpr_port (run P14) and SIGNOFF PASS tpr_top (run
+T16), recorded with `--record` (record `runs/t16_clean_signoff.rst`). The
+clock trees, scan shift and the four-state reset simulation passed in the
+same invocation. Two own checks did not, both on paths that P14's build
+changed: flat timing misses setup by up to 0.039 ns in `func` at the slow
+corner at each partition's walker input (`u_portN/u_walker.in_valid`), and
+the strict antenna deck finds 2 gates over a ratio of 220 (largest 228.6)
+inside the partitions' bitmap bank. So the invocation ended with a failure,
+and both items stand in `signoff/pending`. The signed-off release remains
+release 1.0 (P13 and T15), on which every own check passed. The figures
+below come from P14 and T16 unless a row names another run.
 
-- **SIGNOFF PASS tpr_port**: 29 checks in `make signoff`, and 30 in
-  `signoff run --release` at e7f73ca.
-- **SIGNOFF PASS tpr_top** (run T15): 30 checks in `make signoff`, DRC with
-  the kit's extra rules included (no marker in any of the nine deck parts;
-  the last took 62 minutes).
-- **Release 1.0**: `signoff run --release` gave SIGNOFF PASS tpr_port (30
-  checks) and SIGNOFF PASS tpr_top (31 checks, its `record` item holding
-  T15's layout to the figures that `make signoff` wrote), both at e7f73ca
-  with no pending item (`runs/reports/release_1.0.txt`).
+- **SIGNOFF PASS tpr_port** (run P14): 28 checks. Its `lock` item was not
+  applicable in that run, because the locked limits did not lie beside the
+  clone; run on the same clone afterwards with them in place, it passed.
+- **SIGNOFF PASS tpr_top** (run T16): 30 checks, `lock` among them, DRC
+  with the kit's extra rules included (5,154 s).
+- **Release 1.0** is unchanged: the design at e7f73ca with databases P13
+  and T15, which `signoff run --release` passed on both levels
+  (`runs/reports/release_1.0.txt`). P14 and T16 are rebuilds at f3932d3,
+  whose only change to the flow is the thread counts; no release run was
+  made on them.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in the sign-off of both levels, e7f73ca |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, both levels, e7f73ca |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, e7f73ca |
-| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P13's sign-off, e7f73ca |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes | P13, T15, e7f73ca |
-| Partition setup, hold (sign-off) | >= 0 | +0.094 ns (slow), +0.053 ns (fast hold) | P13 |
-| Partition recovery, removal (sign-off) | >= 0 | +0.418 ns recovery (slow), +0.121 ns removal (fast) | P13 |
-| Partition static IR drop | 1.5% | 0.097% (1.17 mV), with the Metal5 row straps | P13 |
-| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P13 |
-| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P13 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in the sign-off of both levels, P14 and T16 at f3932d3 |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, both levels, P14 and T16 at f3932d3 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P14 and T16 at f3932d3 |
+| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P14's sign-off, f3932d3 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes | P14, T16, f3932d3 |
+| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold) | P14 |
+| Partition recovery, removal (sign-off) | >= 0 | +0.211 ns recovery (slow), +0.132 ns removal (fast) | P14 |
+| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps | P14 |
+| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P14 |
+| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P14 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194) | T15 |
-| Top router violations after detailed routing and each ECO round | 0 | 0 | T15 |
-| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.060 ns (slow) | T15 |
-| Top setup, hold (sign-off) | >= 0 | +0.145 ns (func, slow), +0.049 ns (fast) | T15, e7f73ca |
-| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.734 ns recovery (slow), +0.369 ns removal (fast); table in `runs/reports/recovery_removal.txt` | T15 |
-| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T15 |
-| Top static IR drop (sign-off) | 1.5% | 0.08% VDD (0.98 mV), 0.09% VSS (1.10 mV) | T15 |
-| Top power, sustained workload, typical corner (sign-off) | figure | 181.2 mW with the four partitions | T15 |
-| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T15 |
-| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T15 |
-| Top DRC (sign-off) | clean | clean: 9 of 9 deck parts with the extra rules, no marker (sign-off); 3 of 3 (release, main rules) | T15 |
-| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T15 |
-| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T15 |
-| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T15 |
-| Flat timing across the hierarchy (own script) | >= 0 | met in `func` and `shift` at both corners: setup +0.025 ns (`func`, slow, `u_port1`'s walker input), hold +0.051 ns (fast, `port_count_flat[224]`) | T15 with P13 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.546 ns of skew, 2.477 to 3.023 ns of insertion (13,066 sinks); port clocks 0.331 ns, up to 2.252 ns | T15 with P13 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P13, T15, in `make signoff` |
-| Strict antenna deck, ratio over 220 (own check) | 0 | 0 (2 gates over 200, largest 204.4), with the 43 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 59 (largest 571.7) | T15, in `make signoff` |
+| Top global-route overflow | 0 | 0 (T6: 194) | T16 |
+| Top router violations after detailed routing and each ECO round | 0 | 0 | T16 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.076 ns (slow) | T16 |
+| Top setup, hold (sign-off) | >= 0 | +0.102 ns (func, slow), +0.049 ns (fast) | T16, f3932d3 |
+| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.298 ns recovery (slow), +0.375 ns removal (fast) at the top's own flops, every reset net met; table in `runs/reports/recovery_removal_t16.txt` (T15's in `recovery_removal.txt`) | T16 |
+| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T16 |
+| Top static IR drop (sign-off) | 1.5% | 0.08% VDD (0.98 mV), 0.09% VSS (1.10 mV) | T16 |
+| Top power, sustained workload, typical corner (sign-off) | figure | 181.1 mW with the four partitions | T16 |
+| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T16 |
+| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T16 |
+| Top DRC (sign-off) | clean | clean: 3 of 3 items with the extra rules (sign-off); 3 of 3 at release 1.0 on T15 (main rules) | T16 |
+| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T16 |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T16 |
+| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T16 |
+| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.039 ns at `u_port1`'s walker input (one endpoint per port clock); `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`). T15 with P13: met, +0.025 ns | T16 with P14 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns | T16 with P14 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P14, T16, in `make signoff` |
+| Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4) | T16, in `make signoff` |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -125,6 +129,10 @@ for it:
 
 ### Closed
 
+- One `make signoff` from an empty build folder, at the Makefile's pinned
+  thread counts, gives SIGNOFF PASS at both levels (P14 and T16 at
+  f3932d3), with every own check but flat timing and the strict antenna
+  deck passing.
 - The partition is signed off on the present RTL: SIGNOFF PASS tpr_port in
   run P13, again inside `make signoff` at e7f73ca and in `signoff run
   --release` at e7f73ca, with the Metal5 row straps (IR drop 0.097%).
@@ -152,12 +160,15 @@ for it:
 - The top's global-route overflow at the bank pin channels is 0 (T6: 194),
   and every routing pass ends with no router violation inside the outline
   of freeze.
-- The project's own checks pass on P13 and T15 inside `make signoff`: flat
+- The project's own checks pass inside `make signoff` on P13 and T15: flat
   timing in both modes at both corners, the clock trees across the
   hierarchy (clk_core skew 0.546 ns), scan shift through every chain, the
   four-state reset simulation and the strict antenna deck (none over 220).
+  On P14 and T16 all but flat timing and the strict antenna deck pass
+  (clk_core skew 0.548 ns).
 - `make handoff` built GDS, LEF, Liberty per corner, netlists, SPEF per
-  corner and SDC per mode of both levels from P13 and T15 with a manifest,
+  corner and SDC per mode of both levels from P13 and T15, and again from
+  P14 and T16, each with a manifest,
   and `make reset-timing` tables recovery and removal per reset net at both
   corners (`runs/reports/recovery_removal.txt`: every net met).
 - The integration notes (`doc/integration.rst`) and the interface's table of
@@ -165,19 +176,32 @@ for it:
 
 ### Open
 
-- `make signoff` resumed from stages built earlier at the same scripts; it
-  has not run from an empty build folder in one go. The top's stages ran on
-  10 threads through detailed routing and 12 through the ECO rounds, while
-  the Makefile's defaults are 4, so a run at the defaults gives another
-  routed database whose closure has not been shown.
+- Flat timing on T16 with P14 misses setup in `func` at the slow corner by
+  up to 0.039 ns at each partition's walker input: `pN_rx_valid` passes
+  four hold delay cells, one at the top and three in the partition, the
+  last driving 96 fF at 0.61 ns of slew. T15 with P13 met the same
+  endpoint at +0.025 ns (`signoff/pending`).
+- The strict antenna deck marks 2 gates over a ratio of 220 (largest
+  228.6) on T16's final GDS, inside the partitions' bitmap bank under its
+  address pins. P13 had none; P14's routing brought them. The strict
+  diodes are placed only at top-level pins by the top's second ECO round,
+  so the partition's flow needs the same step (`signoff/pending`).
+- Each top ECO round names `u_port3/core_rst_n` as its worst endpoint
+  (-0.249, -0.226 and -0.223 ns in T16), on a path from `rst_n` through
+  the core reset's test-mode multiplexer that exists in neither mode. The
+  ECO session leaves `test_mode` free to repair hold for both modes at
+  once. The repair spends its iterations on that path, and T16's rounds
+  took 2 h 24 min on 6 threads.
+- The partition's setup margin is +0.025 ns in P14, against +0.094 ns in
+  P13 on the same scripts; the clock trees differ in their last digits.
 - The repair stage's estimates are no guide to the top's extracted slack:
-  T14 read -0.829 ns at global route and -0.676 ns extracted, T15 -0.827 ns
-  and -0.736 ns. Each ECO round's own estimate also reads 0.1 ns better
+  T14 read -0.829 ns at global route and -0.676 ns extracted, T15 and T16
+  -0.827 ns and -0.736 ns. Each ECO round's own estimate also reads 0.1 ns better
   than the next extraction (T15: -0.085 ns against -0.199 ns after the
   first round), which is why the top needs three.
 - The word selects are locked where the floorplan places them, so repair
   can buffer their outputs but not size them.
-- The top's repair inserted 1,335 hold buffers in T14 and T15 (1,029 in
+- The top's repair inserted 1,335 hold buffers in T14 to T16 (1,029 in
   T13, 528 in T6); the differences are not traced.
 - The bitmap's forwarding path is never taken from the ports: the
   controller's DRAIN puts the next command's first read at least 3 cycles
@@ -237,14 +261,14 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 31 min 19 s from a clean clone at
-4fb4f5b with an empty HOME on six cores, beside the top's sign-off run
-(23 min 14 s at 0fab7de on an idle machine); the commits after it change
-doc/, runs/, signoff/pending and README, none of which CI runs.
+result and is rebuilt from the committed files. `make ci` took 24 min 5 s from a clean clone at f3932d3 with an empty HOME
+on cores 0 to 8, beside the top's ECO rounds (31 min 19 s at 4fb4f5b); the
+commits after it change doc/, runs/, signoff/pending and README, none of
+which CI runs.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
-on P13 and T14.
+on P13 and T14, and on P14 and T16.
 
 ## Layout of the repository
 
