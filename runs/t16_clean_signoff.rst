@@ -7,9 +7,11 @@ on the command line. The Makefile's thread counts were set before it to the
 counts that the run used: the partition on 9 threads (cores 0 to 8, as P13),
 the top on 6 (cores 9 to 14, as T14), the partition's sign-off on cores 0 to
 4 and the strict antenna marks on cores 5 to 8 beside the top's ECO rounds.
-The top's sign-off ended about 5 h 16 min after the start, and the flat checks,
-started by hand on its parasitics while its DRC ran (the make targets that
-``make signoff`` runs after it), ended about 6 minutes after it.
+The top's sign-off ended about 5 h 16 min after the start. The flat checks
+were also started by hand on its parasitics while its DRC ran, with the make
+targets that ``make signoff`` runs after it; the invocation then ran them
+itself, repeated the same ``func`` slow-corner miss, and ended after 5 h 25
+min with exit status 2.
 
 Partition
 ---------
