@@ -151,12 +151,37 @@ $(PORT)/eco.odb: $(STAMPS)/eco.md5
 	$(call port_stage,eco_extract,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
 	$(call port_stage,eco,INPUT=$(PORT)/routed.odb SPEF=$(PORT)/routed.spef OUTPUT=$@ CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
 
-$(STAMPS)/eco2.md5: $(PORT)/eco.odb FORCE
-	$(call stamp,$< $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
+# The strict antenna deck reads the routed database's GDS while the first
+# round runs, and the second round places a diode at each pin it marks, as at
+# the top. In T16 the top's own diodes left two gates over 220 behind the
+# bitmap bank's address pins, on nets that lie wholly inside the partition.
+PORT_MARKS := $(PORT)/strict_marks
+PORT_MARKS_CPUS ?= $(CPUS)
+
+$(PORT_MARKS)/routed.def: $(PORT)/routed.odb flow/common/write_def.tcl
+	@mkdir -p $(@D)
+	$(call port_stage,routed_def,INPUT=$< OUTPUT=$@ $(PORT_OPENROAD) flow/common/write_def.tcl)
+
+$(PORT_MARKS)/routed.gds: $(PORT_MARKS)/routed.def flow/common/gds.py
+	$(call port_stage,routed_gds,taskset -c $(PORT_MARKS_CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< \
+	  -rd lef_files="$(PORT_LEFS)" -rd gds_files="$(PORT_GDS)" -rd map_file=$(PLATFORM)/sg13g2.map \
+	  -rd top=tpr_port -rd output=$@)
+
+$(PORT_MARKS)/marks.txt: $(PORT_MARKS)/routed.gds flow/check/strict_antenna.py
+	$(PYTHON) flow/check/strict_antenna.py --gds $< --top tpr_port --work $(PORT_MARKS)/deck \
+	  --cpus "$(PORT_MARKS_CPUS)" --marks $@.new --marks-only
+	mv $@.new $@
+
+$(PORT)/strict_pins.txt: $(PORT_MARKS)/marks.txt $(PORT)/routed.odb flow/common/strict_pins.tcl flow/common/strict_diodes.tcl
+	$(call port_stage,strict_pins,INPUT=$(PORT)/routed.odb MARKS=$< OUTPUT=$@ $(PORT_OPENROAD) flow/common/strict_pins.tcl)
+
+$(STAMPS)/eco2.md5: $(PORT)/eco.odb $(PORT)/strict_pins.txt FORCE
+	$(call stamp,$< $(PORT)/strict_pins.txt flow/common/strict_diodes.tcl $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/eco2.odb: $(STAMPS)/eco2.md5
 	$(call port_stage,eco2_extract,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
-	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef OUTPUT=$@ CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
+	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef STRICT_PINS=$(PORT)/strict_pins.txt OUTPUT=$@ \
+	  CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/finish.md5: $(PORT)/eco2.odb FORCE
@@ -249,8 +274,8 @@ ci:
 # then read the last build's files.
 # The top is placed and routed while the partition routes, on the
 # partition's clock-tree views, and takes its hand-off views at the ECO,
-# while the partition's own sign-off runs. Two jobs let the strict antenna
-# deck read the routed GDS while the first ECO round runs. The checks that
+# while the partition's own sign-off runs. Two jobs at each level let the
+# strict antenna deck read the routed GDS while the first ECO round runs. The checks that
 # read only the flow's netlists and GDS run beside the top's sign-off on
 # cores of their own; flat timing and the clock trees read the parasitics
 # that the sign-off run extracts, so they come after it, five sessions at once.
@@ -263,7 +288,7 @@ SIGNOFF_MARKS_CPUS ?= 5-8
 
 signoff:
 	$(MAKE) port-views-cts
-	$(MAKE) port & partition=$$!; \
+	$(MAKE) -j2 port PORT_MARKS_CPUS=$(SIGNOFF_MARKS_CPUS) & partition=$$!; \
 	$(MAKE) top-route || { wait $$partition; exit 1; }; \
 	wait $$partition
 	status=0; \
