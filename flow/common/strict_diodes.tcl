@@ -7,12 +7,14 @@
 # and each named pin gets an sg13g2_antennanp in the ECO round after, before
 # its repair and routing.
 
-# The gate's pin is the signal input whose pin shapes come nearest the mark,
-# in a macro as well as in a cell. Clock and supply nets are left to the
-# clock steps.
-proc nearest_input {inst x y} {
-  set best ""
-  set best_distance ""
+# The gate's pin is the signal input whose pin shapes come nearest the mark.
+# A macro's gates lie inside it, away from its pins, and on the bitmap bank
+# the nearest pin to P15's mark was A_BIST_ADDR[5] on a tie net, while
+# A_ADDR[5] lay 0.25 um further, so the gate stayed over the ratio with its
+# diode on the wrong net. In a macro every input within the reach of the
+# nearest one is named. Clock and supply nets are left to the clock steps.
+proc nearest_inputs {inst x y reach} {
+  set found {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
@@ -20,17 +22,25 @@ proc nearest_input {inst x y} {
     set box [$iterm getBBox]
     set distance_x [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
     set distance_y [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-    set distance [expr {$distance_x + $distance_y}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $iterm
-      set best_distance $distance
-    }
+    lappend found [list [expr {$distance_x + $distance_y}] $iterm]
   }
-  return $best
+  if {[llength $found] == 0} { return {} }
+  set found [lsort -integer -index 0 $found]
+  set nearest [lindex $found 0 0]
+  if {![[$inst getMaster] isBlock]} { return [list [lindex $found 0 1]] }
+  set inputs {}
+  foreach entry $found {
+    lassign $entry distance iterm
+    if {$distance <= $nearest + $reach} { lappend inputs $iterm }
+  }
+  return $inputs
 }
 
-# Marks are lines of "x y ratio", the gate's centre in um.
+# Marks are lines of "x y ratio", the gate's centre in um. The bitmap bank's
+# address and BIST address pins alternate at a 0.51 um pitch, so a reach of
+# 0.6 um names the pin on each side of the nearest.
 proc strict_mark_pins {block marks_file} {
+  set macro_pin_reach 0.6
   set dbu [$block getDbUnitsPerMicron]
   set marks {}
   set handle [open $marks_file]
@@ -41,6 +51,7 @@ proc strict_mark_pins {block marks_file} {
   }
   close $handle
 
+  set reach [expr {round($macro_pin_reach * $dbu)}]
   set pins [dict create]
   set unnamed {}
   foreach inst [$block getInsts] {
@@ -48,14 +59,16 @@ proc strict_mark_pins {block marks_file} {
     foreach mark $marks {
       lassign $mark x y ratio
       if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      set iterm [nearest_input $inst $x $y]
-      if {$iterm eq ""} {
+      set iterms [nearest_inputs $inst $x $y $reach]
+      if {[llength $iterms] == 0} {
         lappend unnamed "[$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
         continue
       }
-      set key [list [$inst getName] [[$iterm getMTerm] getName]]
-      if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
-        dict set pins $key $ratio
+      foreach iterm $iterms {
+        set key [list [$inst getName] [[$iterm getMTerm] getName]]
+        if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
+          dict set pins $key $ratio
+        }
       }
     }
   }
