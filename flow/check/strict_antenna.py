@@ -9,6 +9,8 @@ import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
+import klayout.db as kdb
+
 DECK_DIR = "libs.tech/klayout/tech/drc/rule_decks"
 
 # The kit's deck counts a gate as protected when any diode shares its net,
@@ -24,6 +26,65 @@ DECK_EDITS = [
 
 class CheckError(Exception):
     pass
+
+
+# Layers from the gate up, as GDS layer and datatype
+NET_LAYERS = [("GatPoly", 5), ("Cont", 6), ("Metal1", 8), ("Via1", 19), ("Metal2", 10), ("Via2", 29), ("Metal3", 30),
+              ("Via3", 49), ("Metal4", 50), ("Via4", 66), ("Metal5", 67), ("TopVia1", 125), ("TopMetal1", 126)]
+MACRO_PREFIX = "RM_IHPSG13"
+EDGE_BAND_UM = 1.0
+
+
+def macro_exit_points(gds, top, centres):
+    """For each gate centre inside an SRAM macro, the point where the gate's net meets the macro's edge.
+
+    A macro's gate can lie far from the pin that feeds it (in P16 a gate of the
+    bitmap bank sat 41 um from its pin and 1.3 um aside of the nearest pin), so
+    the net is traced inside the macro and the mark moves to its pin. A gate
+    whose net reaches no edge keeps its centre."""
+    layout = kdb.Layout()
+    layout.read(gds)
+    cells = [cell for cell in layout.top_cells() if cell.name == top]
+    if len(cells) != 1:
+        raise CheckError(f"the GDS has no single top cell {top}")
+    dbu = layout.dbu
+    macros = []
+    for instance in cells[0].each_inst():
+        if instance.cell.name.startswith(MACRO_PREFIX):
+            macros.append(instance.bbox())
+    moved = {}
+    for box in macros:
+        inside = [centre for centre in centres if box.contains(kdb.Point(round(centre[0] / dbu), round(centre[1] / dbu)))]
+        if not inside:
+            continue
+        flat = kdb.Layout()
+        flat.dbu = dbu
+        clip = flat.create_cell("clip")
+        for name, number in NET_LAYERS:
+            source = layout.layer(number, 0)
+            shapes = kdb.Region(kdb.RecursiveShapeIterator(layout, cells[0], source, box, True)) & kdb.Region(box)
+            clip.shapes(flat.layer(number, 0)).insert(shapes)
+        netlist = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(flat, clip, []))
+        regions = [netlist.make_layer(flat.layer(number, 0), name) for name, number in NET_LAYERS]
+        for region in regions:
+            netlist.connect(region)
+        for lower, upper in zip(regions, regions[1:]):
+            netlist.connect(lower, upper)
+        netlist.extract_netlist()
+        band = kdb.Region(box) - kdb.Region(box.enlarged(-round(EDGE_BAND_UM / dbu)))
+        for centre in inside:
+            net = netlist.probe_net(regions[0], kdb.DPoint(*centre))
+            if net is None:
+                continue
+            edge = kdb.Region()
+            for region in regions[2:]:
+                edge += netlist.shapes_of_net(net, region, True) & band
+            if edge.is_empty():
+                continue
+            nearest = min((polygon.bbox().center() for polygon in edge.merged().each()),
+                          key=lambda point: abs(point.x * dbu - centre[0]) + abs(point.y * dbu - centre[1]))
+            moved[centre] = (nearest.x * dbu, nearest.y * dbu)
+    return moved
 
 
 def strict_deck(kit_deck, output):
@@ -126,16 +187,23 @@ def main():
         lines.append(f"  {gate['ratio']:8.1f} at {place}  {' '.join(sorted(gate['categories']))}")
     summary = "\n".join(lines) + "\n"
     if args.marks:
+        marks = []
+        for polygon, gate in gates.items():
+            if gate["ratio"] <= args.limit:
+                continue
+            points = [tuple(map(float, pair.split(","))) for pair in re.findall(r"[-\d.]+,[-\d.]+", polygon)]
+            if not points:
+                raise CheckError(f"a marker has no points: {polygon}")
+            centre_x = sum(point[0] for point in points) / len(points)
+            centre_y = sum(point[1] for point in points) / len(points)
+            marks.append(((centre_x, centre_y), gate["ratio"]))
+        moved = macro_exit_points(args.gds, args.top, [centre for centre, ratio in marks])
         with open(args.marks, "w") as handle:
-            for polygon, gate in gates.items():
-                if gate["ratio"] <= args.limit:
-                    continue
-                points = [tuple(map(float, pair.split(","))) for pair in re.findall(r"[-\d.]+,[-\d.]+", polygon)]
-                if not points:
-                    raise CheckError(f"a marker has no points: {polygon}")
-                centre_x = sum(point[0] for point in points) / len(points)
-                centre_y = sum(point[1] for point in points) / len(points)
-                handle.write(f"{centre_x:.3f} {centre_y:.3f} {gate['ratio']:.1f}\n")
+            for centre, ratio in marks:
+                x, y = moved.get(centre, centre)
+                if centre in moved:
+                    print(f"mark at {centre[0]:.1f} {centre[1]:.1f} moved to its macro pin at {x:.2f} {y:.2f}")
+                handle.write(f"{x:.3f} {y:.3f} {ratio:.1f}\n")
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")

@@ -8,13 +8,12 @@
 # its repair and routing.
 
 # The gate's pin is the signal input whose pin shapes come nearest the mark.
-# A macro's gates lie inside it, away from its pins, and on the bitmap bank
-# the nearest pin to P15's mark was A_BIST_ADDR[5] on a tie net, while
-# A_ADDR[5] lay 0.25 um further, so the gate stayed over the ratio with its
-# diode on the wrong net. In a macro every input within the reach of the
-# nearest one is named. Clock and supply nets are left to the clock steps.
-proc nearest_inputs {inst x y reach} {
-  set found {}
+# A mark inside an SRAM already stands where the deck's script traced the
+# gate's net to the macro's edge. Clock and supply nets are left to the clock
+# steps.
+proc nearest_input {inst x y} {
+  set best ""
+  set best_distance ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
@@ -22,25 +21,17 @@ proc nearest_inputs {inst x y reach} {
     set box [$iterm getBBox]
     set distance_x [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
     set distance_y [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
-    lappend found [list [expr {$distance_x + $distance_y}] $iterm]
+    set distance [expr {$distance_x + $distance_y}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
   }
-  if {[llength $found] == 0} { return {} }
-  set found [lsort -integer -index 0 $found]
-  set nearest [lindex $found 0 0]
-  if {![[$inst getMaster] isBlock]} { return [list [lindex $found 0 1]] }
-  set inputs {}
-  foreach entry $found {
-    lassign $entry distance iterm
-    if {$distance <= $nearest + $reach} { lappend inputs $iterm }
-  }
-  return $inputs
+  return $best
 }
 
-# Marks are lines of "x y ratio", the gate's centre in um. The bitmap bank's
-# address and BIST address pins alternate at a 0.51 um pitch, so a reach of
-# 0.6 um names the pin on each side of the nearest.
+# Marks are lines of "x y ratio", the gate's centre in um.
 proc strict_mark_pins {block marks_file} {
-  set macro_pin_reach 0.6
   set dbu [$block getDbUnitsPerMicron]
   set marks {}
   set handle [open $marks_file]
@@ -51,7 +42,6 @@ proc strict_mark_pins {block marks_file} {
   }
   close $handle
 
-  set reach [expr {round($macro_pin_reach * $dbu)}]
   set pins [dict create]
   set unnamed {}
   foreach inst [$block getInsts] {
@@ -59,16 +49,14 @@ proc strict_mark_pins {block marks_file} {
     foreach mark $marks {
       lassign $mark x y ratio
       if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      set iterms [nearest_inputs $inst $x $y $reach]
-      if {[llength $iterms] == 0} {
+      set iterm [nearest_input $inst $x $y]
+      if {$iterm eq ""} {
         lappend unnamed "[$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
         continue
       }
-      foreach iterm $iterms {
-        set key [list [$inst getName] [[$iterm getMTerm] getName]]
-        if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
-          dict set pins $key $ratio
-        }
+      set key [list [$inst getName] [[$iterm getMTerm] getName]]
+      if {![dict exists $pins $key] || [dict get $pins $key] < $ratio} {
+        dict set pins $key $ratio
       }
     }
   }
