@@ -425,7 +425,11 @@ budgets, which the top meets inside the strip, are these:
 The negative minimum on the receive inputs keeps their hold delay inside the
 partition. The top has no register on a port clock, so it times these inputs
 through the partition's view from the clock's source, where the partition's
-whole tree counts as hold.
+whole tree counts as hold. The top's repair stage works on the partition's
+clock-tree views and can put a delay cell in front of a receive pin. Each of
+the top's ECO rounds, on the hand-off views, turns such a cell back into a
+buffer where hold allows, because across the hierarchy its delay comes out
+of the partition's 3.4 ns.
 
 
 Power

@@ -56,7 +56,9 @@ Top level
      - 49 gates over a ratio of 200, 30 over 220, largest 704.9 (T10)
      - 0 over 220, 2 over 200, largest 204.4 (T15's final GDS, inside
        ``make signoff``); 2 over 220, largest 228.6, inside the
-       partitions' bitmap bank (T16 with P14, open)
+       partitions' bitmap bank (T16 with P14); that gate cleared on the
+       partition's own final GDS, 0 over 220, largest 200.6 (P17, not yet
+       in a clean ``make signoff``)
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path
@@ -64,7 +66,21 @@ Top level
        446.2; an sg13g2_antennanp at each pin that the deck marks on the
        routed GDS, placed by the second ECO round (36 diodes, T14; 43 for
        59 over 220 and a largest 571.7 on T15's routed GDS; 44 for 61 in
-       T16, which leave two gates of the partition over 220)
+       T16, which leave two gates of the partition over 220); the same
+       step in the partition's flow (P15: 30 diodes for 46 over 220 on its
+       routed GDS, the bitmap bank's gate kept, its diode on a tie net);
+       the diode on the three pins nearest the mark (P16: kept); each mark
+       inside an SRAM traced to the pin its net reaches (P17: cleared)
+   * - Flat timing across the hierarchy (own check)
+     - -0.039 ns in ``func`` at the slow corner, one walker input per port
+       (T16 with P14)
+     - passes in both modes at both corners, ``func`` slow +0.030 ns on the
+       partition's own worst path (T17 with P15, not yet in a clean
+       ``make signoff``)
+     - the top's delay cells in front of the MAC pins, put in at repair on
+       the clock-tree views, swapped for buffers in each ECO round where
+       the final views leave hold slack (T17: 16 cells, 0.60 to 0.62 ns of
+       hold slack each)
    * - Antennas, sign-off check on the routed database
      - 32 nets, up to a ratio of 288, at the group registers' inputs (T13
        routed)

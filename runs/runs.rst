@@ -375,3 +375,50 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; 0 (sign-off, extra rules included); SIGNOFF PASS
      - 52.4%
      - :doc:`t16_clean_signoff`
+   * - P15
+     - ``tpr_port`` from P14's first ECO round, strict diodes in the second
+     - ffa5f36
+     - GDS, views; full sign-off run, SIGNOFF PASS
+     - sign-off +0.030
+     - 0
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0; strict deck 2 over 220 (228.6)
+     - 53.9% (P9's outline)
+     - :doc:`t17_mac_inputs_antenna`
+   * - P16
+     - P15's second ECO round again, diodes on the three pins nearest the
+       mark, 4 threads in a separate clone
+     - d936721
+     - GDS; strict deck only
+     -
+     -
+     -
+     -
+     - strict deck 2 over 220 (228.6)
+     - 53.9%
+     - :doc:`t17_mac_inputs_antenna`
+   * - P17
+     - P15's second ECO round again, marks traced to the macro pin, 4
+       threads in a separate clone
+     - 1792f12
+     - GDS; strict deck only
+     -
+     -
+     -
+     -
+     - strict deck 0 over 220 (largest 200.6)
+     - 53.9%
+     - :doc:`t17_mac_inputs_antenna`
+   * - T17
+     - ``tpr_top``: T16's routed database, three ECO rounds on P15's views
+       with the MAC input delay cells relieved
+     - ffa5f36
+     - GDS; sign-off ``slack`` only, flat checks and strict deck
+     - finish clk_core +0.106 (flow); sign-off +0.106
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0
+     - STRICT_T17_ROW
+     - 52.4%
+     - :doc:`t17_mac_inputs_antenna`

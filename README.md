@@ -33,6 +33,17 @@ and both items stand in `signoff/pending`. The signed-off release remains
 release 1.0 (P13 and T15), on which every own check passed. The figures
 below come from P14 and T16 unless a row names another run.
 
+Both causes are fixed at 1792f12 and tried on the build folder of P14 and
+T16, restarting each level from the stage that the fix changes (record
+`runs/t17_mac_inputs_antenna.rst`). P15, the partition with the strict
+diodes of its own second ECO round, gives SIGNOFF PASS tpr_port (30 checks,
+setup +0.030 ns). T17, the top's three ECO rounds again on P15's views with
+the MAC inputs' surplus delay cells turned into buffers, passes sign-off's
+`slack` (+0.106 ns, hold +0.048 ns) and every flat check (`func` slow
++0.030 ns). The partition's strict-deck gate cleared in P17 (0 over 220).
+These are not a clean `make signoff`, and T17 was not signed off in full,
+so both pending items stay open until the next one.
+
 - **SIGNOFF PASS tpr_port** (run P14): 28 checks. Its `lock` item was not
   applicable in that run, because the locked limits did not lie beside the
   clone; run on the same clone afterwards with them in place, it passed.
@@ -71,10 +82,10 @@ below come from P14 and T16 unless a row names another run.
 | Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T16 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T16 |
 | Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T16 |
-| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.039 ns at `u_port1`'s walker input (one endpoint per port clock); `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`). T15 with P13: met, +0.025 ns | T16 with P14 |
+| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.039 ns at `u_port1`'s walker input (one endpoint per port clock); `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`). T15 with P13: met, +0.025 ns. T17 with P15, after the fix: met in both modes at both corners, `func` slow +0.030 ns, hold +0.050 ns (not a clean `make signoff`) | T16 with P14; T17 at ffa5f36 |
 | Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns | T16 with P14 |
 | Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P14, T16, in `make signoff` |
-| Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4) | T16, in `make signoff` |
+| Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4). The partition's own final GDS after the fix: 0 (largest 200.6, P17, 4 threads in a separate clone) | T16, in `make signoff`; P17 at 1792f12 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -176,16 +187,24 @@ for it:
 
 ### Open
 
+- One `make signoff` from a clean checkout at 1792f12 or later, which is
+  needed to close the two pending items below with figures of record. It
+  takes about 5.5 hours.
 - Flat timing on T16 with P14 misses setup in `func` at the slow corner by
-  up to 0.039 ns at each partition's walker input: `pN_rx_valid` passes
-  four hold delay cells, one at the top and three in the partition, the
-  last driving 96 fF at 0.61 ns of slew. T15 with P13 met the same
-  endpoint at +0.025 ns (`signoff/pending`).
+  up to 0.039 ns at each partition's walker input, through a delay cell
+  that the top's repair stage put in front of `pN_rx_valid` on the
+  partition's clock-tree views. Each top ECO round now turns such cells
+  into buffers where the final views leave hold slack (ffa5f36), and T17
+  with P15 passes every flat check (`signoff/pending` until a clean run).
 - The strict antenna deck marks 2 gates over a ratio of 220 (largest
-  228.6) on T16's final GDS, inside the partitions' bitmap bank under its
-  address pins. P13 had none; P14's routing brought them. The strict
-  diodes are placed only at top-level pins by the top's second ECO round,
-  so the partition's flow needs the same step (`signoff/pending`).
+  228.6) on T16's final GDS, inside the partitions' bitmap bank. The
+  partition's flow now places strict diodes too (ffa5f36), and marks inside
+  an SRAM are traced to the pin that feeds the gate (1792f12); P17's final
+  partition GDS has none over 220 (`signoff/pending` until a clean run).
+- The partition's first ECO round finds hold misses on all 39 MAC input
+  registers after routing and adds 53 delay cells, so a direct input can
+  end with 0.46 ns of hold slack at the fast corner (P14). Its setup there
+  still passes (+0.11 ns at the least).
 - Each top ECO round names `u_port3/core_rst_n` as its worst endpoint
   (-0.249, -0.226 and -0.223 ns in T16), on a path from `rst_n` through
   the core reset's test-mode multiplexer that exists in neither mode. The
