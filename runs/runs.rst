@@ -419,6 +419,6 @@ at floorplan with scan flops, macros aside.
      - 0
      - +0.048 (sign-off, fast)
      - 0
-     - STRICT_T17_ROW
+     - 0 router violations; strict deck 2 over 220 (P15's gate)
      - 52.4%
      - :doc:`t17_mac_inputs_antenna`

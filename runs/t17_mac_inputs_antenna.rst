@@ -127,11 +127,13 @@ Figures
        and the clock trees pass (clk_core skew 0.562 ns)
    * - strict deck on the top's final GDS, over 220
      - 2 (228.6)
-     - RESULT_TOP_STRICT
+     - 2 (228.6), the P15 gate that P17 clears; the top's own gates at
+       most 200.4 (6 over 200, four of them inside the partitions)
 
 P16 and P17 ran in a separate clone on four threads, so their routing after
 the second ECO round is not what the Makefile's nine threads give; they
 show whether the diodes reach the gate, not the figures of record. T17 was
-not signed off in full: only sign-off's ``slack`` check ran (``--only slack``: setup +0.106 ns,
-hold +0.048 ns), and the flat checks read its parasitics. The next clean ``make
-signoff`` is the run of record for both fixes.
+not signed off in full: only sign-off's ``slack`` check ran (``--only
+slack``: setup +0.106 ns, hold +0.048 ns), and the flat checks read its
+parasitics. T17 holds P15, so its GDS still has P15's gate. The next clean
+``make signoff`` is the run of record for both fixes.
