@@ -40,7 +40,8 @@ diodes of its own second ECO round, gives SIGNOFF PASS tpr_port (30 checks,
 setup +0.030 ns). T17, the top's three ECO rounds again on P15's views with
 the MAC inputs' surplus delay cells turned into buffers, passes sign-off's
 `slack` (+0.106 ns, hold +0.048 ns) and every flat check (`func` slow
-+0.030 ns). The partition's strict-deck gate cleared in P17 (0 over 220).
++0.030 ns). P17, with each mark inside an SRAM traced to the pin that
+feeds its gate, has no gate over 220 on the partition's own final GDS.
 These are not a clean `make signoff`, and T17 was not signed off in full,
 so both pending items stay open until the next one.
 
