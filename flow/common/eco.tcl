@@ -54,12 +54,12 @@ puts "delay cells replaced: [relieve_delay_cells $eco_setup_margin $eco_hold_mar
 # enables at 7.19 ns) and 25 over the capacitance limit on extracted wires,
 # which the placement-time estimates had not shown.
 repair_extracted_electrical $electrical_buffer $electrical_far_distance
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_diodes_aside $antenna_diode -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin
 # Hold buffers on the bank inputs drove 0.24 pF around a bank in run T8 and
 # left its pins at 1.9 ns of slew, so electrical repair runs once more.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_diodes_aside $antenna_diode -slew_margin 10 -cap_margin 10
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,4 +1,4 @@
-# Slew and capacitance repair on extracted wires, for the ECO rounds
+# Electrical repair on extracted wires, for the ECO rounds
 
 # Pins and ports over their slew or capacitance limit at any corner, as
 # report_check_types lists them.
@@ -86,4 +86,72 @@ proc repair_extracted_electrical {buffer {far_distance ""}} {
   }
   puts "electrical repair: $buffers buffers on [dict size $names] nets"
   return $buffers
+}
+
+# Pins and ports over their fanout limit. A slack of -1 prints as blanks.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+
+  set objects {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+\d+\s+\d+\s+(-\d+\s+)?\(VIOLATED\)$} $line -> name]} {
+      error "fanout repair: unread line: $line"
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    if {$object eq ""} { error "fanout repair: $name matches no pin or port" }
+    lappend objects $object
+  }
+  return $objects
+}
+
+# Sign-off leaves antenna diodes out of a net's fanout, but repair_design
+# counts them. In run P18 the router's and the strict diodes put 13 nets over
+# the limit of 8 in each ECO round, and a clk_core path through one of the
+# buffers that repair_design added for them missed setup at sign-off. The
+# diodes on such nets are taken off for repair_design and go back on the net
+# of the gate nearest them, which a new buffer may have moved.
+proc repair_design_diodes_aside {diode_cell args} {
+  set taken {}
+  foreach object [fanout_violators] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+    set diodes {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+        lappend diodes $iterm
+      } else {
+        lappend gates $iterm
+      }
+    }
+    foreach diode $diodes {
+      lassign [[$diode getInst] getLocation] x y
+      set nearest ""
+      set nearest_distance ""
+      foreach gate $gates {
+        lassign [$gate getAvgXY] found gate_x gate_y
+        if {!$found} { lassign [[$gate getInst] getLocation] gate_x gate_y }
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $gate
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} { error "fanout repair: diode [[$diode getInst] getName] has no gate on [$net getName]" }
+      lappend taken [list $diode $nearest]
+      $diode disconnect
+    }
+  }
+
+  repair_design {*}$args
+
+  foreach entry $taken {
+    lassign $entry diode gate
+    $diode connect [$gate getNet]
+  }
+  puts "repair_design: [llength $taken] antenna diodes set aside"
 }
