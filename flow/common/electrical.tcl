@@ -1,16 +1,16 @@
 # Electrical repair on extracted wires, for the ECO rounds
 
-# Pins and ports over their slew or capacitance limit at any corner, as
-# report_check_types lists them.
-proc extracted_violators {} {
+# Pins and ports over a limit at any corner, as report_check_types lists
+# them for the given checks. A fanout slack of -1 prints as blanks.
+proc violators {args} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types {*}$args -violators
   set text [sta::redirect_string_end]
 
   set objects {}
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+(?:-\S+\s+)?\(VIOLATED\)} $line -> name]} {
       error "electrical repair: unread line: $line"
     }
     set object [get_pins -quiet $name]
@@ -33,7 +33,7 @@ proc extracted_violators {} {
 proc repair_extracted_electrical {buffer {far_distance ""}} {
   # nets with a pin over its limit
   set names [dict create]
-  foreach object [extracted_violators] {
+  foreach object [violators -max_slew -max_capacitance] {
     dict set names [get_full_name [get_nets -of_objects $object]] 1
   }
 
@@ -88,26 +88,6 @@ proc repair_extracted_electrical {buffer {far_distance ""}} {
   return $buffers
 }
 
-# Pins and ports over their fanout limit. A slack of -1 prints as blanks.
-proc fanout_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_fanout -violators
-  set text [sta::redirect_string_end]
-
-  set objects {}
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+\d+\s+\d+\s+(-\d+\s+)?\(VIOLATED\)$} $line -> name]} {
-      error "fanout repair: unread line: $line"
-    }
-    set object [get_pins -quiet $name]
-    if {$object eq ""} { set object [get_ports -quiet $name] }
-    if {$object eq ""} { error "fanout repair: $name matches no pin or port" }
-    lappend objects $object
-  }
-  return $objects
-}
-
 # Sign-off leaves antenna diodes out of a net's fanout, but repair_design
 # counts them. In run P18 the router's and the strict diodes put 13 nets over
 # the limit of 8 in each ECO round, and a clk_core path through one of the
@@ -116,7 +96,7 @@ proc fanout_violators {} {
 # of the gate nearest them, which a new buffer may have moved.
 proc repair_design_diodes_aside {diode_cell args} {
   set taken {}
-  foreach object [fanout_violators] {
+  foreach object [violators -max_fanout] {
     set net [sta::sta_to_db_net [get_nets -of_objects $object]]
     set diodes {}
     set gates {}

@@ -72,7 +72,7 @@ source [file dirname [info script]]/clock_fanout.tcl
 source [file dirname [info script]]/../common/electrical.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-buffer_bank_clocks $block $bank_master $clock_root_buffer [extracted_violators]
+buffer_bank_clocks $block $bank_master $clock_root_buffer [violators -max_slew -max_capacitance]
 estimate_parasitics -placement
 delay_early_gated_clocks $block $clock_gate_master $clock_delay_buffer_small $clock_skew_limit \
   $clock_skew_margin $clock_delay_slack

@@ -7,7 +7,7 @@ source [file dirname [info script]]/drivers.tcl
 # own loads, and a bank whose pin is over its slew limit gets a buffer of its
 # own beside the feed.
 move_bank_clock_buffers $block $bank_clock_far_distance
-buffer_bank_clocks $block $bank_master $clock_root_buffer [extracted_violators]
+buffer_bank_clocks $block $bank_master $clock_root_buffer [violators -max_slew -max_capacitance]
 
 # early gated clocks
 delay_early_gated_clocks $block $clock_gate_master $clock_delay_buffer_small $clock_skew_limit \
