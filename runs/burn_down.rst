@@ -19,8 +19,8 @@ Top level
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.975 ns (T6)
-     - +0.102 ns (T16, one ``make signoff`` from an empty build folder;
-       T15 +0.145 ns)
+     - +0.147 ns (T18, one ``make signoff`` from an empty build folder,
+       sign-off unfinished; T16 +0.102 ns, T15 +0.145 ns)
      - -0.326 ns after the first ECO round on extracted wires (T8);
        -0.078 ns with the wires scaled per corner as sign-off scales them
        (T9); -0.021 ns with extracted electrical repair and bank clock
@@ -57,8 +57,8 @@ Top level
      - 0 over 220, 2 over 200, largest 204.4 (T15's final GDS, inside
        ``make signoff``); 2 over 220, largest 228.6, inside the
        partitions' bitmap bank (T16 with P14); that gate cleared on the
-       partition's own final GDS, 0 over 220, largest 200.6 (P17, not yet
-       in a clean ``make signoff``)
+       partition's own final GDS, 0 over 220, largest 200.6 (P17), and no
+       gate marked (P19); T18's final GDS not finished in its session
      - diodes beside every partition input and every top gate a partition
        drives, before global routing: in the flow since 301b346, first
        routed in T13, which they did not clear; the deck's report path
@@ -74,9 +74,10 @@ Top level
    * - Flat timing across the hierarchy (own check)
      - -0.039 ns in ``func`` at the slow corner, one walker input per port
        (T16 with P14)
-     - passes in both modes at both corners, ``func`` slow +0.030 ns on the
-       partition's own worst path (T17 with P15, not yet in a clean
-       ``make signoff``)
+     - -0.059 ns in ``func`` at the slow corner at
+       ``u_record_fifo.head[43]``, the partition's own miss, with the
+       walker inputs at +0.111 ns (T18 with P18, one ``make signoff``);
+       passes in both modes at both corners with P15 (T17)
      - the top's delay cells in front of the MAC pins, put in at repair on
        the clock-tree views, swapped for buffers in each ECO round where
        the final views leave hold slack (T17: 16 cells, 0.60 to 0.62 ns of
@@ -148,12 +149,18 @@ Partition
      - Fixes, in order, with the run that showed each
    * - Setup
      - -0.052 ns, 2 endpoints (P9)
-     - +0.025 ns (P14, in one ``make signoff`` from an empty build folder;
-       P13 +0.094 ns)
+     - -0.059 ns, 1 clk_core endpoint (P18, in one ``make signoff`` from
+       an empty build folder); +0.034 ns with the fanout fix (P19, not yet
+       in a clean ``make signoff``)
      - second ECO round on wires scaled per corner (P10: +0.109 ns); P12
        rebuilt with the walker's extra gate level at the CRC input; P14's
        clock tree differs from P13's in its last digits, and its worst
-       path is another (``u_session.pointer_raw_valid``)
+       path is another (``u_session.pointer_raw_valid``, +0.025 ns); the
+       strict diodes of the second ECO round pushed nets over the fanout
+       limit of 8, and ``repair_design`` buffered them off the timing
+       (P18: -0.059 ns through ``fanout19545``); antenna diodes set aside
+       in ``repair_design`` on such nets, as sign-off counts them as
+       capacitance only (83c90a2, P19: +0.034 ns)
    * - Hold, fast corner
      - +0.026 ns (P9)
      - +0.050 ns (P10, P12), +0.053 ns (P13, P14)

@@ -422,3 +422,37 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; strict deck 2 over 220 (P15's gate)
      - 52.4%
      - :doc:`t17_mac_inputs_antenna`
+   * - P18
+     - ``tpr_port`` in one ``make signoff`` from an empty build folder, 9 threads
+     - d0f49f8
+     - GDS, views; full sign-off run, SIGNOFF FAIL on ``slack``
+     - routed -0.009 (flow's extraction); finish clk_core -0.059; sign-off -0.059
+     - -0.059 (sign-off)
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0
+     - 53.9%
+     - :doc:`p18_t18_clean_signoff`
+   * - T18
+     - ``tpr_top`` in the same ``make signoff``, 6 threads, on P18's views
+     - d0f49f8
+     - three ECO rounds; sign-off unfinished (DRC), own checks
+     - routed -0.736 (flow's extraction); finish +0.147; sign-off +0.147
+     - 0 (sign-off)
+     - +0.049 (sign-off, fast)
+     - 0
+     - 0 router violations; sign-off DRC not finished
+     - 52.4%
+     - :doc:`p18_t18_clean_signoff`
+   * - P19
+     - ``tpr_port``: P18's routed database, both ECO rounds with the
+       diodes set aside in ``repair_design``, separate clone
+     - 83c90a2
+     - GDS, views; sign-off ``slack`` and ``electrical``, strict deck
+     - finish clk_core +0.283, clk_port +0.034; sign-off +0.034
+     - 0 (sign-off)
+     - +0.051 (sign-off, fast)
+     -
+     - strict deck 0 marked
+     - 53.9%
+     - :doc:`p18_t18_clean_signoff`

@@ -19,31 +19,35 @@ the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-One `make signoff` at f3932d3, run from a fresh clone with an empty build
-folder and no setting on the command line, at the Makefile's pinned thread
-counts, gave SIGNOFF PASS tpr_port (run P14) and SIGNOFF PASS tpr_top (run
-T16), recorded with `--record` (record `runs/t16_clean_signoff.rst`). The
-clock trees, scan shift and the four-state reset simulation passed in the
-same invocation. Two own checks did not, both on paths that P14's build
-changed: flat timing misses setup by up to 0.039 ns in `func` at the slow
-corner at each partition's walker input (`u_portN/u_walker.in_valid`), and
-the strict antenna deck finds 2 gates over a ratio of 220 (largest 228.6)
-inside the partitions' bitmap bank. So the invocation ended with a failure,
-and both items stand in `signoff/pending`. The signed-off release remains
-release 1.0 (P13 and T15), on which every own check passed. The figures
-below come from P14 and T16 unless a row names another run.
+The latest `make signoff` ran at d0f49f8 from a fresh clone with an empty
+build folder, no setting on the command line and the Makefile's pinned
+thread counts (runs P18 and T18, record `runs/p18_t18_clean_signoff.rst`).
+It did not sign the design off. The partition's sign-off failed `slack`
+by 0.059 ns at one clk_core endpoint (`u_record_fifo.head[43]`), through a
+buffer that its second ECO round had added for fanout that only antenna
+diodes caused, and sign-off does not count diodes as fanout. Its 28 other
+checks passed, `lock` and DRC with the extra rules among them. The top's
+three ECO rounds ended at clk_core +0.147 ns, and its sign-off passed
+all 26 checks that it had finished before the session had to land (`slack`
++0.147 ns, hold +0.049 ns, electrical, IR drop, RTL comparison, LVS,
+mutants), but it started 4 h 49 min into the run and its DRC could not end
+inside the session, so T18 has no verdict. Scan shift, the four-state
+reset simulation and the clock trees passed (clk_core skew 0.545 ns);
+flat timing failed only on the partition's miss. The strict antenna deck on T18's final GDS had not finished when the session had to land.
 
-Both causes are fixed at 1792f12 and tried on the build folder of P14 and
-T16, restarting each level from the stage that the fix changes (record
-`runs/t17_mac_inputs_antenna.rst`). P15, the partition with the strict
-diodes of its own second ECO round, gives SIGNOFF PASS tpr_port (30 checks,
-setup +0.030 ns). T17, the top's three ECO rounds again on P15's views with
-the MAC inputs' surplus delay cells turned into buffers, passes sign-off's
-`slack` (+0.106 ns, hold +0.048 ns) and every flat check (`func` slow
-+0.030 ns). P17, with each mark inside an SRAM traced to the pin that
-feeds its gate, has no gate over 220 on the partition's own final GDS.
-These are not a clean `make signoff`, and T17 was not signed off in full,
-so both pending items stay open until the next one.
+The fanout cause is fixed at 83c90a2: each ECO round's `repair_design`
+runs with the diodes of nets over the fanout limit set aside, and puts them
+back on the net of the gate nearest each. P19, both partition ECO rounds
+again on P18's routed database with the fix, passes sign-off's `slack`
+(+0.034 ns, hold +0.051 ns) and `electrical`, and the strict antenna deck
+marks no gate on its final GDS. It is not a clean `make signoff`, so
+`tpr_port:slack` stands in `signoff/pending` until the next one.
+
+The last invocation that gave SIGNOFF PASS at both levels is still the one
+at f3932d3 (P14 and T16, with flat timing and the strict antenna deck
+failing), described below; the figures in the table come from it unless a
+row names another run. The signed-off release remains release
+1.0 (P13 and T15), on which every own check passed.
 
 - **SIGNOFF PASS tpr_port** (run P14): 28 checks. Its `lock` item was not
   applicable in that run, because the locked limits did not lie beside the
@@ -63,7 +67,7 @@ so both pending items stay open until the next one.
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P14 and T16 at f3932d3 |
 | Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P14's sign-off, f3932d3 |
 | Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes | P14, T16, f3932d3 |
-| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold) | P14 |
+| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold). P18: **-0.059 ns**, hold +0.053 ns; P19 with the fanout fix: +0.034 ns, hold +0.051 ns (not a clean `make signoff`) | P14; P18 at d0f49f8; P19 at 83c90a2 |
 | Partition recovery, removal (sign-off) | >= 0 | +0.211 ns recovery (slow), +0.132 ns removal (fast) | P14 |
 | Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps | P14 |
 | Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P14 |
@@ -72,7 +76,7 @@ so both pending items stay open until the next one.
 | Top global-route overflow | 0 | 0 (T6: 194) | T16 |
 | Top router violations after detailed routing and each ECO round | 0 | 0 | T16 |
 | Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.076 ns (slow) | T16 |
-| Top setup, hold (sign-off) | >= 0 | +0.102 ns (func, slow), +0.049 ns (fast) | T16, f3932d3 |
+| Top setup, hold (sign-off) | >= 0 | +0.102 ns (func, slow), +0.049 ns (fast); T18: +0.147 ns, +0.049 ns | T16, f3932d3; T18 at d0f49f8 |
 | Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.298 ns recovery (slow), +0.375 ns removal (fast) at the top's own flops, every reset net met; table in `runs/reports/recovery_removal_t16.txt` (T15's in `recovery_removal.txt`) | T16 |
 | Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T16 |
 | Top static IR drop (sign-off) | 1.5% | 0.08% VDD (0.98 mV), 0.09% VSS (1.10 mV) | T16 |
@@ -83,8 +87,8 @@ so both pending items stay open until the next one.
 | Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T16 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T16 |
 | Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T16 |
-| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.039 ns at `u_port1`'s walker input (one endpoint per port clock); `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`). T15 with P13: met, +0.025 ns. T17 with P15, after the fix: met in both modes at both corners, `func` slow +0.030 ns, hold +0.050 ns (not a clean `make signoff`) | T16 with P14; T17 at ffa5f36 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns | T16 with P14 |
+| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.059 ns at `u_record_fifo.head[43]` in the partitions (4 endpoints), P18's own miss; `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`), walker inputs +0.111 ns. T16 with P14: -0.039 ns at the walker inputs. T17 with P15: met, +0.030 ns (not a clean `make signoff`) | T18 with P18 at d0f49f8; T16 at f3932d3; T17 at ffa5f36 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns. T18 with P18: 0.545 ns, 2.477 to 3.023 ns; 0.331 ns, up to 2.253 ns | T16 with P14; T18 at d0f49f8 |
 | Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P14, T16, in `make signoff` |
 | Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4). The partition's own final GDS after the fix: 0 (largest 200.6, P17, 4 threads in a separate clone) | T16, in `make signoff`; P17 at 1792f12 |
 
@@ -188,20 +192,25 @@ for it:
 
 ### Open
 
-- One `make signoff` from a clean checkout at 1792f12 or later, which is
-  needed to close the two pending items below with figures of record. It
-  takes about 5.5 hours.
-- Flat timing on T16 with P14 misses setup in `func` at the slow corner by
-  up to 0.039 ns at each partition's walker input, through a delay cell
-  that the top's repair stage put in front of `pN_rx_valid` on the
-  partition's clock-tree views. Each top ECO round now turns such cells
-  into buffers where the final views leave hold slack (ffa5f36), and T17
-  with P15 passes every flat check (`signoff/pending` until a clean run).
-- The strict antenna deck marks 2 gates over a ratio of 220 (largest
-  228.6) on T16's final GDS, inside the partitions' bitmap bank. The
-  partition's flow now places strict diodes too (ffa5f36), and marks inside
-  an SRAM are traced to the pin that feeds the gate (1792f12); P17's final
-  partition GDS has none over 220 (`signoff/pending` until a clean run).
+- One `make signoff` from a clean checkout at 83c90a2 or later, with the
+  `tpr_port:slack` row taken out of `signoff/pending` first (sign-off fails
+  a row under which nothing fails). At d0f49f8 it needed more than the
+  session allows: the top's sign-off started 4 h 49 min after the start,
+  and its DRC takes about 1 h 26 min. It has to start at the beginning of
+  a session with nothing else heavy beside it.
+- The partition's setup (`tpr_port:slack`): -0.059 ns in P18 at
+  `u_record_fifo.head[43]`, behind a fanout buffer that its second ECO
+  round added for antenna diodes. Fixed at 83c90a2; P19 passes `slack` at
+  +0.034 ns on P18's routed database.
+- Flat timing (`flat_timing`): T18 with P18 fails `func` at the slow corner
+  only on that partition path (-0.059 ns, 4 endpoints). The walker inputs
+  of T16's miss now pass (+0.111 ns), so the MAC input relief holds in a
+  clean build.
+- The strict antenna deck (`strict_antenna`): its run on T18's final GDS
+  did not finish inside the session. T16 had 2 gates over 220 inside the
+  partitions' bitmap bank; P19's final partition GDS has no gate marked,
+  and T18's routed GDS had 59 over 220 before the strict diodes of its
+  second ECO round (43 diodes).
 - The partition's first ECO round finds hold misses on all 39 MAC input
   registers after routing and adds 53 delay cells, so a direct input can
   end with 0.46 ns of hold slack at the fast corner (P14). Its setup there
@@ -210,8 +219,9 @@ for it:
   (-0.249, -0.226 and -0.223 ns in T16), on a path from `rst_n` through
   the core reset's test-mode multiplexer that exists in neither mode. The
   ECO session leaves `test_mode` free to repair hold for both modes at
-  once. The repair spends its iterations on that path, and T16's rounds
-  took 2 h 24 min on 6 threads.
+  once. The repair spends its iterations on that path, and the rounds
+  took 2 h 24 min on 6 threads in T16 and 2 h 57 min in T18, which is the
+  longest part of `make signoff` after the top's routing.
 - The partition's setup margin is +0.025 ns in P14, against +0.094 ns in
   P13 on the same scripts; the clock trees differ in their last digits.
 - The repair stage's estimates are no guide to the top's extracted slack:
