@@ -634,7 +634,7 @@ Known limits
        and 15,000
      - synthesis
    * - The open points of the interface document: a session can outlive its
-       timeout by up to one scan of the contexts, and counter 10 counts only
+       timeout by up to one scan of the contexts and one tick, and counter 10 counts only
        sessions that hold a block.
      - no figure
      -

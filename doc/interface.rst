@@ -197,8 +197,8 @@ TP segment is then checked, and dropped with one event code if a check fails:
      - ``OFFSET``
      - a segment with More Segments set whose payload is not a multiple of
        16 bytes, offset x 16 plus payload over 4,096 bytes, a last segment
-       that ends at byte 0 or below a unit already received, or a segment
-       that reaches past a known end
+       that ends at byte 0 or below the end of an earlier accepted segment of
+       its session, or a segment that reaches past a known end
    * - 3
      - ``OVERLAP``
      - a 16-byte unit of the segment was already received for the session,
@@ -222,12 +222,16 @@ TP segment is then checked, and dropped with one event code if a check fails:
      - ``OVERFLOW``
      - the write FIFO had no room for a record of the segment
 
-When several checks fail, the first in frame order gives the code, and
-``RXERROR`` comes before ``LENGTH``. A lookup-tag match whose check tag
-differs is taken as a new session and can give ``NOCONTEXT``.
+A segment without payload sets no unit and ends at its offset, so a last one
+at offset k ends the message at 16k bytes.
 
-A segment belongs to a session when the source IPv4 address, the UDP source
-port, the Message ID and the Request ID all match. A dropped segment leaves
+When several checks fail, the first in frame order gives the code, and
+``RXERROR`` comes before ``LENGTH``. A segment whose lookup tag matches an
+open session with a different check tag is dropped with ``NOCONTEXT``.
+
+A segment belongs to a session when both tags of its key (source IPv4
+address, UDP source port, Message ID and Request ID) match the session's, so
+two keys that agree in both tags are one session. A dropped segment leaves
 its session's received units unchanged. Drops 6 to 9 release the whole
 session, with its blocks; drops 1 to 5 drop the segment only. Segments of one
 session may come in any order; the message is complete when every 16-byte
@@ -468,7 +472,8 @@ default.
      - out
      - 1
      - ``clk_core``
-     - a record answers the grant of the cycle before
+     - a record, in the second cycle after the cycle in which ``rec_grant`` is
+       high
    * - ``rec_kind``
      - out
      - 3
@@ -572,7 +577,8 @@ Record kinds (``rec_kind``) and their bodies:
      - none
    * - 7
      - ``LIST``
-     - eight fields of 8 bits {valid, block[6:0]}, block index 8j to 8j+7 in the j-th LIST
+     - eight fields of 8 bits {valid, block[6:0]}, field k in bits 8k+7:8k, for
+       block index 8j+k in the j-th LIST
 
 DESC and RELEASE are each followed by exactly two LIST records with the
 session's blocks in block-index order; the core acts on the item when its
@@ -604,8 +610,9 @@ Credits
 
 The core sends a credit by raising ``blk_credit_valid`` for one cycle with
 ``blk_credit_block``, only while ``blk_req`` is high and at most once every
-four core cycles for each port. ``blk_req`` falls within two cycles of the
-credit that fills the port's 4-entry credit FIFO.
+four core cycles for each port. The port's credit FIFO holds four entries.
+``blk_req`` is low from the second cycle after the cycle of the credit that
+fills the FIFO.
 
 Resets
 ------
@@ -626,8 +633,9 @@ Resets
        stopped
      - a receive word on the fifth ``clk_pN`` edge after the request ends
 
-While a port's session logic is in reset, its receive words are ignored,
-and counted nowhere.
+While a port's session logic is in reset, its receive words are ignored and
+counted nowhere, and so are the words that follow the release up to the next
+``rx_sof``.
 
 The session reset is asserted and released just after a ``clk_pN`` edge by
 the last flop of the port's request chain (``session_active``). Every record
@@ -804,11 +812,11 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
      - a credit written on ``clk_core`` and a pop on the port clock
      - The port reads an entry only after its write pointer has passed the
        synchronizer, and the core writes it again only after the read pointer
-       has come back, so the two never use one entry at once. ``blk_req``
-       falls one edge after the credit that fills the FIFO and the feeder
-       waits three cycles, so no credit is pushed into a full FIFO. A segment
-       that needs a block while no credit is visible is dropped with
-       ``POOL``.
+       has come back, so the two never use one entry at once. ``blk_req`` is
+       low from the second cycle after the cycle of the credit that fills the
+       FIFO, and the feeder waits three cycles, so no credit is pushed into a
+       full FIFO. A segment that needs a block while no credit is visible is
+       dropped with ``POOL``.
    * - write FIFO row
      - a record written on the port clock and a row read on ``clk_core``
      - The reader reads a row only once the synchronized write pointer shows
@@ -852,7 +860,7 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
    * - session
      - a context allocated while the timeout scanner visits it
      - They never meet. Both are states of the one sequencer, and the scanner
-       visits only open contexts, so a context allocated after the scanner
+       reads only open contexts, so a context allocated after the scanner
        passed it is visited in the next pass.
    * - session
      - a segment of a session that the scanner is about to expire
@@ -876,7 +884,8 @@ These follow from the designs and the protocol models and are not yet
 settled:
 
 * The timeout is checked by a scanner that runs between frames, so a session
-  can outlive its timeout by up to one scan of the contexts, and longer on a
-  port that receives frames back to back.
+  can outlive its timeout by up to one scan of the contexts, or one scan and
+  one tick when a scan takes longer than a tick, and longer on a port that
+  receives frames back to back.
 * A session whose first segment was dropped before it got a block is freed
   without a RELEASE, so counter 10 counts only sessions that hold a block.

@@ -328,7 +328,8 @@ arrives, lets us keep every received unit below the end with two checks at
 the decision, both dropping the segment with ``OFFSET``:
 
 * a segment that reaches past the end once the last segment is known,
-* a last segment that ends below a unit already received.
+* a last segment that ends below the end of an earlier accepted segment of
+  its session.
 
 Without them, a last segment arriving after units beyond its end would make
 the count reach the end with units missing. For example, a 1,024-byte message
@@ -489,9 +490,9 @@ block of the session. The top counts a session as open from that ALLOC, so a
 session that never got a block is not counted when the port is flushed.
 
 The credit FIFO holds four entries. The core writes an entry through a
-per-row clock gate and moves its Gray write pointer, and ``blk_req`` is
-registered from the comparison with the synchronized read pointer, so it
-falls one edge after the credit that fills the FIFO.
+per-row clock gate and moves its Gray write pointer, and registers ``blk_req``
+from the comparison with the synchronized read pointer. ``blk_req`` is low
+from the second cycle after the cycle of the credit that fills the FIFO.
 
 
 Records on the write FIFO
@@ -611,7 +612,10 @@ in the walker and at least eight FIFO rows are free. It reads the context word
 of an open context and releases the session when ``timeout`` is not 0 and the
 ticks since its stamp exceed ``timeout``. The release writes RELEASE, two LIST
 records and EVENT 6 (the EVENT alone for a session without blocks) and frees
-the CAM entry.
+the CAM entry. A visit takes 2 port cycles for a free context, 4 for an open
+one and about 14 for one that it releases, so at ``tick_shift`` 0 a scan of 64
+open contexts takes four ticks. A tick that comes during a scan starts no
+second one.
 
 The stamp difference is taken modulo 512, so a context must be visited at
 least once every 256 ticks. Because the scanner waits for gaps between
@@ -762,9 +766,9 @@ follows the choices below.
   Up to 31 ignored frames wait for their EVENT, and one reported while 31
   wait is not counted.
 * A last segment ending at byte 0, a segment past the known end and a last
-  segment ending below a received unit are ``OFFSET`` drops, also when the
-  segment overlaps received units. A second last segment is an ``OVERLAP``
-  drop.
+  segment ending below the end of an earlier accepted segment of its session
+  are ``OFFSET`` drops, also when the segment overlaps received units. A
+  second last segment is an ``OVERLAP`` drop.
 * A segment dropped at its end keeps the blocks it took in the session's
   pointer rows until the DESC or RELEASE.
 * When several checks fail, the first in frame order gives the code, and at

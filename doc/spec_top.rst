@@ -179,9 +179,10 @@ credited from t+2, and one freed by the record engine from t+3.
 
 A port is eligible when its registered ``blk_req`` is high and it has not had a credit
 in the last three cycles. The feeder credits one eligible port per cycle, round robin,
-when a free block exists. The three-cycle wait covers the two cycles the port may take
-to lower ``blk_req`` and our arrival register. After reset all 128 blocks are FREE and
-each port holds four credits within about 20 cycles.
+when a free block exists. ``blk_req`` is low from the second cycle after the cycle of
+the credit that fills the FIFO. Our registered copy follows one cycle later, which the
+three-cycle wait covers. After reset all 128 blocks are FREE and each port holds four
+credits within about 20 cycles.
 
 Record engine
 -------------
