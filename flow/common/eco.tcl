@@ -55,7 +55,16 @@ puts "delay cells replaced: [relieve_delay_cells $eco_setup_margin $eco_hold_mar
 # which the placement-time estimates had not shown.
 repair_extracted_electrical $electrical_buffer $electrical_far_distance
 repair_design_diodes_aside $antenna_diode -slew_margin 10 -cap_margin 10
+# Setup is repaired in func alone. With the test inputs free, rst_n reaches
+# each partition's core_rst_n through the test-mode mux, a path that exists
+# in no mode, and it was the worst endpoint of every top ECO round in T18.
+if {$free_test_inputs} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$eco_setup_options
+if {$free_test_inputs} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 # Hold buffers on the bank inputs drove 0.24 pF around a bank in run T8 and
 # left its pins at 1.9 ns of slew, so electrical repair runs once more.
