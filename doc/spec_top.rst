@@ -315,9 +315,12 @@ the head block and taking the next pointer after word 31. A block turns READING 
 its first read fires and FREE when its last read fires (word 31 or the message's last
 beat). The next pointer is read when word 31 is issued, before the block is freed.
 
-A beat is issued only while fewer than six beats are between the issue register and
-the output registers, which is the depth of the beat FIFO. At six cycles from issue to
-output this still allows one beat per cycle when ``msg_tready`` stays high. A last beat
+A beat is issued only while fewer than seven beats are between the issue register and
+the output registers, which is the depth of the beat FIFO. A beat issued in cycle t
+reaches the issue register at edge t+1 and the ``msg_t*`` registers at edge t+7 at the
+earliest (the six edges of the table above), and its slot is returned at that edge, so
+it can be used again in cycle t+7. Seven slots therefore allow one beat per cycle when
+``msg_tready`` stays high. A last beat
 fires only when three cycles have passed since the previous last beat, so at most one
 message is in the E2E finish stages. The readout needs one idle cycle between
 messages.

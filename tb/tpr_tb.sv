@@ -357,6 +357,51 @@ module tpr_tb;
     end
   end
 
+  // Readout rate. A message timed after msg_tready rises takes one beat per
+  // cycle from its first beat, plus the allowance.
+  localparam logic [7:0] CMD_READOUT = 8'd23;
+  int core_cycle = 0;
+  int readout_left = 0;
+  int readout_allowance = 0;
+  int readout_rise = -1;
+  int readout_first = 0;
+  int readout_port = 0;
+  int readout_beats = 0;
+  int readout_messages = 0;
+  int readout_total = 0;
+
+  always @(posedge clk_core) begin
+    int cycles;
+    core_cycle <= core_cycle + 1;
+    if (!rst_n) begin
+      readout_beats = 0;
+    end else if (powered_up && readout_left > 0) begin
+      if (readout_rise < 0 && msg_tready) readout_rise = core_cycle;
+      if (readout_beats > 0 && !msg_tready) fail("msg_tready fell inside a timed message");
+      if (msg_tvalid && msg_tready) begin
+        if (readout_beats == 0) begin
+          readout_first = core_cycle;
+          readout_port = int'(msg_tuser[1:0]);
+        end
+        readout_beats++;
+        if (msg_tlast) begin
+          cycles = core_cycle - readout_first + 1;
+          $display("READOUT port %0d: %0d beats in %0d cycles", readout_port, readout_beats, cycles);
+          if (cycles > readout_beats + readout_allowance)
+            fail($sformatf("readout: %0d beats in %0d cycles on port %0d, at most %0d allowed",
+                           readout_beats, cycles, readout_port, readout_beats + readout_allowance));
+          readout_messages++;
+          readout_total += readout_beats;
+          readout_beats = 0;
+          readout_left--;
+          if (readout_left == 0)
+            $display("READOUT %0d messages: %0d beats in %0d cycles from msg_tready", readout_messages,
+                     readout_total, core_cycle - readout_rise + 1);
+        end
+      end
+    end
+  end
+
   // Status stream
   logic [31:0] responses [$];
   logic [15:0] response_address [$];
@@ -560,6 +605,7 @@ module tpr_tb;
     for (int p = 0; p < PORTS; p++) begin
       while (entry_present(p)) skip_entry(p, 1'b1);
     end
+    if (readout_left > 0) fail($sformatf("%0d timed messages never ended", readout_left));
     $display("FIGURE lost_messages %0d", lost_messages);
 
     measured = 1'b0;
@@ -816,6 +862,16 @@ module tpr_tb;
           cfg_write(address, value);
           repeat (2) @(posedge clk_core);
           go = limit[15:0];
+        end
+        CMD_READOUT: begin
+          // value: messages to time; limit: cycles allowed beyond one beat per cycle
+          if (msg_tready) fail("readout timing started with msg_tready high");
+          readout_left = int'(value);
+          readout_allowance = int'(limit);
+          readout_rise = -1;
+          readout_messages = 0;
+          readout_total = 0;
+          tready_mode = 1;
         end
         default: begin
           fail($sformatf("unknown script entry %0d: %h", index - 1, entry));

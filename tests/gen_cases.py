@@ -52,6 +52,7 @@ CMD_TEST_MODE = 19
 CMD_POWER_UP = 20
 CMD_POLL_FLUSHED = 21
 CMD_WRITE_GO = 22
+CMD_READOUT = 23
 
 PORT_PERIOD_NS = 7.999
 MAX_PAYLOAD = 1440
@@ -2337,7 +2338,54 @@ def build_queue():
     run.check_e2e()
     for entry in range(model.PORTS):
         run.read(0x180 + entry)
+    readout_rate(run, data_ids)
     return run
+
+
+# Cycles that a message read from the pool may take beyond one beat per
+# cycle. Its last beat waits at the head of the beat FIFO until finish 3 has
+# written its status, three edges after the beat could have left.
+READOUT_ALLOWANCE = 3
+
+
+def readout_rate(run, data_ids):
+    """Messages that wait in the pool behind msg_tready, read at one beat per cycle."""
+    # A 4 KiB message on port 0 completes while msg_tready is low, and
+    # msg_tready rises 2,000 cycles later with no other traffic. The last
+    # segment's backlog in the write FIFO drains in about 350 port cycles,
+    # inside the idle time before the mark. Then two long messages from each
+    # port, at most 96 blocks, wait in the same way. Every message read after
+    # each rise is timed.
+    run.command(CMD_TREADY, value=0)
+    run.phase([0])
+    stream = run.streams[0]
+    key = run.key(0)
+    for offset, payload, more in split(run.message(data_ids[0], model.MESSAGE_BYTES_MAX)):
+        frame = tp_frame(key, offset, more, payload)
+        run.send(0, frame)
+        if more:
+            stream.idle(rate_gap(len(frame), words_of(frame), 1.6))
+    stream.idle(600)
+    stream.mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b0001)
+    run.command(CMD_WAIT, value=2000)
+    run.command(CMD_READOUT, value=1, limit=READOUT_ALLOWANCE)
+    run.sync([0])
+
+    run.command(CMD_TREADY, value=0)
+    run.phase()
+    queued = 0
+    for port in range(model.PORTS):
+        for size in (model.MESSAGE_BYTES_MAX, run.rng.randrange(1000, 2049)):
+            paced_message(run, port, run.message(data_ids[port], size), rate=1.6)
+            queued += 1
+        run.streams[port].mark(run.go)
+    run.command(CMD_WAIT_MARKS, value=run.go, limit=0b1111)
+    run.command(CMD_WAIT, value=500)
+    run.command(CMD_READOUT, value=queued, limit=READOUT_ALLOWANCE)
+    run.sync()
+    run.check_counters()
+    run.check_e2e()
 
 
 def build_all():

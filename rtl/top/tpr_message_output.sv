@@ -34,7 +34,7 @@ module tpr_message_output (
 
   tpr_row_fifo #(
     .WIDTH (70),
-    .DEPTH (6)
+    .DEPTH (7)
   ) u_beats (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -4,7 +4,7 @@
 // could overflow or four messages wait for their status. A last beat waits three cycles
 // after the previous one, which keeps one message at a time in the E2E finish stages.
 module tpr_readout #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
