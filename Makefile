@@ -39,7 +39,7 @@ define port_stage
 	@$(2) > $(PORT)/logs/$(1).log 2>&1 || { tail -n 40 $(PORT)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: ci signoff reset-check all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
+.PHONY: ci signoff reset-check port-bench all port port-synth port-floorplan port-scan port-pdn port-global-place port-place \
   port-cts port-repair port-global-route port-route port-eco port-eco2 port-finish port-gds port-final port-views-cts port-views port-picture port-check early ci-flow ci-early model bench clean-port FORCE
 
 all: port top-place
@@ -212,7 +212,7 @@ $(PORT)/final.gds: $(PORT)/final.def flow/common/gds.py
 # the whole unbuffered clock net (5.1 pF), which gave the top 6.2 ns of clock
 # edge at clk_port and hold misses of 5.9 ns.
 $(STAMPS)/views.md5: $(PORT)/final.odb $(PORT)/final.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$(filter-out FORCE,$^) flow/port/views.tcl flow/common/timing_model.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
 	$(call port_stage,views_slow,INPUT=$(PORT)/final.odb SPEF=$(PORT)/final.spef VIEWS=$(PORT)/views CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
@@ -222,7 +222,7 @@ $(PORT)/views/tpr_port.lef: $(STAMPS)/views.md5
 $(PORT)/views/tpr_port_slow.lib $(PORT)/views/tpr_port_typ.lib $(PORT)/views/tpr_port_fast.lib: $(PORT)/views/tpr_port.lef
 
 $(STAMPS)/views_cts.md5: $(PORT)/repaired.odb FORCE
-	$(call stamp,$< flow/port/views.tcl $(PORT_COMMON) $(PORT_SDC))
+	$(call stamp,$< flow/port/views.tcl flow/common/timing_model.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/views_cts/tpr_port.lef: $(STAMPS)/views_cts.md5
 	$(call port_stage,views_cts_slow,INPUT=$(PORT)/repaired.odb VIEWS=$(PORT)/views_cts CORNER=slow $(PORT_OPENROAD) flow/port/views.tcl)
@@ -262,6 +262,7 @@ ci:
 	signoff run signoff/tpr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/tpr_top
 	signoff run signoff/tpr_port.toml --only lock,design,bench --out build/ci/tpr_port
 	$(MAKE) reset-check
+	$(MAKE) port-bench
 	$(MAKE) ci-flow port-check
 	$(MAKE) ci-early
 	$(MAKE) top-early
@@ -308,6 +309,10 @@ signoff:
 # sign-off bench may not reach inside the design.
 reset-check:
 	$(PYTHON) tests/reset_check.py --cpus $(CPUS) --work build/reset_check
+
+# The partition alone, with the core side played by the bench
+port-bench:
+	$(PYTHON) tests/port_bench.py --cpus $(CPUS) --work build/port_bench
 
 # outside the flow
 model:
