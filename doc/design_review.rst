@@ -110,10 +110,10 @@ the sequencer's schedule; the bench case written for it also found R20.
        back to its old value, so nothing loads on wake and the port keeps its
        old or reset settings.
      - medium
-     - The settings crossing's port-side flops are on ``rst_n`` only, the
-       port's settings register follows the held bus while its session reset
-       is asserted, and the core passes a port at most one new value every
-       six core cycles.
+     - The settings crossing's port-side flops have no reset, the port's
+       settings register follows the held bus while flop 2 of its request
+       chain is set (up to edge 2 of the restart), and the core passes a port
+       at most one new value every six core cycles.
      - bench ``e2e`` (one and two ``PORT_CFG`` writes while a port is
        stopped, then restart)
      - passes (P13, T14)

@@ -220,7 +220,10 @@ TP segment is then checked, and dropped with one event code if a check fails:
      - a block is needed and the port holds no credit
    * - 9
      - ``OVERFLOW``
-     - the write FIFO had no room for a record of the segment
+     - the write FIFO had no room for a record of the segment, or the segment
+       was still undecided, because earlier records waited for room, when the
+       port took bytes 24 to 27 of the next frame (28 to 31 with an 802.1Q
+       tag), unless code 1 or 2 applies
 
 A segment without payload sets no unit and ends at its offset, so a last one
 at offset k ends the message at 16k bytes.
@@ -539,7 +542,10 @@ samples at edge t is answered at edge t+1: ``rec_valid`` rises with one record,
 or stays low when the port has none left, which the core takes as an empty
 grant. The core grants one port per cycle, round robin over the ports that
 request, and grants one port at most once every four cycles (30 M records/s),
-so that the port's request can follow its FIFO.
+so that the port's request can follow its FIFO. Both limits bound the grant
+rate only from above. The core may leave a requesting port without a grant for
+any number of cycles, and the port still gives every segment that arrives
+meanwhile one outcome and counts it (section Receive stream).
 
 The port's core-side reader keeps the pool address: a SEEK record loads it
 and each DATA record is sent with it in ``rec_addr`` and then advances the
@@ -780,12 +786,14 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
    * - port settings register
      - a ``PORT_CFG`` write while the port is stopped or its session logic is
        in reset
-     - The settings crossing loads the bus at every port edge while the
-       session reset is asserted, so the value in force at release is the
-       latest. A change on the edge that ends the reset may be taken
-       unsettled, and its toggle reloads the register two or three edges
-       later. A value written while the clock is stopped is in force when it
-       wakes.
+     - The port loads the bus at every ``clk_pN`` edge from the second edge
+       of a request (or of ``rst_n``) to the second edge after it ends, loads
+       nothing at the third, and from the fourth loads it only on a change of
+       ``pcfg_toggle``. A value written while the port is
+       stopped or in reset is therefore in force when it wakes, also after
+       two writes that leave the toggle unchanged. A write that reaches the
+       port as it wakes gives the first frame either the old or the new
+       settings, whole, and the next frames the new ones.
    * - Data ID entry
      - a ``DID_VALUE`` or ``DID_CTRL`` write while a message with that Data ID
        is checked
@@ -855,8 +863,17 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
      - The sequencer serves them one at a time. The first commits its bitmap
        rows and context word as soon as its frame ends, before the second's
        lookup, and the second's decision waits for the first's DESC or
-       RELEASE, by at most one edge. A second segment that repeats a unit of
-       the first is dropped with ``OVERLAP``.
+       RELEASE, by at most one edge while the write FIFO has room for them. A
+       second segment that repeats a unit of the first is dropped with
+       ``OVERLAP``.
+   * - session
+     - a segment whose decision waits for FIFO room while the next frame
+       arrives
+     - The waiting segment is dropped when the port takes bytes 24 to 27 of
+       the next frame, with ``HEADER`` or ``OFFSET`` if one of those applies
+       and else with ``OVERFLOW``, which releases a session that it matched.
+       Its EVENT and RELEASE are written once the FIFO has room, before the
+       next decision, so any number of such drops is counted.
    * - session
      - a context allocated while the timeout scanner visits it
      - They never meet. Both are states of the one sequencer, and the scanner

@@ -158,7 +158,9 @@ Resets
      - the pin, asynchronously, in every domain at once
      - by a 2-flop synchronizer per domain; the core's lives in the top and
        reaches each partition as ``core_rst_n``
-     - everything, FIFO pointers and the settings crossing included
+     - everything, FIFO pointers included, except the port's settings
+       crossing, which loads the bus instead (Port partition, Settings
+       crossing)
    * - port session reset
      - ``link_up`` low or ``sleep`` high into two asynchronously set flops,
        then two plain ``clk_port`` flops; ``rst_n`` sets all four

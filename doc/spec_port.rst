@@ -145,15 +145,60 @@ Frames can follow each other without a gap, and the previous segment's item
 may still be in the sequencer when the next header arrives. The previous
 segment's last record leaves the delay line at most 14 edges after its last
 word, its DESC and two LIST records follow on the next three edges, and a
-RELEASE item adds its EVENT on the edge after. The next segment's decision is
-therefore delayed by at most one edge, which the slack above covers. Because
-both the item and the next payload are delayed by the same line, this bound
-does not depend on the delay length.
+RELEASE item adds its EVENT on the edge after. While the write FIFO has room
+for these records, the next segment's decision is therefore delayed by at
+most one edge, which the slack above covers. Because both the item and the
+next payload are delayed by the same line, this bound does not depend on the
+delay length.
 
 A segment needs at least 16 words, and one bitmap update sequence takes at
 most eight edges, so updates never come closer than the required 16 port
 cycles. A port at full burst writes one DATA record every two cycles, and a
 control record takes one of the free cycles between them.
+
+Late segments
+~~~~~~~~~~~~~
+
+The core may leave the port without a grant for any number of cycles. The
+sequencer then waits with an item, an EVENT or RESTART until the FIFO has
+room, while the MAC goes on sending frames. A decision needs the segment's
+tags, which the walker restarts at position 6 of the next frame, so a segment
+that is still undecided by then can never be decided. The walker therefore
+raises ``key_start`` on the edge after position 5 of every frame, and a
+header still waiting in that cycle is dropped there as a late segment. The
+controller clears the header, its end report and its fault flag. A segment
+that the walker has dropped keeps its code (``HEADER`` or ``OFFSET``), which
+needs no lookup, and every other late segment is dropped with ``OVERFLOW``.
+The controller counts one waiting EVENT of that code. When an ``OVERFLOW``
+segment's lookup found an open context with an equal check tag, it also
+clears that CAM entry on the next edge and sets the context's bit in a
+release mask.
+
+There is one count for each of the three codes. Each is 32 bits wide and
+wraps like the core's counters, so counters 1, 2 and 9 stay exact however
+long the grant stays away. The mask has one bit for each context.
+
+The counts and the mask are served in idle, after RESTART and the waiting
+EVENT 12 records, and no decision is made while any of them holds anything.
+The controller writes one EVENT per cycle while the write port is free, and
+then releases each masked context, lowest first, as the scanner does: it
+reads the four pointer rows and writes RELEASE and two LIST records if the
+session holds blocks, but no EVENT, since a count held it. A masked context
+is invalid in the CAM, so a later segment of that session cannot join it and
+opens a new session instead. Because nothing is allocated while the mask is
+not empty, the context's pointer rows are still the old session's when its
+release reads them. A session reset clears the counts and the mask with the
+rest of the controller, so segments whose EVENT still waits are then not
+counted, and the core counts the masked sessions as flushed with the others.
+
+For example, with the grant held off after RESTART, a 1,440-byte segment
+fills the FIFO and is dropped with ``OVERFLOW``, and the next 64-byte
+segments, which find no room for their records, write their EVENTs into the
+last free rows. Once the FIFO is full, the sequencer waits in EVENT, and each
+further segment is dropped late when the next frame reaches position 6. Only
+the last one waits for its own decision. When the grant returns, the waiting
+EVENTs go out one per free cycle, and the last segment, whose slots have left
+the delay line by then, is dropped with ``OVERFLOW`` at its decision.
 
 
 Header walker
@@ -283,7 +328,8 @@ at edge 18, while the previous segment's item delays a decision by one edge
 at most (section Cycle budget per segment). Restarted at the first word of
 the next frame, they changed at edge 17, before the decision, and such a
 segment opened a session under a wrong lookup tag or was dropped with
-``NOCONTEXT``.
+``NOCONTEXT``. A segment that is still undecided when they restart is dropped
+as late (section Late segments).
 
 The lookup tag goes to the CAM, and the check tag is kept in the context word.
 A segment belongs to a context only when both match. The port never stores
@@ -511,6 +557,9 @@ The sequencer writes its records in this order:
   else,
 * EVENT 12 for each ignored frame, one per idle cycle and ahead of the next
   segment's decision (at most 31 waiting, section Header walker),
+* the EVENT of each late segment, and then RELEASE and two LIST records for
+  each session with blocks that a late segment matched, also ahead of the
+  next decision (section Late segments),
 * per segment, ALLOC records as blocks are needed (an ALLOC may come before
   DATA records of an earlier block), each SEEK just before the first DATA of
   its block, then the DATA records,
@@ -560,8 +609,9 @@ onto block 0 of the session.
 
 If a SEEK finds the block queue empty, or a slot of a segment leaves the
 delay line before the segment has been accepted, the segment is dropped with
-``OVERFLOW`` in the same way. Neither happens with the budget above, and the
-rule only keeps a late block from writing data to a wrong address.
+``OVERFLOW`` in the same way. Neither happens while the cycle budget above
+holds, and the rule only keeps a late block from writing data to a wrong
+address.
 
 
 Write FIFO
@@ -608,7 +658,8 @@ Timeout scanner
 A free-running prescaler gives one tick every 2^(``tick_shift`` + 6) port
 cycles and a 9-bit tick count. After each tick the scanner visits every
 context once, one per idle slot of the sequencer, and only while no frame is
-in the walker and at least eight FIFO rows are free. It reads the context word
+in the walker, no header waits for its decision and at least eight FIFO rows
+are free. It reads the context word
 of an open context and releases the session when ``timeout`` is not 0 and the
 ticks since its stamp exceed ``timeout``. The release writes RELEASE, two LIST
 records and EVENT 6 (the EVENT alone for a session without blocks) and frees
@@ -645,8 +696,7 @@ Resets
      - Clears
    * - port reset
      - ``rst_n`` through a 2-flop synchronizer on ``clk_port``
-     - write FIFO port-side pointers, credit read pointer, settings crossing,
-       item register
+     - write FIFO port-side pointers, credit read pointer, item register
    * - session reset
      - flop 4 of the request chain
      - walker, session controller, CAM valid bits, row-valid flops, delay line
@@ -736,12 +786,64 @@ Settings crossing
 ~~~~~~~~~~~~~~~~~
 
 ``pcfg_toggle`` passes a two-flop synchronizer, and a change of the
-synchronized toggle loads ``pcfg_data`` into the settings register. While
-flop 4 is set, the register loads ``pcfg_data`` on every edge, so a value
-written while the port was stopped is in force when it wakes. A change of the
-bus on the very edge that ends the reset can be captured unsettled, and the
-toggle that came with it reloads the register two or three edges later. The
-register resets to 0x771A_1C81 on the port reset only.
+synchronized toggle loads ``pcfg_data`` into the settings register. While the
+clock runs, that load comes two edges after the first flop took the change,
+at least 16 ns and at most about 40 ns after the core edge that changed the
+bus, so it finds the bus settled and not yet changed again. While flop 2 of
+the request chain is set, the register instead loads ``pcfg_data`` on every
+edge, so a value written while the port was stopped is in force when it
+wakes, also when two writes have left the toggle at its old value. The
+register, the synchronizer and the two flops beside them have no reset.
+``rst_n`` sets flop 2, so they follow the bus through a chip or partition
+reset as through a port request, and no reset value of the toggle can fake a
+change after the release.
+
+After the request ends, the loads go by edge as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Load
+   * - 1, 2
+     - ``pcfg_data``, unqualified (flop 2 set)
+   * - 3
+     - none
+   * - 4 and later
+     - ``pcfg_data`` on a change of the synchronized toggle
+
+The walker takes ``enable`` and ``udp_port`` at edge 6 for a frame whose
+first word is taken at edge 5, so it reads the register as edge 5 left it. A
+frame that starts later finds a value that only toggle loads have changed
+since. The core changes a port's bus at most once every six core cycles (50 ns), and
+every bit of the bus and the toggle arrives within 7.5 ns of that core edge.
+Only the last change before edge 5 can therefore be moving at edges 1 to 5,
+and every earlier one has settled by edge 1. For that change:
+
+* If it has reached every bit by edge 2, edge 2 takes it whole, and a later
+  toggle load takes the same value.
+* If it is moving at edge 2, that sample can be mixed or metastable. Its
+  toggle then arrives before edge 3 and is taken at edge 2 or 3, so the
+  register is reloaded with the settled value at edge 4 or 5.
+* If it reaches no bit by edge 2, the register keeps the old value from edge
+  2, whole, and takes the new one only from its toggle load.
+
+Edge 3 loads nothing because a toggle load there would come from a change
+taken at edge 1, such as one written while the clock was stopped. Its value
+is already in the edge-2 sample, while the bus may by then be moving for the
+next write, whose own toggle load can come as late as edge 6. So the first
+frame finds either the old or the new settings, whole, and the next frame the
+new ones.
+
+The second case needs the toggle to be taken by the edge after the one at
+which a bit of the same change was moving. The two arrive less than 7.5 ns
+apart, which leaves 0.5 ns of the 7.999 ns port cycle for the synchronizer's
+setup time and the clock skew between it and the settings register.
+
+The choice between the two kinds of load is made by flop 2 delayed one edge
+(``qualified``), which gives the quiet edge 3 and also keeps the asynchronous
+set of flop 2 by a request away from the load enable while the session logic
+still runs.
 
 Port stop as seen from the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,6 +885,11 @@ follows the choices below.
   read by the check.
 * RESTART follows every release of the session reset.
 * A frame start inside an open frame ends it as an errored frame.
+* A segment still undecided when the next frame reaches position 6 is
+  dropped there. It keeps a ``HEADER`` or ``OFFSET`` code from the walker,
+  and is otherwise dropped with ``OVERFLOW`` and releases the session that
+  it matched. The waiting EVENTs are kept in counts that wrap at 2^32 like
+  the core's counters.
 * The scanner runs only between frames, so a segment whose first word
   arrives by the tick edge completes a session that would expire at that
   tick.

@@ -128,7 +128,7 @@ reason = "Credit FIFO entries, read on clk_port only once the synchronized write
 [[crossing]]
 scheme = "other"
 from = ["pcfg_data"]
-reason = "Held settings bus, loaded on clk_port after the synchronized toggle, and on every edge while the session logic is in reset, so that a value written while the port was stopped is in force when it wakes. A sample taken in reset while the bus changes is replaced at the latest two port cycles after release, when the toggle of that change has passed its synchronizer; the core changes a port's bus at most once in six core cycles. The bench's settings-while-stopped cases test it."
+reason = "Held settings bus. The register loads it on every clk_port edge while flop 2 of the port request chain is set (a port request or rst_n, and the first two edges after it ends), so a value written while the port was stopped is in force when it wakes. Edge 3 loads nothing, and from edge 4 only a change of the synchronized toggle loads the bus, two edges after the toggle was taken, when it has settled. The core changes a port's bus at most once in six core cycles and every bus and toggle path is at most 7.5 ns, under one port cycle, so only the edge-2 sample can be taken while the bus moves, and the toggle of that change is taken at edge 2 or 3 and reloads the register at edge 4 or 5, before the walker takes the first frame's settings at edge 6."
 
 [[allow]]
 what = "unread_input"

@@ -35,10 +35,12 @@ module tpr_port #(
   logic port_rst_n;
   logic session_rst_n;
   logic session_active;
+  logic request_sync_n;
   logic rx_enable;
   logic [31:0] settings;
 
   logic walker_busy;
+  logic key_start;
   logic key_valid;
   logic [31:0] lookup_tag;
   logic [31:0] check_tag;
@@ -77,6 +79,7 @@ module tpr_port #(
     .port_rst_n     (port_rst_n),
     .session_rst_n  (session_rst_n),
     .session_active (session_active),
+    .request_sync_n (request_sync_n),
     .rx_enable      (rx_enable)
   );
 
@@ -106,8 +109,7 @@ module tpr_port #(
 
   tpr_port_settings u_settings (
     .clk_port       (clk_port),
-    .port_rst_n     (port_rst_n),
-    .session_active (session_active),
+    .request_sync_n (request_sync_n),
     .pcfg_data      (pcfg_data),
     .pcfg_toggle    (pcfg_toggle),
     .settings       (settings)
@@ -127,6 +129,7 @@ module tpr_port #(
     .port_enable  (settings[0]),
     .udp_port     (settings[31:16]),
     .busy         (walker_busy),
+    .key_start    (key_start),
     .key_valid    (key_valid),
     .lookup_tag   (lookup_tag),
     .check_tag    (check_tag),
@@ -157,6 +160,7 @@ module tpr_port #(
     .timeout      (settings[8:1]),
     .tick_shift   (settings[12:9]),
     .walker_busy  (walker_busy),
+    .key_start    (key_start),
     .key_valid    (key_valid),
     .lookup_tag   (lookup_tag),
     .check_tag    (check_tag),

@@ -13,12 +13,12 @@ module tpr_port_reset (
   output logic port_rst_n,
   output logic session_rst_n,
   output logic session_active,
+  output logic request_sync_n,
   output logic rx_enable
 );
 
   logic chip_sync_n;
   logic request_n;
-  logic request_sync_n;
   logic chain3_n;
   logic chain4_n;
 

@@ -4,7 +4,9 @@
 // block step whenever the payload entering the delay line opens a block, the commit once the
 // frame has ended, and the DESC or RELEASE item once the delay line has drained. Between
 // frames it writes the pending RESTART and IGNORED records and lets the timeout scanner visit
-// one context at a time. Payload leaves the delay line as SEEK and DATA records, which take the
+// one context at a time. A segment still undecided when the next frame reaches its key is
+// dropped there, and its EVENT and session release wait as counts and a context mask until
+// they can be written. Payload leaves the delay line as SEEK and DATA records, which take the
 // write port ahead of any control record.
 module tpr_port_session #(
   parameter int CONTEXTS = 64
@@ -17,6 +19,7 @@ module tpr_port_session #(
   input  logic [7:0]  timeout,
   input  logic [3:0]  tick_shift,
   input  logic        walker_busy,
+  input  logic        key_start,
   input  logic        key_valid,
   input  logic [31:0] lookup_tag,
   input  logic [31:0] check_tag,
@@ -55,6 +58,7 @@ module tpr_port_session #(
   localparam logic [2:0] KIND_RESTART = 3'd6;
   localparam logic [2:0] KIND_LIST = 3'd7;
 
+  localparam logic [3:0] EVENT_HEADER = 4'd1;
   localparam logic [3:0] EVENT_OFFSET = 4'd2;
   localparam logic [3:0] EVENT_OVERLAP = 4'd3;
   localparam logic [3:0] EVENT_TIMEOUT = 4'd6;
@@ -75,7 +79,8 @@ module tpr_port_session #(
     EVENT,
     SCAN_READ,
     SCAN_WAIT,
-    SCAN_DECIDE
+    SCAN_DECIDE,
+    LATE_RELEASE
   } state_t;
 
   state_t state;
@@ -109,7 +114,27 @@ module tpr_port_session #(
   logic ignore_pending;
   logic ignore_taken;
   logic restart_pending;
+  logic work_pending;
   logic write_allowed;
+
+  // segments not decided in time, counted by the walker's header code (0 for OVERFLOW)
+  logic late;
+  logic late_segment;
+  logic [1:0] late_code;
+  logic late_hit;
+  logic [31:0] late_count [3];
+  logic [31:0] late_next [3];
+  logic [2:0] late_pending;
+  logic [2:0] late_select;
+  logic [2:0] late_taken;
+  logic [2:0] late_add;
+  logic [3:0] late_event;
+  logic late_waiting;
+  logic [CONTEXTS-1:0] late_release;
+  logic [CONTEXTS-1:0] release_next;
+  logic release_pending;
+  logic release_start;
+  logic [5:0] release_index;
 
   // context bank
   logic [63:0] context_word;
@@ -271,7 +296,7 @@ module tpr_port_session #(
   assign tag_equal = context_tag == check_tag;
   assign decision_context = cam_hit ? cam_hit_index : cam_free_index;
   assign units_present = unit_end != unit_start;
-  assign decide = state == IDLE && !restart_pending && !ignore_pending && segment_ready;
+  assign decide = state == IDLE && !restart_pending && !work_pending && segment_ready;
   assign no_context = cam_hit ? !tag_equal : !cam_free_any;
   assign second_last = cam_hit && context_last && header_last;
   assign past_end = cam_hit && (context_last ? unit_end > context_total : header_last && unit_end < context_total);
@@ -302,6 +327,62 @@ module tpr_port_session #(
     end
   end
 
+  // The walker restarts both tags at the next edge, so a segment still undecided now can no
+  // longer be decided. It keeps a walker drop code, else it is dropped with OVERFLOW and
+  // releases the session it hit.
+  assign late = key_start && header_pending && !decide;
+
+  // EVENTs of late segments waiting to be written, HEADER first. The counts are as wide as the
+  // core's counters and wrap with them, so the counters stay exact however long the FIFO
+  // stays full.
+  always_comb begin
+    late_select = 3'b000;
+    late_event = EVENT_OVERFLOW;
+    if (late_pending[1]) begin
+      late_select = 3'b010;
+      late_event = EVENT_HEADER;
+    end else if (late_pending[2]) begin
+      late_select = 3'b100;
+      late_event = EVENT_OFFSET;
+    end else if (late_pending[0]) begin
+      late_select = 3'b001;
+    end
+  end
+
+  assign late_waiting = late_pending != 3'b000;
+  assign late_taken = state == IDLE && !restart_pending && !ignore_pending && control_grant ? late_select : 3'b000;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      late_add[k] = late_segment && late_code == 2'(k);
+      late_next[k] = late_count[k] + (late_taken[k] ? {32{!late_add[k]}} : {31'd0, late_add[k]});
+    end
+  end
+
+  // sessions of late segments waiting for their release, lowest context first
+  assign release_start = state == IDLE && !restart_pending && !ignore_pending && !late_waiting && release_pending;
+
+  always_comb begin
+    release_index = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (late_release[c]) begin
+        release_index = 6'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    release_next = late_release;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (late_segment && late_hit && cam_hit_index == 6'(c)) begin
+        release_next[c] = 1'b1;
+      end
+      if (release_start && release_index == 6'(c)) begin
+        release_next[c] = 1'b0;
+      end
+    end
+  end
+
   // timeout
   assign elapsed = now - context_stamp;
   assign expired = timeout != 8'd0 && elapsed > {1'b0, timeout};
@@ -323,6 +404,16 @@ module tpr_port_session #(
       ignore_count <= '0;
       ignore_pending <= 1'b0;
       restart_pending <= 1'b1;
+      work_pending <= 1'b0;
+      late_segment <= 1'b0;
+      late_code <= '0;
+      late_hit <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        late_count[k] <= '0;
+      end
+      late_pending <= '0;
+      late_release <= '0;
+      release_pending <= 1'b0;
       context_word <= '0;
       segment_context <= '0;
       segment_has_context <= 1'b0;
@@ -358,6 +449,15 @@ module tpr_port_session #(
       end else if (lookup_load) begin
         lookup_ready <= 1'b1;
       end
+      // A late segment's frame has ended, so its end report and any fault are its own.
+      late_segment <= late;
+      if (late) begin
+        late_code <= header_code;
+        late_hit <= header_code == 2'd0 && cam_hit && tag_equal;
+        header_pending <= 1'b0;
+        end_pending <= 1'b0;
+        segment_fault <= 1'b0;
+      end
       if (header_valid) begin
         header_pending <= 1'b1;
       end
@@ -370,6 +470,14 @@ module tpr_port_session #(
       // count's nonzero state in a register of its own, so the decision reads one flop as before.
       ignore_count <= ignore_next;
       ignore_pending <= ignore_next != 5'd0;
+      for (int k = 0; k < 3; k++) begin
+        late_count[k] <= late_next[k];
+        late_pending[k] <= late_next[k] != 32'd0;
+      end
+      late_release <= release_next;
+      release_pending <= release_next != '0;
+      work_pending <= ignore_next != 5'd0 || late_next[0] != 32'd0 || late_next[1] != 32'd0 || late_next[2] != 32'd0
+                      || release_next != '0;
       if (tick) begin
         scan_due <= 1'b1;
       end
@@ -382,6 +490,11 @@ module tpr_port_session #(
             end
           end else if (ignore_pending) begin
             // EVENT 12 written when granted, counted down in ignore_next
+          end else if (late_waiting) begin
+            // EVENT of a late segment written when granted, counted down in late_next
+          end else if (release_pending) begin
+            segment_context <= release_index;
+            state <= LATE_RELEASE;
           end else if (segment_ready) begin
             lookup_ready <= 1'b0;
             header_pending <= 1'b0;
@@ -409,7 +522,7 @@ module tpr_port_session #(
               end
               state <= CHECK;
             end
-          end else if (!walker_busy && scan_due && total_load <= 8'd120) begin
+          end else if (!walker_busy && !header_pending && scan_due && total_load <= 8'd120) begin
             state <= SCAN_READ;
           end
         end
@@ -521,6 +634,15 @@ module tpr_port_session #(
           state <= SCAN_DECIDE;
         end
 
+        // The late segment's CAM entry is already cleared, and nothing is allocated before its
+        // release, so its pointer rows are still the session's.
+        LATE_RELEASE: begin
+          item_pending <= pointer_group_valid;
+          item_kind <= KIND_RELEASE;
+          event_code <= '0;
+          state <= DRAIN;
+        end
+
         SCAN_DECIDE: begin
           scan_index <= scan_index == 6'(CONTEXTS - 1) ? 6'd0 : scan_index + 6'd1;
           scan_due <= scan_index != 6'(CONTEXTS - 1);
@@ -575,6 +697,10 @@ module tpr_port_session #(
     end else if (state == SCAN_DECIDE && expired) begin
       cam_write = 1'b1;
       cam_write_index = scan_index;
+      cam_write_valid = 1'b0;
+    end else if (late_segment && late_hit) begin
+      // The CAM result holds until the next compare, so decision_context is the hit entry.
+      cam_write = 1'b1;
       cam_write_valid = 1'b0;
     end
   end
@@ -841,6 +967,9 @@ module tpr_port_session #(
         end else if (ignore_pending) begin
           control_request = 1'b1;
           control_body = {60'd0, EVENT_IGNORED};
+        end else if (late_waiting) begin
+          control_request = 1'b1;
+          control_body = {60'd0, late_event};
         end
       end
       BLOCK_SET: begin

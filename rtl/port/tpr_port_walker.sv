@@ -20,6 +20,7 @@ module tpr_port_walker (
   input  logic        port_enable,
   input  logic [15:0] udp_port,
   output logic        busy,
+  output logic        key_start,
   output logic        key_valid,
   output logic [31:0] lookup_tag,
   output logic [31:0] check_tag,
@@ -177,6 +178,7 @@ module tpr_port_walker (
       offset_high_zero <= 1'b0;
       lookup_tag <= '0;
       check_tag <= '0;
+      key_start <= 1'b0;
       key_valid <= 1'b0;
       header_valid <= 1'b0;
       header_code <= '0;
@@ -186,6 +188,7 @@ module tpr_port_walker (
       tail_bytes <= '0;
       ignore_valid <= 1'b0;
     end else begin
+      key_start <= 1'b0;
       key_valid <= 1'b0;
       header_valid <= 1'b0;
       ignore_valid <= 1'b0;
@@ -213,7 +216,10 @@ module tpr_port_walker (
         end
         in_frame <= !in_eof;
 
-        // session key
+        // session key, announced one word ahead of the first key word
+        if (position == 11'd5) begin
+          key_start <= 1'b1;
+        end
         if (key_step) begin
           lookup_tag <= crc_half(position == 11'd6 ? 32'hFFFF_FFFF : lookup_tag, key_half, LOOKUP_POLY);
           check_tag <= crc_half(position == 11'd6 ? 32'hFFFF_FFFF : check_tag, key_half, CHECK_POLY);
