@@ -25,6 +25,9 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # on-chip variation
+# These scale delays only. The partitions' views carry their own share of
+# the variation in their setup and hold arcs, and their delay arcs are
+# nominal, so the same derates serve the top read flat or on the views.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

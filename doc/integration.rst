@@ -571,9 +571,18 @@ refer to a register at the mean clock arrival of that netlist.
 The partition's views that the top is finished and signed off against are
 these hand-off views themselves: the LEF and the three Liberty views written
 from the partition's final database (P13's for T15), each Liberty view from
-its own corner's wires. They are written in ``func`` without input drivers
-and without derates, so a reader adds its own 5% OCV, and the partition's
-clock trees stand in them as described above. The ``shift`` mode across the
+its own corner's wires. They are written in ``func`` without input drivers,
+and the partition's clock trees stand in them as described above. Their
+setup and hold arcs hold the partition's part of each path with its 5% OCV
+(data late against clock early for setup, the reverse for hold), because
+derates on cell and net delays leave a check arc as it is. Their delay arcs,
+from a clock pin to an output and along the clock tree paths, are nominal. A
+reader therefore sets the usual 5% derates, early and late, on cell and net
+delays, and adds no derate of its own to the check arcs (``-cell_check``).
+The hand-off Liberty of ``tpr_top`` is written and read in the same way. The
+views of release 1.0 (P13's and T15's) have nominal check arcs, so their
+setup and hold slack into a partition or into ``tpr_top`` leaves out the
+OCV of the path inside the view. The ``shift`` mode across the
 hierarchy is checked flat on the netlists with their SPEF. A chip timing run
 that reads both netlists flat must read the top's SDC with ``SDC_FLAT`` set
 to 1, which adds the bounds of the crossings inside the partitions. Read

@@ -144,6 +144,12 @@ hold uncertainty 50 ps (also at the fast corner), clock skew at most 0.6 ns
 and insertion delay at most 4.6 ns in each domain, measured across the
 hierarchy for ``clk_core``.
 
+The OCV derates every cell and wire delay by 5%, early and late. A derate
+of delays does not reach the setup and hold arcs of a Liberty view, so the
+partition's views are written with the partition's part of each path
+already derated in those arcs, and the top applies the same derates to its
+own delays and to the views' delay arcs.
+
 Resets
 ------
 

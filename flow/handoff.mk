@@ -84,7 +84,8 @@ $(HANDOFF_TOP)/tpr_top_pg.v $(HANDOFF_TOP)/tpr_top.lef &: $(HANDOFF_STAMPS)/tpr_
 
 # The top's timing views, one corner per session, since with several corners
 # loaded the fast view takes the slow delays.
-$(HANDOFF_TOP)/tpr_top_%.lib: $(HANDOFF_STAMPS)/tpr_top.md5 $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/top_views.tcl $(TOP_SDC)
+$(HANDOFF_TOP)/tpr_top_%.lib: $(HANDOFF_STAMPS)/tpr_top.md5 $(HANDOFF_STAMPS)/tpr_port.md5 flow/handoff/top_views.tcl \
+  flow/common/timing_model.tcl $(TOP_SDC)
 	$(call handoff_session,tpr_top_$*_lib,INPUT=$(TOP)/final.odb SPEF=$(call corner_spef,$(TOP),$*) SDC=$(TOP_SDC) \
 	  CORNER=$* OUTPUT_DIR=$(HANDOFF_TOP) $(HANDOFF_OPENROAD) flow/handoff/top_views.tcl)
 

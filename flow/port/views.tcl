@@ -2,6 +2,7 @@
 # Only one corner is loaded per session, since with several the fast view
 # takes the slow clock-to-output.
 source [file dirname [info script]]/../common/session.tcl
+source [file dirname [info script]]/../common/timing_model.tcl
 source [file dirname [info script]]/settings.tcl
 
 set corner $::env(CORNER)
@@ -9,8 +10,7 @@ read_views $macros $corner
 read_db $::env(INPUT)
 
 # write_timing_model counts an input's driving cell into every arc, so the
-# SDC is read without drivers. The top derates the view's arcs itself, so the
-# derates are taken out again here.
+# SDC is read without drivers.
 # From the routed database the view carries the partition's own clock trees
 # and the extracted wires; from the repaired one, the trees with estimated
 # wires, so that the top can start before the partition is routed.
@@ -18,8 +18,6 @@ set ::env(SDC_NO_DRIVER) 1
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 set ::clock_tree_built 1
 read_constraints $::env(SDC) func
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 if {$routed} {
   # Sign-off scales the slow and fast wires (finish.tcl writes the copies)
   # and reads the typical ones as extracted.
@@ -69,4 +67,8 @@ if {$corner eq "slow"} {
   puts -nonewline $handle [join $text "\n"]
   close $handle
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The check arcs carry the partition's part of the sign-off OCV (the SDC's
+# derates), which the top's derates on delays cannot add. The delay arcs stay
+# nominal for the top to derate.
+write_ocv_timing_model ${design}_$corner $design $views/${design}_$corner.lib 0.95 1.05
