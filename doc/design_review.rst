@@ -33,6 +33,9 @@ made to the plan (partition floorplan, clk_core trunk, bank clocks, write
 FIFO staging, test-mode resets), done from the documents and scripts alone.
 R19 compares the bitmap's forwarding, which the requirements ask for, with
 the sequencer's schedule; the bench case written for it also found R20.
+R21 to R23 are faults of the RTL found by reading it against the interface
+and the specification after the second layout was signed off. Each has a
+test that fails on the RTL before its fix (record RTL 3).
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +337,36 @@ the sequencer's schedule; the bench case written for it also found R20.
      - bench ``bitmap``, section ``shortest_segments``
      - passes after the fix (P13, T14). Before it every port lost both
        reversed messages and counted one ``NOCONTEXT`` (record RTL 2)
+   * - R21
+     - The core leaves a requesting port without a grant while a 1,440-byte
+       segment and twelve 64-byte ones arrive: the sequencer waits for
+       write FIFO room, and the next frame's header replaces one not yet
+       decided, so 5 of 33 segments get no record and no count.
+     - high
+     - A header still undecided when the walker restarts the tags for the
+       next frame is dropped there, with the walker's code or
+       ``OVERFLOW``, which releases its session. The waiting EVENTs and
+       releases are kept as counts and a mask and written before the next
+       decision.
+     - ``make port-bench``, ``grant_gap`` and ``grant_gap_long``
+     - pass on the RTL (4c0c0a7). Before the fix 33 segments gave 28
+       outcomes. Not yet in a layout
+   * - R22
+     - A ``PORT_CFG`` write reaches a sleeping port within 7.5 ns of the
+       edge that releases its session reset: that edge samples the moving
+       bus, and the walker keeps the mixed ``udp_port`` for the first frame.
+     - medium
+     - The register loads the bus unqualified only up to edge 2 of a wake,
+       nothing at edge 3, and then only on the synchronized toggle, which
+       reloads a moving edge-2 sample by edge 5.
+     - ``make port-bench``, ``settings_skew`` and ``settings_sweep``
+     - pass on the RTL (4c0c0a7). Before the fix the first frame took the
+       skewed value. Not yet in a layout
+   * - R23
+     - A 4 KiB message read from the pool with ``msg_tready`` high: six
+       slots against a seven-cycle loop from issue to output give 512 beats
+       in 600 cycles.
+     - medium
+     - Seven slots and a seven-deep beat FIFO.
+     - bench ``queue``, readout case
+     - 512 beats in 515 cycles on the RTL (6dc35a1). Not yet in a layout
