@@ -279,7 +279,10 @@ halos about 55,000 um2 more, so the core needs about 1.95 mm2. We take
 1,395.36 x 1,394.82 um, which is 153 steps of 9.12 um (19 sites and four
 TopMetal1 pitches, so a mirrored copy keeps its straps on the top's tracks)
 by 369 rows. The placeable area is then 1,665,845 um2 and the utilization
-53.9% (run P3).
+53.9% (run P3). The late-segment handling of RTL 3 added about 140 flops and
+raised the cell area at floorplan to 916,419 um2, so the halo east of each
+SRAM went from 10 to 6 um, which leaves 1,667,355 um2 of placeable area and a
+utilization of 54.96% (run P20).
 
 The pointer and context banks lie side by side along the north edge from
 the west corner, pins facing south into 30 um pin channels, and the bitmap
