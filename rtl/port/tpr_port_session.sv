@@ -124,7 +124,10 @@ module tpr_port_session #(
   logic late_hit;
   logic [31:0] late_count [3];
   logic [31:0] late_next [3];
+  logic [31:0] late_up [3];
+  logic [31:0] late_down [3];
   logic [2:0] late_pending;
+  logic [2:0] late_pending_next;
   logic [2:0] late_select;
   logic [2:0] late_taken;
   logic [2:0] late_add;
@@ -352,10 +355,22 @@ module tpr_port_session #(
   assign late_waiting = late_pending != 3'b000;
   assign late_taken = state == IDLE && !restart_pending && !ignore_pending && control_grant ? late_select : 3'b000;
 
+  // The FIFO grant reaches only the final selects, and the nonzero flags come from the
+  // registered counts, so no carry chain lies behind the grant.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       late_add[k] = late_segment && late_code == 2'(k);
-      late_next[k] = late_count[k] + (late_taken[k] ? {32{!late_add[k]}} : {31'd0, late_add[k]});
+      late_up[k] = late_count[k] + 32'd1;
+      late_down[k] = late_count[k] - 32'd1;
+      late_next[k] = late_count[k];
+      late_pending_next[k] = late_pending[k];
+      if (late_add[k] && !late_taken[k]) begin
+        late_next[k] = late_up[k];
+        late_pending_next[k] = late_count[k] != 32'hFFFF_FFFF;
+      end else if (late_taken[k] && !late_add[k]) begin
+        late_next[k] = late_down[k];
+        late_pending_next[k] = late_count[k] != 32'd1;
+      end
     end
   end
 
@@ -472,12 +487,11 @@ module tpr_port_session #(
       ignore_pending <= ignore_next != 5'd0;
       for (int k = 0; k < 3; k++) begin
         late_count[k] <= late_next[k];
-        late_pending[k] <= late_next[k] != 32'd0;
+        late_pending[k] <= late_pending_next[k];
       end
       late_release <= release_next;
       release_pending <= release_next != '0;
-      work_pending <= ignore_next != 5'd0 || late_next[0] != 32'd0 || late_next[1] != 32'd0 || late_next[2] != 32'd0
-                      || release_next != '0;
+      work_pending <= ignore_next != 5'd0 || late_pending_next != 3'b000 || release_next != '0;
       if (tick) begin
         scan_due <= 1'b1;
       end
