@@ -488,22 +488,28 @@ def decision_behind_runts(run, data_ids, groups=3, runts=20):
     # the EVENT 12s of a burst of runts after them wait for free rows, about
     # four port cycles each. The segment behind the runts (16 words, protocol
     # version 2) is then decided only after the 60-byte frame that follows it
-    # has passed its message type, and it must still count HEADER. A group's
-    # 21 ignored frames stay under the 31 that the port can hold, and the
-    # idle time after it lets the waiting EVENTs out before the next
-    # segment's key words arrive.
+    # has passed its message type, and it must still count HEADER. It
+    # carries the key of a session opened before the burst, which a HEADER
+    # drop leaves open, so the session's last segment completes the message
+    # after the FIFO has drained. A group's 21 ignored frames stay under the
+    # 31 that the port can hold, and the idle time after it lets the waiting
+    # EVENTs out before the next segment's key words arrive.
     for port in range(model.PORTS):
         run.command(CMD_READ_BASE, counter_address(port, 0), slot=port + 4)
     run.phase()
     for port in range(model.PORTS):
         stream = run.streams[port]
+        held = run.message(data_ids[port], 48)
+        held_key = run.key(port)
+        run.send(port, tp_frame(held_key, 0, 1, held[:32]))
+        stream.idle(40)
         run.send_message(port, run.message(data_ids[port], MAX_PAYLOAD), gap=2, optional=True)
         for _ in range(groups):
             for _ in range(10):
                 run.send_message(port, run.message(data_ids[port], 64), gap=2, optional=True)
             for _ in range(runts):
                 run.send(port, runt(run, 1))
-            run.send(port, tp_frame(run.key(port), 0, 0, bytes(2), version=2))
+            run.send(port, tp_frame(held_key, 32, 0, bytes(2), version=2))
             run.send(port, tp_frame(run.key(port), 0, 0, bytes(64), ethertype=0x86DD)[:60])
             stream.idle(80)
 
@@ -511,6 +517,8 @@ def decision_behind_runts(run, data_ids, groups=3, runts=20):
         # per four core cycles), so the streams end once every message is out
         # and a short quiet time is enough for the dropped ones.
         stream.idle(560)
+        run.send(port, tp_frame(held_key, 32, 0, held[32:]))
+        stream.idle(40)
     run.sync(quiet=100)
 
     # Every segment is completed or dropped with OVERFLOW, the rest as the model has it
@@ -1294,7 +1302,8 @@ def build_drops():
 
     # A SOME/IP frame without the TP flag, frames with idle cycles between
     # their words, frames cut by a new start of frame, runts, tails inside the
-    # TP header word, empty segments, and segments past a known end
+    # TP header word, a segment whose last word holds its message type
+    # (HEADER), empty segments, and segments past a known end
     run.phase()
     for port in range(model.PORTS):
         stream = run.streams[port]
@@ -1311,6 +1320,8 @@ def build_drops():
         run.send(port, tp_frame(key, 0, 1, data[:16]))
         stream.idle(30)
         second = tp_frame(key, 16, 1, data[16:64], vlan=port == 1)
+        run.send(port, second[:60 + 4 * (port == 1)])
+        stream.idle(30)
         run.send_cut(port, second, run.rng.randrange(17, words_of(second)))
         stream.idle(run.rng.randrange(4))
         other = tp_frame(run.key(port), 0, 0, run.message(data_ids[port], 40))
