@@ -505,7 +505,7 @@ Scan
    * - 8N + 7
      - partition N, its core-side flops
      - ``clk_core``
-   * - 32 to 37
+   * - 32 to 38
      - the top's own registers
      - ``clk_core``
 

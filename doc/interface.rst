@@ -148,17 +148,17 @@ The south ports repeat for each port partition N = 0 to 3.
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 38
+     - 39
      - per chain
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 38
+     - 39
      - per chain
      - scan chain outputs
 
 Scan chain 8N+k is chain k of partition N (chains 0 to 6 on ``clk_pN``,
-chain 7 on ``clk_core``); chains 32 to 37 belong to the top's own core flops.
+chain 7 on ``clk_core``); chains 32 to 38 belong to the top's own core flops.
 
 All AXI4-Stream ports follow the usual rules: a beat moves in a cycle where
 TVALID and TREADY are both 1, and TVALID, once raised, stays with its data

@@ -385,7 +385,7 @@ Scan
 Scan chains never mix clock domains, so no lockup latches are needed. Each
 chain has at most 2,000 flops and none ends on a synchronizer's first stage.
 A partition has eight chains (0 to 6 on ``clk_port``, 7 on ``clk_core``) and
-the top six of its own on ``clk_core`` (32 to 37), 38 at the top's pins. In
+the top seven of its own on ``clk_core`` (32 to 38), 39 at the top's pins. In
 test mode every reset follows ``rst_n``, at the top as in the partitions,
 because the reset synchronizers' flops are on the chains. Clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``; they

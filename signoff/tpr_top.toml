@@ -66,9 +66,9 @@ reason = "settings bus held by core registers and its toggle, taken by partition
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_in[37]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]"]
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]", "scan_in[37]", "scan_in[38]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]"]
 stage = "layout"
-reason = "the flow replaces the top's registers with scan flops at floorplan and stitches chains 32 to 37 after placement"
+reason = "the flow replaces the top's registers with scan flops at floorplan and stitches chains 32 to 38 after placement"
 
 [[macro]]
 name = "tpr_port"

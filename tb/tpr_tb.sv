@@ -95,7 +95,7 @@ module tpr_tb;
   logic sts_tvalid;
   logic sts_tready = 1'b1;
   logic test_mode = 1'b0;
-  logic [37:0] scan_out;
+  logic [38:0] scan_out;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     tpr_tb_port #(.PORT(p)) u_port (
@@ -170,7 +170,7 @@ module tpr_tb;
     .sts_tready  (sts_tready),
     .scan_en     (1'b0),
     .test_mode   (test_mode),
-    .scan_in     (38'h0),
+    .scan_in     (39'h0),
     .scan_out    (scan_out)
   );
 

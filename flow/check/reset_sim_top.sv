@@ -39,7 +39,7 @@ module reset_sim_top;
   wire        cfg_tready;
   wire [63:0] sts_tdata;
   wire        sts_tvalid;
-  wire [37:0] scan_out;
+  wire [38:0] scan_out;
 
   tpr_top dut (
     .clk_core       (clk_core),
@@ -94,7 +94,7 @@ module reset_sim_top;
     .sts_tready     (1'b1),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (38'd0),
+    .scan_in        (39'd0),
     .scan_out       (scan_out)
   );
 

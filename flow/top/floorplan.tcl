@@ -327,7 +327,7 @@ foreach box [list [list 0 $top_west] [list $top_east $strip_width]] {
 # Over the logic part of the top region, each partition's scan ports at the
 # end nearest it.
 set pin_groups [dict create west_scan {} east_scan {} controls {rst_n scan_en test_mode}]
-for {set chain 0} {$chain < 38} {incr chain} {
+for {set chain 0} {$chain < 39} {incr chain} {
   set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
   if {$chain < 16} {
     dict lappend pin_groups west_scan {*}$pair

@@ -48,9 +48,10 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
 # scan
-# Chains 32 to 37 hold the top's own registers; the others pass through to
-# the partitions.
-set scan_chains_top {32 33 34 35 36 37}
+# Chains 32 to 38 hold the top's own registers; the others pass through to
+# the partitions. The seven-deep beat FIFO brought the top to 12,056
+# registers, which six chains of 2,000 cannot hold.
+set scan_chains_top {32 33 34 35 36 37 38}
 set scan_max_length 2000
 set scan_band 50.0
 set synchronizer_first_stage {*.stage1*}

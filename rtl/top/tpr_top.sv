@@ -59,8 +59,8 @@ module tpr_top (
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [37:0] scan_in,
-  output logic [37:0] scan_out
+  input  logic [38:0] scan_in,
+  output logic [38:0] scan_out
 );
 
   logic core_rst_n;
@@ -216,7 +216,7 @@ module tpr_top (
   );
 
   // The flow stitches the top's own chains
-  assign scan_out[37:32] = '0;
+  assign scan_out[38:32] = '0;
 
   // Record intake
   logic        stage_valid;
