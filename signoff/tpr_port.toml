@@ -95,9 +95,9 @@ reason = "Chip reset, asserted asynchronously and released through each domain's
 [[crossing]]
 scheme = "reset"
 from = ["link_up", "sleep"]
-to = ["u_reset.u_request_sync*", "u_reset.request_sync_n"]
+to = ["u_reset.u_request_sync*", "request_sync_n"]
 modes = ["func"]
-reason = "A port request clears the first two flops of the port reset chain asynchronously; two plain flops follow."
+reason = "A port request clears the first two flops of the port reset chain asynchronously; two plain flops follow. The second flop (request_sync_n) also enables the settings register's unqualified loads, through a flop of its own while the session logic runs, so its asynchronous set never reaches a load enable mid-cycle."
 
 [[crossing]]
 scheme = "synchroniser"

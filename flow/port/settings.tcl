@@ -32,8 +32,11 @@ set macro_places {
 set macro_gap 20.0
 set pin_channel 30.0
 # A 6 um halo east of each SRAM keeps the 916,419 um2 of cells at floorplan
-# at 54.96% of the rows; 10 um would leave 55.01%.
+# at 54.96% of the rows; 10 um would leave 55.01%. Row pieces narrower than
+# the SRAM gap come out: the 8 um left between the two north SRAMs carried
+# cells whose Metal1 rails no strap reached (P22, 74 VSS pins cut off).
 set macro_halo 6.0
+set row_min_width $macro_gap
 
 # pins
 # The MAC pins sit east of the bitmap bank, and the core-side pins in the
