@@ -72,9 +72,9 @@ foreach place $macro_places {
   odb::dbBlockage_create $block {*}$channel
 }
 
-# Rows under the SRAMs, a halo beside them and row pieces narrower than the
+# Rows under the SRAMs, a halo around them and row pieces narrower than the
 # gap between two SRAMs are removed.
-cut_rows -halo_width_x $macro_halo -halo_width_y 0 -row_min_width $row_min_width
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
 # pins
 proc port_names {patterns} {

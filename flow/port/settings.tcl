@@ -37,6 +37,9 @@ set pin_channel 30.0
 # cells whose Metal1 rails no strap reached (P22, 74 VSS pins cut off).
 set macro_halo 6.0
 set row_min_width $macro_gap
+# Rows within 4 um above or below an SRAM also come out beyond its pin
+# channel: a buffer at the corner of the pointer bank broke NW.b1 in P22.
+set macro_halo_y 4.0
 
 # pins
 # The MAC pins sit east of the bitmap bank, and the core-side pins in the
