@@ -216,8 +216,20 @@ class PortModel:
         if key is not None and code >= TIMEOUT:
             del self.sessions[key]
 
-    def frame(self, frame, start_cycle, end_cycle, error=False, tag=0):
-        """Take one whole frame; returns the finished message or None."""
+    @staticmethod
+    def walker_offset(segment):
+        """The offset checks that need no session."""
+        length = segment.header_length
+        end = segment.offset + length
+        return bool(segment.more and length % UNIT_BYTES) or end > MESSAGE_BYTES_MAX or (not segment.more and end == 0)
+
+    def frame(self, frame, start_cycle, end_cycle, error=False, tag=0, late=False):
+        """Take one whole frame; returns the finished message or None.
+
+        late marks a segment that is still undecided when the port takes
+        bytes 24 to 27 of the next frame, which the caller knows from the
+        stream.
+        """
         self.expire(start_cycle)
         if not self.settings.enable:
             self.ignore(start_cycle)
@@ -235,6 +247,15 @@ class PortModel:
         if session is not None and self.near_timeout(session, start_cycle):
             raise Ambiguous(f"port {self.port}: segment for session {key} near its timeout")
         length = segment.header_length
+
+        # A late segment keeps the walker's OFFSET, and any other is dropped
+        # with OVERFLOW, which releases the session it belongs to.
+        if late:
+            if self.walker_offset(segment):
+                self.drop(OFFSET)
+            else:
+                self.drop(OVERFLOW, key if session is not None else None)
+            return None
         if session is None:
             limit = self.contexts or CONTEXTS_MIN
             if len(self.sessions) >= limit:
@@ -243,7 +264,7 @@ class PortModel:
                 self.drop(NOCONTEXT)
                 return None
 
-        if (segment.more and length % UNIT_BYTES) or segment.offset + length > MESSAGE_BYTES_MAX:
+        if self.walker_offset(segment):
             if session is None:
                 raise Ambiguous(f"port {self.port}: first segment of a session dropped with OFFSET")
             self.drop(OFFSET)

@@ -286,12 +286,13 @@ class Run:
         body = bytes(self.rng.randrange(256) for _ in range(max(size - 12, 0)))
         return model.e2e_message(data_id, counter, body, **kwargs)
 
-    def send(self, port, frame, error=False, tag=0, optional=False, accepted=True, words=None, gaps=None):
+    def send(self, port, frame, error=False, tag=0, optional=False, accepted=True, words=None, gaps=None,
+             late=False):
         stream = self.streams[port]
         start, end = stream.frame(frame, error, words, gaps=gaps)
         if words is not None or not accepted:
             return None
-        finished = self.ports[port].frame(frame, start, end, error, tag)
+        finished = self.ports[port].frame(frame, start, end, error, tag, late)
         if finished is not None:
             self.top.check(finished)
             finished.optional = optional
@@ -482,18 +483,22 @@ def build_overrate():
     return run
 
 
-def decision_behind_runts(run, data_ids, groups=3, runts=20):
-    """A header-bad segment decided behind EVENT 12s that wait on a full write FIFO."""
+def decision_behind_runts(run, data_ids, runts=20):
+    """Segments of open sessions decided late behind EVENT 12s that wait on a full write FIFO."""
     # Segments back to back hold the write FIFO at its admission limit, so
     # the EVENT 12s of a burst of runts after them wait for free rows, about
-    # four port cycles each. The segment behind the runts (16 words, protocol
-    # version 2) is then decided only after the 60-byte frame that follows it
-    # has passed its message type, and it must still count HEADER. It
-    # carries the key of a session opened before the burst, which a HEADER
-    # drop leaves open, so the session's last segment completes the message
-    # after the FIFO has drained. A group's 21 ignored frames stay under the
-    # 31 that the port can hold, and the idle time after it lets the waiting
-    # EVENTs out before the next segment's key words arrive.
+    # four port cycles each. The segment behind the runts is then decided
+    # only after the 60-byte frame that follows it has passed its message
+    # type. Each group sends one such segment of a session opened before the
+    # burst: protocol version 2 (HEADER), then a 2-byte payload with More
+    # Segments set (OFFSET), both of which leave the session open, so its
+    # last segment completes the message after the FIFO has drained. The
+    # third is the good last segment of a second session, which is dropped
+    # with OVERFLOW and releases that session. A port request at the end then
+    # must find no open session, since the release freed the second one. A
+    # group's 21 ignored frames stay under the 31 that the port can hold,
+    # and the idle time after it lets the waiting EVENTs out before the next
+    # segment's key words arrive.
     for port in range(model.PORTS):
         run.command(CMD_READ_BASE, counter_address(port, 0), slot=port + 4)
     run.phase()
@@ -501,15 +506,21 @@ def decision_behind_runts(run, data_ids, groups=3, runts=20):
         stream = run.streams[port]
         held = run.message(data_ids[port], 48)
         held_key = run.key(port)
+        released = run.message(data_ids[port], 48)
+        released_key = run.key(port)
         run.send(port, tp_frame(held_key, 0, 1, held[:32]))
         stream.idle(40)
+        run.send(port, tp_frame(released_key, 0, 1, released[:32]))
+        stream.idle(40)
         run.send_message(port, run.message(data_ids[port], MAX_PAYLOAD), gap=2, optional=True)
-        for _ in range(groups):
+        late_frames = [tp_frame(held_key, 32, 0, bytes(2), version=2), tp_frame(held_key, 32, 1, bytes(2)),
+                       tp_frame(released_key, 32, 0, released[32:])]
+        for frame in late_frames:
             for _ in range(10):
                 run.send_message(port, run.message(data_ids[port], 64), gap=2, optional=True)
             for _ in range(runts):
                 run.send(port, runt(run, 1))
-            run.send(port, tp_frame(held_key, 32, 0, bytes(2), version=2))
+            run.send(port, frame, late=True)
             run.send(port, tp_frame(run.key(port), 0, 0, bytes(64), ethertype=0x86DD)[:60])
             stream.idle(80)
 
@@ -518,6 +529,8 @@ def decision_behind_runts(run, data_ids, groups=3, runts=20):
         # and a short quiet time is enough for the dropped ones.
         stream.idle(560)
         run.send(port, tp_frame(held_key, 32, 0, held[32:]))
+        stream.idle(40)
+        port_request(run, port, hold=REQUEST_MIN_CYCLES)
         stream.idle(40)
     run.sync(quiet=100)
 
