@@ -456,3 +456,69 @@ at floorplan with scan flops, macros aside.
      - strict deck 0 marked
      - 53.9%
      - :doc:`p18_t18_clean_signoff`
+   * - P20
+     - ``tpr_port`` in ``make signoff`` from an empty build folder, with RTL 3 and the OCV views
+     - 34ae399
+     - floorplan targets: stopped, utilization 55.01% (more than 0.02 from 0.53)
+     -
+     -
+     -
+     -
+     -
+     - 55.0%
+     - :doc:`p20_p22_new_layout`
+   * - P21
+     - ``tpr_port``, the same with the 6 um SRAM halo
+     - 61d1d18
+     - global route; stopped
+     - clk_port -1.475 (40 endpoints, all in the late-segment counts), clk_core +0.192
+     - -17.145
+     - +0.230 (estimates)
+     -
+     -
+     - 54.96%
+     - :doc:`p20_p22_new_layout`
+   * - P22
+     - ``tpr_port`` in ``make signoff``, clone moved to bdb3e20 (bench and top only) before its sign-off
+     - 9af9593
+     - GDS, views; full sign-off run by hand, SIGNOFF FAIL on mutants, crossings, grid, IR, DRC
+     - global route -0.344 (144 endpoints); routed -0.191 (flow's extraction); finish clk_port +0.114, clk_core +0.095; sign-off +0.095
+     - 0 (sign-off)
+     - +0.050 (sign-off, fast)
+     - 0
+     - 1 NW.b1 (sign-off, extra rules)
+     - 54.94%
+     - :doc:`p20_p22_new_layout`
+   * - T21
+     - ``tpr_top`` in the same ``make signoff``, on P22's clock-tree views
+     - 9af9593
+     - scan: stopped, 12,056 registers for six chains of 2,000
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`p20_p22_new_layout`
+   * - T22
+     - ``tpr_top`` again by hand (``make top-route``), seventh chain
+     - bdb3e20
+     - global route with congestion, then stopped
+     - global route clk_core -0.331 (45 endpoints), clk_p0 -0.122, clk_p3 -0.121
+     - -5.640
+     -
+     - 1,479
+     -
+     -
+     - :doc:`p20_p22_new_layout`
+   * - P23
+     - ``tpr_port``, separate clone, bench of 905f7ba; resumed from the first ECO round with 7ff737f's ``electrical.tcl``
+     - d83c9a1
+     - second ECO round stopped (RSZ-0074); resumed
+     - global route -0.382 (88 endpoints); routed clk_port -0.184, clk_core -0.300 (flow's extraction)
+     -
+     -
+     - 0
+     - 0 router violations
+     - 54.95%
+     - :doc:`p20_p22_new_layout`

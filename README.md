@@ -14,40 +14,51 @@ independently.
 The routed strip of run T15: the four partitions as abstracts (grey), the
 eight pool banks (yellow) in two groups in the middle, and the top's cells
 (blue) in the top region, in the bank pin channels and along the band
-above the partitions. The routed partition of run P13, with its banks and
+above the partitions. The routed partition of run P22, with its banks and
 the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-The latest `make signoff` ran at d0f49f8 from a fresh clone with an empty
-build folder, no setting on the command line and the Makefile's pinned
-thread counts (runs P18 and T18, record `runs/p18_t18_clean_signoff.rst`).
-It did not sign the design off. The partition's sign-off failed `slack`
-by 0.059 ns at one clk_core endpoint (`u_record_fifo.head[43]`), through a
-buffer that its second ECO round had added for fanout that only antenna
-diodes caused, and sign-off does not count diodes as fanout. Its 28 other
-checks passed, `lock` and DRC with the extra rules among them. The top's
-three ECO rounds ended at clk_core +0.147 ns, and its sign-off passed
-all 26 checks that it had finished before the session had to land (`slack`
-+0.147 ns, hold +0.049 ns, electrical, IR drop, RTL comparison, LVS,
-mutants), but it started 4 h 49 min into the run and its DRC could not end
-inside the session, so T18 has no verdict. Scan shift, the four-state
-reset simulation and the clock trees passed (clk_core skew 0.545 ns);
-flat timing failed only on the partition's miss. The strict antenna deck on T18's final GDS had not finished when the session had to land.
+The design is not signed off at its present RTL. Three faults were mended
+after the last signed-off layouts (record `runs/rtl3_late_segments_settings_readout.rst`,
+review rows R21 to R23): a segment that the sequencer cannot decide while
+the core holds the grant off is now dropped and counted with its session
+released, the port settings are never taken from the bus unqualified near
+the edge that releases the session reset, and the readout gives one beat
+per cycle. The partition's and the top's timing views now carry the 5% OCV
+on their setup and hold arcs (34ae399). Each mend has a test that failed
+before it: `make port-bench` (the partition alone, new) and the bench's
+`queue` run. These changes need one new layout of both levels, which has
+not yet been signed off.
 
-The fanout cause is fixed at 83c90a2: each ECO round's `repair_design`
-runs with the diodes of nets over the fanout limit set aside, and puts them
-back on the net of the gate nearest each. P19, both partition ECO rounds
-again on P18's routed database with the fix, passes sign-off's `slack`
-(+0.034 ns, hold +0.051 ns) and `electrical`, and the strict antenna deck
-marks no gate on its final GDS. It is not a clean `make signoff`, so
-`tpr_port:slack` stands in `signoff/pending` until the next one.
+That layout was started as `make signoff` from a clean checkout, and three
+attempts stopped on causes that the new RTL brought (record
+`runs/p20_p22_new_layout.rst`): the partition's floorplan utilization
+(55.01%, so the SRAM halo is 6 um at 61d1d18), a -1.475 ns setup path
+through the late-segment counts at global route (mended at 9af9593), and
+the top's scan stage, which cannot put 12,056 registers into six chains
+of 2,000 (a seventh chain at bdb3e20). The partition of the third attempt (P22, 9af9593) closed timing
+(sign-off `slack` +0.095 ns, hold +0.050 ns) and passed 24 sign-off checks,
+LVS, gate-level runs and equivalence among them, but failed `grid` and `ir`
+(8 um of rows left between the two north SRAMs, whose rails no strap
+reached), `crossings` (an entry that named the request flop's old
+hierarchy), DRC (one NW.b1 marker at an SRAM corner) and `mutants` (24 of
+30); d83c9a1, 654269a and 905f7ba address each. The top, routed again on
+P22's views (T22), ended global routing with 1,479 overflows at the south
+edge, against none in T16, and was stopped; the cause is not traced.
+A fourth partition run (P23) with these fixes but without the
+corner halo of 654269a was started in the same session; its second ECO
+round stopped in `repair_design` (RSZ-0074) after the diodes of nets over
+the fanout limit were taken off under an open incremental route, which
+7ff737f replaces by keeping such nets dont-touch. P23 was resumed from its
+first ECO round with that change; what it gave before the session had to
+land is in the record.
 
 The last invocation that gave SIGNOFF PASS at both levels is still the one
 at f3932d3 (P14 and T16, with flat timing and the strict antenna deck
-failing), described below; the figures in the table come from it unless a
-row names another run. The signed-off release remains release
-1.0 (P13 and T15), on which every own check passed.
+failing), on the RTL before these mends; the figures in the table come
+from it unless a row names another run. The signed-off release remains
+release 1.0 (P13 and T15), on which every own check passed.
 
 - **SIGNOFF PASS tpr_port** (run P14): 28 checks. Its `lock` item was not
   applicable in that run, because the locked limits did not lie beside the
@@ -66,14 +77,14 @@ row names another run. The signed-off release remains release
 | First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, both levels, P14 and T16 at f3932d3 |
 | Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P14 and T16 at f3932d3 |
 | Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P14's sign-off, f3932d3 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes | P14, T16, f3932d3 |
-| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold). P18: **-0.059 ns**, hold +0.053 ns; P19 with the fanout fix: +0.034 ns, hold +0.051 ns (not a clean `make signoff`) | P14; P18 at d0f49f8; P19 at 83c90a2 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes. New RTL: partition **24 of 30** (P22); top **25 of 30**, control 18 of 20 (`make ci` at bdb3e20) | P14, T16, f3932d3; P22 at 9af9593 |
+| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold). P18: **-0.059 ns**, hold +0.053 ns; P19 with the fanout fix: +0.034 ns, hold +0.051 ns (not a clean `make signoff`). New RTL, P22: +0.095 ns, hold +0.050 ns | P14; P18 at d0f49f8; P19 at 83c90a2; P22 at 9af9593 |
 | Partition recovery, removal (sign-off) | >= 0 | +0.211 ns recovery (slow), +0.132 ns removal (fast) | P14 |
-| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps | P14 |
-| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas) | P14 |
-| Partition utilization at floorplan | 53% | 53.9% | P9 outline, kept by P14 |
+| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps. P22: **VSS not in one piece** (cells between the north SRAMs) | P14; P22 |
+| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas). P22: routing, LVS, antennas clean, DRC **1 NW.b1** | P14; P22 |
+| Partition utilization at floorplan | 53% | 53.9%; with RTL 3, 54.95% on the same outline (6 um SRAM halo) | P9 outline, kept by P14; P23 at d83c9a1 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194) | T16 |
+| Top global-route overflow | 0 | 0 (T6: 194). T22 on P22's views: **1,479** | T16; T22 at bdb3e20 |
 | Top router violations after detailed routing and each ECO round | 0 | 0 | T16 |
 | Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.076 ns (slow) | T16 |
 | Top setup, hold (sign-off) | >= 0 | +0.102 ns (func, slow), +0.049 ns (fast); T18: +0.147 ns, +0.049 ns | T16, f3932d3; T18 at d0f49f8 |
@@ -89,7 +100,7 @@ row names another run. The signed-off release remains release
 | Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T16 |
 | Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.059 ns at `u_record_fifo.head[43]` in the partitions (4 endpoints), P18's own miss; `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`), walker inputs +0.111 ns. T16 with P14: -0.039 ns at the walker inputs. T17 with P15: met, +0.030 ns (not a clean `make signoff`) | T18 with P18 at d0f49f8; T16 at f3932d3; T17 at ffa5f36 |
 | Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns. T18 with P18: 0.545 ns, 2.477 to 3.023 ns; 0.331 ns, up to 2.253 ns | T16 with P14; T18 at d0f49f8 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles) | P14, T16, in `make signoff` |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles); the top now has 39 chains, not yet simulated | P14, T16, in `make signoff` |
 | Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4). The partition's own final GDS after the fix: 0 (largest 200.6, P17, 4 threads in a separate clone) | T16, in `make signoff`; P17 at 1792f12 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
@@ -145,18 +156,19 @@ for it:
 
 ### Closed
 
-- One `make signoff` from an empty build folder, at the Makefile's pinned
-  thread counts, gives SIGNOFF PASS at both levels (P14 and T16 at
+- On the RTL before the mends of record RTL 3, one `make signoff` from an
+  empty build folder, at the Makefile's pinned thread counts, gave SIGNOFF
+  PASS at both levels (P14 and T16 at
   f3932d3), with every own check but flat timing and the strict antenna
   deck passing.
-- The partition is signed off on the present RTL: SIGNOFF PASS tpr_port in
-  run P13, again inside `make signoff` at e7f73ca and in `signoff run
+- The partition was signed off on the RTL before RTL 3: SIGNOFF PASS
+  tpr_port in run P13, again inside `make signoff` at e7f73ca and in `signoff run
   --release` at e7f73ca, with the Metal5 row straps (IR drop 0.097%).
 - The top's `macros` miss of T14 is fixed at its cause: both of the
   partition's abstracts obstruct its whole outline and are one file, and
   T15 passes `macros` 11 of 11.
-- The top is signed off: SIGNOFF PASS tpr_top in `make signoff` at
-  e7f73ca (run T15), slack in both modes at all three corners, electrical,
+- The top was signed off on the RTL before RTL 3: SIGNOFF PASS tpr_top in
+  `make signoff` at e7f73ca (run T15), slack in both modes at all three corners, electrical,
   IR drop, RTL comparison, equivalence, LVS, DRC with the extra rules,
   routing, antennas, macros and mutants among its 30 checks.
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
@@ -165,8 +177,13 @@ for it:
   including the directed cases of the plan reviews, the counter 12 and
   shortest-segment cases, the reset tests of `runs/reset_tests.rst` and the
   restart runs tabled in `doc/restart_results.rst` (`make restart-table`).
-- Coverage and mutants meet their bars at both levels: the top's last
-  survivors are listed with their reasons in `runs/r2_top_mutants.rst`.
+- Coverage meets its bar at both levels (the top's in `make ci` at
+  bdb3e20, 3 of 3 items). The top's control-logic mutants pass (18 of 20);
+  its draw over all modules misses by one (see Open).
+- `make port-bench` drives one partition alone, with the core side played
+  by the bench: held-off grants (`grant_gap`, `grant_gap_long`) and a
+  skewed settings bus at each edge of a wake (`settings_skew`,
+  `settings_sweep`), five tests in all.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
@@ -192,16 +209,24 @@ for it:
 
 ### Open
 
-- One `make signoff` from a clean checkout at 83c90a2 or later, with the
-  `tpr_port:slack` row taken out of `signoff/pending` first (sign-off fails
-  a row under which nothing fails). At d0f49f8 it needed more than the
-  session allows: the top's sign-off started 4 h 49 min after the start,
-  and its DRC takes about 1 h 26 min. It has to start at the beginning of
-  a session with nothing else heavy beside it.
-- The partition's setup (`tpr_port:slack`): -0.059 ns in P18 at
-  `u_record_fifo.head[43]`, behind a fanout buffer that its second ECO
-  round added for antenna diodes. Fixed at 83c90a2; P19 passes `slack` at
-  +0.034 ns on P18's routed database.
+- One new layout of both levels with the mends of RTL 3 and the OCV views,
+  signed off by one `make signoff` from a clean checkout at a613bed or
+  later. A whole run takes longer than the six hours that a session gives
+  a run (record P18 and T18), so it needs a build folder that survives
+  between sessions or a shorter top ECO. The top's ECO now repairs setup
+  in `func` alone (d721183), which has not yet run in a full top ECO.
+- The top's mutant draw over all modules (`tpr_top:mutants:all`): 25 of 30
+  caught against 85%. Survivor 13 is a flip on the walker's ignore path
+  that no reader sees any more, since a pending header is dropped as late
+  at word 5 of the next frame; 3 needs 65,536 events of one counter; 5 and
+  15 are flops without reset whose inputs the reset clears while the clock
+  runs; 17 is one counter's gate clock inverted. No test catches them yet.
+- Weaknesses of RTL 3 (record RTL 3): the settings argument leaves 0.5 ns
+  of the port cycle plus the shortest bus path for the toggle
+  synchronizer's setup and its skew to the register, which is not
+  measured; a session reset clears late EVENTs still waiting, as it clears
+  the waiting EVENT 12s; the partition bench is not part of the sign-off
+  bench, so sign-off's mutants and coverage do not see it.
 - Flat timing (`flat_timing`): T18 with P18 fails `func` at the slow corner
   only on that partition path (-0.059 ns, 4 endpoints). The walker inputs
   of T16's miss now pass (+0.111 ns), so the MAC input relief holds in a
@@ -215,13 +240,13 @@ for it:
   registers after routing and adds 53 delay cells, so a direct input can
   end with 0.46 ns of hold slack at the fast corner (P14). Its setup there
   still passes (+0.11 ns at the least).
-- Each top ECO round names `u_port3/core_rst_n` as its worst endpoint
+- Each top ECO round named `u_port3/core_rst_n` as its worst endpoint
   (-0.249, -0.226 and -0.223 ns in T16), on a path from `rst_n` through
-  the core reset's test-mode multiplexer that exists in neither mode. The
-  ECO session leaves `test_mode` free to repair hold for both modes at
-  once. The repair spends its iterations on that path, and the rounds
-  took 2 h 24 min on 6 threads in T16 and 2 h 57 min in T18, which is the
-  longest part of `make signoff` after the top's routing.
+  the core reset's test-mode multiplexer that exists in neither mode, and
+  the rounds took 2 h 24 min on 6 threads in T16 and 2 h 57 min in T18.
+  The ECO now repairs setup with `scan_en` and `test_mode` at 0 and hold
+  with them free (d721183); its effect on the rounds' time is not yet
+  measured.
 - The partition's setup margin is +0.025 ns in P14, against +0.094 ns in
   P13 on the same scripts; the clock trees differ in their last digits.
 - The repair stage's estimates are no guide to the top's extracted slack:
@@ -275,7 +300,8 @@ kit with the flow platform's files, read in place.
 
 ## Use
 
-    make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), partition flow gates, early checks
+    make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), the partition bench, partition flow gates, early checks
+    make port-bench  # one partition alone, the core side played by the bench (held-off grants, settings at wake)
     make port        # tpr_port to GDS, views and pictures
     make top         # tpr_top to GDS, placed on the partition's clock-tree views, finished on its hand-off views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
@@ -291,10 +317,10 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 24 min 5 s from a clean clone at f3932d3 with an empty HOME
-on cores 0 to 8, beside the top's ECO rounds (31 min 19 s at 4fb4f5b); the
-commits after it change doc/, runs/, signoff/pending and README, none of
-which CI runs.
+result and is rebuilt from the committed files. `make ci` took 30 min 18 s from a clean clone at 905f7ba with an empty HOME
+on cores 9 to 14, beside a partition layout run on cores 0 to 8 (24 min 5 s
+at f3932d3); the commits after it change the ECO's repair_design, which CI
+does not run, and doc/, runs/, signoff/pending and README.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
