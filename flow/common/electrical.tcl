@@ -91,27 +91,47 @@ proc repair_extracted_electrical {buffer {far_distance ""}} {
 # Sign-off leaves antenna diodes out of a net's fanout, but repair_design
 # counts them. In run P18 the router's and the strict diodes put 13 nets over
 # the limit of 8 in each ECO round, and a clk_core path through one of the
-# buffers that repair_design added for them missed setup at sign-off. Such
-# nets are kept out of repair_design as dont-touch. Taking their diodes off
-# for the repair instead left pins that the incremental global routes did
-# not cover, and repair_design stopped on RSZ-0074 in P23's second round.
+# buffers that repair_design added for them missed setup at sign-off. The
+# diodes on such nets are taken off for repair_design and go back on the net
+# of the gate nearest them, which a new buffer may have moved.
 proc repair_design_diodes_aside {diode_cell args} {
-  set kept {}
+  set taken {}
   foreach object [violators -max_fanout] {
-    set net [get_nets -of_objects $object]
-    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $object]]
+    set diodes {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
-        lappend kept $net
-        break
+        lappend diodes $iterm
+      } else {
+        lappend gates $iterm
       }
     }
+    foreach diode $diodes {
+      lassign [[$diode getInst] getLocation] x y
+      set nearest ""
+      set nearest_distance ""
+      foreach gate $gates {
+        lassign [$gate getAvgXY] found gate_x gate_y
+        if {!$found} { lassign [[$gate getInst] getLocation] gate_x gate_y }
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $gate
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} { error "fanout repair: diode [[$diode getInst] getName] has no gate on [$net getName]" }
+      lappend taken [list $diode $nearest]
+      $diode disconnect
+    }
   }
-  if {[llength $kept]} {
-    set_dont_touch $kept
-  }
+
   repair_design {*}$args
-  if {[llength $kept]} {
-    unset_dont_touch $kept
+
+  foreach entry $taken {
+    lassign $entry diode gate
+    $diode connect [$gate getNet]
   }
-  puts "repair_design: [llength $kept] nets with antenna diodes kept out"
+  puts "repair_design: [llength $taken] antenna diodes set aside"
 }
