@@ -149,11 +149,25 @@ repair::
 after GRT-0304 warnings that the guides of several nets no longer covered
 their pins, strict diodes among them. ``repair_design_diodes_aside`` of
 83c90a2 disconnected the diodes of nets over the fanout limit while the
-incremental global route was open; 7ff737f keeps such nets dont-touch for
-the repair instead. The new ``electrical.tcl`` was copied into the clone
-and ``make`` resumed from the first ECO round, whose stamp it changes.
+incremental global route was open, so 7ff737f kept such nets dont-touch
+for the repair instead. The new ``electrical.tcl`` was copied into the
+clone and ``make`` resumed from the first ECO round, whose stamp it
+changes.
 
-When this record was written, the resumed first ECO round was running.
+The resumed first round ran through (12 nets kept out, setup +0.126 ns,
+hold +0.052 ns after repair), and the second round stopped again with the
+same error on the same net. Net ``_13022_`` carries no diode (the
+``sg13g2_nand2_1`` ``_32053_`` driving ``_33443_`` and ``place11056`` at
+about (407, 998) um), so the diode handling was not the cause, and
+07faaad reverts 7ff737f. A trial of the second round alone on P23's
+first-round database, with 83c90a2's diode handling and pin swaps turned
+off in the setup repair (``-skip_pin_swap``, in the clone only), made no
+swap and no resize and stopped at the same net again, after one hold
+buffer at ``u_session.u_bitmap.u_bank.u_macro/A_DIN[15]``. The guides of
+``_13022_`` in the first round's database therefore already miss a pin,
+and the GRT-0304 warnings of that round name several nets whose guides no
+longer cover a pin. The stop is not traced further; P22's two rounds ran
+through on the same scripts.
 
 Not run
 -------

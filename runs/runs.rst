@@ -514,7 +514,7 @@ at floorplan with scan flops, macros aside.
    * - P23
      - ``tpr_port``, separate clone, bench of 905f7ba; resumed from the first ECO round with 7ff737f's ``electrical.tcl``
      - d83c9a1
-     - second ECO round stopped (RSZ-0074); resumed
+     - second ECO round stopped (RSZ-0074), again after resuming
      - global route -0.382 (88 endpoints); routed clk_port -0.184, clk_core -0.300 (flow's extraction)
      -
      -

@@ -46,13 +46,12 @@ hierarchy), DRC (one NW.b1 marker at an SRAM corner) and `mutants` (24 of
 30); d83c9a1, 654269a and 905f7ba address each. The top, routed again on
 P22's views (T22), ended global routing with 1,479 overflows at the south
 edge, against none in T16, and was stopped; the cause is not traced.
-A fourth partition run (P23) with these fixes but without the
-corner halo of 654269a was started in the same session; its second ECO
-round stopped in `repair_design` (RSZ-0074) after the diodes of nets over
-the fanout limit were taken off under an open incremental route, which
-7ff737f replaces by keeping such nets dont-touch. P23 was resumed from its
-first ECO round with that change; what it gave before the session had to
-land is in the record.
+A fourth partition run (P23, d83c9a1, without the corner halo of
+654269a) stopped in its second ECO round: `repair_design` after hold
+repair failed to build a net's tree from the incremental global routes
+(RSZ-0074). Keeping diode-carrying nets dont-touch instead of taking their
+diodes off (7ff737f) did not change it, so that change was reverted
+(07faaad) and the stop is open.
 
 The last invocation that gave SIGNOFF PASS at both levels is still the one
 at f3932d3 (P14 and T16, with flat timing and the strict antenna deck
@@ -209,6 +208,11 @@ for it:
 
 ### Open
 
+- P23's second partition ECO round stops with RSZ-0074 in the
+  `repair_design` after hold repair, on net `_13022_` (a nand2 driving two
+  gates at about (407, 998) um, no diode), also with pin swaps turned off;
+  the first round's database already carries guides that miss pins (GRT-0304).
+  Not traced further. P22's rounds, on the same scripts, ran through.
 - One new layout of both levels with the mends of RTL 3 and the OCV views,
   signed off by one `make signoff` from a clean checkout at a613bed or
   later. A whole run takes longer than the six hours that a session gives
