@@ -129,9 +129,13 @@ with congestion::
 
 against none in T16. The congestion report puts 1,327 of its 1,377
 entries in gcells of no capacity at y below 150 um, on 392 nets, as many as
-the partitions' inputs that get an edge diode. The cause is not traced; the
-run was stopped during the antenna repair that follows global routing, to
-free its cores.
+the partitions' inputs that get an edge diode. The partitions lie at y 18
+to 1,413 um, so those gcells are the 18 um strip under them and the
+partitions' southern 130 um, whose abstract obstructs every layer. Placing
+the edge diodes again on T22's repaired database (a probe session) put 172
+of them, the MAC inputs', in that strip and the rest at y 1,100 um and
+above. The cause is not traced; the run was stopped during the antenna
+repair that follows global routing, to free its cores.
 
 P23
 ---
