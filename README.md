@@ -208,17 +208,27 @@ for it:
 
 ### Open
 
-- P23's second partition ECO round stops with RSZ-0074 in the
-  `repair_design` after hold repair, on net `_13022_` (a nand2 driving two
-  gates at about (407, 998) um, no diode), also with pin swaps turned off;
-  the first round's database already carries guides that miss pins (GRT-0304).
-  Not traced further. P22's rounds, on the same scripts, ran through.
 - One new layout of both levels with the mends of RTL 3 and the OCV views,
-  signed off by one `make signoff` from a clean checkout at a613bed or
+  signed off by one `make signoff` from a clean checkout at 3a1e136 or
   later. A whole run takes longer than the six hours that a session gives
   a run (record P18 and T18), so it needs a build folder that survives
   between sessions or a shorter top ECO. The top's ECO now repairs setup
-  in `func` alone (d721183), which has not yet run in a full top ECO.
+  in `func` alone (d721183), which has not yet run in a full top ECO. Two
+  stops stand in the way, below.
+- P23's second partition ECO round stops with RSZ-0074 in the
+  `repair_design` after hold repair, on net `_13022_` (a nand2 driving two
+  gates at about (407, 998) um, no diode), also with pin swaps turned off;
+  the first round's database already carries guides that miss pins
+  (GRT-0304). Not traced further. P22's rounds, on the same scripts, ran
+  through.
+- T22, the top on P22's views, ended global routing with 1,479 overflows
+  (T16: 0), nearly all in gcells of no capacity at y below 150 um, over
+  the 18 um strip under the partitions and their obstructed southern part.
+  Not traced.
+- P22's sign-off misses (`signoff/pending`, keyed by item): `grid` and `ir`
+  on VSS, `crossings` on the request flop's name, DRC NW.b1 at an SRAM
+  corner and `mutants` 24 of 30. The fixes (d83c9a1, 654269a, 905f7ba) are
+  in no signed-off layout yet.
 - The top's mutant draw over all modules (`tpr_top:mutants:all`): 25 of 30
   caught against 85%. Survivor 13 is a flip on the walker's ignore path
   that no reader sees any more, since a pending header is dropped as late
