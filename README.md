@@ -331,12 +331,10 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 30 min 18 s from a clean clone at 905f7ba with an empty HOME
-on cores 9 to 14, beside a partition layout run on cores 0 to 8 (24 min 5 s
-at f3932d3); the commits after it change the ECO's repair_design and back,
-which CI does not run, take the partition bench's cell models from
-`tests/reset_check.py` (`make port-bench` passes 5 of 5 after it), and
-change doc/, runs/, signoff/pending and README.
+result and is rebuilt from the committed files. `make ci` took 17 min 16 s from a clean clone at fb3ec7d with an empty HOME
+on cores 0 to 14 and nothing else running (30 min 18 s at 905f7ba on cores
+9 to 14 beside a layout run); the top's mutants stand as `OPEN` under their
+pending row. The commits after it change only README.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
