@@ -68,14 +68,22 @@ if {$free_test_inputs} {
 repair_timing -hold -hold_margin $eco_hold_margin
 # Hold buffers on the bank inputs drove 0.24 pF around a bank in run T8 and
 # left its pins at 1.9 ns of slew, so electrical repair runs once more.
-repair_design_diodes_aside $antenna_diode -slew_margin 10 -cap_margin 10
+# The own repair serves here, not repair_design: on the global routes of
+# the open incremental session, P23's second round stopped in repair_design
+# with RSZ-0074 on a net whose restored guides missed a pin. Timing repair
+# adds no fanout, so slew and capacitance are all that can break.
+repair_extracted_electrical $electrical_buffer $electrical_far_distance
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # incremental placement and routing
+# From the second round on, the stored guides are the detailed router's own
+# wires, which can fill a gcell past the global router's capacity: a rerun
+# of P23's second round stopped there with GRT-0116 after rerouting 175 nets. The
+# detailed router judges the rerouted nets, and its report is the check.
 eco_unroute [eco_legalize $block $placed_before $reports/${stage}_overlaps.json]
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 filler_placement $fill_cells
 # A row may end 2.18 um under a macro, and a fill cell at its corner broke
 # NW.b1 in run P6, so fill within 3 um of a macro comes out.

@@ -95,5 +95,26 @@ set_io_pin_constraint -pin_names [port_names $east_test_pins] \
   -region right:[expr {$test_top - $east_test_span}]-$test_top
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# The MAC pins are spread evenly over their span, in the order that
+# place_pins chose. Packed at the least pitch (45 pins in 43 um in P22),
+# they crowded the top's input buffers and edge diodes into 80 um of the
+# strip under the partition, and T22's global route overflowed there.
+set south_ports {}
+foreach name [port_names $south_pins] {
+  set box [[$block findBTerm $name] getBBox]
+  lappend south_ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
+}
+set south_ports [lsort -integer -index 0 $south_ports]
+set track [expr {round($south_track * $dbu)}]
+set pitch [expr {(round($south_span * $dbu) / [llength $south_ports] / $track) * $track}]
+set first [expr {round(($south_middle - $south_span / 2) * $dbu) + $pitch / 2}]
+set index 0
+foreach entry $south_ports {
+  set x [expr {(($first + $index * $pitch) / $track) * $track}]
+  place_pin -pin_name [lindex $entry 1] -layer $pin_layer_vertical \
+    -location [list [expr {double($x) / $dbu}] 0] -pin_size $south_pin_size -force_to_die_boundary
+  incr index
+}
+
 report_design_area
 write_db $::env(OUTPUT)

@@ -47,6 +47,8 @@ set macro_halo_y 4.0
 set south_pins {clk_port rx_data* rx_be* rx_sof rx_eof rx_err rx_valid link_up sleep}
 set south_center 0.72
 set south_span 240.0
+set south_track 0.48
+set south_pin_size {0.2 0.72}
 set north_core_pins {clk_core core_rst_n rec_* blk_* pcfg_* pst_down}
 set north_core_span 150.0
 set east_test_pins {rst_n scan_en test_mode scan_in* scan_out*}
