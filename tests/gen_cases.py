@@ -499,11 +499,21 @@ def decision_behind_runts(run, data_ids, runts=20):
     # group's 21 ignored frames stay under the 31 that the port can hold,
     # and the idle time after it lets the waiting EVENTs out before the next
     # segment's key words arrive.
+    # The release is one term per context, so sessions opened first and
+    # completed at the end hold the lowest contexts: the released session
+    # takes context 6, 5, 4 and 3 on ports 0 to 3.
     for port in range(model.PORTS):
         run.command(CMD_READ_BASE, counter_address(port, 0), slot=port + 4)
     run.phase()
     for port in range(model.PORTS):
         stream = run.streams[port]
+        below = []
+        for _ in range(5 - port):
+            message = run.message(data_ids[port], 48)
+            key = run.key(port)
+            run.send(port, tp_frame(key, 0, 1, message[:32]))
+            stream.idle(40)
+            below.append((key, message))
         held = run.message(data_ids[port], 48)
         held_key = run.key(port)
         released = run.message(data_ids[port], 48)
@@ -530,6 +540,9 @@ def decision_behind_runts(run, data_ids, runts=20):
         stream.idle(560)
         run.send(port, tp_frame(held_key, 32, 0, held[32:]))
         stream.idle(40)
+        for key, message in below:
+            run.send(port, tp_frame(key, 32, 0, message[32:]))
+            stream.idle(40)
         port_request(run, port, hold=REQUEST_MIN_CYCLES)
         stream.idle(40)
     run.sync(quiet=100)
