@@ -84,10 +84,10 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # scan data
 # Chain 8N+k is chain k of partition N: chains 0 to 6 run on clk_pN and
-# chain 7 on clk_core. Chains 32 to 37 hold the top's own core flops.
+# chain 7 on clk_core. Chains 32 to 38 hold the top's own core flops.
 # Shift gives the test controller's 10 ns each way. In func the chain ends
 # still toggle as functional flops, so they keep a quarter of the period.
-for {set chain 0} {$chain < 38} {incr chain} {
+for {set chain 0} {$chain < 39} {incr chain} {
   if {$chain >= 32 || $chain % 8 == 7} {
     set clock clk_core
     set period $core_period

@@ -511,8 +511,8 @@ Scan
 
 Each chain has at most 2,000 flops and ends on its own ``scan_out`` pin. No
 chain mixes clock domains, so there are no lockup latches, and none ends on a
-synchronizer's first stage. The 38 chains hold 58,134 flops with the
-partitions (T15 with P13), 11,537 of them in each partition (P13).
+synchronizer's first stage. The 39 chains hold 58,764 flops with the
+partitions (T23 with P24), 11,677 of them in each partition (P24).
 
 In shift every clock pin carries the 25 MHz scan clock (40 ns), ``scan_en``
 and ``test_mode`` are 1, ``rst_n`` and every ``pN_link_up`` are held at 1 and

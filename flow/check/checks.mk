@@ -12,7 +12,7 @@ RESET_CYCLES ?= 300
 SCAN_SHIFT = $(PYTHON) flow/check/scan_shift.py --cpus "$(CHECK_CPUS)" --jobs $(CHECK_JOBS)
 SCAN_SHIFT_PORT = $(SCAN_SHIFT) --level tpr_port --chains 8 --netlist $(PORT_NETLIST) \
   --work $(CHECK_WORK)/scan_shift/tpr_port
-SCAN_SHIFT_TOP = $(SCAN_SHIFT) --level tpr_top --chains 38 --netlist $(TOP_NETLIST) --netlist $(PORT_NETLIST) \
+SCAN_SHIFT_TOP = $(SCAN_SHIFT) --level tpr_top --chains 39 --netlist $(TOP_NETLIST) --netlist $(PORT_NETLIST) \
   --work $(CHECK_WORK)/scan_shift/tpr_top
 
 RESET_SIM = $(PYTHON) flow/check/reset_sim.py --cpus "$(CHECK_CPUS)" --cycles $(RESET_CYCLES)
