@@ -102,7 +102,8 @@ The south pins of port N sit directly under partition N's own receive pins,
 so each MAC stream runs straight down to its partition. Inside the
 partition the receive pins (``clk_port``, ``rx_*``, ``link_up``, ``sleep``)
 take a 240 um span of the south edge centred 72% of the width from its west
-edge. The record, grant, credit, settings and status pins (``clk_core``,
+edge, spread evenly 5.28 um apart (x 887.04 to 1,108.80 um), so that the
+top's input buffers and antenna diodes for them fit the strip below. The record, grant, credit, settings and status pins (``clk_core``,
 ``core_rst_n``, ``rec_*``, ``blk_*``, ``pcfg_*``, ``pst_down``) take the
 150 um at the north-east corner, x 1,240.56 to 1,390.56 um, and the test pins
 (``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) take the

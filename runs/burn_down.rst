@@ -173,10 +173,22 @@ Partition
        ``sg13g2_buf_8`` (record P12)
    * - Mutants
      - 23 of 30 (P9)
-     - passes (P12)
-     - three new bench cases (P10); 26 of 30 after the walker's fix
+     - passes (P12); with RTL 3 24 of 30 (P22), 25 of 30 (P24), passes
+       (P24 with the bench of f8992d4, 26 of 30)
+     - three new bench cases (P10); 26 of 30 after the walker's fix; late
+       OFFSET and late OVERFLOW cases (905f7ba); the late release in
+       contexts 3 to 6 (f8992d4)
    * - Metal5 grid over the rows
      - none: pdngen stopped with PDN-0179 (P6 to P10)
      - straps in place, IR drop 0.10% (P12)
      - the row straps as a grid of their own, centred on rails of their own
        net (97d5598)
+   * - VSS grid, IR drop
+     - 74 VSS pins cut off, VSS not in one piece (P22)
+     - passes, 0.089% (P24)
+     - no row pieces narrower than the gap between the north SRAMs
+       (d83c9a1)
+   * - DRC
+     - 1 NW.b1 at an SRAM corner (P22)
+     - clean (P24)
+     - rows within 4 um above and below each SRAM removed (654269a)

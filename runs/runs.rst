@@ -522,3 +522,25 @@ at floorplan with scan flops, macros aside.
      - 0 router violations
      - 54.95%
      - :doc:`p20_p22_new_layout`
+   * - P24
+     - ``tpr_port`` in ``make signoff`` from an empty build folder, MAC pins spread; sign-off again with the bench of f8992d4
+     - a6aa48d
+     - GDS, views; full sign-off run twice: FAIL on mutants (25 of 30), then SIGNOFF PASS
+     - global route clk_port -0.312 (76 endpoints); routed clk_core -0.136, clk_port -0.048 (flow's extraction); finish clk_port +0.086, clk_core +0.160; sign-off +0.086
+     - 0 (sign-off)
+     - +0.038 (sign-off, fast)
+     - 0
+     - 0 (sign-off, extra rules)
+     - 916,002 (55.0%)
+     - :doc:`p24_t23_new_layout`
+   * - T23
+     - ``tpr_top`` in the same ``make signoff`` on P24's views; finished from its second ECO round by hand in a copy of the build folder
+     - a6aa48d to 2aabdcb
+     - GDS; two ECO rounds; full sign-off run by hand, FAIL on electrical (scan port buffers) and constrained (SDC, mended at 1b94416), LVS run again; own checks pass
+     - global route clk_core -0.362 (40 endpoints); routed -1.138 (113 endpoints, flow's extraction); before a third round +0.147; sign-off +0.147
+     - 0 (sign-off)
+     - +0.038 (sign-off, fast, SDC of 1b94416)
+     - 0
+     - 0 router violations; sign-off DRC not finished, 10,240 ``metal1_pin_Offgrid`` marks from its back-end part
+     - 1,185,344 (52.2%)
+     - :doc:`p24_t23_new_layout`

@@ -9,98 +9,99 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed strip, run T15](doc/images/tpr_top_routed.png)
+![Routed strip, run T23](doc/images/tpr_top_routed.png)
 
-The routed strip of run T15: the four partitions as abstracts (grey), the
+The routed strip of run T23: the four partitions as abstracts (grey), the
 eight pool banks (yellow) in two groups in the middle, and the top's cells
 (blue) in the top region, in the bank pin channels and along the band
-above the partitions. The routed partition of run P22, with its banks and
+above the partitions. The routed partition of run P24, with its SRAMs and
 the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-The design is not signed off at its present RTL. Three faults were mended
-after the last signed-off layouts (record `runs/rtl3_late_segments_settings_readout.rst`,
-review rows R21 to R23): a segment that the sequencer cannot decide while
-the core holds the grant off is now dropped and counted with its session
-released, the port settings are never taken from the bus unqualified near
-the edge that releases the session reset, and the readout gives one beat
-per cycle. The partition's and the top's timing views now carry the 5% OCV
-on their setup and hold arcs (34ae399). Each mend has a test that failed
-before it: `make port-bench` (the partition alone, new) and the bench's
-`queue` run. These changes need one new layout of both levels, which has
-not yet been signed off.
+The partition is signed off on the present RTL and the top is not yet.
+RTL 3's three mends (record `runs/rtl3_late_segments_settings_readout.rst`,
+review rows R21 to R23: a segment that the sequencer cannot decide while
+the core holds the grant off is dropped and counted with its session
+released, the port settings are never taken unqualified near the edge that
+releases the session reset, and the readout gives one beat per cycle) and
+the 5% OCV on the views' check arcs (34ae399) needed one new layout of both
+levels. Each mend has a test that failed before it: `make port-bench` (the
+partition alone) and the bench's `queue` run.
 
-That layout was started as `make signoff` from a clean checkout, and three
-attempts stopped on causes that the new RTL brought (record
-`runs/p20_p22_new_layout.rst`): the partition's floorplan utilization
-(55.01%, so the SRAM halo is 6 um at 61d1d18), a -1.475 ns setup path
-through the late-segment counts at global route (mended at 9af9593), and
-the top's scan stage, which cannot put 12,056 registers into six chains
-of 2,000 (a seventh chain at bdb3e20). The partition of the third attempt (P22, 9af9593) closed timing
-(sign-off `slack` +0.095 ns, hold +0.050 ns) and passed 24 sign-off checks,
-LVS, gate-level runs and equivalence among them, but failed `grid` and `ir`
-(8 um of rows left between the two north SRAMs, whose rails no strap
-reached), `crossings` (an entry that named the request flop's old
-hierarchy), DRC (one NW.b1 marker at an SRAM corner) and `mutants` (24 of
-30); d83c9a1, 654269a and 905f7ba address each. The top, routed again on
-P22's views (T22), ended global routing with 1,479 overflows at the south
-edge, against none in T16, and was stopped; the cause is not traced.
-A fourth partition run (P23, d83c9a1, without the corner halo of
-654269a) stopped in its second ECO round: `repair_design` after hold
-repair failed to build a net's tree from the incremental global routes
-(RSZ-0074). Keeping diode-carrying nets dont-touch instead of taking their
-diodes off (7ff737f) did not change it, so that change was reverted
-(07faaad) and the stop is open.
+`make signoff` at a6aa48d laid out both levels from an empty build folder
+(record `runs/p24_t23_new_layout.rst`), with the mends of the two stops
+before it (record `runs/p20_p22_new_layout.rst`): the partition's MAC pins
+are spread evenly over their 240 um span, which took the top's
+global-route overflow at the south edge from 1,479 (T22) to 0, and the ECO
+rounds' last electrical pass is the flow's own buffer insertion, after
+which both partition rounds ran through.
 
-The last invocation that gave SIGNOFF PASS at both levels is still the one
-at f3932d3 (P14 and T16, with flat timing and the strict antenna deck
-failing), on the RTL before these mends; the figures in the table come
-from it unless a row names another run. The signed-off release remains
-release 1.0 (P13 and T15), on which every own check passed.
+- **SIGNOFF PASS tpr_port** (run P24, layout of a6aa48d, bench of
+  f8992d4): 29 checks, setup +0.086 ns (slow), hold +0.038 ns (fast),
+  recovery +1.243 ns (slow), removal +0.165 ns (fast), IR drop 0.089%,
+  DRC with the extra rules, LVS 12 of 12, mutants 26 of 30, 33.2 mW. The
+  first run on P24 failed only `mutants` (25 of 30); f8992d4 adds a case
+  for the survivor in the late release of context 6.
+- **tpr_top is not signed off** (run T23, on P24's views). Global
+  routing ended with no overflow and every routing pass with no router
+  violation. Its second ECO round left nothing to repair in setup or hold
+  (extracted: clk_core +0.147 ns, hold +0.080 ns), so it was finished from
+  that round (`make top TOP_FINISH_FROM=eco2`, in a copy of the build
+  folder) and its sign-off run by hand. The layout passes 23 of the
+  sign-off's checks, among them slack, IR drop, grid, crossings, routing,
+  equivalence, RTL comparison, gate-level runs, coverage and power, and
+  every own check (flat timing, clock trees, scan shift, reset simulation,
+  strict antenna deck). Its misses:
+  `constrained`, because the SDC left the seventh chain's scan ports
+  (`scan_in[38]`, `scan_out[38]`) without delays, mended at 1b94416, with
+  which T23 passes `constrained` and `slack` (setup +0.147 ns, hold
+  +0.038 ns); `electrical` on three scan ports that meet a flop with no
+  buffer (`scan_in[38]`, `scan_out[35]`, `scan_out[37]`), whose cause lies
+  in the scan stitching and is not mended; LVS, which stopped only because
+  the copy of the build folder first lacked the partition's sign-off (run
+  again: 11 of 11); and `mutants`, 25 of 30, open under its pending row.
+  DRC had not finished when this was written (over 90 minutes); its
+  back-end part marked 10,240 `metal1_pin_Offgrid` shapes, 2,560 in each
+  partition's area and 1 nm off the grid (x 6.271 um in `u_port0`, where
+  the partition's own GDS has 6.27), which the partition's own DRC did not
+  show. Not traced.
 
-- **SIGNOFF PASS tpr_port** (run P14): 28 checks. Its `lock` item was not
-  applicable in that run, because the locked limits did not lie beside the
-  clone; run on the same clone afterwards with them in place, it passed.
-- **SIGNOFF PASS tpr_top** (run T16): 30 checks, `lock` among them, DRC
-  with the kit's extra rules included (5,154 s).
-- **Release 1.0** is unchanged: the design at e7f73ca with databases P13
-  and T15, which `signoff run --release` passed on both levels
-  (`runs/reports/release_1.0.txt`). P14 and T16 are rebuilds at f3932d3,
-  whose only change to the flow is the thread counts; no release run was
-  made on them.
+The last invocation with SIGNOFF PASS at both levels remains the one at
+f3932d3 (P14 and T16), on the RTL before RTL 3. The signed-off release
+remains release 1.0 (P13 and T15).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in the sign-off of both levels, P14 and T16 at f3932d3 |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, both levels, P14 and T16 at f3932d3 |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P14 and T16 at f3932d3 |
-| Line and branch coverage of the RTL | 90% | partition 98.6%, 98.0% | P14's sign-off, f3932d3 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 20 of 20; top passes. New RTL: partition **24 of 30** (P22); top **25 of 30**, control 18 of 20 (`make ci` at bdb3e20) | P14, T16, f3932d3; P22 at 9af9593 |
-| Partition setup, hold (sign-off) | >= 0 | +0.025 ns (slow), +0.053 ns (fast hold). P18: **-0.059 ns**, hold +0.053 ns; P19 with the fanout fix: +0.034 ns, hold +0.051 ns (not a clean `make signoff`). New RTL, P22: +0.095 ns, hold +0.050 ns | P14; P18 at d0f49f8; P19 at 83c90a2; P22 at 9af9593 |
-| Partition recovery, removal (sign-off) | >= 0 | +0.211 ns recovery (slow), +0.132 ns removal (fast) | P14 |
-| Partition static IR drop | 1.5% | 0.097% (1.16 mV), with the Metal5 row straps. P22: **VSS not in one piece** (cells between the north SRAMs) | P14; P22 |
-| Partition routing, LVS, DRC, antennas | clean | clean (routing, LVS 12 of 12, DRC, antennas). P22: routing, LVS, antennas clean, DRC **1 NW.b1** | P14; P22 |
-| Partition utilization at floorplan | 53% | 53.9%; with RTL 3, 54.95% on the same outline (6 um SRAM halo) | P9 outline, kept by P14; P23 at d83c9a1 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in P24's sign-off and T23's |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, P24 and T23 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P24 and T23 |
+| Line and branch coverage of the RTL | 90% | partition 98.7%, 98.1%; top: coverage 3 of 3 | P24; T23 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20; top **25 of 30**, control 18 of 20 | P24 (bench of f8992d4); T23 |
+| Partition setup, hold (sign-off) | >= 0 | +0.086 ns (func, slow), +0.038 ns (fast hold) | P24 |
+| Partition recovery, removal (sign-off) | >= 0 | +1.243 ns recovery (slow), +0.165 ns removal (fast) | P24 |
+| Partition static IR drop | 1.5% | 0.089% VDD (1.06 mV), 0.082% VSS (0.99 mV) | P24 |
+| Partition routing, LVS, DRC, antennas | clean | clean: routing 6 of 6, LVS 12 of 12, DRC 3 of 3 with the extra rules, antenna 1 of 1 | P24 |
+| Partition utilization at floorplan | 53% | 55.0% on the outline of freeze (6 um SRAM halo; the floorplan check allows 2 points) | P24 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T6: 194). T22 on P22's views: **1,479** | T16; T22 at bdb3e20 |
-| Top router violations after detailed routing and each ECO round | 0 | 0 | T16 |
-| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.736 ns (214 endpoints), hold -0.076 ns (slow) | T16 |
-| Top setup, hold (sign-off) | >= 0 | +0.102 ns (func, slow), +0.049 ns (fast); T18: +0.147 ns, +0.049 ns | T16, f3932d3; T18 at d0f49f8 |
-| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.298 ns recovery (slow), +0.375 ns removal (fast) at the top's own flops, every reset net met; table in `runs/reports/recovery_removal_t16.txt` (T15's in `recovery_removal.txt`) | T16 |
-| Top slew, capacitance, fanout (sign-off) | clean | clean (electrical 19 of 19) | T16 |
-| Top static IR drop (sign-off) | 1.5% | 0.08% VDD (0.98 mV), 0.09% VSS (1.10 mV) | T16 |
-| Top power, sustained workload, typical corner (sign-off) | figure | 181.1 mW with the four partitions | T16 |
-| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T16 |
-| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T16 |
-| Top DRC (sign-off) | clean | clean: 3 of 3 items with the extra rules (sign-off); 3 of 3 at release 1.0 on T15 (main rules) | T16 |
-| Top utilization at floorplan | 52% | 52.4% (outline of freeze kept) | T16 |
-| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | T16 |
-| Top cells (planned 102,400) | <= 153,600 | 48,969 without buffers and ties at synthesis | T16 |
-| Flat timing across the hierarchy (own script) | >= 0 | **missed** in `func` at the slow corner: -0.059 ns at `u_record_fifo.head[43]` in the partitions (4 endpoints), P18's own miss; `func` fast and `shift` met, hold +0.051 ns (fast, `port_count_flat[224]`), walker inputs +0.111 ns. T16 with P14: -0.039 ns at the walker inputs. T17 with P15: met, +0.030 ns (not a clean `make signoff`) | T18 with P18 at d0f49f8; T16 at f3932d3; T17 at ffa5f36 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.548 ns of skew, 2.473 to 3.022 ns of insertion (13,066 sinks); port clocks 0.351 ns, up to 2.254 ns. T18 with P18: 0.545 ns, 2.477 to 3.023 ns; 0.331 ns, up to 2.253 ns | T16 with P14; T18 at d0f49f8 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 38 chains, 58,134 flops, 2,584 shift cycles); the top now has 39 chains, not yet simulated | P14, T16, in `make signoff` |
-| Strict antenna deck, ratio over 220 (own check) | 0 | **2** (largest 228.6, inside the partitions' bitmap bank; 4 gates over 200), with the 44 strict diodes of the second ECO round; the routed GDS before the ECO rounds: 61 (largest 571.7). T15 with P13: 0 (largest 204.4). The partition's own final GDS after the fix: 0 (largest 200.6, P17, 4 threads in a separate clone) | T16, in `make signoff`; P17 at 1792f12 |
+| Top global-route overflow | 0 | 0 (T22 with the MAC pins packed: 1,479) | T23 |
+| Top router violations after detailed routing and each ECO round | 0 | 0 | T23 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -1.138 ns (113 endpoints), hold -0.132 ns; +0.147 ns and +0.080 ns after two rounds | T23 |
+| Top setup, hold (sign-off) | >= 0 | +0.147 ns (func, slow), +0.038 ns (fast), with the SDC of 1b94416 | T23 |
+| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +2.981 ns recovery (slow), +0.445 ns removal (fast), with the SDC of 1b94416; `make reset-timing` not run on T23 (T16: every reset net met, `runs/reports/recovery_removal_t16.txt`) | T23 |
+| Top slew, capacitance, fanout (sign-off) | clean | **18 of 19**: slew, capacitance and fanout pass; `port_buffers` fails on `scan_in[38]`, `scan_out[35]`, `scan_out[37]` | T23 |
+| Top static IR drop (sign-off) | 1.5% | pass (2 of 2): 1.82 mV on VDD (0.15%), 1.99 mV on VSS (0.17%), read from the check's logs | T23 |
+| Top power, sustained workload, typical corner (sign-off) | figure | power passes (7 of 7); the figure stands in the run's report, which is written at its end, after DRC | T23 |
+| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T23 |
+| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11 (run again once the partition's sign-off lay beside it), antenna 1 of 1, macros 11 of 11 | T23 |
+| Top DRC (sign-off) | clean | **not finished** in the session: 10,240 `metal1_pin_Offgrid` marks from its back-end part before the end, inside the partitions' areas | T23 |
+| Top utilization at floorplan | 52% | 52.2% (outline of freeze kept) | T23 |
+| Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | outline at freeze |
+| Top cells (planned 102,400) | <= 153,600 | 48,635 without buffers and ties at synthesis | T23 |
+| Flat timing across the hierarchy (own script) | >= 0 | pass in both modes at both corners: setup +0.086 ns (func, slow, inside the partitions), hold +0.040 ns (fast, `port_count_flat[427]/SCD`) | T23 with P24, SDC of 1b94416 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.559 ns of skew, 2.461 to 3.020 ns of insertion (13,136 sinks); port clocks 0.365 ns, 1.987 to 2.351 ns | T23 with P24 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 39 chains, 58,764 flops, 2,584 shift cycles) | P24, T23 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 0 gates marked on T23's final GDS (37 strict diodes in its second ECO round, 62 in P24's) | T23 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -155,30 +156,36 @@ for it:
 
 ### Closed
 
-- On the RTL before the mends of record RTL 3, one `make signoff` from an
-  empty build folder, at the Makefile's pinned thread counts, gave SIGNOFF
-  PASS at both levels (P14 and T16 at
-  f3932d3), with every own check but flat timing and the strict antenna
-  deck passing.
-- The partition was signed off on the RTL before RTL 3: SIGNOFF PASS
-  tpr_port in run P13, again inside `make signoff` at e7f73ca and in `signoff run
-  --release` at e7f73ca, with the Metal5 row straps (IR drop 0.097%).
-- The top's `macros` miss of T14 is fixed at its cause: both of the
-  partition's abstracts obstruct its whole outline and are one file, and
-  T15 passes `macros` 11 of 11.
-- The top was signed off on the RTL before RTL 3: SIGNOFF PASS tpr_top in
-  `make signoff` at e7f73ca (run T15), slack in both modes at all three corners, electrical,
-  IR drop, RTL comparison, equivalence, LVS, DRC with the extra rules,
-  routing, antennas, macros and mutants among its 30 checks.
+- The partition is signed off on RTL 3: SIGNOFF PASS tpr_port on P24 (29
+  checks), the layout of `make signoff` at a6aa48d with the bench of
+  f8992d4. The three faults of RTL 3 are mended at their causes, each with
+  a test that failed before it, and the views carry the 5% OCV on their
+  check arcs.
+- On the RTL before RTL 3, one `make signoff` from an empty build folder
+  gave SIGNOFF PASS at both levels (P14 and T16 at f3932d3), and release
+  1.0 (P13 and T15, e7f73ca) passed `signoff run --release` at both levels.
+- The top's global route at the south edge has no overflow again (T22:
+  1,479; T23: 0), since the partition's MAC pins are spread over their
+  span, and every routing pass of P24 and T23 ends with no router
+  violation.
+- Both partition ECO rounds run through: the pass after hold repair is
+  the flow's own slew and capacitance repair, and the incremental route
+  allows congestion, which P23's second round stopped on (RSZ-0074, then
+  GRT-0116 on a rerun).
+- The top's ECO repairs setup in `func` alone (d721183): `core_rst_n`
+  through the test-mode multiplexer is no longer its worst endpoint, and
+  T23's two rounds took 77 and 42 minutes (T18's three: 2 h 57 min).
+- The project's own checks pass on T23 with P24: flat timing in both modes
+  at both corners, the clock trees across the hierarchy (clk_core skew
+  0.559 ns), scan shift through all 39 chains, the four-state reset
+  simulation at both levels and the strict antenna deck (no gate marked).
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
 - The twelve testbench runs pass with the three locked bench goals met,
-  including the directed cases of the plan reviews, the counter 12 and
-  shortest-segment cases, the reset tests of `runs/reset_tests.rst` and the
-  restart runs tabled in `doc/restart_results.rst` (`make restart-table`).
-- Coverage meets its bar at both levels (the top's in `make ci` at
-  bdb3e20, 3 of 3 items). The top's control-logic mutants pass (18 of 20);
-  its draw over all modules misses by one (see Open).
+  including the directed cases of the plan reviews, the reset tests of
+  `runs/reset_tests.rst` and the restart runs tabled in
+  `doc/restart_results.rst` (`make restart-table`). Coverage meets its bar
+  at both levels.
 - `make port-bench` drives one partition alone, with the core side played
   by the bench: held-off grants (`grant_gap`, `grant_gap_long`) and a
   skewed settings bus at each edge of a wake (`settings_skew`,
@@ -186,92 +193,63 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
-- The top's ECO rounds size up slow drivers on near-critical paths and make
-  no pin swaps, so T15's three rounds took 1 h 30 min and left no setup,
-  hold or electrical line in the flow's finish report.
-- The top's global-route overflow at the bank pin channels is 0 (T6: 194),
-  and every routing pass ends with no router violation inside the outline
-  of freeze.
-- The project's own checks pass inside `make signoff` on P13 and T15: flat
-  timing in both modes at both corners, the clock trees across the
-  hierarchy (clk_core skew 0.546 ns), scan shift through every chain, the
-  four-state reset simulation and the strict antenna deck (none over 220).
-  On P14 and T16 all but flat timing and the strict antenna deck pass
-  (clk_core skew 0.548 ns).
-- `make handoff` built GDS, LEF, Liberty per corner, netlists, SPEF per
-  corner and SDC per mode of both levels from P13 and T15, and again from
-  P14 and T16, each with a manifest,
-  and `make reset-timing` tables recovery and removal per reset net at both
-  corners (`runs/reports/recovery_removal.txt`: every net met).
+- `make handoff` built the views of both levels from P13 and T15 and from
+  P14 and T16, each with a manifest, and `make reset-timing` tables
+  recovery and removal per reset net (`runs/reports/recovery_removal.txt`).
+  Neither has run on P24 and T23.
 - The integration notes (`doc/integration.rst`) and the interface's table of
   meeting requests are written.
 
 ### Open
 
-- One new layout of both levels with the mends of RTL 3 and the OCV views,
-  signed off by one `make signoff` from a clean checkout at 3a1e136 or
-  later. A whole run takes longer than the six hours that a session gives
-  a run (record P18 and T18), so it needs a build folder that survives
-  between sessions or a shorter top ECO. The top's ECO now repairs setup
-  in `func` alone (d721183), which has not yet run in a full top ECO. Two
-  stops stand in the way, below.
-- P23's second partition ECO round stops with RSZ-0074 in the
-  `repair_design` after hold repair, on net `_13022_` (a nand2 driving two
-  gates at about (407, 998) um, no diode), also with pin swaps turned off;
-  the first round's database already carries guides that miss pins
-  (GRT-0304). Not traced further. P22's rounds, on the same scripts, ran
-  through.
-- T22, the top on P22's views, ended global routing with 1,479 overflows
-  (T16: 0), nearly all in gcells of no capacity at y below 150 um, over
-  the 18 um strip under the partitions and their obstructed southern part.
-  Not traced.
-- P22's sign-off misses (`signoff/pending`, keyed by item): `grid` and `ir`
-  on VSS, `crossings` on the request flop's name, DRC NW.b1 at an SRAM
-  corner and `mutants` 24 of 30. The fixes (d83c9a1, 654269a, 905f7ba) are
-  in no signed-off layout yet.
+- The top on RTL 3 (T23) is not signed off. Its sign-off missed
+  `electrical` (`port_buffers`: `scan_in[38]`, `scan_out[35]` and
+  `scan_out[37]` meet a flop with no buffer, because the scan stage
+  connects a chain's ports straight to its first and last register; not
+  mended, pending row `tpr_top:electrical:port_buffers`) and
+  `constrained` (the seventh chain's scan ports had no delays in the SDC;
+  mended at 1b94416, with which T23 passes `constrained` and `slack`),
+  and `mutants` stood open under its row. DRC did not finish inside the
+  session; before its end it marked 10,240 `metal1_pin_Offgrid` shapes
+  inside the partitions' areas, 1 nm off the grid, which the partition's
+  own DRC did not show (not traced). The next layout needs
+  port buffers on the top's own scan ports after stitching, then the top's
+  stages from the scan stage on and a sign-off.
+- T23 does not come from one `make signoff` end to end: the partition's
+  first ECO stamp had been written from an `eco.tcl` whose comments were
+  reworded before a6aa48d, so the top's make started that round again; it
+  was stopped, the database touched and the top's stages resumed by hand.
+  The top was then finished from its second ECO round in a copy of the
+  build folder, where the Makefile's default finishes from the third, and
+  the top's sign-off and own checks ran there. The record
+  `runs/p24_t23_new_layout.rst` gives each step.
 - The top's mutant draw over all modules (`tpr_top:mutants:all`): 25 of 30
   caught against 85%. Survivor 13 is a flip on the walker's ignore path
   that no reader sees any more, since a pending header is dropped as late
   at word 5 of the next frame; 3 needs 65,536 events of one counter; 5 and
   15 are flops without reset whose inputs the reset clears while the clock
   runs; 17 is one counter's gate clock inverted. No test catches them yet.
+- P23's RSZ-0074 is avoided, not explained: the net's stored guides cover
+  its three pins in two gcells, and why the resizer found a route to only
+  one of two loads was not traced.
 - Weaknesses of RTL 3 (record RTL 3): the settings argument leaves 0.5 ns
   of the port cycle plus the shortest bus path for the toggle
   synchronizer's setup and its skew to the register, which is not
   measured; a session reset clears late EVENTs still waiting, as it clears
   the waiting EVENT 12s; the partition bench is not part of the sign-off
   bench, so sign-off's mutants and coverage do not see it.
-- Flat timing (`flat_timing`): T18 with P18 fails `func` at the slow corner
-  only on that partition path (-0.059 ns, 4 endpoints). The walker inputs
-  of T16's miss now pass (+0.111 ns), so the MAC input relief holds in a
-  clean build.
-- The strict antenna deck (`strict_antenna`): its run on T18's final GDS
-  did not finish inside the session. T16 had 2 gates over 220 inside the
-  partitions' bitmap bank; P19's final partition GDS has no gate marked,
-  and T18's routed GDS had 59 over 220 before the strict diodes of its
-  second ECO round (43 diodes).
-- The partition's first ECO round finds hold misses on all 39 MAC input
-  registers after routing and adds 53 delay cells, so a direct input can
-  end with 0.46 ns of hold slack at the fast corner (P14). Its setup there
-  still passes (+0.11 ns at the least).
-- Each top ECO round named `u_port3/core_rst_n` as its worst endpoint
-  (-0.249, -0.226 and -0.223 ns in T16), on a path from `rst_n` through
-  the core reset's test-mode multiplexer that exists in neither mode, and
-  the rounds took 2 h 24 min on 6 threads in T16 and 2 h 57 min in T18.
-  The ECO now repairs setup with `scan_en` and `test_mode` at 0 and hold
-  with them free (d721183); its effect on the rounds' time is not yet
-  measured.
-- The partition's setup margin is +0.025 ns in P14, against +0.094 ns in
-  P13 on the same scripts; the clock trees differ in their last digits.
+- A whole `make signoff` takes longer than a session's six hours when the
+  top needs three ECO rounds; P24 and T23 took about 3 h 30 min to the
+  top's sign-off, with the build folder of a single machine.
+- The partition's first ECO round still finds hold misses on the MAC input
+  registers after routing and adds delay cells there; the top kept 142 of
+  the MAC input delay cells in T23's first round and replaced 43.
 - The repair stage's estimates are no guide to the top's extracted slack:
-  T14 read -0.829 ns at global route and -0.676 ns extracted, T15 and T16
-  -0.827 ns and -0.736 ns. Each ECO round's own estimate also reads 0.1 ns better
-  than the next extraction (T15: -0.085 ns against -0.199 ns after the
-  first round), which is why the top needs three.
+  T23 read -0.362 ns at global route and -1.138 ns extracted, most of it
+  slew on bank read data 430 to 780 um from its driver, which the first
+  ECO round buffered.
 - The word selects are locked where the floorplan places them, so repair
   can buffer their outputs but not size them.
-- The top's repair inserted 1,335 hold buffers in T14 to T16 (1,029 in
-  T13, 528 in T6); the differences are not traced.
 - The bitmap's forwarding path is never taken from the ports: the
   controller's DRAIN puts the next command's first read at least 3 cycles
   after a commit's last read, and forwarding needs 1 (specification, section
@@ -331,10 +309,11 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 17 min 16 s from a clean clone at fb3ec7d with an empty HOME
-on cores 0 to 14 and nothing else running (30 min 18 s at 905f7ba on cores
-9 to 14 beside a layout run); the top's mutants stand as `OPEN` under their
-pending row. The commits after it change only README.
+result and is rebuilt from the committed files. `make ci` took 30 min 26 s from a clean clone at 1b94416 with an empty
+HOME on cores 9 to 14 beside T23's sign-off DRC (17 min 16 s at fb3ec7d on
+cores 0 to 14 with nothing else running); the top's mutants stand as
+`OPEN` under their pending row. The commits after it change only records,
+README, the pending file and a picture.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
