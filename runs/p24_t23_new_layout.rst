@@ -280,9 +280,15 @@ With the partition's sign-off copied beside it, LVS passed::
 
     PASS  lvs          11 of 11 items passed, 752 s
 
-DRC had not ended 1 h 30 min into its last part (``extra4``) when this
-record was written. Its back-end part had written 10,240 markers of one
-rule, 2,560 in each partition's area::
+DRC gave no verdict after 6,779 s::
+
+    ERROR drc          2 of 3 items passed, 6779 s
+          error run: klayout exited with -9: no output
+
+The kernel's out-of-memory killer ended three KLayout processes of 12 to
+17 GB while the LVS rerun, flat timing and the strict antenna deck ran
+beside the sign-off. Before that, its back-end part had written 10,240
+markers of one rule, 2,560 in each partition's area::
 
     <category>metal1_pin_Offgrid</category> ... edge-pair: (7953.191,1324.76;7953.191,1324.76)
 
@@ -292,6 +298,15 @@ the mirrored ``u_port3`` at 7,953.191 um (163.609 um from its east edge), so
 the shapes are 1 nm off in the top's checked GDS and not in the
 partition's, whose own DRC found no such marker. The marker count may be a
 limit of the deck's report. Not traced.
+
+The run ended ``SIGNOFF FAIL tpr_top (not signed off): 24 passed; failed:
+drc, lvs, electrical, constrained, levels, record; open: mutants``.
+``levels`` failed because the partition's sign-off, copied into this build
+folder, had judged the GDS of the original folder; ``record`` because the
+run was made without ``--record``, so its power (55.22 mW) was compared
+with T16's recorded 181.11 mW. That fall suggests that the partition views
+written with OCV (34ae399) carry no power; it was not checked. IR drop
+0.152% VDD and 0.166% VSS.
 
 Not run
 -------

@@ -541,6 +541,6 @@ at floorplan with scan flops, macros aside.
      - 0 (sign-off)
      - +0.038 (sign-off, fast, SDC of 1b94416)
      - 0
-     - 0 router violations; sign-off DRC not finished, 10,240 ``metal1_pin_Offgrid`` marks from its back-end part
+     - 0 router violations; sign-off DRC no verdict (KLayout killed for memory), 10,240 ``metal1_pin_Offgrid`` marks from its back-end part
      - 1,185,344 (52.2%)
      - :doc:`p24_t23_new_layout`

@@ -61,11 +61,17 @@ which both partition rounds ran through.
   in the scan stitching and is not mended; LVS, which stopped only because
   the copy of the build folder first lacked the partition's sign-off (run
   again: 11 of 11); and `mutants`, 25 of 30, open under its pending row.
-  DRC had not finished when this was written (over 90 minutes); its
-  back-end part marked 10,240 `metal1_pin_Offgrid` shapes, 2,560 in each
-  partition's area and 1 nm off the grid (x 6.271 um in `u_port0`, where
-  the partition's own GDS has 6.27), which the partition's own DRC did not
-  show. Not traced.
+  DRC gave no verdict: the kernel's out-of-memory killer ended KLayout
+  deck runs (`klayout exited with -9`) while the LVS rerun, flat timing and
+  the strict antenna deck ran beside it; before that its back-end part had
+  written 10,240 `metal1_pin_Offgrid` markers, 2,560 in each partition's
+  area and 1 nm off the grid (x 6.271 um in `u_port0`, where the
+  partition's own GDS has 6.27), which the partition's own DRC did not
+  show (not traced). `levels` failed because the partition's sign-off
+  copied into that build folder names the original folder's GDS, and
+  `record` because the run was made without `--record`: the top's power
+  reads 55.2 mW, against T16's 181.1 mW with the four partitions, so the
+  partition views of 34ae399 probably carry no power (not checked).
 
 The last invocation with SIGNOFF PASS at both levels remains the one at
 f3932d3 (P14 and T16), on the RTL before RTL 3. The signed-off release
@@ -90,11 +96,11 @@ remains release 1.0 (P13 and T15).
 | Top setup, hold (sign-off) | >= 0 | +0.147 ns (func, slow), +0.038 ns (fast), with the SDC of 1b94416 | T23 |
 | Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +2.981 ns recovery (slow), +0.445 ns removal (fast), with the SDC of 1b94416; `make reset-timing` not run on T23 (T16: every reset net met, `runs/reports/recovery_removal_t16.txt`) | T23 |
 | Top slew, capacitance, fanout (sign-off) | clean | **18 of 19**: slew, capacitance and fanout pass; `port_buffers` fails on `scan_in[38]`, `scan_out[35]`, `scan_out[37]` | T23 |
-| Top static IR drop (sign-off) | 1.5% | pass (2 of 2): 1.82 mV on VDD (0.15%), 1.99 mV on VSS (0.17%), read from the check's logs | T23 |
-| Top power, sustained workload, typical corner (sign-off) | figure | power passes (7 of 7); the figure stands in the run's report, which is written at its end, after DRC | T23 |
+| Top static IR drop (sign-off) | 1.5% | 0.152% VDD (1.82 mV), 0.166% VSS (1.99 mV) | T23 |
+| Top power, sustained workload, typical corner (sign-off) | figure | 55.2 mW; T16 read 181.1 mW with the four partitions, so the new partition views probably carry no power (not checked) | T23 |
 | Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T23 |
 | Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11 (run again once the partition's sign-off lay beside it), antenna 1 of 1, macros 11 of 11 | T23 |
-| Top DRC (sign-off) | clean | **not finished** in the session: 10,240 `metal1_pin_Offgrid` marks from its back-end part before the end, inside the partitions' areas | T23 |
+| Top DRC (sign-off) | clean | **no verdict**: KLayout runs killed for memory; 10,240 `metal1_pin_Offgrid` marks from its back-end part, inside the partitions' areas | T23 |
 | Top utilization at floorplan | 52% | 52.2% (outline of freeze kept) | T23 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | outline at freeze |
 | Top cells (planned 102,400) | <= 153,600 | 48,635 without buffers and ties at synthesis | T23 |
@@ -209,10 +215,13 @@ for it:
   mended, pending row `tpr_top:electrical:port_buffers`) and
   `constrained` (the seventh chain's scan ports had no delays in the SDC;
   mended at 1b94416, with which T23 passes `constrained` and `slack`),
-  and `mutants` stood open under its row. DRC did not finish inside the
-  session; before its end it marked 10,240 `metal1_pin_Offgrid` shapes
-  inside the partitions' areas, 1 nm off the grid, which the partition's
-  own DRC did not show (not traced). The next layout needs
+  and `mutants` stood open under its row. DRC gave no verdict (KLayout
+  ended by the out-of-memory killer while other checks ran beside it), and
+  its back-end part marked 10,240 `metal1_pin_Offgrid` shapes inside the
+  partitions' areas, 1 nm off the grid, which the partition's own DRC did
+  not show (not traced). The top's power fell from 181.1 mW (T16) to
+  55.2 mW, which suggests that the OCV views of 34ae399 carry no power for
+  the partitions (not checked). The next layout needs
   port buffers on the top's own scan ports after stitching, then the top's
   stages from the scan stage on and a sign-off.
 - T23 does not come from one `make signoff` end to end: the partition's
