@@ -34,8 +34,9 @@ FIFO staging, test-mode resets), done from the documents and scripts alone.
 R19 compares the bitmap's forwarding, which the requirements ask for, with
 the sequencer's schedule; the bench case written for it also found R20.
 R21 to R23 are faults of the RTL found by reading it against the interface
-and the specification after the second layout was signed off. Each has a
-test that fails on the RTL before its fix (record RTL 3).
+and the specification after the second layout was signed off, and R24 one
+found the same way after the third. Each has a test that fails on the RTL
+before its fix (records RTL 3 and RTL 4).
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +371,19 @@ test that fails on the RTL before its fix (record RTL 3).
      - Seven slots and a seven-deep beat FIFO.
      - bench ``queue``, readout case
      - 512 beats in 515 cycles on the RTL (6dc35a1). Not yet in a layout
+   * - R24
+     - The timeout scanner starts a visit in the cycle after a frame's last
+       word, while that frame's key or header is still on its way: a short
+       frame's lookup takes the context bank in the visit's read cycle, and
+       the visit judges an open session by the expired stamp of the lowest
+       free context and releases it. A last segment without payload is
+       still undecided when the visit starts and is dropped with
+       ``OVERFLOW`` at the next frame.
+     - high
+     - A visit starts only when no key, lookup read or header of the last
+       frame is on its way, and its read waits a cycle whenever a lookup
+       takes the bank.
+     - ``make port-bench``, ``scan_after_short_frames`` and
+       ``scan_after_empty_last``
+     - pass on the RTL. Before the fix a session was released 40 ticks
+       after its last segment, and the empty last segment was dropped

@@ -841,7 +841,8 @@ Cycles are ``clk_core`` cycles in the top and ``clk_pN`` cycles in a port.
      - a lookup read, a scanner read, an allocation and a commit or release
      - The session sequencer keeps them in different cycles. Allocation,
        commit and expiry are made in different states. The scanner reads only
-       in an idle slot with no frame in the walker, and a frame's lookup read
+       in an idle slot with no frame in the walker and no key, lookup read or
+       header of the last frame still on its way, and a frame's lookup read
        comes at least 15 edges after its first word, after the previous
        segment's commit.
    * - row-valid flops

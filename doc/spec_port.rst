@@ -657,11 +657,16 @@ Timeout scanner
 
 A free-running prescaler gives one tick every 2^(``tick_shift`` + 6) port
 cycles and a 9-bit tick count. After each tick the scanner visits every
-context once, one per idle slot of the sequencer, and only while no frame is
-in the walker, no header waits for its decision and at least eight FIFO rows
-are free. It reads the context word
-of an open context and releases the session when ``timeout`` is not 0 and the
-ticks since its stamp exceed ``timeout``. The release writes RELEASE, two LIST
+context once, one per idle slot of the sequencer. A visit starts only while
+no frame is in the walker, no result of the last frame is on its way (its
+key, lookup read or header, which the walker reports up to two edges after
+the frame's last word), no header waits for its decision and at least eight
+FIFO rows are free. A short frame that ends on its key therefore delays the
+next visit by two edges, and a segment that ends on its header by its
+decision. The visit reads the context word of an open context, and reads it
+again in the next cycle if a lookup takes the bank first, so it never judges
+a row that it did not read. It releases the session when ``timeout`` is not
+0 and the ticks since its stamp exceed ``timeout``. The release writes RELEASE, two LIST
 records and EVENT 6 (the EVENT alone for a session without blocks) and frees
 the CAM entry. A visit takes 2 port cycles for a free context, 4 for an open
 one and about 14 for one that it releases, so at ``tick_shift`` 0 a scan of 64

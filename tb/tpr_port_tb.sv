@@ -24,6 +24,7 @@ module tpr_port_tb;
   localparam int RULE_ACCOUNTED = 0;
   localparam int RULE_COMPLETE = 1;
   localparam int RULE_FIRST_FRAME = 2;
+  localparam int RULE_DROPPED = 3;
 
   localparam logic [2:0] KIND_SEEK = 3'd0;
   localparam logic [2:0] KIND_DATA = 3'd1;
@@ -398,6 +399,14 @@ module tpr_port_tb;
         if (phase_desc + phase_ignored != 1 || drops != 0)
           fail($sformatf("%s: first frame gave %0d DESC, %0d ignored, %0d drops", wake_timing[label & ~3],
                          phase_desc, phase_ignored, drops));
+      end
+      // the label is the one drop code expected, on every outcome but the messages
+      RULE_DROPPED: begin
+        if (phase_desc != messages || phase_drops[label] != segments - messages || drops != segments - messages
+            || phase_ignored != ignored)
+          fail($sformatf("check %0d: %0d DESC, %0d drops (%0d with code %0d) and %0d ignored, %0d messages, %0d drops and %0d ignored expected",
+                         checks, phase_desc, drops, phase_drops[label], label, phase_ignored, messages,
+                         segments - messages, ignored));
       end
       default: fail($sformatf("unknown rule %0d", rule));
     endcase

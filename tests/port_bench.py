@@ -39,6 +39,10 @@ OP_SKEW = 9
 RULE_ACCOUNTED = 0
 RULE_COMPLETE = 1
 RULE_FIRST_FRAME = 2
+RULE_DROPPED = 3
+
+EVENT_TIMEOUT = 6
+TICK_CYCLES = 64
 
 # Targets of the first frame after a wake
 TARGET_OLD = 0
@@ -199,12 +203,72 @@ def settings_skew(edges=(4,), lateness=(0,)):
     return stimulus
 
 
+def scan_after_short_frames():
+    """Short frames ending on their session key while the timeout scanner is
+    due: the lookup row of the lowest free context, whose stamp is expired,
+    must never be judged as the visited session's row."""
+    stimulus = Stimulus()
+    start(stimulus, 1)
+    stimulus.add(OP_SETTINGS, port_cfg(timeout=60, tick_shift=0))
+    sessions = [stimulus.message(96) for _ in range(8)]
+    for key, payload in sessions:
+        stimulus.frame(tp_frame(key, 0, 1, payload[:32]))
+        stimulus.idle(20)
+
+    # The ninth message completes in context 8, whose row keeps its stamp.
+    words = stimulus.single(48)
+    stimulus.idle(20 * TICK_CYCLES)
+    elapsed = words + 20 * TICK_CYCLES
+    for key, payload in sessions:
+        elapsed += 20 + stimulus.frame(tp_frame(key, 32, 1, payload[32:64]))
+        stimulus.idle(20)
+
+    # Context 8's stamp is now 61.5 ticks old, the sessions' about 40.
+    stimulus.idle(int(61.5 * TICK_CYCLES) - elapsed)
+    rng = random.Random(31)
+    short = 24
+    for _ in range(short):
+        stimulus.frame(tp_frame((0x0A00_0100, 999, 0x2000_0000, 7), 0, 1, bytes(32), vlan=True)[:60])
+        stimulus.idle(rng.randrange(8, 32))
+    for key, payload in sessions:
+        stimulus.frame(tp_frame(key, 64, 0, payload[64:]))
+        stimulus.idle(20)
+    stimulus.idle(60)
+    stimulus.check(RULE_COMPLETE, segments=25, messages=9, ignored=short)
+    return stimulus
+
+
+def scan_after_empty_last():
+    """Sessions expire while the walker is never idle; a last segment
+    without payload then ends back to back with its first segment, and the
+    scanner must not start ahead of its decision."""
+    stimulus = Stimulus()
+    start(stimulus, 1)
+    stimulus.add(OP_SETTINGS, port_cfg(timeout=1, tick_shift=0))
+    for _ in range(28):
+        key, payload = stimulus.message(64)
+        stimulus.frame(tp_frame(key, 0, 1, payload[:32]))
+    other = tp_frame((0x0A00_0100, 999, 0x2000_0000, 7), 0, 0, bytes(32), ethertype=0x88B5)[:64]
+    for _ in range(16):
+        stimulus.frame(other)
+    key, payload = stimulus.message(32)
+    stimulus.frame(tp_frame(key, 0, 1, payload))
+    stimulus.frame(tp_frame(key, 32, 0, b""))
+    stimulus.idle(2)
+    stimulus.frame(other)
+    stimulus.idle(60)
+    stimulus.check(RULE_DROPPED, segments=29, messages=1, ignored=17, label=EVENT_TIMEOUT)
+    return stimulus
+
+
 TESTS = {
     "sanity": sanity,
     "grant_gap": lambda: grant_gap(376 + 12 * 34),
     "grant_gap_long": lambda: grant_gap(5000),
     "settings_skew": settings_skew,
     "settings_sweep": lambda: settings_skew(edges=range(1, 6), lateness=(0, 1)),
+    "scan_after_short_frames": scan_after_short_frames,
+    "scan_after_empty_last": scan_after_empty_last,
 }
 
 

@@ -91,6 +91,7 @@ module tpr_port_session #(
   logic tick;
   logic [8:0] now;
   logic scan_due;
+  logic scan_start;
   logic [5:0] scan_index;
 
   // lookup
@@ -398,6 +399,11 @@ module tpr_port_session #(
     end
   end
 
+  // A visit starts only once the last frame's key and header results are in, so that neither
+  // its lookup read nor its decision can fall inside the visit.
+  assign scan_start = !walker_busy && !key_valid && !lookup_read && !header_valid && !header_pending
+                      && scan_due && total_load <= 8'd120;
+
   // timeout
   assign elapsed = now - context_stamp;
   assign expired = timeout != 8'd0 && elapsed > {1'b0, timeout};
@@ -536,7 +542,7 @@ module tpr_port_session #(
               end
               state <= CHECK;
             end
-          end else if (!walker_busy && !header_pending && scan_due && total_load <= 8'd120) begin
+          end else if (scan_start) begin
             state <= SCAN_READ;
           end
         end
@@ -635,7 +641,9 @@ module tpr_port_session #(
         end
 
         SCAN_READ: begin
-          if (context_open[scan_index]) begin
+          if (lookup_read) begin
+            // bank taken by a lookup, read again next cycle
+          end else if (context_open[scan_index]) begin
             state <= SCAN_WAIT;
           end else begin
             scan_index <= scan_index == 6'(CONTEXTS - 1) ? 6'd0 : scan_index + 6'd1;
