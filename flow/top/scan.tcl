@@ -22,6 +22,44 @@ foreach chain $scan_chains_top {
 set band [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
 stitch_domain $block $registers $chains scan_en $synchronizer_first_stage $scan_max_length $band
 
+# chain port buffers
+# Stitching joins each chain port straight to its end register, after
+# buffer_ports has run, so each gets a buffer of its own beside its pin.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set x_high [expr {[$core xMax] - [$buffer_master getWidth]}]
+set y_high [expr {[$core yMax] - [$buffer_master getHeight]}]
+foreach chain $scan_chains_top {
+  foreach {port side} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set name "scan_${side}_buffer_$chain"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    if {$side eq "in"} {
+      set chain_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $chain_net
+    } else {
+      $bterm disconnect
+      set port_net [odb::dbNet_create $block $port]
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), $x_high)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), $y_high)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+
 # New nets join the supplies by the rules that the grid stage stored.
 global_connect
 
