@@ -183,12 +183,20 @@ $(PORT)/eco2.odb: $(STAMPS)/eco2.md5
 	$(call port_stage,eco2,INPUT=$(PORT)/eco.odb SPEF=$(PORT)/eco.spef STRICT_PINS=$(PORT)/strict_pins.txt OUTPUT=$@ \
 	  CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco.tcl)
 
+# last electrical repair, on the second round's own wires
+$(STAMPS)/electrical.md5: $(PORT)/eco2.odb FORCE
+	$(call stamp,$< flow/port/electrical.tcl $(PORT_ECO_SCRIPTS) $(PORT_COMMON) $(PORT_SDC))
+
+$(PORT)/electrical.odb: $(STAMPS)/electrical.md5
+	$(call port_stage,electrical_extract,INPUT=$(PORT)/eco2.odb SPEF=$(PORT)/eco2.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
+	$(call port_stage,electrical,INPUT=$(PORT)/eco2.odb SPEF=$(PORT)/eco2.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/electrical.tcl)
+
 # final database, netlist, DEF and parasitics
-$(STAMPS)/finish.md5: $(PORT)/eco2.odb FORCE
+$(STAMPS)/finish.md5: $(PORT)/electrical.odb FORCE
 	$(call stamp,$< flow/common/finish.tcl flow/common/corner_spef.tcl $(PORT_COMMON) $(PORT_SDC))
 
 $(PORT)/final.odb: $(STAMPS)/finish.md5
-	$(call port_stage,finish,INPUT=$(PORT)/eco2.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/common/finish.tcl)
+	$(call port_stage,finish,INPUT=$(PORT)/electrical.odb OUTPUT_DIR=$(PORT) $(PORT_OPENROAD) flow/common/finish.tcl)
 
 # The finish stage writes these beside the database. The recipe makes make
 # read their new dates, so that the GDS is streamed again in the same run.
