@@ -189,7 +189,8 @@ $(STAMPS)/electrical.md5: $(PORT)/eco2.odb FORCE
 
 $(PORT)/electrical.odb: $(STAMPS)/electrical.md5
 	$(call port_stage,electrical_extract,INPUT=$(PORT)/eco2.odb SPEF=$(PORT)/eco2.spef CORNERS="slow fast" $(PORT_OPENROAD) flow/common/eco_extract.tcl)
-	$(call port_stage,electrical,INPUT=$(PORT)/eco2.odb SPEF=$(PORT)/eco2.spef OUTPUT=$@ $(PORT_OPENROAD) flow/port/electrical.tcl)
+	$(call port_stage,electrical,INPUT=$(PORT)/eco2.odb SPEF=$(PORT)/eco2.spef OUTPUT=$@ \
+	  CORNERS="slow fast" $(PORT_OPENROAD) flow/port/electrical.tcl)
 
 # final database, netlist, DEF and parasitics
 $(STAMPS)/finish.md5: $(PORT)/electrical.odb FORCE
