@@ -15,21 +15,43 @@ foreach corner {slow fast} {
 }
 
 # SRAM outputs with margin
-# The second round repairs on the wires of the first and then routes its own
-# diodes and buffers, so a long SRAM output can end over its limit: sign-off
-# read 64.87 fF on A_DOUT[46] of the context bank in run P25, against the
-# SDC's 64 fF. Here the outputs are held to a lower limit on the wires as
-# routed.
-set sram_output_capacitance 0.060
-set_max_capacitance $sram_output_capacitance [get_pins *.u_macro/A_DOUT*]
+# OpenSTA leaves the SDC's capacitance limit on the SRAM output pins
+# unchecked, so the ECO rounds' repair never sees them, while sign-off holds
+# them to it: it read 64.87 fF on A_DOUT[46] of the context bank in run P25
+# (64 fF allowed). Each SRAM output net over a lower limit on the routed
+# wires gets a buffer beside its pin.
+set sram_output_capacitance 60e-15
+set scene [sta::find_scene slow]
+set heavy {}
+foreach pin [get_pins *.u_macro/A_DOUT*] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set capacitance [$net capacitance $scene max]
+  if {$capacitance > $sram_output_capacitance} {
+    lappend heavy $pin $net
+    puts [format "electrical: %s at %.2f fF" [get_full_name $net] [expr {$capacitance * 1e15}]]
+  }
+}
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.txt
 
 # repair
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set placed_before [eco_snapshot $block]
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
+set count 0
+foreach {pin net} $heavy {
+  incr count
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} { error "electrical: [get_full_name $pin] has no shape" }
+  insert_buffer -buffer_cell $electrical_buffer -net $net \
+    -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_output_$count -net_name sram_output_${count}_net
+}
+puts "electrical: $count SRAM outputs buffered"
 puts "electrical: [repair_extracted_electrical $electrical_buffer $electrical_far_distance] buffers"
 
 # incremental placement and routing
