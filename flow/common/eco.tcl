@@ -96,10 +96,13 @@ detailed_route -output_drc $reports/${stage}_drc.rpt -save_guide_updates -verbos
 # The detailed routes differ from the global ones, and the first full run
 # found 31 nets over the ratio (up to 272 against 200), so diodes are added
 # and the router runs again while any remain. The fill comes out first, or
-# the diodes find no room (DPL-0036).
+# the diodes find no room (DPL-0036). The diode repair reroutes its nets
+# itself, and without -allow_congestion it marks their guides congested
+# where the stored guides are full, on which the detailed router stops
+# (DRT-0352, T24's first round after 113 diodes).
 for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion
   filler_placement $fill_cells
   remove_fill_near_macros $fill_macro_margin
   global_connect

@@ -63,10 +63,11 @@ global_connect
 detailed_route -output_drc $reports/electrical_drc.rpt -save_guide_updates -verbose 1
 
 # A new buffer's nets are short, so a diode is needed only where the router
-# left a long one; the check's report says which.
+# left a long one; the check's report says which. The diode repair reroutes
+# with congestion allowed, as in the ECO rounds.
 if {[check_antennas -report_file $reports/electrical_antennas.rpt] > 0} {
   remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin -allow_congestion
   filler_placement $fill_cells
   remove_fill_near_macros 3.0
   global_connect
