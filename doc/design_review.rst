@@ -351,7 +351,7 @@ before its fix (records RTL 3 and RTL 4).
        decision.
      - ``make port-bench``, ``grant_gap`` and ``grant_gap_long``
      - pass on the RTL (4c0c0a7). Before the fix 33 segments gave 28
-       outcomes. Not yet in a layout
+       outcomes. Laid out in P24 and P25, signed off there
    * - R22
      - A ``PORT_CFG`` write reaches a sleeping port within 7.5 ns of the
        edge that releases its session reset: that edge samples the moving
@@ -362,7 +362,7 @@ before its fix (records RTL 3 and RTL 4).
        reloads a moving edge-2 sample by edge 5.
      - ``make port-bench``, ``settings_skew`` and ``settings_sweep``
      - pass on the RTL (4c0c0a7). Before the fix the first frame took the
-       skewed value. Not yet in a layout
+       skewed value. Laid out in P24 and P25, signed off there
    * - R23
      - A 4 KiB message read from the pool with ``msg_tready`` high: six
        slots against a seven-cycle loop from issue to output give 512 beats
@@ -370,7 +370,8 @@ before its fix (records RTL 3 and RTL 4).
      - medium
      - Seven slots and a seven-deep beat FIFO.
      - bench ``queue``, readout case
-     - 512 beats in 515 cycles on the RTL (6dc35a1). Not yet in a layout
+     - 512 beats in 515 cycles on the RTL (6dc35a1). Laid out in T23 and
+       T24, not yet signed off
    * - R24
      - The timeout scanner starts a visit in the cycle after a frame's last
        word, while that frame's key or header is still on its way: a short
@@ -385,5 +386,6 @@ before its fix (records RTL 3 and RTL 4).
        takes the bank.
      - ``make port-bench``, ``scan_after_short_frames`` and
        ``scan_after_empty_last``
-     - pass on the RTL. Before the fix a session was released 40 ticks
-       after its last segment, and the empty last segment was dropped
+     - pass on the RTL (fdf2ced). Before the fix a session was released 40
+       ticks after its last segment, and the empty last segment was
+       dropped. Laid out in P25, signed off there

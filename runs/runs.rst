@@ -544,3 +544,25 @@ at floorplan with scan flops, macros aside.
      - 0 router violations; sign-off DRC no verdict (KLayout killed for memory), 10,240 ``metal1_pin_Offgrid`` marks from its back-end part
      - 1,185,344 (52.2%)
      - :doc:`p24_t23_new_layout`
+   * - P25
+     - ``tpr_port`` on RTL 4 in ``make signoff`` on P24's build folder, with the new electrical stage after the second ECO round
+     - b066db8 to 0cf6c0f
+     - GDS, views; sign-off FAIL on electrical (SRAM output at 64.87 fF), then SIGNOFF PASS after the electrical stage
+     - global route clk_port -0.455 (133 endpoints); routed clk_port -0.445, clk_core -0.152 (flow's extraction); finish clk_port +0.100, clk_core +0.323; sign-off +0.100
+     - 0 (sign-off)
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off, extra rules)
+     - 914,703 (54.9%)
+     - :doc:`p25_t24_new_layout`
+   * - T24
+     - ``tpr_top`` in the same ``make signoff`` on P25's views; ECO rounds as separate commands
+     - b066db8 to 1cc6356
+     - detailed routing; first ECO round stopped on DRT-0352 after 113 diodes (mended at 1cc6356), run again
+     - routed clk_core -0.893 (112 endpoints, flow's extraction)
+     - -25.935 (routed)
+     - -0.169 (routed, flow's extraction)
+     - 0
+     - 0 router violations
+     - 1,185,344 (52.2%)
+     - :doc:`p25_t24_new_layout`

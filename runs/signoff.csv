@@ -2,19 +2,19 @@ name,figure,value
 tpr_port,bench_lost_messages,0
 tpr_port,bench_port_mbps,1003
 tpr_port,bench_restart_cycles,5
-tpr_port,cell_area_um2,1.21562e+06
+tpr_port,cell_area_um2,1.20701e+06
 tpr_port,core_area_um2,1.92241e+06
 tpr_port,die_area_um2,1.94628e+06
 tpr_port,excepted_endpoints,694
 tpr_port,exceptions,18
-tpr_port,hold_slack_ns,0.037874
+tpr_port,hold_slack_ns,0.051017
 tpr_port,max_delays_ns,7.5
 tpr_port,period_ns,8.333
-tpr_port,power_mw,33.2052
-tpr_port,setup_slack_ns,0.085671
-tpr_port,synth_cells,32226
+tpr_port,power_mw,33.013
+tpr_port,setup_slack_ns,0.10004
+tpr_port,synth_cells,32038
 tpr_port,timed_endpoints,49477
-tpr_port,wire_length_um,3.28945e+06
+tpr_port,wire_length_um,3.28002e+06
 tpr_top,bench_lost_messages,0
 tpr_top,bench_port_mbps,1003
 tpr_top,bench_restart_cycles,5
