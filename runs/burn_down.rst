@@ -48,6 +48,13 @@ Top level
        a strong buffer (T10); far loads buffered at their centre (T11);
        on the present RTL 5 slew misses after one round (T13), 10 after
        one and none after two (T14)
+   * - Port buffers (electrical)
+     - 3 scan ports on a flop with no buffer: ``scan_in[38]``,
+       ``scan_out[35]``, ``scan_out[37]`` (T23)
+     - each of the top chains' 14 ports on a buffer of its own (T24, not
+       yet signed off)
+     - a buffer beside each top chain port after stitching, in the scan
+       stage (d1f6513)
    * - Antennas, sign-off
      - 277 diodes' reroute stopped (T6)
      - clean (T8 to T11)
@@ -192,3 +199,10 @@ Partition
      - 1 NW.b1 at an SRAM corner (P22)
      - clean (P24)
      - rows within 4 um above and below each SRAM removed (654269a)
+   * - Capacitance at SRAM outputs
+     - 1 pin over: ``A_DOUT[46]`` of the context bank at 64.87 fF, 64 fF
+       allowed (P25, first sign-off)
+     - passes, electrical 19 of 19 (P25)
+     - the electrical stage after the second ECO round buffers each SRAM
+       output net over 60 fF on its routed wires, since the flow's limit
+       report lists no instance pin (eeed391 to 0cf6c0f; three nets in P25)

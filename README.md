@@ -14,64 +14,59 @@ independently.
 The routed strip of run T23: the four partitions as abstracts (grey), the
 eight pool banks (yellow) in two groups in the middle, and the top's cells
 (blue) in the top region, in the bank pin channels and along the band
-above the partitions. The routed partition of run P24, with its SRAMs and
+above the partitions. The routed partition of run P25, with its SRAMs and
 the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
 The partition is signed off on the present RTL and the top is not yet.
-RTL 3's three mends (record `runs/rtl3_late_segments_settings_readout.rst`,
-review rows R21 to R23: a segment that the sequencer cannot decide while
-the core holds the grant off is dropped and counted with its session
-released, the port settings are never taken unqualified near the edge that
-releases the session reset, and the readout gives one beat per cycle) and
-the 5% OCV on the views' check arcs (34ae399) needed one new layout of both
-levels. Each mend has a test that failed before it: `make port-bench` (the
-partition alone) and the bench's `queue` run.
+RTL 4 (record `runs/rtl4_timeout_scanner.rst`, review row R24: the timeout
+scanner no longer starts a visit while the last frame's key or header is
+still on its way) joins RTL 3's three mends (record
+`runs/rtl3_late_segments_settings_readout.rst`, rows R21 to R23) and the
+5% OCV on the views' check arcs (34ae399) in one new layout of both
+levels, P25 and T24 (record `runs/p25_t24_new_layout.rst`). Each mend has
+a test that failed before it: `make port-bench` (the partition alone) and
+the bench's `queue` run.
 
-`make signoff` at a6aa48d laid out both levels from an empty build folder
-(record `runs/p24_t23_new_layout.rst`), with the mends of the two stops
-before it (record `runs/p20_p22_new_layout.rst`): the partition's MAC pins
-are spread evenly over their 240 um span, which took the top's
-global-route overflow at the south edge from 1,479 (T22) to 0, and the ECO
-rounds' last electrical pass is the flow's own buffer insertion, after
-which both partition rounds ran through.
+- **SIGNOFF PASS tpr_port** (run P25: the partition of `make signoff` at
+  b066db8, with the electrical stage of 0cf6c0f): 29 checks, setup
+  +0.100 ns (slow), hold +0.051 ns (fast), recovery +0.848 ns (slow),
+  removal +0.327 ns (fast), IR drop 0.108%, DRC with the extra rules, LVS
+  12 of 12, mutants 26 of 30, 33.0 mW. Its first sign-off failed
+  `electrical` on one SRAM output (64.87 fF against the SDC's 64 fF),
+  which the flow's limit report never listed; the new electrical stage
+  after the second ECO round buffers every SRAM output net over 60 fF on
+  the routed wires (three in P25).
+- The ECO rounds' diode repair now reroutes with congestion allowed
+  (1cc6356). The partition's stages from its first ECO round, run again
+  with it, gave P25's final DEF, netlist, GDS and views byte for byte, so
+  P25's sign-off stands for the partition of the present tree.
+- **tpr_top is not signed off.** T24 ran through detailed routing on
+  P25's clock-tree views: no global-route overflow, no router violation,
+  and a buffer on each of the top chains' 14 scan ports, which T23's
+  sign-off had missed (`electrical`, `port_buffers`). Its first ECO round
+  stopped after 75 minutes on `DRT-0352` (input route guides congested)
+  once the diode repair had added 113 diodes, because `repair_antennas`
+  cleared the router's congestion allowance; 1cc6356 gives the diode
+  repair `-allow_congestion`. Run again with it, the first round ran
+  through (112 diodes, then 1, no router violation) and left clk_core at
+  +0.007 ns and hold at -0.145 ns on extracted wires; the second round
+  runs. The top's finish and sign-off on T24 are the next work.
 
-- **SIGNOFF PASS tpr_port** (run P24, layout of a6aa48d, bench of
-  f8992d4): 29 checks, setup +0.086 ns (slow), hold +0.038 ns (fast),
-  recovery +1.243 ns (slow), removal +0.165 ns (fast), IR drop 0.089%,
-  DRC with the extra rules, LVS 12 of 12, mutants 26 of 30, 33.2 mW. The
-  first run on P24 failed only `mutants` (25 of 30); f8992d4 adds a case
-  for the survivor in the late release of context 6.
-- **tpr_top is not signed off** (run T23, on P24's views). Global
-  routing ended with no overflow and every routing pass with no router
-  violation. Its second ECO round left nothing to repair in setup or hold
-  (extracted: clk_core +0.147 ns, hold +0.080 ns), so it was finished from
-  that round (`make top TOP_FINISH_FROM=eco2`, in a copy of the build
-  folder) and its sign-off run by hand. The layout passes 23 of the
-  sign-off's checks, among them slack, IR drop, grid, crossings, routing,
-  equivalence, RTL comparison, gate-level runs, coverage and power, and
-  every own check (flat timing, clock trees, scan shift, reset simulation,
-  strict antenna deck). Its misses:
-  `constrained`, because the SDC left the seventh chain's scan ports
-  (`scan_in[38]`, `scan_out[38]`) without delays, mended at 1b94416, with
-  which T23 passes `constrained` and `slack` (setup +0.147 ns, hold
-  +0.038 ns); `electrical` on three scan ports that meet a flop with no
-  buffer (`scan_in[38]`, `scan_out[35]`, `scan_out[37]`), whose cause lies
-  in the scan stitching and is not mended; LVS, which stopped only because
-  the copy of the build folder first lacked the partition's sign-off (run
-  again: 11 of 11); and `mutants`, 25 of 30, open under its pending row.
-  DRC gave no verdict: the kernel's out-of-memory killer ended KLayout
-  deck runs (`klayout exited with -9`) while the LVS rerun, flat timing and
-  the strict antenna deck ran beside it; before that its back-end part had
-  written 10,240 `metal1_pin_Offgrid` markers, 2,560 in each partition's
-  area and 1 nm off the grid (x 6.271 um in `u_port0`, where the
-  partition's own GDS has 6.27), which the partition's own DRC did not
-  show (not traced). `levels` failed because the partition's sign-off
-  copied into that build folder names the original folder's GDS, and
-  `record` because the run was made without `--record`: the top's power
-  reads 55.2 mW, against T16's 181.1 mW with the four partitions, so the
-  partition views of 34ae399 probably carry no power (not checked).
+The previous top layout, T23 (RTL 3 on P24's views), was not signed off
+either. Besides `port_buffers`, its sign-off missed `constrained` (the
+seventh chain's scan ports, mended at 1b94416) and left DRC without a
+verdict. Two of its readings point to the copy of the build folder in
+which it was signed off, whose copied partition sign-off names the
+original folder's GDS, so that `levels` did not accept it: the 10,240
+`metal1_pin_Offgrid` marks lie in the kit's SRAM layouts inside the
+partitions (a pin of `RM_IHPSG13_1P_BLDRV` starts at x 0.001 um in each
+SRAM's own GDS), which the partition's own DRC takes as black boxes, and
+the power of 55.2 mW counts the four partitions at zero (`u_port0` to
+`u_port3` at 0 W in its instance table), against T16's 181.1 mW with
+them. Neither was traced further; T24's sign-off, with the partition's
+report in its own build folder, shows whether both go.
 
 The last invocation with SIGNOFF PASS at both levels remains the one at
 f3932d3 (P14 and T16), on the RTL before RTL 3. The signed-off release
@@ -79,28 +74,28 @@ remains release 1.0 (P13 and T15).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in P24's sign-off and T23's |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, P24 and T23 |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P24 and T23 |
-| Line and branch coverage of the RTL | 90% | partition 98.7%, 98.1%; top: coverage 3 of 3 | P24; T23 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20; top **25 of 30**, control 18 of 20 | P24 (bench of f8992d4); T23 |
-| Partition setup, hold (sign-off) | >= 0 | +0.086 ns (func, slow), +0.038 ns (fast hold) | P24 |
-| Partition recovery, removal (sign-off) | >= 0 | +1.243 ns recovery (slow), +0.165 ns removal (fast) | P24 |
-| Partition static IR drop | 1.5% | 0.089% VDD (1.06 mV), 0.082% VSS (0.99 mV) | P24 |
-| Partition routing, LVS, DRC, antennas | clean | clean: routing 6 of 6, LVS 12 of 12, DRC 3 of 3 with the extra rules, antenna 1 of 1 | P24 |
-| Partition utilization at floorplan | 53% | 55.0% on the outline of freeze (6 um SRAM halo; the floorplan check allows 2 points) | P24 |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in P25's sign-off and T23's |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, P25 and T23 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P25 and T23 |
+| Line and branch coverage of the RTL | 90% | partition 98.6%, 97.9%; top 98.0%, 97.0% | P25; run at fdf2ced |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20; top **25 of 30**, control 19 of 20 | P25; run at fdf2ced |
+| Partition setup, hold (sign-off) | >= 0 | +0.100 ns (func, slow), +0.051 ns (fast hold) | P25 |
+| Partition recovery, removal (sign-off) | >= 0 | +0.848 ns recovery (slow), +0.327 ns removal (fast) | P25 |
+| Partition static IR drop | 1.5% | 0.108% VDD (1.30 mV), 0.089% VSS (1.07 mV) | P25 |
+| Partition routing, LVS, DRC, antennas | clean | clean: routing 6 of 6, LVS 12 of 12, DRC 3 of 3 with the extra rules, antenna 1 of 1, electrical 19 of 19 | P25 |
+| Partition utilization at floorplan | 53% | 54.9% on the outline of freeze (6 um SRAM halo; the floorplan check allows 2 points) | P25 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
-| Top global-route overflow | 0 | 0 (T22 with the MAC pins packed: 1,479) | T23 |
-| Top router violations after detailed routing and each ECO round | 0 | 0 | T23 |
-| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -1.138 ns (113 endpoints), hold -0.132 ns; +0.147 ns and +0.080 ns after two rounds | T23 |
+| Top global-route overflow | 0 | 0 (T22 with the MAC pins packed: 1,479) | T23, T24 |
+| Top router violations after detailed routing and each ECO round | 0 | 0 (T24: detailed routing and the first ECO round) | T23, T24 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | T24: clk_core -0.893 ns (112 endpoints), hold -0.170 ns (T23: -1.138 ns and -0.132 ns, then +0.147 ns and +0.080 ns after two rounds) | T24, T23 |
 | Top setup, hold (sign-off) | >= 0 | +0.147 ns (func, slow), +0.038 ns (fast), with the SDC of 1b94416 | T23 |
 | Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +2.981 ns recovery (slow), +0.445 ns removal (fast), with the SDC of 1b94416; `make reset-timing` not run on T23 (T16: every reset net met, `runs/reports/recovery_removal_t16.txt`) | T23 |
-| Top slew, capacitance, fanout (sign-off) | clean | **18 of 19**: slew, capacitance and fanout pass; `port_buffers` fails on `scan_in[38]`, `scan_out[35]`, `scan_out[37]` | T23 |
+| Top slew, capacitance, fanout (sign-off) | clean | **18 of 19**: slew, capacitance and fanout pass; `port_buffers` fails on `scan_in[38]`, `scan_out[35]`, `scan_out[37]` (each top chain port has a buffer in T24, not yet signed off) | T23 |
 | Top static IR drop (sign-off) | 1.5% | 0.152% VDD (1.82 mV), 0.166% VSS (1.99 mV) | T23 |
-| Top power, sustained workload, typical corner (sign-off) | figure | 55.2 mW; T16 read 181.1 mW with the four partitions, so the new partition views probably carry no power (not checked) | T23 |
+| Top power, sustained workload, typical corner (sign-off) | figure | 55.2 mW with the partitions counted at zero (see above); T16 181.1 mW with them; the partition alone 33.0 mW (P25) | T23 |
 | Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T23 |
 | Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11 (run again once the partition's sign-off lay beside it), antenna 1 of 1, macros 11 of 11 | T23 |
-| Top DRC (sign-off) | clean | **no verdict**: KLayout runs killed for memory; 10,240 `metal1_pin_Offgrid` marks from its back-end part, inside the partitions' areas | T23 |
+| Top DRC (sign-off) | clean | **no verdict**: KLayout runs killed for memory; 10,240 `metal1_pin_Offgrid` marks from its back-end part, in the kit's SRAM layouts inside the partitions (see above) | T23 |
 | Top utilization at floorplan | 52% | 52.2% (outline of freeze kept) | T23 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | outline at freeze |
 | Top cells (planned 102,400) | <= 153,600 | 48,635 without buffers and ties at synthesis | T23 |
@@ -162,22 +157,26 @@ for it:
 
 ### Closed
 
-- The partition is signed off on RTL 3: SIGNOFF PASS tpr_port on P24 (29
-  checks), the layout of `make signoff` at a6aa48d with the bench of
-  f8992d4. The three faults of RTL 3 are mended at their causes, each with
-  a test that failed before it, and the views carry the 5% OCV on their
-  check arcs.
+- The partition is signed off on RTL 4: SIGNOFF PASS tpr_port on P25 (29
+  checks), the partition of `make signoff` at b066db8 with the electrical
+  stage of 0cf6c0f, and the same layout from the scripts of 1cc6356. The
+  fault of RTL 4 and the three of RTL 3 are mended at their causes, each
+  with a test that failed before it, and the views carry the 5% OCV on
+  their check arcs, each corner written in a session of its own.
 - On the RTL before RTL 3, one `make signoff` from an empty build folder
   gave SIGNOFF PASS at both levels (P14 and T16 at f3932d3), and release
   1.0 (P13 and T15, e7f73ca) passed `signoff run --release` at both levels.
 - The top's global route at the south edge has no overflow again (T22:
-  1,479; T23: 0), since the partition's MAC pins are spread over their
-  span, and every routing pass of P24 and T23 ends with no router
-  violation.
+  1,479; T23 and T24: 0), since the partition's MAC pins are spread over
+  their span, and every routing pass of P24, P25, T23 and T24 so far ends
+  with no router violation.
 - Both partition ECO rounds run through: the pass after hold repair is
   the flow's own slew and capacitance repair, and the incremental route
   allows congestion, which P23's second round stopped on (RSZ-0074, then
-  GRT-0116 on a rerun).
+  GRT-0116 on a rerun); the diode repair in the rounds' antenna loop
+  allows it too (T24's first round, DRT-0352).
+- The partition's SRAM outputs are held under their 64 fF on the routed
+  wires by the electrical stage after its second ECO round.
 - The top's ECO repairs setup in `func` alone (d721183): `core_rst_n`
   through the test-mode multiplexer is no longer its worst endpoint, and
   T23's two rounds took 77 and 42 minutes (T18's three: 2 h 57 min).
@@ -193,51 +192,43 @@ for it:
   `doc/restart_results.rst` (`make restart-table`). Coverage meets its bar
   at both levels.
 - `make port-bench` drives one partition alone, with the core side played
-  by the bench: held-off grants (`grant_gap`, `grant_gap_long`) and a
+  by the bench: held-off grants (`grant_gap`, `grant_gap_long`), a
   skewed settings bus at each edge of a wake (`settings_skew`,
-  `settings_sweep`), five tests in all.
+  `settings_sweep`) and the timeout scanner after short frames and after
+  a last segment without payload (`scan_after_short_frames`,
+  `scan_after_empty_last`), seven tests in all.
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
 - `make handoff` built the views of both levels from P13 and T15 and from
   P14 and T16, each with a manifest, and `make reset-timing` tables
   recovery and removal per reset net (`runs/reports/recovery_removal.txt`).
-  Neither has run on P24 and T23.
+  Neither has run since.
 - The integration notes (`doc/integration.rst`) and the interface's table of
   meeting requests are written.
 
 ### Open
 
-- The top on RTL 3 (T23) is not signed off. Its sign-off missed
-  `electrical` (`port_buffers`: `scan_in[38]`, `scan_out[35]` and
-  `scan_out[37]` meet a flop with no buffer, because the scan stage
-  connects a chain's ports straight to its first and last register; not
-  mended, pending row `tpr_top:electrical:port_buffers`) and
-  `constrained` (the seventh chain's scan ports had no delays in the SDC;
-  mended at 1b94416, with which T23 passes `constrained` and `slack`),
-  and `mutants` stood open under its row. DRC gave no verdict (KLayout
-  ended by the out-of-memory killer while other checks ran beside it), and
-  its back-end part marked 10,240 `metal1_pin_Offgrid` shapes inside the
-  partitions' areas, 1 nm off the grid, which the partition's own DRC did
-  not show (not traced). The top's power fell from 181.1 mW (T16) to
-  55.2 mW, which suggests that the OCV views of 34ae399 carry no power for
-  the partitions (not checked). The next layout needs
-  port buffers on the top's own scan ports after stitching, then the top's
-  stages from the scan stage on and a sign-off.
-- T23 does not come from one `make signoff` end to end: the partition's
-  first ECO stamp had been written from an `eco.tcl` whose comments were
-  reworded before a6aa48d, so the top's make started that round again; it
-  was stopped, the database touched and the top's stages resumed by hand.
-  The top was then finished from its second ECO round in a copy of the
-  build folder, where the Makefile's default finishes from the third, and
-  the top's sign-off and own checks ran there. The record
-  `runs/p24_t23_new_layout.rst` gives each step.
+- The top on RTL 4 (T24) is not signed off: its ECO rounds, finish and
+  sign-off are to run, then the own checks across the hierarchy (flat
+  timing, clock trees, scan shift, reset simulation, strict antenna deck),
+  which last passed on T23 with P24. T24 does not come from one
+  `make signoff` end to end: the first sign-off of P25 was stopped by hand,
+  which also ended the shell of `make signoff`, and the top's stages from
+  its first ECO round run as `make -j2 top` with the partition's views and
+  GDS held (`make -o`), after the ECO script changed (record
+  `runs/p25_t24_new_layout.rst`).
 - The top's mutant draw over all modules (`tpr_top:mutants:all`): 25 of 30
-  caught against 85%. Survivor 13 is a flip on the walker's ignore path
-  that no reader sees any more, since a pending header is dropped as late
-  at word 5 of the next frame; 3 needs 65,536 events of one counter; 5 and
-  15 are flops without reset whose inputs the reset clears while the clock
-  runs; 17 is one counter's gate clock inverted. No test catches them yet.
+  caught against 85% on the present RTL (control 19 of 20). Survivor 13
+  flips a header code bit that nothing reads any more (each header writes
+  it again, and a pending header is dropped as late before the next
+  frame's word 14); 3 needs 65,536 events of one counter; 5 and 15 are
+  flops without reset whose inputs the reset clears while the clock runs;
+  17 is one counter's gate clock inverted, seen only by a configuration
+  read in the edge of that counter's write. No test catches them yet.
+- Weaknesses of RTL 4 (record RTL 4): the two scanner cases run in the
+  partition bench, which the sign-off bench, its mutants and its coverage
+  do not include.
 - P23's RSZ-0074 is avoided, not explained: the net's stored guides cover
   its three pins in two gcells, and why the resizer found a route to only
   one of two loads was not traced.
@@ -249,12 +240,14 @@ for it:
   bench, so sign-off's mutants and coverage do not see it.
 - A whole `make signoff` takes longer than a session's six hours when the
   top needs three ECO rounds; P24 and T23 took about 3 h 30 min to the
-  top's sign-off, with the build folder of a single machine.
+  top's sign-off, with the build folder of a single machine, and the top's
+  sign-off itself about two hours.
 - The partition's first ECO round still finds hold misses on the MAC input
   registers after routing and adds delay cells there; the top kept 142 of
   the MAC input delay cells in T23's first round and replaced 43.
 - The repair stage's estimates are no guide to the top's extracted slack:
-  T23 read -0.362 ns at global route and -1.138 ns extracted, most of it
+  T24 read -0.893 ns extracted after routing, T23 -0.362 ns at global
+  route and -1.138 ns extracted, most of it
   slew on bank read data 430 to 780 um from its driver, which the first
   ECO round buffered.
 - The word selects are locked where the floorplan places them, so repair
@@ -302,7 +295,7 @@ kit with the flow platform's files, read in place.
 ## Use
 
     make ci          # the test command: bench, coverage and mutants, bound assertions (reset, commit, bitmap forwarding), the partition bench, partition flow gates, early checks
-    make port-bench  # one partition alone, the core side played by the bench (held-off grants, settings at wake)
+    make port-bench  # one partition alone, the core side played by the bench (held-off grants, settings at wake, timeout scanner)
     make port        # tpr_port to GDS, views and pictures
     make top         # tpr_top to GDS, placed on the partition's clock-tree views, finished on its hand-off views
     make signoff     # both levels from a clean checkout, signoff on each, then the own checks
@@ -318,11 +311,11 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 30 min 26 s from a clean clone at 1b94416 with an empty
-HOME on cores 9 to 14 beside T23's sign-off DRC (17 min 16 s at fb3ec7d on
-cores 0 to 14 with nothing else running); the top's mutants stand as
+result and is rebuilt from the committed files. `make ci` took 24 min 0 s from a clean clone at cb9ff27 with an empty
+HOME on cores 0 to 8 beside T24's second ECO round (17 min 16 s at fb3ec7d
+on cores 0 to 14 with nothing else running); the top's mutants stand as
 `OPEN` under their pending row. The commits after it change only records,
-README, the pending file and a picture.
+README and pictures.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
