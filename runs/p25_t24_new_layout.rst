@@ -151,3 +151,7 @@ printed the same violation counts and wire lengths as in P25, and the
 final DEF, netlist, GDS and the four views are byte for byte P25's; the
 SPEF differs only in its date line. P25's sign-off therefore stands for
 the partition of the present scripts.
+
+The own checks at the partition's level pass on P25: ``make
+scan-shift-port`` (8 chains, 11,677 of 11,677 scan flops, 2,584 shift
+cycles) and ``make reset-sim-port``.

@@ -101,7 +101,7 @@ remains release 1.0 (P13 and T15).
 | Top cells (planned 102,400) | <= 153,600 | 48,635 without buffers and ties at synthesis | T23 |
 | Flat timing across the hierarchy (own script) | >= 0 | pass in both modes at both corners: setup +0.086 ns (func, slow, inside the partitions), hold +0.040 ns (fast, `port_count_flat[427]/SCD`) | T23 with P24, SDC of 1b94416 |
 | Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.559 ns of skew, 2.461 to 3.020 ns of insertion (13,136 sinks); port clocks 0.365 ns, 1.987 to 2.351 ns | T23 with P24 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (top: 39 chains, 58,764 flops, 2,584 shift cycles) | P24, T23 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (partition: 8 chains, 11,677 flops; top: 39 chains, 58,764 flops, 2,584 shift cycles) | P25, T23 |
 | Strict antenna deck, ratio over 220 (own check) | 0 | 0 gates marked on T23's final GDS (37 strict diodes in its second ECO round, 62 in P24's) | T23 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
