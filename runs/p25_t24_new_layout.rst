@@ -155,3 +155,33 @@ the partition of the present scripts.
 The own checks at the partition's level pass on P25: ``make
 scan-shift-port`` (8 chains, 11,677 of 11,677 scan flops, 2,584 shift
 cycles) and ``make reset-sim-port``.
+
+T24's ECO rounds
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow's extraction
+     - clk_core setup
+     - hold
+     - round's edits
+   * - routed
+     - -0.893 ns (112 endpoints)
+     - -0.170 ns
+     -
+   * - after the first round
+     - +0.007 ns
+     - -0.145 ns
+     - 36 MAC input delay cells replaced, 122 + 7 electrical buffers, 356
+       hold buffers; 864 cells placed again, 1,866 nets routed again; 112
+       diodes, then 1; no router violation
+   * - after the second round
+     - +0.154 ns
+     - +0.072 ns
+     - 40 strict diodes, 2 + 1 electrical buffers, 17 hold buffers; 119
+       cells placed again, 198 nets routed again; no router violation
+
+The first round's repair ended at +0.133 ns and +0.080 ns on its own
+estimates. The third round was running when this record was written; the
+top's finish, sign-off and own checks on T24 have not run.

@@ -51,8 +51,10 @@ the bench's `queue` run.
   cleared the router's congestion allowance; 1cc6356 gives the diode
   repair `-allow_congestion`. Run again with it, the first round ran
   through (112 diodes, then 1, no router violation) and left clk_core at
-  +0.007 ns and hold at -0.145 ns on extracted wires; the second round
-  runs. The top's finish and sign-off on T24 are the next work.
+  +0.007 ns and hold at -0.145 ns on extracted wires, and the second left
+  +0.154 ns and +0.072 ns (40 strict diodes, 17 hold buffers, no router
+  violation). The third round, finish, sign-off and the own checks
+  across the hierarchy on T24 are the next work.
 
 The previous top layout, T23 (RTL 3 on P24's views), was not signed off
 either. Besides `port_buffers`, its sign-off missed `constrained` (the
