@@ -183,5 +183,7 @@ T24's ECO rounds
        cells placed again, 198 nets routed again; no router violation
 
 The first round's repair ended at +0.133 ns and +0.080 ns on its own
-estimates. The third round was running when this record was written; the
-top's finish, sign-off and own checks on T24 have not run.
+estimates. The third round added 5 hold buffers (8 cells placed again, 15
+nets routed again, no router violation), and the finish read clk_core
++0.153 ns on the flow's extraction. The top's sign-off and own checks on
+T24 have not run.

@@ -558,8 +558,8 @@ at floorplan with scan flops, macros aside.
    * - T24
      - ``tpr_top`` in the same ``make signoff`` on P25's views; ECO rounds as separate commands
      - b066db8 to 1cc6356
-     - two ECO rounds; the first stopped on DRT-0352 after 113 diodes (mended at 1cc6356) and ran through when run again; third round, finish and sign-off not yet run
-     - routed clk_core -0.893 (112 endpoints, flow's extraction); +0.007 after one round, +0.154 after two
+     - three ECO rounds and finish; the first round stopped on DRT-0352 after 113 diodes (mended at 1cc6356) and ran through when run again; sign-off not yet run
+     - routed clk_core -0.893 (112 endpoints, flow's extraction); +0.007 after one round, +0.154 after two, finish +0.153
      - -25.935 (routed)
      - -0.170 routed, +0.072 after two rounds (flow's extraction)
      - 0

@@ -9,9 +9,9 @@ banks), the readout with the E2E checker and the configuration logic. The
 core clock is 120 MHz; the four port clocks are 125 MHz and stop and restart
 independently.
 
-![Routed strip, run T23](doc/images/tpr_top_routed.png)
+![Routed strip, run T24](doc/images/tpr_top_routed.png)
 
-The routed strip of run T23: the four partitions as abstracts (grey), the
+The routed strip of run T24, after its third ECO round: the four partitions as abstracts (grey), the
 eight pool banks (yellow) in two groups in the middle, and the top's cells
 (blue) in the top region, in the bank pin channels and along the band
 above the partitions. The routed partition of run P25, with its SRAMs and
@@ -53,8 +53,9 @@ the bench's `queue` run.
   through (112 diodes, then 1, no router violation) and left clk_core at
   +0.007 ns and hold at -0.145 ns on extracted wires, and the second left
   +0.154 ns and +0.072 ns (40 strict diodes, 17 hold buffers, no router
-  violation). The third round, finish, sign-off and the own checks
-  across the hierarchy on T24 are the next work.
+  violation). The third round (5 hold buffers) and the finish ran
+  through, at +0.153 ns on the flow's extraction. T24's sign-off and the
+  own checks across the hierarchy are the next work.
 
 The previous top layout, T23 (RTL 3 on P24's views), was not signed off
 either. Besides `port_buffers`, its sign-off missed `constrained` (the
