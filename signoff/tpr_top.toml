@@ -70,6 +70,13 @@ ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36
 stage = "layout"
 reason = "the flow replaces the top's registers with scan flops at floorplan and stitches chains 32 to 38 after placement"
 
+# Counter 12 of port 0 past 2^16: 7.9 ms of traffic, about six minutes of
+# simulation, so it stays out of the main bench that the gate-level runs repeat.
+[[extra_bench]]
+top = "tpr_tb"
+files = ["tb/tpr_tb_port.sv", "tb/tpr_tb.sv"]
+plusargs = ["+test=counters +seed=13 +watchdog_us=9000"]
+
 [[macro]]
 name = "tpr_port"
 lef = "build/tpr_port/views/tpr_port.lef"

@@ -37,6 +37,7 @@ module tpr_tb_port #(
   localparam logic [7:0] OP_PERIOD = 8'd11;
   localparam logic [7:0] OP_ABORT = 8'd12;
   localparam logic [7:0] OP_EVENT = 8'd13;
+  localparam logic [7:0] OP_REPEAT = 8'd14;
 
   logic [63:0] stream [0:DEPTH-1];
   real period_ns = 7.999;
@@ -47,6 +48,9 @@ module tpr_tb_port #(
   bit measuring = 1'b0;
   bit abort_armed = 1'b0;
   int resets_released = 0;
+  int repeat_start = 0;
+  int repeat_end = 0;
+  int repeats_left = 0;
   function automatic int unsigned seeded(int unsigned salt);
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
@@ -192,6 +196,10 @@ module tpr_tb_port #(
 
     index = 0;
     forever begin
+      if (repeats_left > 0 && index == repeat_end) begin
+        index = repeat_start;
+        repeats_left--;
+      end
       if (aborting()) begin
         idle_outputs();
         while (stream[index][63:56] != OP_WAIT_RESET && stream[index][63:56] != OP_END) index++;
@@ -262,6 +270,12 @@ module tpr_tb_port #(
         OP_EVENT: begin
           next_open = int'(entry[7:0]);
           next_probe = int'(entry[15:8]);
+        end
+        // a group of entries played again
+        OP_REPEAT: begin
+          repeat_start = index;
+          repeat_end = index + int'(entry[15:0]);
+          repeats_left = int'(entry[47:16]);
         end
         default: begin
           $error("port %0d: unknown stream entry %0d: %h", PORT, index - 1, entry);

@@ -27,6 +27,7 @@ OP_MEASURE = 10
 OP_PERIOD = 11
 OP_ABORT = 12
 OP_EVENT = 13
+OP_REPEAT = 14
 
 # Script entries
 CMD_END = 0
@@ -178,6 +179,10 @@ class Stream:
     def abort(self, armed):
         self.add(OP_ABORT, int(armed))
 
+    def repeat(self, entries, times):
+        """Plays the next entries times over; the caller advances the cycle count."""
+        self.add(OP_REPEAT, entries | (times - 1) << 16)
+
     def event(self, open_sessions, probe=0):
         """Describes the next clock stop for the restart lines: sessions open and the probe's edge."""
         self.add(OP_EVENT, open_sessions | probe << 8)
@@ -298,6 +303,21 @@ class Run:
             finished.optional = optional
             self.expected[port].append(finished)
         return finished
+
+    def send_repeated(self, port, frame, gap, times):
+        """One frame and its idle gap, written once and played times over."""
+        assert gap > 0
+        stream = self.streams[port]
+        words = words_of(frame)
+        stream.repeat(words + 1, times)
+        for number in range(times):
+            start = stream.cycle
+            if number == 0:
+                stream.frame(frame)
+                stream.idle(gap)
+            else:
+                stream.cycle += words + gap
+            self.ports[port].frame(frame, start, start + words - 1)
 
     def send_cut(self, port, frame, words):
         """Plays the first words of a frame without its end, which the next start of frame makes errored."""
@@ -2425,10 +2445,32 @@ def readout_rate(run, data_ids):
     run.check_e2e()
 
 
+# Enough ignored frames to carry counter 12 of port 0 into its upper half
+COUNTER_CARRY_FRAMES = (1 << 16) + 64
+
+
+def build_counters():
+    """Counter 12 of port 0 counted past 2^16, one one-word frame every 15 port cycles."""
+    # Frames 15 cycles apart are counted exactly. The other ports sleep with
+    # their clocks stopped, which makes the 7.9 ms of this run quicker to
+    # simulate.
+    run = Run("counters", 23)
+    run.restart_base()
+    run.phase()
+    for port in range(1, model.PORTS):
+        run.streams[port].levels(sleep=1)
+        run.down(port)
+        run.streams[port].stop()
+    run.send_repeated(0, runt(run, 1), gap=14, times=COUNTER_CARRY_FRAMES)
+    run.sync([0])
+    run.check_counters()
+    return run
+
+
 def build_all():
     return [build_workload(), build_overrate(), build_restart(), build_resets(), build_minreset(),
             build_sweep(), build_drops(), build_pool(), build_e2e(), build_late_alloc(),
-            build_bitmap(), build_queue()]
+            build_bitmap(), build_queue(), build_counters()]
 
 
 def main():
