@@ -18,16 +18,16 @@ tpr_port,wire_length_um,3.28002e+06
 tpr_top,bench_lost_messages,0
 tpr_top,bench_port_mbps,1003
 tpr_top,bench_restart_cycles,5
-tpr_top,cell_area_um2,1.52699e+06
+tpr_top,cell_area_um2,1.51822e+06
 tpr_top,core_area_um2,1.23807e+07
 tpr_top,die_area_um2,1.24567e+07
 tpr_top,excepted_endpoints,534
 tpr_top,exceptions,13
-tpr_top,hold_slack_ns,0.049051
+tpr_top,hold_slack_ns,0.079466
 tpr_top,max_delays_ns,7.5
 tpr_top,period_ns,8.333
-tpr_top,power_mw,181.11
-tpr_top,setup_slack_ns,0.101456
-tpr_top,synth_cells,100731
-tpr_top,timed_endpoints,56854
-tpr_top,wire_length_um,6.01808e+06
+tpr_top,power_mw,187.355
+tpr_top,setup_slack_ns,0.153322
+tpr_top,synth_cells,100064
+tpr_top,timed_endpoints,57138
+tpr_top,wire_length_um,6.16445e+06
