@@ -371,7 +371,7 @@ before its fix (records RTL 3 and RTL 4).
      - Seven slots and a seven-deep beat FIFO.
      - bench ``queue``, readout case
      - 512 beats in 515 cycles on the RTL (6dc35a1). Laid out in T23 and
-       T24, not yet signed off
+       T24, signed off in T24
    * - R24
      - The timeout scanner starts a visit in the cycle after a frame's last
        word, while that frame's key or header is still on its way: a short
@@ -388,4 +388,4 @@ before its fix (records RTL 3 and RTL 4).
        ``scan_after_empty_last``
      - pass on the RTL (fdf2ced). Before the fix a session was released 40
        ticks after its last segment, and the empty last segment was
-       dropped. Laid out in P25, signed off there
+       dropped. Laid out in P25 and T24, signed off in both

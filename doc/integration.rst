@@ -5,18 +5,18 @@ Morlaix-TPR goes into the chip as one hard macro, ``tpr_top``: a strip about
 5:1 that lies between the MAC row to the south and the switch core to the
 north. It holds four hardened copies of the port partition ``tpr_port`` in a
 row, with the top's own logic and the eight pool banks in the middle.
-Both levels are signed off on the present RTL: the partition in run P13 and
-the top in run T15, each with SIGNOFF PASS in one ``make signoff``. Release 1.0 is that design, and
-``signoff run --release`` passed on both levels. The figures in the body come
-from P13 and from T15 with P13's views. Where T15 gave no figure of some
-kind, the figure of T14 or of an older run is kept and its run is named
-beside it. Run P14 and T16, one ``make signoff`` at f3932d3 from an empty
-build folder, rebuilt the same design with only the flow's thread counts
-changed and also ended with SIGNOFF PASS at both levels, but two own
-checks failed on it: flat timing misses setup by up to 0.039 ns at each
-partition's walker input, and the final GDS has 2 gates over the strict
-antenna deck's ratio of 220, inside the partitions' bitmap bank. Its figures are in the README and its run record,
-and these notes stay on release 1.0.
+Both levels are signed off on the present RTL in runs P25 and T24, each
+with SIGNOFF PASS; their figures are in the README and their run record,
+and ``make handoff`` builds the views of both levels from them. The
+figures in the body come from release 1.0, on the RTL before RTL 3: the
+partition in run P13 and the top in run T15, for which ``signoff run
+--release`` passed on both levels. Where T15 gave no figure of some kind,
+the figure of T14 or of an older run is kept and its run is named beside
+it. The outline is the same, but P25 and T24 differ in their figures and
+in places: the partition's MAC pins are spread over their span since
+P24, and ``clk_core`` reaches its sinks in 2.872 to 3.352 ns in T24
+(T15: 2.477 to 3.023 ns). Whoever integrates P25 and T24 takes their
+figures from the README and from the hand-off views themselves.
 
 The ports, the registers and their timing in cycles are given in the
 interface document (*Morlaix-TPR interface*) and are not repeated here.

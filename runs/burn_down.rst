@@ -51,8 +51,8 @@ Top level
    * - Port buffers (electrical)
      - 3 scan ports on a flop with no buffer: ``scan_in[38]``,
        ``scan_out[35]``, ``scan_out[37]`` (T23)
-     - each of the top chains' 14 ports on a buffer of its own (T24, not
-       yet signed off)
+     - passes: each of the top chains' 14 ports on a buffer of its own
+       (T24's sign-off)
      - a buffer beside each top chain port after stitching, in the scan
        stage (d1f6513)
    * - Antennas, sign-off
@@ -96,7 +96,8 @@ Top level
      - the ECO stage's antenna rounds (T8)
    * - DRC
      - not finished, 28,836 latch-up markers (T6)
-     - 0 (T11, T15, the kit's deck with its extra rules)
+     - 0 (T11, T15, T24, the kit's deck with its extra rules; T23 no
+       verdict in a copied build folder)
      - partitions placed from their LEF size and DEF placement in the GDS
        (T8: 0); 9 markers (6 Act.b, 3 M1.b) at three overlapping registers
        after the second ECO (T9), cleared by legalizing with the
@@ -111,9 +112,12 @@ Top level
      - group_count packed and sts_tdata[63:48] constant in the RTL (R1)
    * - Mutants
      - 23 of 30 (T9)
-     - 26 of 30 (bench only, R2 at 07a4475)
+     - 26 of 30 (T24's sign-off at d8d67db; 25 of 30 by the design's own
+       bench, which binds at a release)
      - a settings-toggle case in e2e (25) and header-bad segments decided
-       behind runt EVENTs in overrate (26)
+       behind runt EVENTs in overrate (26, R2 at 07a4475); RTL 3's late
+       drop made that mutant unobservable (25 at fdf2ced); counter 12 taken
+       past 2^16 in the extra run ``counters`` (26, 8265b6e)
    * - Macros (abstract)
      - ``lef/tpr_port``: the top's database carries the clock-tree stage's
        abstract, obstructions from 4.8 um against 4.175 um (T14)

@@ -185,5 +185,119 @@ T24's ECO rounds
 The first round's repair ended at +0.133 ns and +0.080 ns on its own
 estimates. The third round added 5 hold buffers (8 cells placed again, 15
 nets routed again, no router violation), and the finish read clk_core
-+0.153 ns on the flow's extraction. The top's sign-off and own checks on
-T24 have not run.
++0.153 ns on the flow's extraction.
+
+T24's first sign-off
+--------------------
+
+The top's sign-off ran at eff55b2 on a fresh checkout of that commit, with
+``--record``, 11 jobs on cores 0 to 10, in 1 h 31 min (DRC 5,440 s). The
+build folder's stamps matched the tree by content, so ``make top`` had
+nothing to do once the checkout's files were dated before the build and
+the strict antenna deck's marks on the routed GDS, made from the same DEF
+and partition GDS, were marked current by hand. Every check passed but
+one::
+
+    PASS  slack        36 of 36 items passed, 325 s
+    PASS  electrical   19 of 19 items passed, 309 s
+    OPEN  mutants      1 of 2 items passed, 1609 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  drc          3 of 3 items passed, 5440 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN tpr_top (not signed off): 29 passed; open: mutants
+
+With the partition's own report beside it, ``levels`` accepted it, and both
+of T23's odd readings are gone: DRC's back-end part found no marker, so
+the 10,240 ``metal1_pin_Offgrid`` marks came from checking the kit's SRAM
+layouts inside partitions that were not taken as signed off, and the
+power is 187.35 mW with each partition counted at 33.01 mW, against
+T23's 55.2 mW with the partitions at zero.
+
+Mutant 3 and the counters run
+-----------------------------
+
+Survivor 3 holds bit 16 of the counters' event base at 0, where a counter's
+stored value is read before it is incremented. No run counted one counter
+past 65,535, so the upper half of every counter had never carried. The new
+case ``counters`` (8265b6e) sends 65,600 one-word frames on port 0, 15 port
+cycles apart, which the interface counts exactly in counter 12, while
+the other ports sleep with their clocks stopped, and then reads every
+counter. A stream entry that plays a group of entries again keeps the
+case file at a few lines. The run simulates 7.9 ms and takes about six
+minutes (21.5 us a second), so it stands in the top's configuration as an
+extra bench, which coverage and mutants run and the gate-level runs do
+not. At a release, which counts only the design's own bench, the draw
+stays at 25 of 30.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 8`` on the tree
+of 8265b6e::
+
+    FAIL  mutants      2 of 3 items passed, 2526 s
+            fail pending/all: nothing fails under the pending row tpr_top:mutants:all: remove the row
+
+Mutant 3 failed the new run (``register 020c reads 00000040, expected
+00010040``), which made 26 of 30 over all modules and 19 of 20 in control
+logic, so the pending row was removed. Survivors 5 and 15 (flops without
+reset whose inputs the reset clears while the clock runs), 13 (a header
+code bit that nothing reads any more) and 17 (one counter's gate clock
+inverted, seen only by a read in the edge of that counter's write) remain.
+The mutants check took 42 minutes against 27 before.
+
+Since the partition's bench shares the stream player, its sign-off ran
+again at 8265b6e (15 jobs, 32 minutes): SIGNOFF PASS tpr_port with the same
+figures as P25's first pass (setup +0.100 ns, hold +0.051 ns, 33.01 mW).
+
+T24's sign-off
+--------------
+
+The top's sign-off ran again at d8d67db, with ``--record``, 11 jobs on cores
+0 to 10, once the partition's report of 8265b6e lay in its folder, in
+1 h 24 min::
+
+    PASS  gatesim      24 of 24 items passed, 687 s
+    PASS  mutants      2 of 2 items passed, 2655 s
+    PASS  drc          3 of 3 items passed, 5033 s
+    SIGNOFF PASS tpr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The gate-level check keeps its 24 items, so it does not run the extra
+bench. Every figure of the first sign-off came back (the layout is the
+same): setup +0.153 ns at the slow corner, hold +0.079 ns at the fast
+corner, recovery +3.340 ns, removal +0.381 ns, IR drop 0.090% VDD and
+0.094% VSS, 187.35 mW.
+
+Own checks and hand-off
+-----------------------
+
+Each ran as a command of its own on T24 with P25, at eff55b2 (the flat
+checks on the parasitics of T24's first sign-off and P25's, which the
+later runs extracted again from the same databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-top``
+     - pass: 39 chains, 58,764 of 58,764 scan flops, 2,584 shift cycles
+   * - ``make reset-sim-top``
+     - pass: 55 controls known at 300 core edges after the reset
+   * - ``make strict-antenna`` (40 minutes on 4 cores)
+     - pass: 0 gates over 220, 7 over 200, largest 203.4
+       (``runs/reports/strict_antenna_t24_final.txt``)
+   * - ``make flat-timing``
+     - pass in both modes at both corners: setup +0.100 ns (func, slow, at
+       each partition's ``lookup_tag[10]``), clk_core +0.153 ns; hold
+       +0.051 ns (fast, ``record_staged[63]/SCD`` in each partition)
+       (``runs/reports/flat_timing_t24_func_slow.txt``)
+   * - ``make clock-tree``
+     - pass: clk_core 0.480 ns of skew, 2.872 to 3.352 ns over 13,136 sinks;
+       each port clock 0.518 ns, 1.997 to 2.516 ns
+       (``runs/reports/clock_tree_t24.txt``)
+   * - ``make handoff``
+     - 24 files written and read back, with a manifest
+   * - ``make reset-timing``
+     - every reset net met at both corners
+       (``runs/reports/recovery_removal_t24.txt``)
+
+The partition's ``make scan-shift-port`` and ``make reset-sim-port`` passed
+on P25 before (see above).

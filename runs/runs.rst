@@ -547,7 +547,7 @@ at floorplan with scan flops, macros aside.
    * - P25
      - ``tpr_port`` on RTL 4 in ``make signoff`` on P24's build folder, with the new electrical stage after the second ECO round
      - b066db8 to 0cf6c0f
-     - GDS, views; sign-off FAIL on electrical (SRAM output at 64.87 fF), then SIGNOFF PASS after the electrical stage
+     - GDS, views; sign-off FAIL on electrical (SRAM output at 64.87 fF), then SIGNOFF PASS after the electrical stage, and again on the bench of 8265b6e
      - global route clk_port -0.455 (133 endpoints); routed clk_port -0.445, clk_core -0.152 (flow's extraction); finish clk_port +0.100, clk_core +0.323; sign-off +0.100
      - 0 (sign-off)
      - +0.051 (sign-off, fast)
@@ -558,11 +558,11 @@ at floorplan with scan flops, macros aside.
    * - T24
      - ``tpr_top`` in the same ``make signoff`` on P25's views; ECO rounds as separate commands
      - b066db8 to 1cc6356
-     - three ECO rounds and finish; the first round stopped on DRT-0352 after 113 diodes (mended at 1cc6356) and ran through when run again; sign-off not yet run
-     - routed clk_core -0.893 (112 endpoints, flow's extraction); +0.007 after one round, +0.154 after two, finish +0.153
-     - -25.935 (routed)
-     - -0.170 routed, +0.072 after two rounds (flow's extraction)
+     - GDS; three ECO rounds and finish, the first stopped on DRT-0352 after 113 diodes (mended at 1cc6356) and ran through when run again; sign-off at eff55b2 OPEN on mutants (25 of 30), then SIGNOFF PASS at d8d67db with the counters run; own checks pass
+     - routed clk_core -0.893 (112 endpoints, flow's extraction); +0.007 after one round, +0.154 after two, finish +0.153; sign-off +0.153
+     - 0 (sign-off)
+     - +0.079 (sign-off, fast)
      - 0
-     - 0 router violations
+     - 0 router violations; 0 (sign-off, extra rules)
      - 1,185,344 (52.2%)
      - :doc:`p25_t24_new_layout`

@@ -19,69 +19,64 @@ the Metal5 row straps, is in `doc/images/tpr_port_routed.png`.
 
 ## Status
 
-The partition is signed off on the present RTL and the top is not yet.
-RTL 4 (record `runs/rtl4_timeout_scanner.rst`, review row R24: the timeout
-scanner no longer starts a visit while the last frame's key or header is
-still on its way) joins RTL 3's three mends (record
+Both levels are signed off on the present RTL, RTL 4, in one new layout,
+P25 and T24 (record `runs/p25_t24_new_layout.rst`). RTL 4 (record
+`runs/rtl4_timeout_scanner.rst`, review row R24: the timeout scanner no
+longer starts a visit while the last frame's key or header is still on
+its way) joins RTL 3's three mends (record
 `runs/rtl3_late_segments_settings_readout.rst`, rows R21 to R23) and the
-5% OCV on the views' check arcs (34ae399) in one new layout of both
-levels, P25 and T24 (record `runs/p25_t24_new_layout.rst`). Each mend has
-a test that failed before it: `make port-bench` (the partition alone) and
-the bench's `queue` run.
+5% OCV on the views' check arcs (34ae399). Each mend has a test that
+failed before it: `make port-bench` (the partition alone) and the bench's
+`queue` run. The figures below are from the tree at d8d67db.
 
 - **SIGNOFF PASS tpr_port** (run P25: the partition of `make signoff` at
-  b066db8, with the electrical stage of 0cf6c0f): 29 checks, setup
-  +0.100 ns (slow), hold +0.051 ns (fast), recovery +0.848 ns (slow),
-  removal +0.327 ns (fast), IR drop 0.108%, DRC with the extra rules, LVS
-  12 of 12, mutants 26 of 30, 33.0 mW. Its first sign-off failed
-  `electrical` on one SRAM output (64.87 fF against the SDC's 64 fF),
-  which the flow's limit report never listed; the new electrical stage
-  after the second ECO round buffers every SRAM output net over 60 fF on
-  the routed wires (three in P25).
-- The ECO rounds' diode repair now reroutes with congestion allowed
-  (1cc6356). The partition's stages from its first ECO round, run again
-  with it, gave P25's final DEF, netlist, GDS and views byte for byte, so
-  P25's sign-off stands for the partition of the present tree.
-- **tpr_top is not signed off.** T24 ran through detailed routing on
-  P25's clock-tree views: no global-route overflow, no router violation,
-  and a buffer on each of the top chains' 14 scan ports, which T23's
-  sign-off had missed (`electrical`, `port_buffers`). Its first ECO round
-  stopped after 75 minutes on `DRT-0352` (input route guides congested)
-  once the diode repair had added 113 diodes, because `repair_antennas`
-  cleared the router's congestion allowance; 1cc6356 gives the diode
-  repair `-allow_congestion`. Run again with it, the first round ran
-  through (112 diodes, then 1, no router violation) and left clk_core at
-  +0.007 ns and hold at -0.145 ns on extracted wires, and the second left
-  +0.154 ns and +0.072 ns (40 strict diodes, 17 hold buffers, no router
-  violation). The third round (5 hold buffers) and the finish ran
-  through, at +0.153 ns on the flow's extraction. T24's sign-off and the
-  own checks across the hierarchy are the next work.
+  b066db8, with the electrical stage of 0cf6c0f; signed off again on the
+  bench of 8265b6e): 29 checks, setup +0.100 ns (slow), hold +0.051 ns
+  (fast), recovery +0.848 ns (slow), removal +0.327 ns (fast), IR drop
+  0.108%, DRC with the extra rules, LVS 12 of 12, mutants 26 of 30,
+  33.0 mW. The partition's stages from its first ECO round, run again at
+  1cc6356, gave P25's final DEF, netlist, GDS and views byte for byte.
+- **SIGNOFF PASS tpr_top** (run T24 on P25's views, signed off at
+  d8d67db): 30 checks, setup +0.153 ns (slow), hold +0.079 ns (fast),
+  recovery +3.340 ns (slow), removal +0.381 ns (fast), IR drop 0.094%,
+  DRC with the extra rules, LVS 11 of 11, electrical 19 of 19 with a
+  buffer on each of the top chains' 14 scan ports, mutants 26 of 30,
+  187.4 mW with the four partitions. Its first sign-off at eff55b2 was
+  OPEN on the mutants alone (25 of 30): survivor 3 needed one counter
+  past 65,535, which the new extra bench run `counters` (8265b6e) now
+  reaches.
+- The own checks pass on T24 with P25: flat timing in both modes at both
+  corners, the clock trees across the hierarchy, scan shift through every
+  chain, the four-state reset simulation at both levels and the strict
+  antenna deck. `make handoff` and `make reset-timing` ran on P25 and T24.
 
-The previous top layout, T23 (RTL 3 on P24's views), was not signed off
-either. Besides `port_buffers`, its sign-off missed `constrained` (the
-seventh chain's scan ports, mended at 1b94416) and left DRC without a
-verdict. Two of its readings point to the copy of the build folder in
-which it was signed off, whose copied partition sign-off names the
-original folder's GDS, so that `levels` did not accept it: the 10,240
-`metal1_pin_Offgrid` marks lie in the kit's SRAM layouts inside the
-partitions (a pin of `RM_IHPSG13_1P_BLDRV` starts at x 0.001 um in each
-SRAM's own GDS), which the partition's own DRC takes as black boxes, and
-the power of 55.2 mW counts the four partitions at zero (`u_port0` to
-`u_port3` at 0 W in its instance table), against T16's 181.1 mW with
-them. Neither was traced further; T24's sign-off, with the partition's
-report in its own build folder, shows whether both go.
+T24 does not come from one `make signoff` end to end. P25's first
+sign-off failed `electrical` on one SRAM output (64.87 fF against the
+SDC's 64 fF), which the flow's limit report never listed, and stopping it
+by hand also ended the shell of `make signoff`. The new electrical stage
+after the partition's second ECO round buffers every SRAM output net over
+60 fF on its routed wires. T24's first ECO round stopped on `DRT-0352`
+once the diode repair had added 113 diodes, because `repair_antennas`
+cleared the router's congestion allowance, and 1cc6356 gives it
+`-allow_congestion`. The top's stages from that round then ran as
+separate make commands, and its sign-offs as separate `signoff run`
+commands.
 
-The last invocation with SIGNOFF PASS at both levels remains the one at
-f3932d3 (P14 and T16), on the RTL before RTL 3. The signed-off release
-remains release 1.0 (P13 and T15).
+T23's two odd readings came from the copied build folder in which it was
+signed off: with the partition's report beside it, T24's DRC finds no
+`metal1_pin_Offgrid` mark inside the partitions, and its power counts
+each partition at 33.01 mW (T23: 55.2 mW with the partitions at zero).
+
+The signed-off release remains release 1.0 (P13 and T15), on the RTL
+before RTL 3.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in P25's sign-off and T23's |
-| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, P25 and T23 |
-| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P25 and T23 |
-| Line and branch coverage of the RTL | 90% | partition 98.6%, 97.9%; top 98.0%, 97.0% | P25; run at fdf2ced |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20; top **25 of 30**, control 19 of 20 | P25; run at fdf2ced |
+| Lowest port rate without loss (`bench_port_mbps`) | >= 1000 Mb/s | 1003 | bench `workload` in P25's and T24's sign-off |
+| First word after a port clock returns (`bench_max_restart_cycles`) | <= 6 | 5 (36 restarts, table in `doc/restart_results.rst`) | bench `restart`, P25 and T24 |
+| Lost messages on running ports (`bench_max_lost_messages`) | 0 | 0 | all twelve bench runs, P25 and T24 |
+| Line and branch coverage of the RTL | 90% | partition 98.6%, 97.9%; top 98.0%, 97.0% | P25, T24 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20; top 26 of 30 with the extra run `counters` (25 of 30 by the design's own bench), control 19 of 20 | P25, T24 at d8d67db |
 | Partition setup, hold (sign-off) | >= 0 | +0.100 ns (func, slow), +0.051 ns (fast hold) | P25 |
 | Partition recovery, removal (sign-off) | >= 0 | +0.848 ns recovery (slow), +0.327 ns removal (fast) | P25 |
 | Partition static IR drop | 1.5% | 0.108% VDD (1.30 mV), 0.089% VSS (1.07 mV) | P25 |
@@ -89,23 +84,23 @@ remains release 1.0 (P13 and T15).
 | Partition utilization at floorplan | 53% | 54.9% on the outline of freeze (6 um SRAM halo; the floorplan check allows 2 points) | P25 |
 | Partition die area (goal) | <= 1,946,300 um2 | 1,946,286 um2 | outline at freeze |
 | Top global-route overflow | 0 | 0 (T22 with the MAC pins packed: 1,479) | T23, T24 |
-| Top router violations after detailed routing and each ECO round | 0 | 0 (T24: detailed routing and the first ECO round) | T23, T24 |
-| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | T24: clk_core -0.893 ns (112 endpoints), hold -0.170 ns (T23: -1.138 ns and -0.132 ns, then +0.147 ns and +0.080 ns after two rounds) | T24, T23 |
-| Top setup, hold (sign-off) | >= 0 | +0.147 ns (func, slow), +0.038 ns (fast), with the SDC of 1b94416 | T23 |
-| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +2.981 ns recovery (slow), +0.445 ns removal (fast), with the SDC of 1b94416; `make reset-timing` not run on T23 (T16: every reset net met, `runs/reports/recovery_removal_t16.txt`) | T23 |
-| Top slew, capacitance, fanout (sign-off) | clean | **18 of 19**: slew, capacitance and fanout pass; `port_buffers` fails on `scan_in[38]`, `scan_out[35]`, `scan_out[37]` (each top chain port has a buffer in T24, not yet signed off) | T23 |
-| Top static IR drop (sign-off) | 1.5% | 0.152% VDD (1.82 mV), 0.166% VSS (1.99 mV) | T23 |
-| Top power, sustained workload, typical corner (sign-off) | figure | 55.2 mW with the partitions counted at zero (see above); T16 181.1 mW with them; the partition alone 33.0 mW (P25) | T23 |
-| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T23 |
-| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11 (run again once the partition's sign-off lay beside it), antenna 1 of 1, macros 11 of 11 | T23 |
-| Top DRC (sign-off) | clean | **no verdict**: KLayout runs killed for memory; 10,240 `metal1_pin_Offgrid` marks from its back-end part, in the kit's SRAM layouts inside the partitions (see above) | T23 |
-| Top utilization at floorplan | 52% | 52.2% (outline of freeze kept) | T23 |
+| Top router violations after detailed routing and each ECO round | 0 | 0 | T24 |
+| Top setup, hold on the routed database, before the ECO rounds (flow's extraction) | >= 0 | clk_core -0.893 ns (112 endpoints), hold -0.170 ns; +0.153 ns after three rounds and the finish | T24 |
+| Top setup, hold (sign-off) | >= 0 | +0.153 ns (func, slow), +0.079 ns (fast) | T24 |
+| Top recovery, removal (sign-off items; `make reset-timing`) | >= 0 | +3.340 ns recovery (slow), +0.381 ns removal (fast); every reset net met (`runs/reports/recovery_removal_t24.txt`) | T24 with P25 |
+| Top slew, capacitance, fanout (sign-off) | clean | clean, electrical 19 of 19 (`port_buffers` included) | T24 |
+| Top static IR drop (sign-off) | 1.5% | 0.090% VDD (1.08 mV), 0.094% VSS (1.12 mV) | T24 |
+| Top power, sustained workload, typical corner (sign-off) | figure | 187.4 mW, each partition counted at 33.01 mW | T24 |
+| Top RTL comparison, equivalence (sign-off) | clean | rtl 7 of 7, equiv 6 of 6 | T24 |
+| Top routing, LVS, antennas, macros (sign-off) | clean | routing 6 of 6, LVS 11 of 11, antenna 1 of 1, macros 11 of 11 | T24 |
+| Top DRC (sign-off) | clean | clean, 3 of 3 with the extra rules | T24 |
+| Top utilization at floorplan | 52% | 52.2% (outline of freeze kept) | T24 |
 | Top die area (goal) | <= 12,456,700 um2 | 12,456,691 um2 | outline at freeze |
-| Top cells (planned 102,400) | <= 153,600 | 48,635 without buffers and ties at synthesis | T23 |
-| Flat timing across the hierarchy (own script) | >= 0 | pass in both modes at both corners: setup +0.086 ns (func, slow, inside the partitions), hold +0.040 ns (fast, `port_count_flat[427]/SCD`) | T23 with P24, SDC of 1b94416 |
-| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.559 ns of skew, 2.461 to 3.020 ns of insertion (13,136 sinks); port clocks 0.365 ns, 1.987 to 2.351 ns | T23 with P24 |
-| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (partition: 8 chains, 11,677 flops; top: 39 chains, 58,764 flops, 2,584 shift cycles) | P25, T23 |
-| Strict antenna deck, ratio over 220 (own check) | 0 | 0 gates marked on T23's final GDS (37 strict diodes in its second ECO round, 62 in P24's) | T23 |
+| Top cells (planned 102,400) | <= 153,600 | 48,627 without buffers and ties at synthesis | T24 |
+| Flat timing across the hierarchy (own script) | >= 0 | pass in both modes at both corners: setup +0.100 ns (func, slow, inside the partitions), hold +0.051 ns (fast, `record_staged[63]/SCD` in each partition); `runs/reports/flat_timing_t24_func_slow.txt` | T24 with P25 |
+| Skew and insertion across the hierarchy (own script) | 0.6 ns, 4.6 ns | clk_core 0.480 ns of skew, 2.872 to 3.352 ns of insertion (13,136 sinks); port clocks 0.518 ns, 1.997 to 2.516 ns (`runs/reports/clock_tree_t24.txt`) | T24 with P25 |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass at both levels (partition: 8 chains, 11,677 flops; top: 39 chains, 58,764 flops, 2,584 shift cycles) | P25, T24 |
+| Strict antenna deck, ratio over 220 (own check) | 0 | 0 over 220, 7 over 200, largest 203.4, on T24's final GDS (`runs/reports/strict_antenna_t24_final.txt`) | T24 |
 
 The die outline at freeze: a strip of 8,116.80 x 1,534.68 um (12.46 mm2,
 5.29:1), with partitions of 1,395.36 x 1,394.82 um (53.9%, run P9), a top
@@ -160,9 +155,8 @@ for it:
 
 ### Closed
 
-- The partition is signed off on RTL 4: SIGNOFF PASS tpr_port on P25 (29
-  checks), the partition of `make signoff` at b066db8 with the electrical
-  stage of 0cf6c0f, and the same layout from the scripts of 1cc6356. The
+- Both levels are signed off on RTL 4: SIGNOFF PASS tpr_port on P25 and
+  SIGNOFF PASS tpr_top on T24 (29 and 30 checks), with nothing pending. The
   fault of RTL 4 and the three of RTL 3 are mended at their causes, each
   with a test that failed before it, and the views carry the 5% OCV on
   their check arcs, each corner written in a session of its own.
@@ -171,8 +165,8 @@ for it:
   1.0 (P13 and T15, e7f73ca) passed `signoff run --release` at both levels.
 - The top's global route at the south edge has no overflow again (T22:
   1,479; T23 and T24: 0), since the partition's MAC pins are spread over
-  their span, and every routing pass of P24, P25, T23 and T24 so far ends
-  with no router violation.
+  their span, and every routing pass of P24, P25, T23 and T24 ends with
+  no router violation.
 - Both partition ECO rounds run through: the pass after hold repair is
   the flow's own slew and capacitance repair, and the incremental route
   allows congestion, which P23's second round stopped on (RSZ-0074, then
@@ -183,13 +177,15 @@ for it:
 - The top's ECO repairs setup in `func` alone (d721183): `core_rst_n`
   through the test-mode multiplexer is no longer its worst endpoint, and
   T23's two rounds took 77 and 42 minutes (T18's three: 2 h 57 min).
-- The project's own checks pass on T23 with P24: flat timing in both modes
-  at both corners, the clock trees across the hierarchy (clk_core skew
-  0.559 ns), scan shift through all 39 chains, the four-state reset
-  simulation at both levels and the strict antenna deck (no gate marked).
+- The project's own checks pass on T24 with P25: flat timing in both
+  modes at both corners, the clock trees across the hierarchy (clk_core
+  skew 0.480 ns), scan shift through all 39 chains, the four-state reset
+  simulation at both levels and the strict antenna deck (0 over 220).
 - Both levels synthesize at full size with all 20 SRAMs, inside the locked
   planned sizes and the die-area goals at the outline of freeze.
-- The twelve testbench runs pass with the three locked bench goals met,
+- The twelve testbench runs and the extra top run `counters` (counter 12
+  of port 0 past 2^16, about six minutes, used by coverage and mutants
+  only) pass, with the three locked bench goals met,
   including the directed cases of the plan reviews, the reset tests of
   `runs/reset_tests.rst` and the restart runs tabled in
   `doc/restart_results.rst` (`make restart-table`). Coverage meets its bar
@@ -203,32 +199,34 @@ for it:
 - Both Murphi models pass (`make model`), and each fails on a wrong variant.
 - `make reset-check` binds the session-reset, commit and bitmap-forwarding
   checkers into every partition over all twelve runs.
-- `make handoff` built the views of both levels from P13 and T15 and from
-  P14 and T16, each with a manifest, and `make reset-timing` tables
-  recovery and removal per reset net (`runs/reports/recovery_removal.txt`).
-  Neither has run since.
+- `make handoff` built the views of both levels from P25 and T24 (24
+  files, each read back), as before from P13 and T15 and from P14 and
+  T16, and `make reset-timing` tables recovery and removal per reset net
+  (`runs/reports/recovery_removal_t24.txt`: every net met).
 - The integration notes (`doc/integration.rst`) and the interface's table of
   meeting requests are written.
 
 ### Open
 
-- The top on RTL 4 (T24) is not signed off: its ECO rounds, finish and
-  sign-off are to run, then the own checks across the hierarchy (flat
-  timing, clock trees, scan shift, reset simulation, strict antenna deck),
-  which last passed on T23 with P24. T24 does not come from one
-  `make signoff` end to end: the first sign-off of P25 was stopped by hand,
-  which also ended the shell of `make signoff`, and the top's stages from
-  its first ECO round run as `make -j2 top` with the partition's views and
-  GDS held (`make -o`), after the ECO script changed (record
-  `runs/p25_t24_new_layout.rst`).
-- The top's mutant draw over all modules (`tpr_top:mutants:all`): 25 of 30
-  caught against 85% on the present RTL (control 19 of 20). Survivor 13
-  flips a header code bit that nothing reads any more (each header writes
-  it again, and a pending header is dropped as late before the next
-  frame's word 14); 3 needs 65,536 events of one counter; 5 and 15 are
-  flops without reset whose inputs the reset clears while the clock runs;
-  17 is one counter's gate clock inverted, seen only by a configuration
-  read in the edge of that counter's write. No test catches them yet.
+- P25 and T24 do not come from one `make signoff` end to end: the first
+  sign-off of P25 was stopped by hand, which also ended the shell of
+  `make signoff`, the top's stages from its first ECO round ran as
+  separate make commands with the partition's views and GDS held
+  (`make -o`) after the ECO script changed, and each sign-off and own
+  check ran as a command of its own (record `runs/p25_t24_new_layout.rst`).
+- At a release, which counts only the design's own bench, the top's draw
+  is 25 of 30 against 85%, so `signoff run --release` would not pass on
+  the top: the run `counters` that catches survivor 3 takes about six
+  minutes and stands as an extra bench, outside the twelve runs that the
+  gate-level checks repeat. Survivors 5 and 15 are flops without reset
+  whose inputs the reset clears while the clock runs, 13 flips a header
+  code bit that nothing reads any more (each header writes it again, and
+  a pending header is dropped as late before the next frame's word 14),
+  and 17 is one counter's gate clock inverted, seen only by a
+  configuration read in the edge of that counter's write. No test
+  catches them.
+- The extra run lengthens the top's mutants check (42 minutes against 27
+  with 8 jobs) and `make ci`.
 - Weaknesses of RTL 4 (record RTL 4): the two scanner cases run in the
   partition bench, which the sign-off bench, its mutants and its coverage
   do not include.
@@ -314,15 +312,15 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 `make signoff` runs the scan, reset and antenna checks beside the top's
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
-result and is rebuilt from the committed files. `make ci` took 24 min 0 s from a clean clone at cb9ff27 with an empty
-HOME on cores 0 to 8 beside T24's second ECO round (17 min 16 s at fb3ec7d
-on cores 0 to 14 with nothing else running); the top's mutants stand as
-`OPEN` under their pending row. The commits after it change only records,
-README and pictures.
+result and is rebuilt from the committed files. `make ci` (`.ci/run` on
+a clean clone of d8d67db, empty HOME, cores 11 to 14 beside the top's
+sign-off) passed in 64 min 18 s, of which the top's mutants took 55 min.
+The commits after d8d67db change only records and README.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
-record `runs/handoff_views.rst` lists what they gave on P10 and T11, and
-on P13 and T14, and on P14 and T16.
+record `runs/handoff_views.rst` lists what they gave on P10 and T11, on
+P13 and T14 and on P14 and T16, and the record `runs/p25_t24_new_layout.rst`
+what they gave on P25 and T24.
 
 ## Layout of the repository
 
