@@ -313,9 +313,10 @@ The own checks outside the command are `make scan-shift`, `make reset-sim`
 sign-off, and flat timing and the clock-tree check, which read the
 parasitics that sign-off extracts, after it. `build/` holds every
 result and is rebuilt from the committed files. `make ci` (`.ci/run` on
-a clean clone of d8d67db, empty HOME, cores 11 to 14 beside the top's
-sign-off) passed in 64 min 18 s, of which the top's mutants took 55 min.
-The commits after d8d67db change only records and README.
+a clean clone with an empty HOME) passed at 9e07677 in 37 min 36 s on 15
+idle cores, the top's mutants 30 min of it, and at d8d67db in 64 min
+18 s on four cores beside the top's sign-off. The commit after 9e07677
+changes only this README.
 `make handoff` and `make reset-timing` read the final files of both levels
 as they stand, fail if one is missing and never start a flow stage; the
 record `runs/handoff_views.rst` lists what they gave on P10 and T11, on
